@@ -1,0 +1,16 @@
+// ============================================================================
+// hpf_lockup.sv : scan lockup latch, open while the clock is low
+// ============================================================================
+module hpf_lockup (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  DLLx1_ASAP7_75t_R u_latch (
+    .CLK (clk),
+    .D   (d),
+    .Q   (q)
+  );
+
+endmodule

@@ -1,0 +1,21 @@
+// ============================================================================
+// hpf_sync.sv : two-flop synchronizer
+// ============================================================================
+module hpf_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  // No reset: the chain settles within two cycles of any reset
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
