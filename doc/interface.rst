@@ -59,14 +59,14 @@ Port                    Dir    Width        Edge  Function
 ``ahb_hburst``, ``ahb_hprot`` and ``ahb_haddr[31:5]`` are ignored. The budgets
 are given in the table below.
 
-=================  ====================================  ==========================
-Interface          Input and output delay                Clock
-=================  ====================================  ==========================
-``in_``            590 ps maximum, 0 ps minimum          ``clk``
-``cand_``          410 ps maximum, 0 ps minimum          ``clk``
-``ahb_``           727 ps maximum (40%), 0 ps minimum    ``hclk``
-``scan_``, test    the project's own, against shift clocks  ``shift_clk0`` to ``shift_clk4``
-=================  ====================================  ==========================
+=================  ==========================================  ================================
+Interface          Input and output delay                      Clock
+=================  ==========================================  ================================
+``in_``            590 ps maximum, 0 ps minimum                ``clk``
+``cand_``          410 ps maximum, 0 ps minimum                ``clk``
+``ahb_``           727 ps maximum (40%), 0 ps minimum          ``hclk``
+``scan_``, test    the project's own                           ``shift_clk0`` to ``shift_clk4``
+=================  ==========================================  ================================
 
 
 2. Ingress stream
@@ -102,7 +102,7 @@ Otherwise T is empty.
 
 When the segment's last beat has been taken, the entry is written back. The
 new tail holds the last ``min(7, |T| + |D|)`` bytes of T followed by D, the
-expected sequence is ``in_seq + |D|`` (low 16 bits) of the first beat, and the
+expected sequence is ``in_seq + \|D\|`` (low 16 bits) of the first beat, and the
 entry is valid. With ``in_fin`` the entry is written invalid.
 
 A segment's first-beat read waits while a write-back for the same flow is
@@ -121,15 +121,15 @@ both pairs at once).
 With anchor length L (4 to 8), a window at position p of the spliced stream
 is the eight bytes p to p+7. Bytes L to 7 of the window are replaced by zero
 before hashing. A window is issued when its first L bytes lie inside the
-spliced stream (p + L <= |T| + |D|) and it starts no earlier than the last
-L-1 tail bytes (p >= |T| - (L-1), and p >= 0). Windows that start in the
+spliced stream (p + L <= \|T\| + \|D\|) and it starts no earlier than the last
+L-1 tail bytes (p >= \|T\| - (L-1), and p >= 0). Windows that start in the
 segment's last L-1 bytes are issued with the next segment of the flow, after
 splicing. So each window of a flow's byte stream is issued exactly once when
 every segment is spliced, and no window is issued twice.
 
 The sequence number of a window is the sequence number of its first byte:
 ``seq = first-beat in_seq - |T| + p`` (modulo 2^32). A window is spliced when
-p < |T|.
+p < \|T\|.
 
 While ``CTRL.ENABLE`` is 0 segments are still taken, spliced and written
 back, but no window is looked up and no record is made.
@@ -392,9 +392,9 @@ LAT     9       issue cycle of a window, to its record on ``cand_valid``
 
 A segment's issue is one splice cycle, which issues the windows that start in
 the tail, and then one cycle for each group of eight windows at segment byte
-offsets 8c to 8c+7, up to the last window that is issued. So a segment of |D|
-bytes takes 1 + ceil((|D| - L + 1) / 8) issue cycles without stalls (1 when
-|D| < L). A group that cannot be taken whole by the bank queues leaves its
+offsets 8c to 8c+7, up to the last window that is issued. So a segment of \|D\|
+bytes takes 1 + ceil((\|D\| - L + 1) / 8) issue cycles without stalls (1 when
+\|D\| < L). A group that cannot be taken whole by the bank queues leaves its
 rest for the next cycle, and each such cycle is a stall cycle. Lane latency is
 LAT, at most 12 cycles, counted from issue. Its origin is issue rather than
 the lane's input, because a byte waits in the segment buffer for its turn.

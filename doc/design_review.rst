@@ -1,0 +1,190 @@
+=============
+Design review
+=============
+
+The architecture of Barramundi-HPF was reviewed against the requirements before
+design work began. Each fault below was shown by a concrete case worked through
+the architecture step by step, and the architecture was then fixed. The fixes
+stand in "Barramundi-HPF specification", whose sections the table names. Rows
+DR-01 to DR-12 come from the first review, which took ordinary operation, then
+limits, errors and mode changes, then the budgets. Rows SR-1 to SR-5 come from a
+second review of the same architecture.
+
+Severity is high for a fault that loses, corrupts or stops records, erases the
+filter, or leaves the layout unbuildable. It is medium for a fault that misses
+a target or fails only in test, and whose fix lies in a parameter, a script or
+the test procedure. No fault was rated low. The state of each test and run is
+kept in "Review status".
+
+1. Faults
+=========
+
+The faults and their fixes are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-01
+     - With 128-byte segments at full load, segment A's last windows are still
+       in flight when segment C's first beat rewrites the descriptor of A's
+       buffer, so A's hits carry C's flow and sequence base. The record's lane
+       field had no source, since the four lanes share one netlist.
+     - high
+     - An eight-entry segment table, written at the start of each segment's
+       issue, whose index every window and probe carries (section 2.4).
+       ``hpf_merge`` writes the lane field from the granted port (section 2.2).
+     - ``hpf_top_tb +test=segtable``
+   * - DR-02
+     - With ``cand_ready`` low the candidate FIFO fills and a bank's hit waits,
+       but the two probes read in the cycles before still reach the bit test
+       and their hits have nowhere to go. A repeated anchor puts every hit in
+       one bank.
+     - high
+     - A three-entry hit buffer per bank. A bank pops its queue only when its
+       free entries outnumber its reads in flight (section 2.6).
+     - ``hpf_top_tb +test=backpressure``
+   * - DR-03
+     - A clear followed by a filter write: the clear was acknowledged once
+       ``clk`` took it, about 8 ns later, so the write reached the lanes 15 to
+       20 cycles into the 128-cycle sweep and was zeroed.
+     - high
+     - A clear is acknowledged only when the sweep has ended in all four
+       lanes, and no write or read-back starts while a lane is busy (section
+       2.7).
+     - ``hpf_top_tb +test=filter``
+   * - DR-04
+     - Flow 5 sends a 5-byte segment at sequence 1000 and the next at 1005 on
+       the following beat. The second first-beat read comes before the first
+       write-back, finds the old expected sequence, and does not splice, so the
+       windows at 998 to 1004 are never hashed.
+     - high
+     - A first-beat read waits while a write-back of the same flow is
+       outstanding, from that segment's own first-beat read until its write
+       (section 2.2).
+     - ``hpf_top_tb +test=splice``
+   * - DR-05
+     - ``hresetn`` alone after an odd number of commands resets the request
+       toggle, and the core side runs the reset value of the command on all
+       lanes. ``rst_n`` alone during a write resets the acknowledge side, and
+       the slave ends the write with OKAY although nothing was written.
+     - high
+     - Both sides of ``hpf_cdc`` are reset by the OR of both resets, each
+       synchronized into the other domain. A command that finds the core side
+       in reset ends with ERROR (section 4.4).
+     - ``hpf_top_tb +test=reset_core``, ``+test=reset_ahb``
+   * - DR-06
+     - Powered up with ``test_mode`` at 1, the ring counter keeps its power-up
+       state. 00000 gives no shift clock, 11111 holds every phase high, and
+       10000 gives a 2 ns high time with no hold margin at the lockup latches.
+     - medium
+     - The ring is also loaded with 11000 whenever its state is not a rotation
+       of 11000. Ten ``test_clk`` cycles precede the first shift (section 4.2).
+     - ring counter proof from all 32 states
+   * - DR-07
+     - In shift every SRAM sees its phase clock with enables from scan data.
+       A lane's 18 macros then draw about 20 pJ a shift edge, 10.1 mW over the
+       2 ns slot against 0.9 mW idle, so the shift-slot IR load was too low.
+     - medium
+     - Every SRAM wrapper holds chip enable and write enable low while
+       ``scan_en`` is 1. Capture is unchanged (section 3).
+     - scan shift simulation, which asserts no SRAM enable in shift
+   * - DR-08
+     - At depth 3 with one stall in four cycles, a 128-byte segment takes
+       17 / 0.75 = 22.67 cycles and four lanes carry 22.59 bytes a cycle, below
+       22.73. A 132-byte segment at L = 4 needs 17 issue groups, not 16.5.
+     - medium
+     - Depth 4 to 6, inside the requirements' 3 to 6. Swap and splice cost at
+       most one cycle per segment, and groups are counted whole (sections 9.1
+       and 10).
+     - ``hpf_top_tb +test=workload``, ``+test=lengths``
+   * - DR-09
+     - Bank pins lie on one edge. A rotated row of eight banks needs 172.8 um
+       of a 182 um lane. Unrotated rows of eight leave about 3 um of channel for
+       276 pins, and the two buffers stacked do not fit the 86.8 um band.
+     - high
+     - Banks unrotated in R0 and MY, four facing pairs a row, each pair with a
+       pin channel of at least 12 um onto the band. The buffers stand side by
+       side at the band's west end (section 7.1).
+     - first lane floorplan and placement, with its congestion map
+   * - DR-10
+     - The SRAM views need 50 ps of hold on every input at every corner. A
+       lane's 1,696 SRAM inputs then need two to five BUFx2 each, 247 to
+       618 um2 against a cap of about 392 um2.
+     - medium
+     - Each SRAM clock pin is clocked at least 40 ps ahead, at FF, of the
+       registers that drive it. The outline is sized with the hold-buffer
+       budget (sections 6.3 and 9.2).
+     - post-route hold repair at FF in all modes, with the hold-buffer share
+       and the SRAM clock advance checks
+   * - DR-11
+     - In a 570 um die, lane 3's north bank row lies 23 to 45 um beyond the
+       last VDD row and lane 0's south row below the first VSS row. Their
+       current flows one way, near 2.7% from SRAM power alone against 2.4%.
+     - high
+     - The die height and the column's place put every lane between bump rows
+       and columns of both rails, with top logic in bands beyond the outer
+       lanes (sections 7.2, 8.1 and 9.3).
+     - IR maps at both levels read at the column ends, and the IR sum
+   * - DR-12
+     - A 2,048-byte segment is written at 32 bytes a cycle and read at 8, so
+       its last byte waits about 192 cycles more than its first before issue.
+       No lane with two 2 KB buffers holds 12 cycles from its input for every
+       byte.
+     - high
+     - None for the requirement as worded. Latency is counted from window
+       issue and the buffer residency is bounded separately. The reading is an
+       open question on the requirements (section 11).
+     - ``hpf_top_tb +test=latency``
+   * - SR-1
+     - A segment-table entry is freed when its last probe has been tested,
+       while a hit still waits in a hit buffer under back-pressure. A new
+       segment takes the entry, and the waiting record carries its flow and
+       sequence.
+     - high
+     - An entry is freed only when its segment's issue has ended and every
+       probe has missed or had its record written, counted per entry (section
+       2.4).
+     - ``hpf_top_tb +test=segtable``
+   * - SR-2
+     - ``hresetn`` during a clear sweep clears the AHB side's view of it. The
+       next filter write is carried out while the sweep still runs, and the
+       sweep erases it.
+     - high
+     - The core side waits until all four lanes report idle before any filter
+       command. The lanes' busy state is not reset by ``hresetn`` (section
+       2.7).
+     - ``hpf_top_tb +test=reset_ahb``
+   * - SR-3
+     - A segment shorter than L gives no probe, so no last probe ever frees its
+       entry. Eight such segments fill the table and the lane stops for good.
+     - high
+     - An entry is freed at the end of its segment's issue when no probe is
+       outstanding, including when none was queued (section 2.4).
+     - ``hpf_top_tb +test=segtable``, with more than 32 such segments
+   * - SR-4
+     - A transfer whose address phase falls in the first cycle after
+       ``hresetn`` rises meets the slave's synchronized reset, still active,
+       and is lost without an error.
+     - medium
+     - Address-phase registers without reset capture it. The data phase waits
+       with ``ahb_hreadyout`` low until the internal reset ends, and the
+       transfer is then carried out (section 4.4).
+     - ``hpf_top_tb +test=reset_ahb``
+   * - SR-5
+     - The limit of 2.4% stands at each level. A lane at 2.0% from its pins and
+       a top at 1.5% to the lane pins both pass, while a lane cell sees 3.5%
+       from the bumps.
+     - medium
+     - Budgets of 1.4% inside the lane and 1.0% from the bumps to the lane
+       pins, set as tighter limits in each level's sign-off configuration. The
+       sum check is kept (section 8.2).
+     - IR runs at both levels, and the IR sum
+
+Later changes to the architecture are reviewed in the same way, and their
+faults are added to this table and to "Review status".
