@@ -250,7 +250,7 @@ Counter  Name         Counts
 0        WINDOWS      windows looked up
 1        STALLS       stall cycles: cycles in which issue is held by the crossbar
 2        CANDIDATES   records written to the lane's candidate FIFO
-3        ACTIVE       cycles in which the lane has a segment in issue
+3        ACTIVE       cycles in which a group waits at the crossbar (issue plus stall cycles)
 =======  ===========  =====================================================
 
 3.3 Command outcomes
@@ -387,15 +387,18 @@ in the table below.
 Name    Cycles  From, to
 ======  ======  =================================================================
 D       3       last beat accepted at ``seg_`` (idle lane), to the segment's splice cycle
-LAT     9       issue cycle of a window, to its record on ``cand_valid``
+LAT     7       issue cycle of a window, to its record on ``cand_valid``
 ======  ======  =================================================================
 
 A segment's issue is one splice cycle, which issues the windows that start in
 the tail, and then one cycle for each group of eight windows at segment byte
-offsets 8c to 8c+7, up to the last window that is issued. So a segment of \|D\|
-bytes takes 1 + ceil((\|D\| - L + 1) / 8) issue cycles without stalls (1 when
-\|D\| < L). A group that cannot be taken whole by the bank queues leaves its
-rest for the next cycle, and each such cycle is a stall cycle. Lane latency is
+offsets 8c to 8c+7, up to the last window that is issued. So a segment of
+\|D\| bytes takes 1 + ceil((\|D\| - L + 1) / 8) issue cycles without stalls (1
+when \|D\| < L). A segment whose issue starts with ``cfg_enable`` low is
+dropped in one cycle and takes no issue cycle. A group that cannot be taken
+whole by the bank queues leaves its rest for the next cycle, and each such
+cycle is a stall cycle. A cycle in which issue waits for a free segment-table
+entry or for room in the candidate FIFO is not a stall cycle. Lane latency is
 LAT, at most 12 cycles, counted from issue. Its origin is issue rather than
 the lane's input, because a byte waits in the segment buffer for its turn.
 Without stalls a byte is issued at most 581 cycles after its beat is accepted

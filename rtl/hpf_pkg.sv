@@ -10,6 +10,18 @@ package hpf_pkg;
   localparam int HPF_WINDOWS = 8;
   localparam int HPF_SEGTAB  = 8;
 
+  // Lane queues and buffers
+  localparam int HPF_HITDEPTH  = 3;
+  localparam int HPF_CANDDEPTH = 4;
+
+  // Lane probe and hit layouts
+  // A probe holds entry, offset, word and bits A, B and C, first field highest.
+  // A hit holds entry, offset, word and bit A.
+  localparam int ENTRY_BITS  = 3;
+  localparam int OFFSET_BITS = 12;
+  localparam int PROBE_BITS  = 40;
+  localparam int HIT_BITS    = 28;
+
   // Candidate record fields
   localparam int REC_FLOW_LSB    = 52;
   localparam int REC_SEQ_LSB     = 20;

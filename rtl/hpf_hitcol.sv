@@ -1,0 +1,216 @@
+// ============================================================================
+// hpf_hitcol.sv : hit buffers, record assembly and candidate FIFO
+// ============================================================================
+module hpf_hitcol
+  import hpf_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic                                     scan_en,
+
+  input  logic [HPF_BANKS-1:0]                     hit_valid,
+  input  logic [HPF_BANKS-1:0][HIT_BITS-1:0]       hit_data,
+  output logic [HPF_BANKS-1:0][HPF_HITDEPTH:1]     hit_free,
+
+  input  logic [HPF_SEGTAB-1:0][11:0]              entry_flow,
+  input  logic [HPF_SEGTAB-1:0][31:0]              entry_seq,
+  output logic                                     record_valid,
+  output logic [ENTRY_BITS-1:0]                    record_entry,
+
+  output logic                                     cand_valid,
+  input  logic                                     cand_ready,
+  output logic [63:0]                              cand_data
+);
+
+  localparam int DEPTH = HPF_CANDDEPTH;
+
+  logic [HPF_BANKS-1:0]                        head_valid;
+  logic [HPF_BANKS-1:0][HIT_BITS-1:0]          head_data;
+  logic [HPF_BANKS-1:0]                        request;
+  logic [HPF_BANKS-1:0]                        upper_mask;
+  logic [HPF_BANKS-1:0]                        upper_request;
+  logic [HPF_BANKS-1:0]                        grant;
+  logic [HPF_BANKS-1:0]                        grant_pool;
+  logic [3:0]                                  grant_bank;
+  logic [HIT_BITS-1:0]                         grant_hit;
+  logic [3:0]                                  last_bank;
+  logic                                        record_credit;
+  logic                                        collect_load;
+  logic                                        collect_valid;
+  logic [3:0]                                  collect_bank;
+  logic [HIT_BITS-1:0]                         collect_hit;
+  logic                                        collect_clk;
+
+  logic [OFFSET_BITS-1:0]                      offset;
+  logic [6:0]                                  word;
+  logic [5:0]                                  bit_a;
+  logic [31:0]                                 seq;
+  logic [63:0]                                 record;
+
+  logic [DEPTH-1:0]                            fifo_valid;
+  logic [DEPTH-1:0][63:0]                      fifo_data;
+  logic [DEPTH-1:0]                            fifo_kept;
+  logic [DEPTH-1:0][63:0]                      fifo_shift;
+  logic [DEPTH-1:0]                            fifo_write;
+  logic [DEPTH-1:0]                            fifo_load;
+  logic [DEPTH-1:0]                            fifo_clk;
+  logic [2:0]                                  fifo_used;
+  logic                                        ready_q;
+  logic                                        shown_q;
+  logic                                        taken;
+
+  // Hit buffers
+  for (genvar b = 0; b < HPF_BANKS; b++) begin : gen_hitbuf
+    hpf_hitbuf u_hitbuf (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (hit_valid[b]),
+      .push_data  (hit_data[b]),
+      .pop        (grant[b]),
+      .head_valid (head_valid[b]),
+      .head_data  (head_data[b]),
+      .free       (hit_free[b])
+    );
+  end
+
+  // A hit leaves its buffer only when the FIFO has room for its record.
+  always_comb begin
+    fifo_used = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      fifo_used = fifo_used + {2'b00, fifo_valid[i]};
+    end
+  end
+
+  assign record_credit = (3'(DEPTH) - fifo_used) > {2'b00, collect_valid};
+  assign request       = head_valid & {HPF_BANKS{record_credit}};
+
+  // Round-robin arbiter
+  always_comb begin
+    for (int b = 0; b < HPF_BANKS; b++) begin
+      upper_mask[b] = 4'(b) > last_bank;
+    end
+  end
+
+  assign upper_request = request & upper_mask;
+  assign grant_pool    = (|upper_request) ? upper_request : request;
+  assign grant         = grant_pool & (~grant_pool + 1'b1);
+
+  always_comb begin
+    grant_bank = '0;
+    grant_hit  = '0;
+    for (int b = 0; b < HPF_BANKS; b++) begin
+      grant_bank = grant_bank | ({4{grant[b]}} & 4'(b));
+      grant_hit  = grant_hit | ({HIT_BITS{grant[b]}} & head_data[b]);
+    end
+  end
+
+  assign collect_load = |request;
+
+  // Collect stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collect_valid <= 1'b0;
+      last_bank     <= '0;
+    end else begin
+      collect_valid <= collect_load;
+      if (collect_load) begin
+        last_bank <= grant_bank;
+      end
+    end
+  end
+
+  hpf_clkgate u_collect_gate (
+    .clk     (clk),
+    .enable  (collect_load),
+    .test_en (scan_en),
+    .gclk    (collect_clk)
+  );
+
+  always_ff @(posedge collect_clk) begin
+    collect_bank <= grant_bank;
+    collect_hit  <= grant_hit;
+  end
+
+  // Record assembly
+  assign record_entry = collect_hit[HIT_BITS-1:HIT_BITS-ENTRY_BITS];
+  assign offset       = collect_hit[24:13];
+  assign word         = collect_hit[12:6];
+  assign bit_a        = collect_hit[5:0];
+  assign seq          = entry_seq[record_entry] + {{(32-OFFSET_BITS){offset[OFFSET_BITS-1]}}, offset};
+  assign record       = {entry_flow[record_entry], seq, 2'b00, collect_bank, word, bit_a, offset[OFFSET_BITS-1]};
+  assign record_valid = collect_valid;
+
+  // cand_ready lands in a register, so a record taken in one cycle
+  // leaves the FIFO in the next and the output skips over it meanwhile.
+  always_ff @(posedge clk) begin
+    ready_q <= cand_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shown_q <= 1'b0;
+    end else begin
+      shown_q <= cand_valid;
+    end
+  end
+
+  assign taken      = shown_q & ready_q;
+  assign cand_valid = taken ? fifo_valid[1] : fifo_valid[0];
+  assign cand_data  = taken ? fifo_data[1] : fifo_data[0];
+
+  // Shift out the taken record
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i == DEPTH - 1) begin
+        fifo_kept[i]  = ~taken & fifo_valid[i];
+        fifo_shift[i] = fifo_data[i];
+      end else begin
+        fifo_kept[i]  = taken ? fifo_valid[i+1] : fifo_valid[i];
+        fifo_shift[i] = taken ? fifo_data[i+1] : fifo_data[i];
+      end
+    end
+  end
+
+  // Write the new record
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i == 0) begin
+        fifo_write[i] = record_valid & ~fifo_kept[i];
+      end else begin
+        fifo_write[i] = record_valid & ~fifo_kept[i] & fifo_kept[i-1];
+      end
+      if (i == DEPTH - 1) begin
+        fifo_load[i] = fifo_write[i];
+      end else begin
+        fifo_load[i] = fifo_write[i] | (taken & fifo_valid[i+1]);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_fifo
+    logic [63:0] data_q;
+
+    hpf_clkgate u_gate (
+      .clk     (clk),
+      .enable  (fifo_load[i]),
+      .test_en (scan_en),
+      .gclk    (fifo_clk[i])
+    );
+
+    always_ff @(posedge fifo_clk[i]) begin
+      data_q <= fifo_write[i] ? record : fifo_shift[i];
+    end
+
+    assign fifo_data[i] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_valid <= '0;
+    end else begin
+      fifo_valid <= fifo_kept | fifo_write;
+    end
+  end
+
+endmodule
