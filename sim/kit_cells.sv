@@ -42,3 +42,11 @@ module AO22x2_ASAP7_75t_R (
 );
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
+
+module AND2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+  assign Y = A & B;
+endmodule
