@@ -1,0 +1,86 @@
+# ============================================================================
+# hpf_top.func.sdc : top constraints in functional mode
+# ============================================================================
+
+# Clocks
+create_clock -name clk  -period 909  [get_ports clk]
+create_clock -name hclk -period 1818 [get_ports hclk]
+set_clock_uncertainty -setup 27.3 [get_clocks clk]
+set_clock_uncertainty -setup 54.5 [get_clocks hclk]
+set_clock_uncertainty -hold  8.0  [get_clocks {clk hclk}]
+
+# Mode
+# Test mode and scan enable are low in functional mode, as the mode table
+# gives them, so every clock mux passes clk or hclk.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The tester holds test_clk low in functional mode. The ring counter on it
+# is loaded with 11000 while test_mode is low and clocks nothing here.
+set_case_analysis 0 [get_ports test_clk]
+
+# Drivers
+# BUFx4 of the flow's primary threshold flavour (L), on the clock ports too.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+source constraints/hpf_top.common.sdc
+source /opt/signoff/sdc.tcl
+
+# Crossings between clk and hclk
+# The two clocks are asynchronous. The command handshake carries toggles
+# through two-flop synchronizers and holds its data stable until the
+# synchronized toggle qualifies it, so each crossing is bounded to one clk
+# period rather than timed against a phase relation that does not exist.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+
+# Hold has no meaning between asynchronous clocks. The bound above stays.
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Asynchronous resets
+# rst_n and hresetn reach only the first stages of their synchronizers here,
+# since test_mode low deselects the bypass. Each port's path is bounded to
+# one clk period, so that its delay stays short and known.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+
+# A reset port has no clock, so it has no hold relation to the
+# synchronizer that samples it. The bound above stays.
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# Ingress stream
+set core_clock [at_mean_arrival clk]
+set ingress_inputs  [get_ports -filter "direction == input"  in_*]
+set ingress_outputs [get_ports -filter "direction == output" in_*]
+set_input_delay  {*}$core_clock -max 590 $ingress_inputs
+set_input_delay  {*}$core_clock -min 0   $ingress_inputs
+set_output_delay {*}$core_clock -max 590 $ingress_outputs
+set_output_delay {*}$core_clock -min 0   $ingress_outputs
+
+# Candidate stream
+set candidate_inputs  [get_ports -filter "direction == input"  cand_*]
+set candidate_outputs [get_ports -filter "direction == output" cand_*]
+set_input_delay  {*}$core_clock -max 410 $candidate_inputs
+set_input_delay  {*}$core_clock -min 0   $candidate_inputs
+set_output_delay {*}$core_clock -max 410 $candidate_outputs
+set_output_delay {*}$core_clock -min 0   $candidate_outputs
+
+# AHB-Lite slave
+# 40% of the hclk period (1,818 ps) is 727.2 ps.
+set bus_clock [at_mean_arrival hclk]
+set bus_inputs  [get_ports -filter "direction == input"  ahb_*]
+set bus_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay  {*}$bus_clock -max 727.2 $bus_inputs
+set_input_delay  {*}$bus_clock -min 0     $bus_inputs
+set_output_delay {*}$bus_clock -max 727.2 $bus_outputs
+set_output_delay {*}$bus_clock -min 0     $bus_outputs
+
+# Scan ports
+# Chains carry no data in functional mode, but their paths exist. scan_in
+# feeds lane 0 (on clk here) and arrives by 545 ps, which leaves 173 ps of
+# route ahead of the lane's own scan_in budget of 718 ps. scan_out leaves
+# the top's last chain segment with the same 545 ps outside.
+set_input_delay  {*}$core_clock -max 545 [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 545 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]

@@ -1,0 +1,55 @@
+# ============================================================================
+# hpf_top.shift.sdc : top constraints in scan shift mode
+# ============================================================================
+
+# Test clock
+create_clock -name test_clk -period 2000 [get_ports test_clk]
+set_clock_uncertainty -setup 60.0 [get_clocks test_clk]
+set_clock_uncertainty -hold  8.0  [get_clocks test_clk]
+
+# Shift clocks
+# Each phase is the AND gate after its ring register. Phase k rises at 2k ns
+# and falls at 2k + 4 ns in a 10 ns period, on test_clk edges 1 + 2k,
+# 5 + 2k and 11 + 2k. Phases 0 to 3 clock lanes 0 to 3, phase 4 the top.
+foreach phase {0 1 2 3 4} {
+  set edges [list [expr {1 + 2 * $phase}] [expr {5 + 2 * $phase}] [expr {11 + 2 * $phase}]]
+  create_generated_clock -name shift_clk$phase -source [get_ports test_clk] -edges $edges \
+    [get_pins u_testclk.u_phase$phase/Y]
+}
+set_clock_uncertainty -setup 300.0 [get_clocks shift_clk*]
+set_clock_uncertainty -hold  8.0   [get_clocks shift_clk*]
+
+# Mode
+# Test mode and scan enable are high in shift mode, as the mode table gives
+# them, so every clock mux passes its shift phase.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers
+# BUFx4 of the flow's primary threshold flavour (L), on the clock ports too.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+source constraints/hpf_top.common.sdc
+source /opt/signoff/sdc.tcl
+
+# Test port budgets
+# The tester places each input edge and output strobe within 1 ns of the
+# phase that launches or captures it. scan_in feeds lane 0 on shift_clk0.
+# Every other port meets a top register on shift_clk4, and rst_n also feeds
+# the lanes' reset registers on phases 0 to 3. Lane 0's takes it 2 ns after
+# shift_clk4 rises, which leaves 0.7 ns after the 1 ns budget and the 0.3 ns
+# uncertainty.
+set lane0_clock  [at_mean_arrival shift_clk0]
+set top_clock    [at_mean_arrival shift_clk4]
+set test_inputs  [get_ports -filter "direction == input"  {in_* cand_* ahb_* rst_n hresetn}]
+set test_outputs [get_ports -filter "direction == output" {in_* cand_* ahb_*}]
+
+set_input_delay  {*}$lane0_clock -max 1000 [get_ports scan_in*]
+set_input_delay  {*}$lane0_clock -min 0    [get_ports scan_in*]
+set_output_delay {*}$top_clock   -max 1000 [get_ports scan_out*]
+set_output_delay {*}$top_clock   -min 0    [get_ports scan_out*]
+
+set_input_delay  {*}$top_clock -max 1000 $test_inputs
+set_input_delay  {*}$top_clock -min 0    $test_inputs
+set_output_delay {*}$top_clock -max 1000 $test_outputs
+set_output_delay {*}$top_clock -min 0    $test_outputs
