@@ -54,7 +54,6 @@ module hpf_hitcol
   logic [DEPTH-1:0]                            fifo_write;
   logic [DEPTH-1:0]                            fifo_load;
   logic [DEPTH-1:0]                            fifo_clk;
-  logic [2:0]                                  fifo_used;
   logic                                        ready_q;
   logic                                        shown_q;
   logic                                        taken;
@@ -74,15 +73,10 @@ module hpf_hitcol
     );
   end
 
-  // A hit leaves its buffer only when the FIFO has room for its record.
-  always_comb begin
-    fifo_used = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      fifo_used = fifo_used + {2'b00, fifo_valid[i]};
-    end
-  end
-
-  assign record_credit = (3'(DEPTH) - fifo_used) > {2'b00, collect_valid};
+  // A hit leaves its buffer only when the FIFO has two free entries, one for
+  // the record in the collect stage and one for this hit. The FIFO fills from
+  // entry 0 upwards, so that is one register bit and the arbiter starts early.
+  assign record_credit = ~fifo_valid[DEPTH-2];
   assign request       = head_valid & {HPF_BANKS{record_credit}};
 
   // Round-robin arbiter
