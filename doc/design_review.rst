@@ -39,7 +39,8 @@ The faults and their fixes are given in the table below.
      - An eight-entry segment table, written at the start of each segment's
        issue, whose index every window and probe carries (section 2.4).
        ``hpf_merge`` writes the lane field from the granted port (section 2.2).
-     - ``hpf_top_tb +test=segtable``
+     - ``hpf_lane_tb +test=reuse``, and the lane field in the
+       ``hpf_top_tb`` runs
    * - DR-02
      - With ``cand_ready`` low the candidate FIFO fills and a bank's hit waits,
        but the two probes read in the cycles before still reach the bit test
@@ -48,7 +49,7 @@ The faults and their fixes are given in the table below.
      - high
      - A three-entry hit buffer per bank. A bank pops its queue only when its
        free entries outnumber its reads in flight (section 2.6).
-     - ``hpf_top_tb +test=backpressure``
+     - ``hpf_lane_tb +test=backpressure``, ``hpf_top_tb +test=backpressure``
    * - DR-03
      - A clear followed by a filter write: the clear was acknowledged once
        ``clk`` took it, about 8 ns later, so the write reached the lanes 15 to
@@ -57,7 +58,7 @@ The faults and their fixes are given in the table below.
      - A clear is acknowledged only when the sweep has ended in all four
        lanes, and no write or read-back starts while a lane is busy (section
        2.7).
-     - ``hpf_top_tb +test=filter``
+     - ``hpf_lane_tb +test=config``, ``hpf_top_tb +test=config``
    * - DR-04
      - Flow 5 sends a 5-byte segment at sequence 1000 and the next at 1005 on
        the following beat. The second first-beat read comes before the first
@@ -77,7 +78,7 @@ The faults and their fixes are given in the table below.
      - Both sides of ``hpf_cdc`` are reset by the OR of both resets, each
        synchronized into the other domain. A command that finds the core side
        in reset ends with ERROR (section 4.4).
-     - ``hpf_top_tb +test=reset_core``, ``+test=reset_ahb``
+     - ``hpf_top_tb +test=core_reset``, ``+test=ahb_reset``
    * - DR-06
      - Powered up with ``test_mode`` at 1, the ring counter keeps its power-up
        state. 00000 gives no shift clock, 11111 holds every phase high, and
@@ -85,7 +86,7 @@ The faults and their fixes are given in the table below.
      - medium
      - The ring is also loaded with 11000 whenever its state is not a rotation
        of 11000. Ten ``test_clk`` cycles precede the first shift (section 4.2).
-     - ring counter proof from all 32 states
+     - ring counter proof from all 32 states, ``hpf_top_tb +test=scan``
    * - DR-07
      - In shift every SRAM sees its phase clock with enables from scan data.
        A lane's 18 macros then draw about 20 pJ a shift edge, 10.1 mW over the
@@ -111,7 +112,8 @@ The faults and their fixes are given in the table below.
      - Banks unrotated in R0 and MY, four facing pairs a row, each pair with a
        pin channel of at least 12 um onto the band. The buffers stand side by
        side at the band's west end (section 7.1).
-     - first lane floorplan and placement, with its congestion map
+     - runs lane-01 to lane-03, then the routed lane's
+       congestion
    * - DR-10
      - The SRAM views need 50 ps of hold on every input at every corner. A
        lane's 1,696 SRAM inputs then need two to five BUFx2 each, 247 to
@@ -140,7 +142,7 @@ The faults and their fixes are given in the table below.
      - None for the requirement as worded. Latency is counted from window
        issue and the buffer residency is bounded separately. The reading is an
        open question on the requirements (section 11).
-     - ``hpf_top_tb +test=latency``
+     - ``hpf_lane_tb +test=latency``, ``hpf_top_tb +test=latency``
    * - SR-1
      - A segment-table entry is freed when its last probe has been tested,
        while a hit still waits in a hit buffer under back-pressure. A new
@@ -150,7 +152,7 @@ The faults and their fixes are given in the table below.
      - An entry is freed only when its segment's issue has ended and every
        probe has missed or had its record written, counted per entry (section
        2.4).
-     - ``hpf_top_tb +test=segtable``
+     - ``hpf_lane_tb +test=reuse``
    * - SR-2
      - ``hresetn`` during a clear sweep clears the AHB side's view of it. The
        next filter write is carried out while the sweep still runs, and the
@@ -159,14 +161,14 @@ The faults and their fixes are given in the table below.
      - The core side waits until all four lanes report idle before any filter
        command. The lanes' busy state is not reset by ``hresetn`` (section
        2.7).
-     - ``hpf_top_tb +test=reset_ahb``
+     - ``hpf_top_tb +test=ahb_reset``
    * - SR-3
      - A segment shorter than L gives no probe, so no last probe ever frees its
        entry. Eight such segments fill the table and the lane stops for good.
      - high
      - An entry is freed at the end of its segment's issue when no probe is
        outstanding, including when none was queued (section 2.4).
-     - ``hpf_top_tb +test=segtable``, with more than 32 such segments
+     - ``hpf_lane_tb +test=short``, with more than 32 such segments
    * - SR-4
      - A transfer whose address phase falls in the first cycle after
        ``hresetn`` rises meets the slave's synchronized reset, still active,
@@ -175,15 +177,16 @@ The faults and their fixes are given in the table below.
      - Address-phase registers without reset capture it. The data phase waits
        with ``ahb_hreadyout`` low until the internal reset ends, and the
        transfer is then carried out (section 4.4).
-     - ``hpf_top_tb +test=reset_ahb``
+     - ``hpf_top_tb +test=ahb_reset``
    * - SR-5
      - The limit of 2.4% stands at each level. A lane at 2.0% from its pins and
        a top at 1.5% to the lane pins both pass, while a lane cell sees 3.5%
        from the bumps.
      - medium
      - Budgets of 1.4% inside the lane and 1.0% from the bumps to the lane
-       pins, set as tighter limits in each level's sign-off configuration. The
-       sum check is kept (section 8.2).
+       pins, held by the project's IR sum script for every lane copy and rail.
+       Sign-off cannot tighten the locked 2.4% of a level, so each level's own
+       IR check holds 2.4% only (section 8.2).
      - IR runs at both levels, and the IR sum
 
 Later changes to the architecture are reviewed in the same way, and their

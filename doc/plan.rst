@@ -9,8 +9,8 @@ reassembled payload for the anchor prefixes of up to 4,096 signatures. Every
 window of a flow's byte stream is hashed once, including the windows that span
 two segments, and is looked up in a blocked Bloom filter. Each window that hits
 leaves as a 64-bit candidate record, which the verifier checks exactly. The
-block holds about 119,000 placed cells and 76 SRAM macros, and its scan chains
-shift on five staggered clocks.
+block holds 76 SRAM macros and about 222,000 standard cells at synthesis
+(section 1.1), and its scan chains shift on five staggered clocks.
 
 What is seen at the ports and registers is stated in "Barramundi-HPF ports,
 registers and timing", and this specification does not repeat it. The
@@ -19,9 +19,11 @@ hash-and-AND lookup and the masking of a window to a programmed length follow
 Wiatr), sections 2.1 and 2.2. The pipelined hash follows its section 3.
 
 Every figure in this specification is a target of the requirements, a value
-from the kit's views, the result of the arithmetic shown with it, or an
-estimate, which is marked. No figure here comes from a run yet. Measured
-figures go into the run table with the run that made them.
+from the kit's views, the result of the arithmetic shown with it, a measured
+figure with the run that gave it, or an estimate, which is marked. The
+implementation runs lane-01 to lane-03 and top-01 to top-03 are recorded
+under ``runs/``. Bench, coverage and mutant figures come from sign-off runs,
+named by the commit that they ran on.
 
 
 1. Levels and requirements
@@ -32,19 +34,33 @@ figures go into the run table with the run that made them.
 
 The design has two levels, given in the table below. The lane is the hardened
 partition. It is placed four times from one netlist, so a lane has no index of
-its own.
+its own. Cell counts are as synthesis reports them, with each macro and each
+lane instance counted as one cell.
 
 ========  ============  ============================  =====================  ====================================
-Level     Module        Instances                     Cells (estimate)       Macros
+Level     Module        Instances                     Cells at synthesis     Macros
 ========  ============  ============================  =====================  ====================================
-lane      ``hpf_lane``  ``u_lane0`` to ``u_lane3``    26,000 each            2 x fakeram7_64x256,
+lane      ``hpf_lane``  ``u_lane0`` to ``u_lane3``    52,909 each            2 x fakeram7_64x256,
                                                                              16 x fakeram7_128x64
-top       ``hpf_top``   1                             15,000 of its own      4 x fakeram7_2048x39, 4 lanes
+top       ``hpf_top``   1                             10,917                 4 x fakeram7_2048x39, 4 lanes
 ========  ============  ============================  =====================  ====================================
 
-The block totals 4 x 26,000 + 15,000 = 119,000 cells and 4 x 18 + 4 = 76
-macros. The specification's size limits are 52,000 cells for the lane and
-30,000 for the top's own logic, twice the estimates.
+The lane's count is of the RTL of commit ``272a405`` (run lane-03) and the
+top's of commit ``1695b32`` (run top-01). So the lane has 52,891 standard
+cells, 9,206 of them flip-flops, and the top has 10,909 standard cells of its
+own, 3,260 of them flip-flops. The block totals 4 x 52,891 + 10,909 = 222,473
+standard cells at synthesis and 4 x 18 + 4 = 76 macros. Placed, the lane has
+53,562 standard cells besides its taps (run lane-03) and the top 13,041 of its
+own (run top-01).
+
+The requirements estimated about 26,000 cells a lane, 15,000 at the top and
+119,000 in the block. The lane's first synthesis at the planned queue depth
+of 4 gave twice the lane's estimate (section 10). As section 10 provides, the
+planned size is corrected to the measured one, and the function stays as it
+is. The specification's limits give the lane 52,000 cells and the top 30,000,
+twice the estimates. The sign-off size check allows 1.5 times these counts,
+78,000 and 45,000 cells, so the lane's 52,909 cells and the top's 10,917 lie
+within it.
 
 1.2 Requirements
 ----------------
@@ -203,33 +219,59 @@ The top's units are given in the table below.
    * - Unit
      - Function
    * - ``hpf_ingress``
-     - Drives a registered ``in_ready`` and holds a two-entry skid buffer on
-       ``in_``. Every input lands in a register before any other logic.
+     - Lands every input in a port register before any other logic, and holds
+       a two-entry skid buffer behind it. Drives a registered ``in_ready`` that
+       leaves room for the beat in the port register and one more. The oldest
+       beat, from the buffer or straight from the port register, stands at the
+       head. A first beat leaves the head only when a lane is free and the tail
+       store may read its flow's entry.
    * - ``hpf_tailstore``
-     - Holds four ``hpf_sram_2048x39`` in two pairs. ``in_flow[0]`` selects the pair
-       and ``in_flow[11:1]`` the row. An entry holds valid, length [2:0],
-       expected sequence [15:0] and tail [55:0], 76 of the pair's 78 bits.
-       A first-beat read is made only while no write-back for the same flow is
-       outstanding. A write-back is outstanding from its own segment's
-       first-beat read until the entry has been written. A write-back and a
-       first-beat read of the same pair in one cycle: the write goes first.
-       After each core reset a sweep writes all 2,048 rows invalid in both
-       pairs at once, with ``in_ready`` low.
+     - Holds four ``hpf_sram_2048x39`` in two pairs. ``in_flow[0]`` selects the
+       pair and ``in_flow[11:1]`` the row. An entry holds valid, length [2:0],
+       expected sequence [15:0] and tail [55:0], 76 of the pair's 78 bits. The
+       first beat at the head reads its entry in that cycle whether it is taken
+       or not, which keeps the hold decision off the SRAM enables. The read
+       data is registered, and the splice is decided two cycles after the read.
+       The new entry is built in two more stages, and the write-back register
+       presents it to the SRAM four cycles after the segment's last beat leaves
+       the head. A first-beat read is held while the head's flow equals the
+       flow of a beat in either of the two stages behind the head or of a last
+       beat in the third. A write-back in its register holds a first-beat read
+       of the same pair, and the write goes first. So at most four write-backs
+       are outstanding. After each core reset a sweep writes all 2,048 rows
+       invalid in both pairs at once, with ``in_ready`` low.
    * - ``hpf_dispatch``
-     - Gives each whole segment to a lane whose fill buffer is free, round robin
-       among the free lanes. A segment whose flow has a write-back pending is
-       held until it is done.
+     - Chooses the lane for a segment while its first beat stands at the head,
+       round robin among the free lanes. A lane is free when its registered
+       ``seg_ready`` is high and it holds no reservation. A reservation is set
+       when a segment's first beat is taken and cleared two cycles after the
+       segment's last beat has been on the lane's ``seg_`` port, when the
+       registered ``seg_ready`` shows that beat. The lane keeps ``seg_ready``
+       high to the segment's last beat, so the beats follow without a stall.
+       The beat, its tail and the lane choice pass through stages matched to
+       the tail store into the ``seg_`` port register, which drives one bus to
+       all four lanes and one ``seg_valid`` to each.
    * - ``hpf_merge``
-     - Takes records from the four lanes' ``cand_`` ports by round robin into
-       one registered output with a skid buffer. It writes the record's lane field [19:18]
-       from the index of the port that it granted.
+     - Takes records from the four lanes' ``cand_`` ports into a two-entry
+       buffer per lane, whose ``cand_ready`` to the lane is a register. Picks
+       one buffer a cycle by round robin into the next-record register, and
+       writes the record's lane field [19:18] from the index of the granted
+       lane. ``cand_ready`` lands in a register first, so ``cand_valid`` and
+       ``cand_data`` come from a 2:1 multiplexer of the current and the next
+       record, steered by the registered ``cand_ready``.
    * - ``hpf_ahb``
      - Is the 32-bit AHB-Lite slave, with the register map of "Barramundi-HPF
-       ports, registers and timing", section 3. Local registers answer with no wait
-       state. Commands to the core side hold ``ahb_hreadyout`` low until done.
+       ports, registers and timing", section 3. Its port registers have no
+       reset and capture the bus in every cycle (section 4.4). Local registers
+       answer with no wait state. A command write is checked in the first
+       cycle of its data phase and then waits for the core side, with the
+       timing of "Barramundi-HPF ports, registers and timing", section 3.1.
    * - ``hpf_cdc``
      - Carries commands from ``hclk`` to ``clk`` by a toggle handshake (section
-       4.5). It broadcasts filter writes and clears to all four lanes.
+       4.5). Its command engine on ``clk`` applies a CTRL command at once. It
+       sends a filter command only when every lane is idle, a filter write or
+       clear to all four lanes and a read to the lane named, and acknowledges
+       the command when every lane is idle again (section 2.7).
    * - ``hpf_testclk``
      - Holds the ring counter on ``test_clk`` and the five shift-clock gates
        (section 4.2).
@@ -239,78 +281,117 @@ The top's units are given in the table below.
 
 Data flows west to east through the lane: segment input, segment buffers,
 window issue, hash, crossbar, bank queues, banks, hit collection and candidate
-output. ``hpf_segbuf`` fills one buffer at one beat (32 bytes) a cycle from
-``seg_`` and drains the other at 8 bytes a cycle, one 32-byte word every four
-cycles. Each buffer has a fill descriptor with the flow, the sequence number,
-the length and the tail. The buffers swap when the last beat has been written
-and the other buffer's issue has ended. An idle lane reaches a segment's splice
-cycle three cycles after its last beat is accepted. One cycle lands the beat in
-the input register, one writes it and swaps, and one reads the first word.
+output. Every lane input lands in a register before any other logic.
+``hpf_segbuf`` writes one beat (32 bytes) a cycle into the buffer that is
+filling, and reads the other buffer one 32-byte row at a time into its read
+register. The buffers are filled, issued and read in strict alternation. Each
+buffer has a fill descriptor with the flow, the sequence number of the
+segment's first byte, the tail, the tail length, the length and the first 23
+bytes of the segment.
 
-The stages of one window are given in the table below, counted from its issue
-cycle. ``cand_valid`` rises in cycle 9, which is the latency LAT of
-"Barramundi-HPF ports, registers and timing", section 6.1.
+``hpf_window`` forms one group a cycle. A group is 15 consecutive bytes of the
+spliced stream and holds the eight windows that start in its first eight
+bytes. The splice group comes from the descriptor's tail and first bytes.
+Groups 0 and 1 also come from the descriptor's 23 bytes, so the splice cycle
+and the first two groups need no read of the buffer RAM. By the time group 2
+is formed, the buffer's first row has been read and stands in the window
+unit's current-row register. Later groups come from the current row and, for
+the last group of a row, from the next row in the buffer's read register.
 
-=====  ==============  =======================================================  ===========================
-Cycle  Unit            Work                                                     Result held in
-=====  ==============  =======================================================  ===========================
-0      ``hpf_window``  selects eight windows at offsets 8c to 8c+7 from two     window register
-                       32-byte words, zeroes bytes L to 7, marks windows
-                       outside tail plus segment invalid, tags each window
-                       with its segment-table entry and position
-1      ``hpf_hash``    CRC-32C of each masked window                            hash register
-2      ``hpf_xbar``    accepts windows against the banks' free slots and        bank queue entries
-                       writes them through 8-to-1 slot multiplexers
-3      ``hpf_bankq``   pops the head when the bank's credit allows              SRAM input register
-4      ``hpf_bank``    reads the filter word (218 ps clock-to-output)           read register
-5      ``hpf_bank``    selects bits A, B and C (three 64:1) and ANDs them       hit register
-6      ``hpf_hitcol``  writes a hit into the bank's hit buffer and counts a     hit buffer
-                       miss back to its entry
-7      ``hpf_hitcol``  picks one of 16 hit buffers by round robin and forms     candidate FIFO
-                       the record
-8      ``hpf_hitcol``  moves the FIFO head to the output register               ``cand_`` register
-9      port            record on ``cand_valid``
-=====  ==============  =======================================================  ===========================
+An idle lane reaches a segment's splice cycle three cycles after its last beat
+is accepted at ``seg_`` (D). In the first cycle the beat stands in the input
+register and is written to the buffer. In the second the descriptor is valid
+and the splice group is formed. In the third the splice group stands in the
+window register. The next segment's splice group is formed in the cycle after
+the previous segment's last group, when the next segment is buffered and a
+segment-table entry is free. So segments in a busy lane follow each other
+without an idle cycle.
+
+The window and hash registers advance together, and only once the crossbar
+has taken every window of the group in the hash register. So a stall holds
+both. The
+stages of one group are given in the table below. Cycle 0 is the issue cycle,
+in which the group stands in the window register. ``cand_valid`` rises in
+cycle 7, which is the latency LAT of "Barramundi-HPF ports, registers and
+timing", section 6.1.
+
+=====  ================  ====================================================  ======================
+Cycle  Unit              Work                                                  Result held in
+=====  ================  ====================================================  ======================
+-1     ``hpf_window``    forms the group from the descriptor or the current    window register
+                         row, marks the windows that lie inside tail plus
+                         segment, and tags it with its segment-table entry
+                         and group number
+0      ``hpf_window``,   zeroes bytes L to 7 of each window, and computes      hash register
+       ``hpf_hash``      CRC-32C of each masked window in XOR trees
+1      ``hpf_xbar``,     accepts windows against the banks' free slots and     bank queue slots
+       ``hpf_bankq``     writes them through 8-to-1 slot multiplexers
+2      ``hpf_bankq``,    pops the queue head when the bank's hit credit        SRAM
+       ``hpf_bank``      allows, and presents its word address to the SRAM
+3      ``hpf_bank``      reads the filter word (218 ps clock-to-output)        word register, probe
+                                                                               register
+4      ``hpf_bank``      selects bits A, B and C (three 64:1) and ANDs them.   hit buffer
+                         A hit enters the bank's ``hpf_hitbuf``, and a miss
+                         retires its probe at the segment table
+5      ``hpf_hitcol``    picks one of 16 hit buffers by round robin, when      collect register
+                         the record credit allows
+6      ``hpf_hitcol``    forms the record from the hit and its                 candidate FIFO
+                         segment-table entry
+7      port              record on ``cand_valid``
+=====  ================  ====================================================  ======================
 
 The splice cycle issues only the windows that start in the last L-1 tail
-bytes. Each further cycle issues one group of eight windows. So a segment of
-N bytes takes 1 + ceil((N - L + 1) / 8) issue cycles without stalls, and one
-cycle when N is less than L. A segment's issue reads the anchor length and
-the lookup enable once, at its start, and keeps them to its end.
+bytes. Each further cycle issues one group of eight windows at segment offsets
+8c to 8c+7. So a segment of N bytes takes 1 + ceil((N - L + 1) / 8) issue
+cycles without stalls, and one cycle when N is less than L. A segment's issue
+reads the anchor length and the lookup enable once, at its start, and keeps
+them to its end. A segment dropped because its issue starts with the enable
+low ("Barramundi-HPF ports, registers and timing", section 6.1) takes no
+segment-table entry, and its buffer is freed in the same cycle.
 
 2.4 Segment table
 -----------------
 
-Each lane holds a segment table of eight entries. An entry is written at the
-start of a segment's issue with the segment's flow and sequence base (the
-first-beat sequence number less the tail length). Every window and probe
-carries its 3-bit entry index, so a buffer can refill while its segment's
-probes are still in flight. A record takes its flow and sequence number from
-the entry, the sequence number being the base plus the window's position.
+The segment table ``u_segtab`` in ``hpf_lane`` holds eight entries. The
+lowest free entry is allocated at the clock edge at which a segment's splice
+group enters the window register, and takes the segment's flow and the
+sequence number of its first byte. Every window and probe carries its 3-bit
+entry index and its 12-bit offset from the segment's first byte, which is
+negative for a window that starts in the tail. So a buffer can refill while its
+segment's probes are still in flight. A record takes its flow from the entry
+and its sequence number from the entry's sequence number plus the offset. The
+record's spliced bit is the offset's sign.
 
-Each entry counts its outstanding probes. The count rises for each window that
-is issued for lookup. It falls when a probe misses at the bit test or when its
-record is written into the candidate FIFO. An entry is freed when its segment's
-issue has ended and its count is zero. A hit that waits in a hit buffer
-therefore keeps its entry. A segment that gives no probe, because it is shorter
-than L or lookup is disabled, frees its entry at the end of its issue. Issue
-waits while all eight entries are in use. Such a wait is not a stall cycle.
+Each entry counts its outstanding probes in 8 bits. The count rises by the
+group's valid windows while the group stands in the window register. It falls
+by one for each probe that misses at the bit test and for each record written
+to the candidate FIFO. These retirements are subtracted two cycles after they
+occur. An entry is freed once its segment's last group has passed the window
+register and its count is zero. A hit that waits in a hit buffer therefore
+keeps its entry. A segment shorter than L has its splice group as its only
+group. If that group holds no window, the segment frees its entry right after
+its splice cycle. Issue waits while all eight entries are in use. Such a wait
+is not a stall cycle.
 
 2.5 Crossbar and bank queues
 ----------------------------
 
 Each bank has a probe queue of ``HPF_QDEPTH`` entries (section 10). An entry
-holds the word, the three bit positions, the entry index and the window
-position. A queue takes up to ``HPF_QDEPTH`` writes and gives one read a cycle.
+holds the entry index, the window's offset, the word and the three bit
+positions, 40 bits in all. A queue takes up to ``HPF_QDEPTH`` writes and gives
+one read a cycle.
 
-``hpf_xbar`` accepts the windows of a group in order for each bank. A window is
-accepted when the probes to its bank from earlier windows of the group, plus
-one, fit that bank's free slots at the start of the cycle. The windows that are
-not accepted retry in the next cycle, which is a stall cycle, so a group with
-more than ``HPF_QDEPTH`` probes to one bank still completes. The next group is
-issued only when the present one is complete. The stall decision runs from the
-bank fields in the hash register, through the free-slot check and a 16-way OR,
-to the lane's issue enable, in one cycle.
+``hpf_xbar`` accepts the windows of a group in order for each bank. A window's
+rank is the number of earlier pending windows of the group to its bank. A
+window is accepted when its rank plus one fits that bank's free slots at the
+start of the cycle. The windows that are not accepted retry in the next cycle,
+which is a stall cycle, so a group with more than ``HPF_QDEPTH`` probes to one
+bank still completes. The next group is issued only when the present one is
+complete. The stall decision runs from the bank fields in the hash register,
+through each window's rank and its bank's free-slot check, to an AND over the
+eight windows that enables the window and hash registers, in one cycle. Each
+queue slot takes its probe through an 8-to-1 multiplexer that selects the
+window whose rank matches the slot.
 
 A filter write from the AHB side and a probe read of the same bank in one
 cycle: the write goes first and the probe reads one cycle later.
@@ -318,30 +399,52 @@ cycle: the write goes first and the probe reads one cycle later.
 2.6 Hit collection and records
 ------------------------------
 
-Each bank has a three-entry hit buffer. A bank pops its queue only when its
-free hit-buffer entries outnumber its reads in flight. So every read that can
-hit has a place to go, and no hit is lost while ``cand_ready`` is low. Hit
-collection moves one hit a cycle from the 16 buffers into the candidate FIFO
-as a record. A full FIFO stops window issue. The lane writes zero into the
-record's lane field, which ``hpf_merge`` fills in. The record format is given
-in "Barramundi-HPF ports, registers and timing", section 2.5.
+Each bank has a three-entry hit buffer (``hpf_hitbuf``). A bank pops its queue
+only when its hit buffer has a free entry for the popped probe and for each of
+the bank's reads still in flight. So every read that can hit has a place to
+go, and no hit is lost while ``cand_ready`` is low.
+
+``hpf_hitcol`` moves at most one hit a cycle from the 16 hit buffers, by round
+robin, into its collect register. In the next cycle it forms the record from
+the hit and its segment-table entry and writes it into a four-entry candidate
+FIFO. A hit leaves its buffer only when the FIFO has two free entries, one for
+the record in the collect stage and one for the hit itself. The FIFO fills
+from entry 0 upwards, so this credit is one register bit. When the FIFO stays
+full, the hit buffers fill, then the bank queues, and the crossbar holds its
+group. So back-pressure on ``cand_ready`` reaches issue as stall cycles. The
+lane writes zero into the record's lane field, which ``hpf_merge`` fills in.
+The record format is given in "Barramundi-HPF ports, registers and timing",
+section 2.5.
+
+``cand_ready`` lands in a register before it is used. A record taken in one
+cycle therefore leaves the FIFO in the next. ``cand_valid`` and ``cand_data``
+come from a 2:1 multiplexer of the FIFO's first two entries, which shows the
+second entry in the cycle after the first was taken.
 
 2.7 Filter commands
 -------------------
 
 ``hpf_lanecfg`` carries out each lane's commands from ``cfg_``: a filter write
-of one word, a read-back, a counter read, and a clear. The clear sweep writes
-zero to all 16 banks at once, one row a cycle, in 128 cycles. Probes wait
-during the sweep, and the crossbar counts the held cycles as stall cycles.
+of one word, a read-back, a counter read and a clear. Its inputs land in
+registers first. A filter write or read takes its bank's SRAM for one cycle,
+and that bank's probe waits. The clear sweep writes zero to all 16 banks at
+once, one row a cycle, in 128 cycles, and stops every bank's probe reads.
+Probes wait in their queues, and a group that meets a full queue waits at the
+crossbar, so the lane counts stall cycles. The lane's busy times and its
+counters are given in "Barramundi-HPF ports, registers and timing", sections
+3.2 and 5.
 
-On the AHB side a filter write goes to all four lanes' copies. A clear is
-acknowledged only when the sweep has ended in all four lanes. A filter write,
-read-back or counter read starts only when no lane is busy. Each lane's busy
-state is in the core domain and ``hresetn`` does not reset it. So after an AHB
-reset during a sweep, the next filter command still waits until all four lanes
-are idle, and a sweep begun before the reset cannot erase a later write. The
-outcomes are given in "Barramundi-HPF ports, registers and timing", sections
-3.3 and 4.1.
+On the AHB side a filter write goes to all four lanes' copies. The command
+engine of ``hpf_cdc`` starts a filter write, read-back or counter read only
+when every lane is idle. It counts a lane as busy in the two cycles after its
+strobe as well, because ``cfg_busy`` rises one cycle after the strobe and is
+registered before use. The engine acknowledges a command when every lane is
+idle again, so a clear is acknowledged only when the sweep has ended in all
+four lanes. Each lane's busy state is in the core domain and ``hresetn`` does
+not reset it. So after an AHB reset during a sweep, the next filter command
+still waits until all four lanes are idle, and a sweep begun before the reset
+cannot erase a later write. The outcomes are given in "Barramundi-HPF ports,
+registers and timing", sections 3.3 and 4.1.
 
 
 3. Memories
@@ -422,8 +525,15 @@ own phase in shift and capture, so the lane's port gets the divided clock at
 the boundary.
 
 Clock gates are instantiated through ``hpf_clkgate``, an integrated clock gate
-whose test enable is ``scan_en``. They gate the window pipeline, each bank
-queue, the segment-buffer read registers and the descriptor registers.
+whose test enable is ``scan_en``. In the lane they gate the fill descriptors
+and read registers of the segment buffers, the current row and the window
+register, the hash register, every bank-queue slot, each bank's word and probe
+registers, every hit-buffer entry, the collect register, every candidate-FIFO
+entry and every segment-table entry, 166 gates in all. Synthesis adds gates of
+its own for groups of four or more flip-flops with a common enable, and the
+scan swap ties their test enable to ``scan_en``. It added 6 in the lane (run
+lane-03) and 16 in the top (the top's synthesis of commit ``1695b32``, runs
+top-01 to top-03).
 
 4.4 Resets
 ----------
@@ -431,23 +541,37 @@ queue, the segment-buffer read registers and the descriptor registers.
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
 are asynchronous inputs. Each passes through a two-flop ``hpf_sync`` into a
 synchronous reset, and every register has a synchronous reset or none, because
-the kit's scan flops have no asynchronous reset. A reset is taken when it is
-held low for at least three cycles of its running clock. The lane's ``rst_n``
-is a registered copy of the top's synchronized core reset, one cycle later. In
-test mode the reset is taken from the port, without the synchronizer.
+the kit's scan flops have no asynchronous reset. In test mode the reset is
+taken from the port, without the synchronizer. Each lane's ``rst_n`` is a
+register on the lane's own clock, fed from the top's core reset, and the lane
+registers it once more before use. The shortest reset that is taken is given
+in "Barramundi-HPF ports, registers and timing", section 4.1.
 
 What a reset of one domain alone does is stated in "Barramundi-HPF ports,
 registers and timing", section 4.1. Both sides of the command handshake are
 reset by the OR of both resets, each passed into the other domain through its
-own ``hpf_sync``. A command that needs the core side while it is in reset ends
-with an AHB ERROR response. ``in_ready`` stays low during a core reset and the
-tail-store sweep after it.
+own ``hpf_sync``. The core reset is held in a ``clk`` register until the AHB
+side's reset has come back through its synchronizer, so even a core reset of
+one cycle reaches the AHB side. The request toggle is reset from a register
+of the AHB side's reset, so the core side sees its reset at least one cycle
+before it can see the toggle fall. The acknowledge toggle is reset only
+through the AHB side, which has then reset the request too, so that no reset
+repeats a finished command ("Barramundi-HPF ports, registers and timing",
+section 4.1). After any reset the AHB side starts a new command only once the
+request equals the synchronized acknowledge. A command that needs the core
+side while it is in reset ends with an AHB ERROR response. ``in_ready`` stays
+low during a core reset and the tail-store sweep after it.
 
-The first AHB transfer after ``hresetn`` is kept. The address-phase registers
-have no reset, so they capture a transfer whose address phase falls in the
-first cycle after the release, while the synchronized reset is still active.
-The data phase is held with ``ahb_hreadyout`` low until the internal reset
-ends, and the transfer is then carried out.
+The first AHB transfer after ``hresetn`` is kept. The slave's port registers
+have no reset and capture the bus in every cycle, so they hold a transfer whose
+address phase falls in the first cycle after the release, while the
+synchronized reset is still active. The data phase is held with
+``ahb_hreadyout`` low until the internal reset ends, and the transfer is then
+carried out. In reset the held state is left as soon as the registered
+``ahb_hready`` is high, because a real held transfer keeps ``ahb_hready`` low
+through its own wait state. A held state left from power-up is cleared the
+same way, which is why the bus must hold ``ahb_hready`` high during
+``hresetn``.
 
 4.5 Clock-domain crossings
 --------------------------
@@ -461,6 +585,7 @@ command request toggle                          ``hclk``     ``clk``      two-fl
 command fields and filter data                  ``hclk``     ``clk``      held, qualified by the request toggle
 command acknowledge toggle                      ``clk``      ``hclk``     two-flop ``hpf_sync``
 read-back and counter data                      ``clk``      ``hclk``     held, qualified by the acknowledge
+core busy, for STATUS.BUSY                      ``clk``      ``hclk``     two-flop ``hpf_sync``
 core reset, for the handshake and CORE_RESET    ``clk``      ``hclk``     two-flop ``hpf_sync``
 AHB reset, for the handshake                    ``hclk``     ``clk``      two-flop ``hpf_sync``
 ``rst_n``                                       port         ``clk``      reset synchronizer
@@ -490,6 +615,15 @@ polarity. The ring counter and the first stage of every synchronizer are left
 out of the chains. Scan ports stand in the RTL of both levels, with outputs tied
 low, and are rewired by insertion.
 
+As built, the scan stage swaps every flop for its SDFH twin and ties the test
+enable of every clock gate that synthesis inferred to ``scan_en``. It swapped
+all 9,206 flops of the lane (run lane-03) and 3,248 flops of the top, leaving
+out the five ring-counter flops and the first stages of the seven
+synchronizers (run top-01). Until the chains are stitched each flop's SI takes
+its own QN. Stitching, the lockup latches' inputs and the chain descriptions
+have not been run yet. In eight chains the lane's flops make chains of 1,150
+and 1,151, and the top's own make segments of 406.
+
 The modes and their port values are given in "Barramundi-HPF ports, registers
 and timing", section 4.2. Capture is a slow stuck-at capture, one pulse of each
 phase clock with ``scan_en`` low. The 2 ns stagger puts large intentional skew
@@ -518,10 +652,15 @@ section 1. Budgets are measured from the mean clock arrival at the registers.
 Each budget leaves a margin inside the top for the port buffer, the route and
 the register. The ingress keeps 909 - 590 - 27 = 292 ps, the candidate stream
 909 - 410 - 27 = 472 ps and the AHB-Lite slave 1,818 - 727 - 55 = 1,036 ps.
+In function mode ``scan_in`` arrives by 545 ps, which leaves 173 ps of route
+ahead of lane 0's own ``scan_in`` budget of 718 ps.
 
-In shift and capture every port but ``scan_in`` is timed against
-``shift_clk4`` with 4,000 ps of input and output delay. ``scan_in`` is timed
-against ``shift_clk0``.
+In shift and capture the top's ports carry 1,000 ps of input and output delay,
+because the tester places each edge within 1 ns of its phase. ``scan_in`` is
+timed against ``shift_clk0`` and every other port against ``shift_clk4``.
+``rst_n`` also feeds the lanes' reset registers. Lane 0's takes it 2 ns after
+``shift_clk4`` rises, which leaves 0.7 ns after the 1 ns budget and the 300 ps
+uncertainty.
 
 The lane's budgets are the project's, derived from the top, and are given in
 the table below. Every lane port faces a register on both sides. The top gets
@@ -536,6 +675,13 @@ Ports                                           func input   func output  shift 
 ``rst_n``, ``seg_``, ``cand_``, ``cfg_``        545 ps       545 ps       8,545 ps        8,545 ps
 ``scan_in``, ``scan_out``                       718 ps       264 ps       7,200 ps        3,200 ps
 ==============================================  ===========  ===========  ==============  ==============
+
+In function mode a lane's chain ends in its lockup latch, which opens on the
+falling edge at 454.5 ps, and the next lane's first scan flop captures at the
+next rising edge. Of the 427.2 ps between, after the setup uncertainty, the
+route from one lane's south edge to the next (about 140 um) gets 100 ps and
+each lane 163 ps. So ``scan_out`` carries 264 ps of outside delay and
+``scan_in`` arrives at 718 ps.
 
 In shift and capture a lane port faces a top register on ``shift_clk4``, 8 ns
 after lane 0's phase, so the top keeps its 545 ps on top of the 8 ns offset.
@@ -556,7 +702,28 @@ covers the difference. It costs 40 ps of an SRAM input path, which has over
 
 The planned critical paths are the stall decision (section 2.5), the 8-to-1
 slot-write multiplexers of the bank queues and the SRAM read path (section
-9.4). The stall decision must close in one cycle within the SLVT cap.
+9.4). The stall decision must close in one cycle within the SLVT cap. The
+worst paths of the placed lane, timed at SS with ideal clocks after the setup
+repair of run lane-03, are given in the table below.
+
+=====================================================================  ======  ========
+Path                                                                   Levels  Slack
+=====================================================================  ======  ========
+hash register, through the crossbar's acceptance and a slot            20      +0.2 ps
+multiplexer, to a bank-queue slot
+bank-queue slot valid, through the segment table's retirement count    23      +2.8 ps
+and release, to an entry's clock-gate enable
+registered ``seg_ready`` state to the ``seg_ready`` port               8       +4.6 ps
+=====================================================================  ======  ========
+
+The hit-collection path from the collect stage's valid bit, through the record
+credit and the 16-way arbiter, to the collect register had 27 levels and
+-169.9 ps in run lane-02. The record credit is now one FIFO register bit
+(section 2.6), and the setup repair closed the rest (run lane-03). The worst
+path of the placed top runs from the ingress head's flow selects, through the
+same-flow hold and the head's take decision, back to those selects, with 19
+levels and +1.7 ps after setup repair (run top-02). The clock tree's skew will take from these margins, and no
+path is timed with propagated clocks yet.
 
 6.4 Threshold flavours and hold buffers
 ---------------------------------------
@@ -565,7 +732,9 @@ Cells are drawn from LVT, RVT and SLVT. LVT is the primary flavour and gives the
 flops, ties and clock buffers. SLVT is at most 25% of the standard cells at each
 level. Hold buffers are under 10% of the standard-cell area at each level. Both
 shares are measured by the project's own scripts on each level's final
-database.
+database. Placed, the lane has 11.6% SLVT cells (run lane-03) and the top 7.6%
+(run top-01). Hold is repaired only after the clock tree, so the
+hold-buffer share has not been measured yet.
 
 6.5 Timing exceptions
 ---------------------
@@ -586,38 +755,44 @@ groups, so the bound stays timed. Case analysis holds ``test_mode`` and
 
 The lane's outline is a rectangle at 1.4 : 1 (width to height). Its
 utilization is 53%, counted as standard cells, taps and macros over the core
-area. The outline is sized from the scan-inserted netlist plus the hold-buffer
-budget. It is about 184 x 132 um at the core and about 186 x 134 um at the edge
-(estimate, section 9.2).
+area. The outline is sized from the scan-swapped netlist plus the hold-buffer
+budget (section 9.2). The core is 214.70 x 153.36 um and the die
+216.86 x 155.52 um (run lane-03). Placed, before any hold buffer, the lane's
+utilization is 51.1% (run lane-03).
 
 The sixteen banks stand unrotated, in R0 and MY, in two rows along the north
 and south edges. Banks 0 to 7 lie along the south edge and banks 8 to 15 along
 the north edge, four facing pairs to a row. In each pair the MY bank, with its
 pins east, faces the R0 bank, with its pins west, across a pin channel of at
-least 12 um. Every channel opens onto the central band. The two segment buffers
-stand side by side at the west end of the band, beside the ``seg_`` pins, in MY
-and R0 with their pins facing each other across one channel of about 16 um.
-That channel carries both write-data buses on the same tracks. The window and
-hash units follow the buffers, the crossbar and queues fill the middle of the
-band, and hit collection sits at the east end beside the ``cand_`` pins.
+least 12 um, which is 20.2 um in the lane's outline. Every channel opens onto
+the central band. The two segment buffers stand side by side at the west end
+of the band, beside the ``seg_`` pins, in MY and R0 with their pins facing each
+other across one channel of about 16 um. That channel carries both write-data
+buses on the same tracks. The window and hash units follow the buffers, the
+crossbar and queues fill the middle of the band, and hit collection sits at
+the east end beside the ``cand_`` pins.
 
 Rows stop 1 um short of every macro, and a tap lies within 25 um of every
 site. The crossbar and queues sit among eighteen macros, so routing congestion
-up to M6 is the main physical risk. The first floorplan and placement are judged
-by their congestion map.
+up to M6 is the main physical risk. The global route of every placed lane had
+no overflow, with at most 38.25% of M2 in use (runs lane-01 to lane-03).
+Congestion after detailed routing is not known yet.
 
 7.2 Top
 -------
 
-The four lanes stand in one column, lane 0 at the south, with channels of at
-most 10 um between them. The column's south edge lies at y = 50 um and its
-north edge at or below y = 625 um. Each lane lies between x = 50 um and
-x = 250 um. So every lane lies between bump rows and bump columns of both
+The four lanes stand in one column, lane 0 at the south, with 8 um channels
+between them. The column's south edge lies at y = 50.00 um and its north edge
+at y = 696.08 um. Its west edge lies at x = 67.77 um and its east edge at
+x = 284.63 um. So every lane lies between bump rows and bump columns of both
 rails (section 8.1). The tail store and the dispatcher lie west of the column.
-The four tail-store macros stand in two columns of two, pins facing east, with
-a pin channel between the columns. The merger lies east of the column. AHB,
-CDC and test logic fill the band south of the column, and top logic may fill
-the band north of it. The die is about 300 x 660 um (estimate, section 9.3).
+The four tail-store macros stand in two columns of two, in MY with their pins
+east, 6 um apart, centred on the column's height. A 20 um channel between them
+and the column carries the ``seg_`` bus to the four lanes, because with a
+10 um channel the global route of run top-02 did not settle. The merger lies
+in the band east of the column, 47.3 um wide. AHB, CDC and test logic fill
+the band south of the column, and top logic may fill the band north of it.
+The die is 333.02 x 733.05 um (run top-03, section 9.3).
 
 Each lane takes ``seg_`` on its west edge and gives ``cand_`` on its east edge.
 Its ``cfg_`` and scan pins lie on its south edge. Top signals route on M2 to M7
@@ -661,8 +836,9 @@ The top grid has M7 straps that land on the lanes' M6 pins and cover the top's
 own logic, and M8 and M9 straps above them. VDD bumps stand at
 (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die
 origin, each a 16 um pad whose centre lies at least 8 um inside the die. The
-points where M9 straps pass under a pad are its sources. A 300 x 660 um die
-holds 6 x 13 = 78 VDD bumps and 5 x 13 = 65 VSS bumps (estimate).
+points where M9 straps pass under a pad are its sources. The die of run
+top-03, 333.02 x 733.05 um, holds 7 x 15 = 105 VDD bumps and 6 x 14 = 84 VSS
+bumps.
 
 A lane whose end lies beyond the last bump row or column of a rail draws its
 end current one way, with several times the drop of an inner lane. So the lane
@@ -679,17 +855,26 @@ two levels add, so the budget is split as given in the table below.
 ====================================  =========  =======  ==========================================
 Part                                  Share      0.70 V   Held by
 ====================================  =========  =======  ==========================================
-inside the lane, from its M6 pins     1.4%       9.8 mV   lane sign-off configuration, tighter limit
-bumps to the lane's M6 pins           1.0%       7.0 mV   top sign-off configuration, tighter limit
-sum, for every lane and rail          2.4%       16.8 mV  the project's IR script
+inside the lane, from its M6 pins     1.4%       9.8 mV   the project's IR sum script
+bumps to the lane's M6 pins           1.0%       7.0 mV   the project's IR sum script
+sum, for every lane and rail          2.4%       16.8 mV  the project's IR sum script
+each level alone                      2.4%       16.8 mV  each level's sign-off IR check
 ====================================  =========  =======  ==========================================
 
 The lane gets the larger share because its current density is the highest in
-the block. Its SRAMs alone draw 22.2 mW over about 0.025 mm2 (0.89 W/mm2),
-against 0.51 W/mm2 over the whole die (estimate). The specification's locked
-limits hold 2.4% at each level. Each level's sign-off configuration tightens
-its own limit to its share, and the project's IR script checks the sum for each
-lane copy and each rail under both loads.
+the block. Its SRAMs alone draw 22.2 mW over the lane's 0.0337 mm2
+(0.66 W/mm2), against 0.41 W/mm2 for the block's 100.8 mW of SRAM power over
+the die of run top-03 (estimate, SRAM power only).
+
+The specification's locked limits give each level the full 2.4%. A level's
+sign-off configuration cannot tighten its own limit to its share, because
+sign-off refuses a second value beside the included one ("limits.ir_drop_pct
+is already set, to another value, by an included file"). So each level's IR
+check holds that level's own drop to 2.4%. That does not carry the
+requirement, since the two levels' drops add. The split is held only by the
+project's IR sum script, which checks both shares and the sum for each lane
+copy and each rail under both loads. The script comes with the first routed
+runs and does not exist yet, so the split is an open item.
 
 8.3 IR loads
 ------------
@@ -743,47 +928,91 @@ the line rate. So the depth is never 3 (section 10).
 The bench's workload run prints two figures that sign-off reads.
 ``bytes_per_kcycle`` counts the bytes accepted at ``in_`` per 1,000 cycles, and
 its locked goal is at least 22,728. ``conflict_stalls_per_kcycle`` counts the
-stall cycles per 1,000 cycles in which a lane has a segment in issue, for the
-worst lane, from the STALLS and ACTIVE counters. Its bound is 125, one cycle in
-eight.
+stall cycles per 1,000 cycles in which a lane has a group at its crossbar, for
+the worst lane, from the STALLS and ACTIVE counters over the run. Its bound is
+125, one cycle in eight.
+
+Both benches passed at commit ``bdff44d`` (``signoff run --only
+design,bench,coverage``), and their workload runs gave the figures in the
+table below. The top's workload run offers 640 random 128-byte segments of 512
+flows back to back, 40% of them with a planted anchor. The lane's offers 240
+random 128-byte segments back to back, half of them with a planted anchor.
+
+=================================  ===========  ===========  ================
+Figure                             Lane bench   Top bench    Bound
+=================================  ===========  ===========  ================
+``bytes_per_kcycle``               not printed  28,404       at least 22,728
+``conflict_stalls_per_kcycle``     57.7         63.1         at most 125
+=================================  ===========  ===========  ================
+
+The top's figure is that of its worst lane, with 182 stall cycles in 2,885
+active cycles. So the measured stall fraction is about half the bound of the
+table above, and the block carries 28.4 bytes a cycle on 128-byte segments.
+The top bench's lengths run measured each segment length at L = 4 and L = 8,
+as given in the table below. Every length of 128 bytes or more is above the
+line rate. The 129-byte case is bound by the ingress.
+
+===============  ==========  ==========
+Segment (bytes)  L = 4       L = 8
+===============  ==========  ==========
+128              28,029      28,444
+129              25,349      25,572
+132              26,167      26,167
+136              27,200      26,960
+2,048            31,933      31,867
+===============  ==========  ==========
+
+The figures are bytes per 1,000 cycles, from the same sign-off run.
 
 9.2 Lane area and outline
 -------------------------
 
 The lane's core area follows from its contents at 53% utilization, as given in
-the table below.
+the table below. The floorplan of run lane-03 sized it.
 
-==========================================  ===========  ==========
+==========================================  ===========  ===============================
 Content                                     Area (um2)   Basis
-==========================================  ===========  ==========
+==========================================  ===========  ===============================
 macros, 16 x 361.2 + 2 x 1,556.1            8,890.6      kit LEF
-standard cells after scan insertion         3,500        estimate
-hold-buffer budget, 10% of the cells        350          estimate
-taps, one every 25 um of each row           110          estimate
-sum                                         12,850
-core area, sum / 0.53                       24,250
-==========================================  ===========  ==========
+standard cells after the scan swap          7,657.2      netlist of run lane-03
+hold-buffer budget, 10% of the cells        765.7        arithmetic
+taps, one every 25 um of each row           137.4        estimate of the floorplan
+sum                                         17,450.9
+core area, sum / 0.53                       32,926
+==========================================  ===========  ===============================
 
-At 1.4 : 1 the core is sqrt(24,250 / 1.4) = 131.6 um high and 184.2 um wide.
-The bank rows need at least 8 x 16.72 + 4 x 12 = 181.8 um, so they fit, with
-pin channels of (184.2 - 133.8) / 4 = 12.6 um. The central band is
-131.6 - 2 x 21.6 = 88.4 um high and holds the 46.8 um segment buffers. A core
-margin of 1.08 um on each side gives an outline of about 186 x 134 um. The
-standard-cell figure is replaced by the first synthesis count.
+At 1.4 : 1 the core is sqrt(32,926 / 1.4) = 153.36 um high, 568 rows of
+0.27 um, and 214.70 um wide. The bank rows need at least
+8 x 16.72 + 4 x 12 = 181.8 um, so they fit, with pin channels of
+(214.70 - 133.76) / 4 = 20.2 um. The central band is
+153.36 - 2 x 21.6 = 110.2 um high and holds the 46.8 um segment buffers. A
+core margin of 1.08 um on each side gives a die of 216.86 x 155.52 um.
+
+The first estimate of this section, 3,500 um2 of standard cells and an
+outline of about 186 x 134 um, rested on the requirements' 26,000 cells. The
+synthesized lane has 6,986.1 um2 of standard cells before the scan swap (chip
+area less the macros' Liberty area, run lane-03), twice the estimate, and the
+outline above replaces it. Placed, the standard cells cover 7,807.6 um2 and
+the taps 112.3 um2 (run lane-03).
 
 9.3 Die
 -------
 
-The column of four lanes with 10 um channels is 4 x 133.8 + 3 x 10 = 565 um
+The column of four lanes with 8 um channels is 4 x 155.52 + 3 x 8 = 646.08 um
 high. Its south edge lies at y = 50 um, on the first VSS row and above the
-first VDD row at y = 25 um. Its north edge then lies at y = 615 um, below the
-VDD row at y = 625 um and the VSS row at y = 650 um. The VSS pad at y = 650 um
-must lie inside the die, so the die is about 660 um high. In x each lane of
-186 um lies between x = 50 um and x = 250 um, with 14 um to spare. The west
-band is then 50 to 64 um wide for the tail store and the dispatcher, and the
-east band 50 to 64 um for the merger. The die is about 300 x 660 um, or
-0.198 mm2 (estimate). The top's own standard cells are about 2,000 um2
-(estimate, at the lane's mean cell area).
+first VDD row at y = 25 um. Its north edge then lies at y = 696.08 um, below
+the VSS row at y = 700 um and the VDD row at y = 725 um. The VDD pad at
+y = 725 um must lie with its centre at least 8 um inside the die, so the die is
+733.05 um high.
+
+In x the tail store takes 1.08 to 47.76 um, two macros of 20.33 um 6 um apart
+after the core margin. The dispatch channel takes 20 um, so the column runs
+from x = 67.77 um to 284.63 um. It ends past the VDD column at x = 275 um, so
+the die must hold the VSS column at x = 300 um and the VDD column at
+x = 325 um, and is 333.02 um wide. The band east of the column is 47.3 um
+wide. The die is 333.02 x 733.05 um, or 0.244 mm2 (run top-03). The first
+estimate of this section was about 300 x 660 um, from lanes of 186 x 134 um.
+The top's own standard cells cover 2,051.9 um2 placed (run top-01).
 
 9.4 SRAM read budget
 --------------------
@@ -798,17 +1027,20 @@ cycle of their own.
 9.5 Probes in flight
 --------------------
 
-A bank holds at most ``HPF_QDEPTH`` probes in its queue and three between its
-queue and its hit buffer, because of the credit rule of section 2.6. The window
-and hash registers hold 16 more. At a depth of 6 a lane holds at most
-16 x (6 + 3) + 16 = 160 probes, so an 8-bit count per segment-table entry
-never overflows.
+A bank holds at most ``HPF_QDEPTH`` probes in its queue and three among its
+read stage, its bit-test stage and its hit buffer, because of the credit rule
+of section 2.6. The window and hash registers hold 16 more and the collect
+register one. At a depth of 6 a lane holds at most 16 x (6 + 3) + 16 + 1 = 161
+probes. Retirements reach the counts two cycles late, so up to 2 x 17 = 34
+more may still stand in a count. An 8-bit count per segment-table entry, at
+most 195, never overflows.
 
-Without conflicts a 32-byte segment issues in 5 cycles, and its last record
-reaches the candidate FIFO 8 cycles after its last issue cycle. Its entry is
-then held for about 13 cycles, and segments of 32 bytes start every 5 cycles,
-so about 3 of the 8 entries are in use. The other entries absorb queue and
-back-pressure waits.
+Without conflicts a 32-byte segment issues in 5 cycles. Its last record enters
+the candidate FIFO at the end of cycle 6 of its last group, and the entry is
+free again 10 cycles after that group's issue cycle. Its entry is then held for
+about 15 cycles, and segments of 32 bytes start every 5 cycles, so about 3 of
+the 8 entries are in use. The other entries absorb queue and back-pressure
+waits.
 
 9.6 False-positive rate
 -----------------------
@@ -836,18 +1068,42 @@ lane cell count lies nearest 26,000. If even that count is far from 26,000, the
 size estimate is corrected and the function stays as it is. The stall figure of
 section 9.1 must hold at the chosen depth.
 
+The lane was synthesized at each depth from a copy of ``hpf_pkg`` with
+``HPF_QDEPTH`` changed, on the lane RTL of commit ``fafc471``. The counts are
+given in the table below. They include the 18 macros, and the standard-cell
+area is taken before the scan swap. The runs are recorded in "hpf_lane cell
+count by queue depth", under ``runs/hpf_lane/``.
+
+=====  ==========  ==========  ======================
+Depth  Cells       Flip-flops  Standard-cell area
+=====  ==========  ==========  ======================
+4      52,784      9,206       6,976.3 um2
+5      64,503      9,894       8,345.0 um2
+6      70,009      10,550      9,094.7 um2
+=====  ==========  ==========  ======================
+
+Depth 4 lies nearest 26,000 and is the depth in ``hpf_pkg``. Its count is
+twice the estimate, so the planned size is corrected to the measured one
+(section 1.1) and the function stays as it is. The lane RTL of commit
+``272a405`` gives 52,909 cells at depth 4 (run lane-03). At depth 4 the worst
+lane has 63.1 stall cycles per 1,000 active cycles in the top bench and 57.7
+in the lane bench, against the bound of 125 (section 9.1).
+
 
 11. Lane latency and buffer residency
 =====================================
 
 Lane latency is counted from a window's issue cycle to its record on the lane's
-``cand_valid``. It is a fixed 9 cycles without conflicts and with
+``cand_valid``. It is a fixed 7 cycles without conflicts and with
 ``cand_ready`` high (section 2.3), against the limit of 12 cycles. The top adds
-2 cycles to the block's ``cand_``, so a record leaves the block 11 cycles after
-its window's issue. The figure ``lane_latency_cycles`` is measured through the
-ports in an idle-block bench run. The top's and the fill path's fixed delays
-of "Barramundi-HPF ports, registers and timing", section 6, and the window's
-issue cycle within its segment are taken off. Its locked goal is at most 12.
+B = 2 cycles to the block's ``cand_``, so a record leaves the block 9 cycles
+after its window's issue cycle. The figure ``lane_latency_cycles`` is measured
+through the ports in idle-lane and idle-block bench runs. The fixed delays of
+"Barramundi-HPF ports, registers and timing", section 6, and the window's
+group within its segment are taken off. Its locked goal is at most 12. Both
+benches measured 7 cycles, and both latency runs, which check D, LAT, A and B
+exactly, passed (``signoff run --only design,bench,coverage`` at commit
+``bdff44d``).
 
 The requirements count the latency from the lane's input port. No fixed count
 can hold from there for every byte. A 2,048-byte segment is written at 32 bytes
@@ -856,7 +1112,9 @@ more than its first before issue, and a segment behind another waits for that
 one's issue too. So the buffer residency is stated separately. Without stalls a
 byte is issued at most 581 cycles after its beat is accepted at the lane, as
 "Barramundi-HPF ports, registers and timing", section 6.1 gives. Each stall
-cycle adds one cycle. The verifier's replay buffer is sized from both figures.
+cycle adds one cycle. The lane bench's lengths run checks this bound on three
+conflict-free 2,048-byte segments sent back to back. The verifier's replay
+buffer is sized from both figures.
 
 This reading of the latency requirement is an open question on the
 requirements.
@@ -888,21 +1146,33 @@ SIGNOFF PASS at both levels and the project's own checks pass. Shift-mode hold
 and both IR loads must meet their targets on the final routed databases. Until
 then each miss stands in the pending list with its figure.
 
+As built, the flow runs through placement. For the top's placement it writes
+the placed lane's abstract LEF and an SS timing view with ideal clocks. These
+are working views, not the hand-off views of the table, which need the clock
+tree, routing and extraction and have not been built yet.
+
 
 13. Verification
 ================
 
-13.1 Reference model and testbench
-----------------------------------
+13.1 Reference model and testbenches
+------------------------------------
 
 A reference model, written from this specification and "Barramundi-HPF ports,
 registers and timing" before the RTL, computes the exact set of records for a
-segment stream, a filter image and an anchor length. The self-checking
-top-level testbench ``hpf_top_tb`` is written from the same documents,
-independently of the RTL. It compares the records at ``cand_`` with the
-expected set as a multiset, since their order is free, with the lane field left
-out. The lanes are tested where they stand, all four copies, and the lane's
-figures come from the top's runs. The runs are given in the table below.
+segment stream, a filter image and an anchor length. Two self-checking
+testbenches are written from the same documents, independently of the RTL, and
+drive only the ports: ``hpf_lane_tb`` for the lane and ``hpf_top_tb`` for the
+block. Each carries its own reference of splice, masking, CRC-32C and lookup,
+checked first against the model's hash vectors. Each compares the records at
+``cand_`` with the expected set as a multiset, since their order is free, and
+checks the counters, the command responses and the resets. The top bench
+leaves the lane field out of the comparison and checks it against each lane's
+CANDIDATES counter instead. The top bench's runs test all four lane copies
+where they stand.
+
+Every run of both benches passed at commit ``bdff44d`` (``signoff run --only
+design,bench,coverage``). The lane bench's runs are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -912,49 +1182,108 @@ figures come from the top's runs. The runs are given in the table below.
      - Traffic and checks
      - Figures
    * - ``workload``
-     - Random 128-byte segments of random flows at full rate, random payload,
-       4,096 programmed anchors. Gives the activity for power.
-     - ``bytes_per_kcycle``, ``conflict_stalls_per_kcycle``
+     - An idle-lane latency measurement, then 240 random 128-byte segments
+       back to back, half with a planted anchor.
+     - ``lane_latency_cycles`` 7, ``conflict_stalls_per_kcycle`` 57.7
+   * - ``latency``
+     - Single conflict-free segments with one hit each into an idle lane,
+       with the hit in the tail or in a later group. Checks D and LAT exactly.
+     -
    * - ``lengths``
-     - Segments of 128, 129, 132, 136 and 2,048 bytes at L = 4 and L = 8. Each
-       must carry at least 22.73 bytes a cycle.
-     -
-   * - ``splice``
-     - Back-to-back one-beat segments of one flow, and of two flows in the same
-       tail-store pair. Sequence mismatches, ``in_fin`` and segments shorter
-       than L.
-     -
-   * - ``segtable``
-     - Back-to-back 32-byte and 128-byte segments of different flows with hits
-       in their last bytes. Hits held in the hit buffers by ``cand_ready`` low
-       while new segments issue. More than 32 segments shorter than L, then
-       ordinary traffic.
+     - Segments of 1, 7, 32, 128, 129, 132, 136 and 2,048 bytes at L = 4 and
+       L = 8 with every tail length. Three conflict-free 2,048-byte segments
+       back to back, which must give no stall cycle and meet the residency
+       bound.
      -
    * - ``backpressure``
-     - Repeated-anchor payload with ``cand_ready`` low for long random spells.
-       No record is lost or repeated.
+     - Every window in one bank, which must stall at least once a group, then
+       long spells, random cycles and a long time of ``cand_ready`` low.
      -
-   * - ``filter``
-     - A clear followed at once by writes to rows 0, 64 and 127 of several banks,
-       then traffic that must hit them. Read-back, counter reads and writes that
-       meet probes.
+   * - ``short``
+     - More than 32 segments shorter than L in each of three rounds, at
+       L = 5, 6 and 7, then ordinary traffic.
      -
-   * - ``ahb``
-     - Every register, every error response, and the timing of CTRL changes
-       against segments in issue.
+   * - ``reuse``
+     - 32-byte and 128-byte segments with hits in their last bytes. Every
+       segment-table entry in use while records are held back. Tiny spliced
+       segments with probes in flight.
      -
-   * - ``reset_core``
-     - ``rst_n`` alone in mid-traffic and during commands, and an access at each
-       port in the first cycle after the reset ends.
+   * - ``config``
+     - Writes and read-backs, a clear followed at once by writes to rows 0,
+       64 and 127, each anchor length, lookup disabled, anchor length and
+       enable changed while a segment is in issue, and writes to banks that
+       traffic is probing.
      -
-   * - ``reset_ahb``
-     - ``hresetn`` alone during commands and during a clear sweep, and a transfer
-       in the first cycle after the release.
+   * - ``reset``
+     - A beat and a command offered as the reset ends. Reset in mid-traffic,
+       with records held back, and during a clear sweep. The filters keep
+       their contents.
      -
+   * - ``random``, seeds 1 and 2
+     - Six phases of random lengths, anchor lengths, ``cand_ready`` patterns
+       and gaps.
+     -
+
+The top bench's runs are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Run
+     - Traffic and checks
+     - Figures
+   * - ``workload``
+     - An idle-block latency measurement, then 640 random 128-byte segments
+       of 512 flows at full rate, 40% with a planted anchor. Gives the
+       activity for power.
+     - ``bytes_per_kcycle`` 28,404, ``conflict_stalls_per_kcycle`` 63.1,
+       ``lane_latency_cycles`` 7
    * - ``latency``
-     - Single segments into an idle block. Checks issue-to-record latency and
-       the residency bound.
-     - ``lane_latency_cycles``
+     - Single segments into an idle block. Checks A, D, LAT and B exactly.
+     -
+   * - ``lengths``
+     - Streams of segments of 1 to 2,048 bytes at L = 4 and L = 8. Each
+       length of 128 bytes or more must carry the line rate.
+     - section 9.1
+   * - ``splice``
+     - Anchors across boundaries, with sequence mismatches, sequence numbers
+       that differ above bit 15 and ``in_fin``. One-beat segments of one flow
+       back to back, two flows of one tail-store pair, and segments shorter
+       than L spliced one to the next.
+     -
+   * - ``backpressure``
+     - Repeated anchors behind long spells of ``cand_ready`` low, random
+       back-pressure with gaps and withdrawn beats, and a record held for
+       2,000 cycles. No record is lost or repeated.
+     -
+   * - ``config``
+     - Every local register and error response, a transfer held by another
+       slave's wait state, filter writes and read-backs in every lane, a clear
+       with writes waiting behind it, each anchor length, lookup disabled, and
+       CTRL written while 2,048-byte segments are in issue.
+     -
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, during commands and during a clear
+       sweep, and a beat and a command in the first cycle after the reset.
+     -
+   * - ``ahb_reset``
+     - ``hresetn`` alone after an odd number of commands, in mid-traffic,
+       during a clear sweep and while a filter write waits, and a transfer in
+       the first fabric cycle after the release.
+     -
+   * - ``random``, seed 1
+     - Six phases of random traffic, back-pressure, gaps and bus timing.
+     -
+   * - ``scan``
+     - Test mode entered from function mode, with ``scan_en`` low, resets and
+       traffic on the shift clocks. ``in_ready`` rises on a ``test_clk`` edge
+       after the sweep.
+     -
+   * - ``phase``
+     - The top's outputs change 8 ns into each 10 ns shift period, on
+       ``shift_clk4``.
+     -
 
 13.2 Coverage and mutants
 -------------------------
@@ -964,13 +1293,32 @@ runs catch mutants at the rates that sign-off requires, over all modules and in
 control logic. A surviving mutant gets a better test, and the design is never
 changed to remove one.
 
+The figures are given in the table below. Coverage comes from the sign-off run
+at commit ``bdff44d`` above, and the mutants from ``signoff run --only
+mutants`` on the same RTL and benches.
+
+==================================  ===================  ===================  =============
+Figure                              Lane                 Top                  Bar
+==================================  ===================  ===================  =============
+lines                               100% (527 of 527)    99.4% (976 of 982)   at least 90%
+branches                            100% (169 of 169)    98.4% (377 of 383)   at least 90%
+mutants, all modules                27 of 30 (90%)       27 of 30 (90%)       at least 85%
+mutants, control logic              16 of 20 (80%)       20 of 20 (100%)      at least 70%
+==================================  ===================  ===================  =============
+
+The top's uncovered points are six branches of the data-phase state machine
+of ``hpf_ahb``, in its held, check and error states. The surviving mutants,
+three over all modules and four in control logic at the lane and three over
+all modules at the top, still need better tests.
+
 13.3 Gate-level simulation, equivalence and crossings
 -----------------------------------------------------
 
 Every run passes on the synthesized and the final netlist of each level, from
 random and all-ones starts. The final netlist is proved equivalent to the
 synthesized one and to the RTL, with scan held off in func. The crossings of
-section 4.5 are checked in each mode.
+section 4.5 are checked in each mode. None of these sign-off checks has run
+yet, because they need the final netlists.
 
 13.4 The project's own checks
 -----------------------------
@@ -981,47 +1329,63 @@ cases, and a check that cannot run fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 22 56 22
 
    * - Check
      - What it shows
+     - State
    * - scan shift simulation
      - A flush through every chain of each routed netlist gives each chain's
        length and polarity. It asserts that no SRAM enable is active in shift,
        and gives each instance's charge per shift edge.
+     - not written, needs stitched chains and routed netlists
    * - chain balance
      - The eight chains of each level lie within 10% of each other.
+     - not written, needs stitched chains
    * - four-state reset simulation
      - In Icarus, from an all-unknown start, no control output of the top is
        unknown after reset.
+     - not written
    * - ring counter proof
      - From each of the 32 states, ``hpf_testclk``'s ring holds a rotation of
        11000 after one ``test_clk`` cycle.
+     - passes (``tests/formal/hpf_testclk.sby``, commit ``bdff44d``), but
+       its failing case is not yet kept among the test cases
    * - flat timing
      - Setup and hold across the lane boundary in every mode and corner, with
        both levels' final netlists and each lane copy's parasitics.
+     - not written, needs routed levels
    * - IR sum
-     - For each lane copy and rail, the lane's drop plus the top's drop at its
-       pins is at most 2.4%, under both loads. It writes the IR maps.
+     - For each lane copy and rail, the lane's drop is at most 1.4%, the top's
+       drop at the lane's pins at most 1.0%, and their sum at most 2.4%, under
+       both loads (section 8.2). It writes the IR maps.
+     - not written, needs routed levels
    * - SLVT share, hold-buffer share
      - Section 6.4, at each level.
+     - written and seen to fail on its kept cases, to run on the final
+       databases
    * - SRAM clock advance
      - Every SRAM clock pin is at least 40 ps ahead of its driving registers at
        FF.
+     - not written, needs the clock tree
    * - floorplan and scan targets
      - Utilization, outline ratio, keep-outs, pin sides, macro orientation,
        chains and routing layers against sections 5 and 7.
+     - written and seen to fail on its kept cases, runs on the placed lane in
+       continuous integration
 
 13.5 Continuous integration
 ---------------------------
 
-Every landing runs the sign-off lock, design and bench checks, with mutants
-from the first landing whose testbench passes and coverage from RTL freeze on.
-It also runs the lane's flow through global placement, which fails on an
+Every landing runs the tests of the reference model and of the project's own
+layout scripts, the ring counter proof, and the sign-off lock, design, bench
+and mutant checks at both levels. Coverage joins from RTL freeze on. It also
+runs the lane's flow through placement, whose database gate fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply. It runs the early sign-off check on every level and the
-floorplan and scan target check. The full rebuild with sign-off at both levels
-takes hours and runs outside continuous integration.
+an unconnected supply, and then the floorplan and scan target check. It runs
+the early sign-off check on the placed lane and on the synthesized top. The
+full rebuild with sign-off at both levels takes hours and runs outside
+continuous integration.
 
 13.6 Checks that do not apply
 -----------------------------

@@ -17,7 +17,10 @@ A status is one of the following:
 * passing: the named test passes.
 * shown by run: the named run shows the fix and stands in the run table.
 
-Each status changes as its test lands or its run is recorded.
+Each status changes as its test lands or its run is recorded. Tests are named
+by bench and run, as ``hpf_lane_tb +test=reuse``. Every bench run named below
+passed in ``signoff run --only design,bench,coverage`` at commit ``bdff44d``.
+Runs such as lane-03 are the implementation runs under ``runs/``.
 
 
 1. Faults of the design review
@@ -27,7 +30,7 @@ The state of each fault is given in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 24 23 24 10 12
+   :widths: 7 22 22 27 10 12
 
    * - ID
      - Fault
@@ -38,105 +41,115 @@ The state of each fault is given in the table below.
    * - DR-01
      - records took flow and sequence from a reused descriptor, and the lane
        field had no source
-     - ``hpf_lane`` segment table, ``hpf_merge`` lane field
-     - ``hpf_top_tb +test=segtable``
+     - ``hpf_lane`` segment table ``u_segtab``, ``hpf_merge`` lane field
+     - ``hpf_lane_tb +test=reuse``, and the lane field against each lane's
+       CANDIDATES counter in the ``hpf_top_tb`` runs, such as
+       ``+test=workload``
      - Ports 2.5, 5
-     - specified
+     - passing
    * - DR-02
      - hits in flight lost while a bank's hit waited
-     - ``hpf_hitcol`` hit buffers, ``hpf_bankq`` pop credit
-     - ``hpf_top_tb +test=backpressure``
+     - ``hpf_hitcol`` hit buffers, ``hpf_bank`` pop credit
+     - ``hpf_lane_tb +test=backpressure``, ``hpf_top_tb +test=backpressure``
      - Ports 2.5
-     - specified
+     - passing
    * - DR-03
      - filter writes after a clear erased by the sweep
      - ``hpf_cdc`` clear acknowledge, ``hpf_lanecfg`` busy
-     - ``hpf_top_tb +test=filter``
+     - ``hpf_lane_tb +test=config``, ``hpf_top_tb +test=config``
      - Ports 3.3
-     - specified
+     - passing
    * - DR-04
      - same-flow hold missed the tail-store read
      - ``hpf_tailstore`` outstanding write-back check
      - ``hpf_top_tb +test=splice``
      - Ports 2.2
-     - specified
+     - passing
    * - DR-05
      - a reset of one domain alone broke the command handshake
      - ``hpf_cdc`` reset by both resets, ``hpf_ahb`` ERROR response
-     - ``hpf_top_tb +test=reset_core``, ``hpf_top_tb +test=reset_ahb``
+     - ``hpf_top_tb +test=core_reset``, ``hpf_top_tb +test=ahb_reset``
      - Ports 3.1, 4.1
-     - specified
+     - passing
    * - DR-06
      - shift-clock ring could start in an illegal state
      - ``hpf_testclk`` ring reload
-     - ring counter proof from all 32 states
+     - ring counter proof ``tests/formal/hpf_testclk.sby`` from every state,
+       ``hpf_top_tb +test=scan``, ``hpf_top_tb +test=phase``
      - Ports 4.2
-     - specified
+     - passing
    * - DR-07
      - SRAMs enabled in shift, shift-slot IR load too low
      - ``hpf_sram_64x256``, ``hpf_sram_128x64``, ``hpf_sram_2048x39``
-     - scan shift simulation
+     - scan shift simulation of the routed netlists, not written yet
      - Ports 4.2
-     - specified
+     - open
    * - DR-08
      - depth 3 and some segment lengths missed the line rate
-     - ``hpf_pkg`` ``HPF_QDEPTH`` 4 to 6, ``hpf_segbuf`` one-cycle swap and
-       splice
-     - ``hpf_top_tb +test=workload``, ``hpf_top_tb +test=lengths``
+     - ``hpf_pkg`` ``HPF_QDEPTH`` of 4, ``hpf_segbuf`` and ``hpf_window``
+       splice from the descriptor with no idle cycle between segments
+     - ``hpf_top_tb +test=workload`` (28,404 bytes per 1,000 cycles),
+       ``hpf_top_tb +test=lengths``, ``hpf_lane_tb +test=lengths``
      - Ports 6.2
-     - specified
+     - passing
    * - DR-09
      - the eighteen lane macros did not fit
      - lane floorplan script, facing bank pairs
-     - first lane floorplan and placement, congestion map
+     - runs lane-01 to lane-03, placed with no global-route overflow.
+       Congestion after detailed routing is not known yet
      - Spec 7.1
-     - open
+     - shown by run at placement, open for routing
    * - DR-10
      - hold buffers on SRAM inputs over the 10% cap
      - lane clock-tree script, SRAM clock advance
-     - post-route hold repair at FF, hold-buffer share, SRAM clock advance
+     - post-route hold repair at FF, hold-buffer share, SRAM clock advance.
+       None has run, because the flow stops at placement
      - Spec 6.3, 6.4
      - open
    * - DR-11
      - static IR failed at the ends of the lane column
-     - top floorplan and power grid, die height
-     - IR runs at both levels, IR sum
+     - top floorplan and power grid, die height and width
+     - IR runs at both levels and the IR sum, not run yet. The floorplan of
+       run top-03 keeps the column between bump rows and columns of both rails
      - Spec 7.2, 8.1
      - open
    * - DR-12
      - lane latency from the input port cannot hold for buffered bytes
      - latency counted from window issue in ``hpf_lane``, residency bound
-     - ``hpf_top_tb +test=latency``
+     - ``hpf_lane_tb +test=latency``, ``hpf_top_tb +test=latency`` (LAT of
+       7 cycles), residency bound in ``hpf_lane_tb +test=lengths``
      - Ports 6.1
-     - specified
+     - passing
    * - SR-1
      - segment-table entry freed while its hits still waited
-     - ``hpf_lane`` per-entry count of outstanding probes
-     - ``hpf_top_tb +test=segtable``
+     - ``hpf_lane`` per-entry count of outstanding probes in ``u_segtab``
+     - ``hpf_lane_tb +test=reuse``
      - Ports 2.5
-     - specified
+     - passing
    * - SR-2
      - AHB reset during a clear let the sweep erase new writes
      - ``hpf_cdc`` waits for all lanes idle, lane busy kept through ``hresetn``
-     - ``hpf_top_tb +test=reset_ahb``
+     - ``hpf_top_tb +test=ahb_reset``
      - Ports 4.1
-     - specified
+     - passing
    * - SR-3
      - segments shorter than L never freed their entry and hung the lane
-     - ``hpf_lane`` entry freed at end of issue with no probe outstanding
-     - ``hpf_top_tb +test=segtable``
+     - ``hpf_lane`` entry freed once its last group has passed with no probe
+       outstanding
+     - ``hpf_lane_tb +test=short``, ``hpf_top_tb +test=splice``
      - Ports 6.1
-     - specified
+     - passing
    * - SR-4
      - first AHB transfer after ``hresetn`` lost in the synchronizer's delay
-     - ``hpf_ahb`` address-phase registers without reset
-     - ``hpf_top_tb +test=reset_ahb``
+     - ``hpf_ahb`` port registers without reset
+     - ``hpf_top_tb +test=ahb_reset``
      - Ports 4.1
-     - specified
+     - passing
    * - SR-5
      - IR limit not split between lane and top
-     - both levels' sign-off configurations, IR script
-     - IR runs at both levels, IR sum
+     - the project's IR sum script. The sign-off configurations cannot
+       tighten the locked 2.4%, so each level's IR check holds 2.4% only
+     - IR runs at both levels and the IR sum, not run yet
      - Spec 8.2
      - open
 
