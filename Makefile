@@ -1,0 +1,170 @@
+# ============================================================================
+# Makefile : implementation flow of hpf_lane and hpf_top
+# ============================================================================
+# A stage is redone when the content of its inputs changes. The hash of its
+# inputs is kept beside its output, because the checkout may be laid anew
+# while build/ survives, and dates then say nothing.
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+export TMPDIR := /tmp
+
+# Layout pictures are drawn without a display
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD      := openroad -no_init -exit -threads 8
+YOSYS         := yosys
+
+# Sources
+# Each level reads the files of the modules it instantiates, found from the
+# one-module-per-file rule, so that an edit to the top's RTL does not redo
+# the lane. The package comes first.
+rtl_closure = $(shell todo="$(1)"; seen=""; \
+  while [ -n "$$todo" ]; do \
+    set -- $$todo; module=$$1; shift; todo="$$*"; \
+    echo " $$seen " | grep -q " $$module " && continue; \
+    seen="$$seen $$module"; \
+    for name in $$(grep -owE 'hpf_[a-z0-9_]+' rtl/$$module.sv | sort -u); do \
+      [ -f rtl/$$name.sv ] && todo="$$todo $$name"; \
+    done; \
+  done; \
+  for module in $$seen; do echo rtl/$$module.sv; done | sort)
+
+RTL_PACKAGE   := rtl/hpf_pkg.sv
+LANE_RTL      ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(call rtl_closure,hpf_lane))
+TOP_RTL       ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(call rtl_closure,hpf_top))
+LANE_SDC      ?= constraints/hpf_lane.func.sdc
+TOP_SDC       ?= constraints/hpf_top.func.sdc
+LANE_SDC_ALL  := $(LANE_SDC) $(filter-out $(LANE_SDC),$(sort $(wildcard $(dir $(LANE_SDC))hpf_lane.*.sdc)))
+TOP_SDC_ALL   := $(TOP_SDC) $(filter-out $(TOP_SDC),$(sort $(wildcard $(dir $(TOP_SDC))hpf_top.*.sdc)))
+PERIOD_PS     := 909
+QDEPTHS       := 4 5 6
+
+COMMON_TCL    := $(addprefix flow/common/,library.tcl corners.tcl stage.tcl pins.tcl)
+REPORT_TCL    := flow/common/reports.tcl
+SYNTH_TCL     := flow/synth/synth.tcl flow/common/library.tcl
+LANE          := build/hpf_lane
+TOP           := build/hpf_top
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+# $(call stage,NAME,OUTPUT,INPUT FILES,SETTINGS,COMMAND[,LOG FOLDER])
+# The log of each stage goes to logs/NAME.log beside the output, or to the
+# folder given.
+define stage
+	@mkdir -p $(or $(6),$(dir $(2))logs)
+	@log=$(or $(6),$(dir $(2))logs)/$(1).log; \
+	hash=$$( { cat $(3); echo '$(4)'; } | sha256sum | cut -c1-16 ); \
+	if [ -f $(2) ] && [ "$$(cat $(2).inputs 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, $(2) kept"; \
+	else \
+	  echo "$(1): running, log in $$log"; \
+	  rm -f $(2).inputs; \
+	  start=$$(date +%s); \
+	  ( $(5) ) > $$log 2>&1 || { echo "$(1): FAILED, see $$log"; tail -20 $$log; exit 1; }; \
+	  [ -f $(2) ] || { echo "$(1): FAILED, $(2) not written"; exit 1; }; \
+	  echo $$hash > $(2).inputs; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# $(call openroad,LEVEL,SDC,SCRIPT)
+openroad = FLOW_LEVEL=$(1) FLOW_SDC=$(2) $(OPENROAD) $(3)
+
+.PHONY: lane top clean \
+        synth-lane scan-lane floorplan-lane pdn-lane place-lane abstract-lane depth-lane \
+        synth-top scan-top floorplan-top pdn-top place-top
+
+lane: place-lane abstract-lane
+top: place-top
+
+# ----------------------------------------------------------------------------
+# hpf_lane
+# ----------------------------------------------------------------------------
+LANE_SETUP := flow/hpf_lane/setup.tcl $(COMMON_TCL)
+
+synth-lane:
+	$(call stage,synth-lane,$(LANE)/synth.v,$(LANE_RTL) $(SYNTH_TCL),$(LANE_RTL) $(PERIOD_PS),\
+	  SYNTH_TOP=hpf_lane SYNTH_FILES="$(LANE_RTL)" SYNTH_OUT=$(LANE) SYNTH_PERIOD_PS=$(PERIOD_PS) \
+	  $(YOSYS) -c flow/synth/synth.tcl)
+
+scan-lane: synth-lane
+	$(call stage,scan-lane,$(LANE)/scan.odb,$(LANE)/synth.v.inputs flow/scan/swap.tcl $(LANE_SETUP),,\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/scan/swap.tcl))
+
+floorplan-lane: scan-lane
+	$(call stage,floorplan-lane,$(LANE)/floorplan.odb,$(LANE)/scan.odb.inputs flow/hpf_lane/floorplan.tcl $(REPORT_TCL) $(LANE_SETUP),,\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/hpf_lane/floorplan.tcl))
+
+pdn-lane: floorplan-lane
+	$(call stage,pdn-lane,$(LANE)/pdn.odb,$(LANE)/floorplan.odb.inputs flow/hpf_lane/pdn.tcl $(LANE_SETUP),,\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/hpf_lane/pdn.tcl))
+
+place-lane: pdn-lane
+	$(call stage,place-lane,$(LANE)/place.odb,$(LANE)/pdn.odb.inputs $(LANE_SDC_ALL) flow/hpf_lane/place.tcl $(LANE_SETUP),,\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/hpf_lane/place.tcl))
+	$(call stage,report-lane,$(LANE)/reports/place_timing.summary.txt,$(LANE)/place.odb.inputs flow/common/place_report.tcl $(REPORT_TCL) $(LANE_SETUP),,\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/place_report.tcl),$(LANE)/logs)
+
+abstract-lane: place-lane
+	$(call stage,abstract-lane,$(LANE)/abstract/hpf_lane_SS.lib,$(LANE)/place.odb.inputs $(LANE_SDC_ALL) flow/common/abstract.tcl $(LANE_SETUP),SS,\
+	  FLOW_CORNER=SS $(call openroad,hpf_lane,$(LANE_SDC),flow/common/abstract.tcl),$(LANE)/logs)
+
+# Queue depth trials
+# Each depth is synthesized from a copy of the package, never by a parameter
+# override, and the cell counts are collected in depth/cells.txt.
+depth-lane: $(foreach depth,$(QDEPTHS),depth-lane-$(depth))
+	@{ printf "%-6s %8s %8s %12s\n" depth cells flops std_area_um2; \
+	  for depth in $(QDEPTHS); do \
+	    stat=$(LANE)/depth/$$depth/reports/synth_stat.txt; \
+	    cells=$$(awk '$$NF == "cells" {print $$1; exit}' $$stat); \
+	    flops=$$(awk '$$NF ~ /^DFFHQN/ {n += $$1} END {print n + 0}' $$stat); \
+	    chip=$$(awk '/Chip area/ {print $$NF}' $$stat); \
+	    macro=$$(awk '$$NF ~ /^fakeram/ {a += $$2} END {print a + 0}' $$stat); \
+	    printf "%-6s %8s %8s %12.1f\n" $$depth $$cells $$flops $$(echo "$$chip - $$macro" | bc); \
+	  done; } | tee $(LANE)/depth/cells.txt
+
+depth-lane-%:
+	@mkdir -p $(LANE)/depth/$*
+	@sed -E 's/(localparam int HPF_QDEPTH *= *)[0-9]+;/\1$*;/' $(RTL_PACKAGE) > $(LANE)/depth/$*/hpf_pkg.sv
+	@grep -q "HPF_QDEPTH *= *$*;" $(LANE)/depth/$*/hpf_pkg.sv || { echo "depth $*: package copy not changed"; exit 1; }
+	$(call stage,depth-lane-$*,$(LANE)/depth/$*/synth.v,$(LANE)/depth/$*/hpf_pkg.sv $(filter-out $(RTL_PACKAGE),$(LANE_RTL)) $(SYNTH_TCL),$*,\
+	  SYNTH_TOP=hpf_lane SYNTH_FILES="$(LANE)/depth/$*/hpf_pkg.sv $(filter-out $(RTL_PACKAGE),$(LANE_RTL))" \
+	  SYNTH_OUT=$(LANE)/depth/$* SYNTH_PERIOD_PS=$(PERIOD_PS) $(YOSYS) -c flow/synth/synth.tcl)
+
+# ----------------------------------------------------------------------------
+# hpf_top
+# ----------------------------------------------------------------------------
+# The lane is a black box in synthesis and a hardened macro from its
+# placed abstract in every later stage.
+TOP_SETUP  := flow/hpf_top/setup.tcl $(COMMON_TCL)
+LANE_VIEWS := $(LANE)/abstract/hpf_lane_SS.lib.inputs
+
+synth-top:
+	$(call stage,synth-top,$(TOP)/synth.v,$(TOP_RTL) $(SYNTH_TCL),$(TOP_RTL) $(PERIOD_PS) hpf_lane,\
+	  SYNTH_TOP=hpf_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=hpf_lane SYNTH_OUT=$(TOP) \
+	  SYNTH_PERIOD_PS=$(PERIOD_PS) $(YOSYS) -c flow/synth/synth.tcl)
+
+scan-top: synth-top abstract-lane
+	$(call stage,scan-top,$(TOP)/scan.odb,$(TOP)/synth.v.inputs $(LANE_VIEWS) flow/scan/swap.tcl $(TOP_SETUP),,\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/scan/swap.tcl))
+
+floorplan-top: scan-top
+	$(call stage,floorplan-top,$(TOP)/floorplan.odb,$(TOP)/scan.odb.inputs flow/hpf_top/floorplan.tcl $(REPORT_TCL) $(TOP_SETUP),,\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/hpf_top/floorplan.tcl))
+
+pdn-top: floorplan-top
+	$(call stage,pdn-top,$(TOP)/pdn.odb,$(TOP)/floorplan.odb.inputs flow/hpf_top/pdn.tcl $(TOP_SETUP),,\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/hpf_top/pdn.tcl))
+
+place-top: pdn-top
+	$(call stage,place-top,$(TOP)/place.odb,$(TOP)/pdn.odb.inputs $(TOP_SDC_ALL) flow/hpf_top/place.tcl $(TOP_SETUP),,\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/hpf_top/place.tcl))
+	$(call stage,report-top,$(TOP)/reports/place_timing.summary.txt,$(TOP)/place.odb.inputs flow/common/place_report.tcl $(REPORT_TCL) $(TOP_SETUP),,\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/place_report.tcl),$(TOP)/logs)
+
+clean:
+	rm -rf $(LANE) $(TOP)
+
+include tests/test.mk

@@ -1,0 +1,83 @@
+# ============================================================================
+# stage.tcl : OpenROAD stage start, database load and save
+# ============================================================================
+source flow/common/corners.tcl
+source flow/common/pins.tcl
+
+# Stage start
+# The machine is shared, so the thread count is fixed.
+proc stage_start {name} {
+  global stage_name stage_clock
+  set stage_name  $name
+  set stage_clock [clock seconds]
+  set_thread_count 8
+  puts "FLOW stage $name start [clock format $stage_clock -format {%Y-%m-%d %H:%M:%S}]"
+}
+
+proc stage_end {} {
+  global stage_name stage_clock
+  set elapsed [expr {[clock seconds] - $stage_clock}]
+  puts "FLOW stage $stage_name done in $elapsed s"
+}
+
+# Database load
+proc open_stage_database {file} {
+  if {![file exists $file]} {
+    error "missing database $file"
+  }
+  read_db $file
+}
+
+proc save_stage_database {file} {
+  file mkdir [file dirname $file]
+  write_db $file
+  puts "FLOW saved $file"
+}
+
+# Constraints
+proc read_flow_constraints {sdc} {
+  if {![file exists $sdc]} {
+    error "missing constraints $sdc"
+  }
+  read_sdc $sdc
+}
+
+# Grid arithmetic
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Macros of one master, ordered by the index that a pattern takes from their
+# names. A macro without the index, or a count other than the one expected,
+# stops the stage.
+proc indexed_macros {master_name pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] != $master_name} {
+      continue
+    }
+    if {![regexp $pattern [$inst getName] -> index]} {
+      error "[$inst getName] has no index by $pattern"
+    }
+    lappend found [list $index $inst]
+  }
+  if {[llength $found] != $count} {
+    error "expected $count of $master_name, found [llength $found]"
+  }
+  return [lsort -integer -index 0 $found]
+}
+
+# Fixed macro placement
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus FIRM
+}

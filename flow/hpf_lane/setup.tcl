@@ -1,0 +1,48 @@
+# ============================================================================
+# setup.tcl : hpf_lane settings for every stage
+# ============================================================================
+set design       hpf_lane
+set build_dir    build/hpf_lane
+set sdc_file     [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : ""}]
+set extra_lefs   {}
+set extra_libs   {}
+file mkdir $build_dir/reports
+
+# Clock
+set clock_name   clk
+set period_ps    909
+
+# Outline
+# Utilization counts standard cells, taps and macros over the core, as the
+# specification does. The hold-buffer budget is the specification's cap of
+# 10% of the standard-cell area.
+set utilization        0.53
+set aspect_ratio       1.4
+set hold_budget        0.10
+set core_margin        1.08
+
+# Macro layout
+set bank_channel_min   12.0
+set buffer_channel     16.0
+set macro_halo         1.0
+
+# Pins
+# Lane signals stay on M4 and M5, below the top's M7 crossings.
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_groups {
+  west  {seg_* clk rst_n}
+  east  {cand_*}
+  south {cfg_* scan_*}
+}
+
+# Scan
+set scan_required_left_out {}
+
+# Placement
+# Static test inputs that the functional SDC holds by case analysis. The
+# placement stage frees them so that their nets are buffered.
+set free_ports         {scan_en}
+set place_density      0.60
+set routability_driven 1
+set top_routing_layer  M6

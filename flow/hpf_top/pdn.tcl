@@ -1,0 +1,73 @@
+# ============================================================================
+# pdn.tcl : hpf_top power grid, M1 to M9, onto the lanes' M6 pins
+# ============================================================================
+source flow/hpf_top/setup.tcl
+source flow/common/stage.tcl
+stage_start pdn
+
+open_stage_database $build_dir/floorplan.odb
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+# M1 to M6 as in the lane, so that top cells reach M7 the same way.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+
+# Bump straps
+# M8 rows and M9 columns run under the bump rows and columns of each rail,
+# so that every 16 um pad lands on its own rail's straps. Offsets count from
+# the core edge to the strap's lower or left edge.
+set strap_width 1.6
+set vdd_offset_x [expr {$vdd_bump_offset - $core_x0 - $strap_width / 2.0}]
+set vdd_offset_y [expr {$vdd_bump_offset - $core_y0 - $strap_width / 2.0}]
+set rail_spacing [expr {$vss_bump_offset - $vdd_bump_offset - $strap_width}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $rail_spacing \
+  -pitch $bump_pitch -offset $vdd_offset_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $rail_spacing \
+  -pitch $bump_pitch -offset $vdd_offset_x -starts_with POWER
+
+# Connections
+# pdngen's default via arrays between M6 and M7 and between M8 and M9 break
+# the deck's cut spacing, so those cuts get an explicit pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM grid
+define_pdn_grid -name sram -macro -cells {fakeram7_2048x39} \
+  -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# Lane grid
+# The lanes' supply pins are their M6 straps. The top's M7 straps cross them.
+define_pdn_grid -name lane -macro -cells {hpf_lane} -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# Checks
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage_database $build_dir/pdn.odb
+stage_end

@@ -1,0 +1,67 @@
+===================
+Implementation runs
+===================
+
+Barramundi-HPF is implemented in two levels: the lane ``hpf_lane``, placed
+once and used four times, and the top ``hpf_top``. Each run below was made by
+the ``Makefile`` targets ``lane`` and ``top`` through placement, on the RTL of
+the commit named. Every run that decided something has a record in the level's
+folder, with the report lines, the cause and the fix that followed. Each
+level's folder also holds its settings and a picture of its last placement.
+
+1. Runs
+=======
+
+The runs are given in the table below. Slack and TNS come from the placed
+timing report at SS (0.63 V, 100 C) with the platform's RC values, ideal
+clocks, the functional constraints, 5% derates on cells and nets, 10% on the
+SRAMs and 27.3 ps of setup uncertainty. Hold is not timed before the clock
+tree. Overflow is the total overflow of a global route of the placed
+database. Area is the core and its utilization as the specification counts it
+(standard cells, taps and macros over the core). The top's figures rest on the
+lanes' abstract and SS timing view from the placed lane, so they are
+estimates.
+
+=======  =====  =========  =======  ========  ===========  =======  ========  ==========================
+Run      Level  RTL        Stage    WNS (ps)  TNS (ps)     Hold     Overflow  Core
+=======  =====  =========  =======  ========  ===========  =======  ========  ==========================
+lane-01  lane   before     placed   -178.4    -9,964.6     not run  0         216.92 x 154.98 um, 50.9%
+                fafc471
+lane-02  lane   fafc471    placed   -169.9    -3,933.1     not run  0         214.65 x 153.36 um, 51.1%
+lane-03  lane   272a405    placed   +0.2      0.0          not run  0         214.70 x 153.36 um, 51.1%
+top-01   top    1695b32    placed   +16.3     0.0          not run  0         299.54 x 730.89 um, 68.9%
+top-02   top    1695b32    placed   +1.7      0.0          not run  stopped   305.86 x 730.89 um, 67.6%
+top-03   top    1695b32    placed   TOP03WNS  TOP03TNS     not run  TOP03OV   TOP03CORE
+=======  =====  =========  =======  ========  ===========  =======  ========  ==========================
+
+lane-03 and top-02 onward repair setup after detailed placement. top-01 used
+the lane-02 views, top-02 and top-03 the lane-03 views. The records are
+``hpf_lane/lane-01.rst`` to ``lane-03.rst`` and ``hpf_top/top-01.rst`` to
+``top-03.rst``. The lane's cell count at each queue depth is in
+``hpf_lane/depth.rst``.
+
+2. Run times
+============
+
+The stage times of lane-03 and top-03 on 8 threads are given in the table
+below.
+
+=================  ============  ============
+Stage              lane-03       top-03
+=================  ============  ============
+Synthesis          74 s          13 s
+Scan swap          10 s          8 s
+Floorplan          1 s           1 s
+Power grid         60 s          TOP03PDN
+Placement          445 s         TOP03PLACE
+Placed reports     71 s          TOP03REPORT
+Lane views         24 s          not made
+=================  ============  ============
+
+3. Not yet run
+==============
+
+Clock tree, routing, hold repair, the SRAM clock advance, IR analysis and
+sign-off are later stages of the flow and were not run. Every slack above has
+ideal clocks. The lane's hold-buffer budget is counted in its outline but not
+used yet.

@@ -1,0 +1,49 @@
+# ============================================================================
+# test.mk : the test command of the README and of continuous integration
+# ============================================================================
+# Included by the Makefile. Each part stops the run on its own failure. A
+# sign-off run exits non-zero on SIGNOFF FAIL or ERROR, and PARTIAL is the
+# best verdict that --only and --early give.
+
+SIGNOFF_J ?= 4
+
+.PHONY: test test-model test-scripts test-formal test-lane-function test-top-function \
+        test-lane-flow test-lane-early test-top-early
+
+test: test-model test-scripts test-formal test-lane-function test-top-function \
+      test-lane-flow test-lane-early test-top-early
+	@echo "make test: every part passed"
+
+# Reference model and own layout scripts
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+test-scripts:
+	python3 -m pytest -q tests/test_scripts.py
+
+# Ring-counter proof, and the same proof seen to fail on a divider that
+# keeps an illegal start state
+test-formal:
+	cd tests/formal && sby -f -d ../../build/formal/hpf_testclk hpf_testclk.sby
+	cd tests/formal && sby -f -d ../../build/formal/hpf_testclk_broken hpf_testclk_broken.sby
+
+# Lock, design, benches and mutants at both levels
+test-lane-function:
+	signoff run signoff/hpf_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out build/signoff/test_lane_function
+
+test-top-function:
+	signoff run signoff/hpf_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out build/signoff/test_top_function
+
+# The lane, the main partition, through placement, then the gate on its
+# database and the floorplan and scan targets
+test-lane-flow: place-lane
+	GATE_DB=$(LANE)/place.odb openroad -no_init -exit flow/common/gate.tcl
+	python3 scripts/check_floorplan.py $(LANE)/place.odb \
+	  --settings flow/hpf_lane/setup.tcl --settings flow/hpf_lane/place.tcl
+
+# Constraints at every level: the placed lane and the synthesized top
+test-lane-early: place-lane
+	signoff run signoff/hpf_lane.toml --early $(LANE)/place.odb -j $(SIGNOFF_J) --out build/signoff/test_lane_early
+
+test-top-early: synth-top
+	signoff run signoff/hpf_top.toml --early $(TOP)/synth.v -j $(SIGNOFF_J) --out build/signoff/test_top_early
