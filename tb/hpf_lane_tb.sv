@@ -880,6 +880,42 @@ module hpf_lane_tb;
       return segment;
     endfunction
 
+    // Eight bytes whose window at anchor length 8 looks up one bank
+    function logic [63:0] bank_window(input int bank);
+      logic [63:0] window;
+      do begin
+        window = random64();
+      end while (hash_bank(window_hash(window)) != 4'(bank));
+      return window;
+    endfunction
+
+    // Byte whose window of eight copies looks up one bank
+    function byte unsigned bank_byte(input int bank);
+      byte unsigned values[$];
+      for (int value = 0; value < 256; value++) begin
+        if (hash_bank(window_hash({8{8'(value)}})) == 4'(bank)) begin
+          values.push_back(8'(value));
+        end
+      end
+      if (values.size() == 0) begin
+        fail($sformatf("no byte value repeated eight times looks up bank %0d", bank));
+        return 8'd0;
+      end
+      return values[random_range(0, values.size() - 1)];
+    endfunction
+
+    // Segment of whole windows, one after another, with no tail
+    function hpf_segment window_segment(input logic [63:0] windows[$]);
+      hpf_segment segment;
+      segment = new_segment(0, 0);
+      foreach (windows[w]) begin
+        for (int i = 0; i < 8; i++) begin
+          segment.data.push_back(windows[w][8*i +: 8]);
+        end
+      end
+      return segment;
+    endfunction
+
     // Number of windows of a segment that hit the filter copy
     function int hit_count(input hpf_segment segment);
       window_t     windows[$];
@@ -1095,6 +1131,7 @@ module hpf_lane_tb;
 
     task test_backpressure();
       hpf_segment  segment;
+      hpf_segment  hot_batch[$];
       logic [63:0] window;
       byte unsigned value;
       logic [31:0] stalls_before;
@@ -1168,6 +1205,31 @@ module hpf_lane_tb;
       wait_cycles(1500);
       ready_mode = READY_ALWAYS;
       wait_idle();
+
+      // Each bank hot in turn. All windows of a segment of one repeated byte
+      // look up one bank and hit, so its hit buffer fills and empties while
+      // more probes of that bank are read. Records are taken in half the
+      // cycles.
+      ready_mode    = READY_RANDOM;
+      ready_percent = 50;
+      gap_percent   = 0;
+      for (int bank = 0; bank < 16; bank++) begin
+        value = bank_byte(bank);
+        plant({8{value}});
+        for (int n = 0; n < 2; n++) begin
+          segment = new_segment(0, 0);
+          for (int i = 0; i < 40; i++) begin
+            segment.data.push_back(value);
+          end
+          hot_batch.push_back(segment);
+        end
+      end
+      filter_flush();
+      foreach (hot_batch[i]) begin
+        send(hot_batch[i]);
+      end
+      wait_idle();
+      ready_mode = READY_ALWAYS;
       check_counters(1'b0);
     endtask
 
@@ -1201,7 +1263,9 @@ module hpf_lane_tb;
 
     task test_reuse();
       hpf_segment  segment;
+      hpf_segment  held_batch[$];
       logic [63:0] window;
+      logic [63:0] held_windows[$];
 
       start_lane();
       set_config(8, 1'b1);
@@ -1254,6 +1318,41 @@ module hpf_lane_tb;
         send(segment);
       end
       wait_cycles(600);
+      ready_mode = READY_ALWAYS;
+      wait_idle();
+
+      // Table entries held by records behind cand_ready low. No segment has a
+      // tail, so its splice cycle issues no window. The first segment's twelve
+      // hits, one a bank, fill the candidate FIFO. Each of the nine after it
+      // has one hit, in its last window and in another bank for each. A hit
+      // buffer then holds two waiting hits at most, so no bank stops. Each
+      // segment then starts issue while those before it still have records to
+      // make, and every record must carry its own segment's flow and sequence
+      // number.
+      filter_clear();
+      ready_mode   = READY_NEVER;
+      held_windows = {};
+      for (int bank = 0; bank < 12; bank++) begin
+        held_windows.push_back(bank_window(bank));
+        plant(held_windows[bank]);
+      end
+      held_batch = {window_segment(held_windows)};
+      for (int n = 0; n < 9; n++) begin
+        held_windows = {random64(), bank_window((12 + n) % 16)};
+        plant(held_windows[1]);
+        held_batch.push_back(window_segment(held_windows));
+      end
+      filter_flush();
+      foreach (held_batch[i]) begin
+        send(held_batch[i]);
+      end
+      for (int waited = 0; waited < 4000; waited++) begin
+        if (send_queue.size() == 0 && current_segment == null) begin
+          break;
+        end
+        @(negedge clk);
+      end
+      wait_cycles(100);
       ready_mode = READY_ALWAYS;
       wait_idle();
 

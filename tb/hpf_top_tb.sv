@@ -1329,6 +1329,52 @@ module hpf_top_tb;
       return segment;
     endfunction
 
+    // Eight bytes whose window at anchor length 8 looks up one bank
+    function logic [63:0] bank_window(input int bank);
+      logic [63:0] window;
+      do begin
+        window = random64();
+      end while (hash_bank(window_hash(window)) != 4'(bank));
+      return window;
+    endfunction
+
+    // Byte whose window of eight copies looks up one bank
+    function byte unsigned bank_byte(input int bank);
+      byte unsigned values[$];
+      for (int value = 0; value < 256; value++) begin
+        if (hash_bank(window_hash({8{8'(value)}})) == 4'(bank)) begin
+          values.push_back(8'(value));
+        end
+      end
+      if (values.size() == 0) begin
+        fail($sformatf("no byte value repeated eight times looks up bank %0d", bank));
+        return 8'd0;
+      end
+      return values[random_range(0, values.size() - 1)];
+    endfunction
+
+    // Empty segment of a flow not used before, with a new sequence number
+    // so that a tail left by an earlier segment of the flow is not spliced
+    function hpf_segment fresh_segment();
+      int flow;
+      flow = fresh_flow();
+      flow_started[flow] = 1'b0;
+      return new_segment(0, flow);
+    endfunction
+
+    // Segment of whole windows, one after another, in a flow not used before
+    function hpf_segment window_segment(input logic [63:0] windows[$]);
+      hpf_segment segment;
+      segment = fresh_segment();
+      foreach (windows[w]) begin
+        for (int i = 0; i < 8; i++) begin
+          segment.data.push_back(windows[w][8*i +: 8]);
+        end
+      end
+      flow_next_seq[int'(segment.flow)] = segment.seq + 32'(segment.data.size());
+      return segment;
+    endfunction
+
     function int hit_count(input hpf_segment segment);
       window_t     windows[$];
       logic [31:0] hash;
@@ -1704,8 +1750,11 @@ module hpf_top_tb;
 
     task test_backpressure();
       hpf_segment  segment;
+      hpf_segment  hot_batch[$];
+      hpf_segment  held_batch[$];
       byte unsigned value;
       logic [63:0] window;
+      logic [63:0] held_windows[$];
 
       start_block();
       set_ctrl(8, 1'b1);
@@ -1748,6 +1797,69 @@ module hpf_top_tb;
       flow_next_seq[100] = segment.seq + 64;
       send(segment);
       wait_cycles(2000);
+      ready_mode = READY_ALWAYS;
+      wait_idle();
+
+      // Each bank hot in turn. All windows of a segment of one repeated byte
+      // look up one bank and hit, so its hit buffer fills and empties while
+      // more probes of that bank are read. Eight segments a bank spread it
+      // over the lanes, and records are taken in half the cycles.
+      ready_mode    = READY_RANDOM;
+      ready_percent = 50;
+      for (int bank = 0; bank < 16; bank++) begin
+        value = bank_byte(bank);
+        plant({8{value}});
+        for (int n = 0; n < 8; n++) begin
+          segment = fresh_segment();
+          for (int i = 0; i < 40; i++) begin
+            segment.data.push_back(value);
+          end
+          flow_next_seq[int'(segment.flow)] = segment.seq + 32'(segment.data.size());
+          hot_batch.push_back(segment);
+        end
+      end
+      filter_flush();
+      foreach (hot_batch[i]) begin
+        send(hot_batch[i]);
+      end
+      wait_idle();
+      ready_mode = READY_ALWAYS;
+
+      // Table entries held by records behind cand_ready low, in every lane.
+      // Forty segments of fresh flows, so with no tail and no splice window,
+      // give each lane ten when they are spread evenly. Each of the first four
+      // has twelve hits, one a bank, and fills a lane's candidate FIFO and
+      // merge buffer. Each of the 36 after them has one hit, in its last
+      // window, and the four of a round share a bank, another for each round.
+      // A hit buffer then holds two waiting hits at most, so no bank stops.
+      // Each segment then starts issue while those before it in its lane still
+      // have records to make, and every record must carry its own segment's
+      // flow and sequence number.
+      ready_mode   = READY_NEVER;
+      held_windows = {};
+      for (int bank = 0; bank < 12; bank++) begin
+        held_windows.push_back(bank_window(bank));
+        plant(held_windows[bank]);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        held_batch.push_back(window_segment(held_windows));
+      end
+      for (int n = 0; n < 36; n++) begin
+        held_windows = {random64(), bank_window((12 + n / 4) % 16)};
+        plant(held_windows[1]);
+        held_batch.push_back(window_segment(held_windows));
+      end
+      filter_flush();
+      foreach (held_batch[i]) begin
+        send(held_batch[i]);
+      end
+      for (int waited = 0; waited < 4000; waited++) begin
+        if (send_queue.size() == 0 && current_segment == null) begin
+          break;
+        end
+        @(negedge core_tick);
+      end
+      wait_cycles(100);
       ready_mode = READY_ALWAYS;
       wait_idle();
       check_exact_segments();
