@@ -17,46 +17,51 @@ timing report at SS (0.63 V, 100 C) with the platform's RC values, ideal
 clocks, the functional constraints, 5% derates on cells and nets, 10% on the
 SRAMs and 27.3 ps of setup uncertainty. Hold is not timed before the clock
 tree. Overflow is the total overflow of a global route of the placed
-database. Area is the core and its utilization as the specification counts it
-(standard cells, taps and macros over the core). The top's figures rest on the
-lanes' abstract and SS timing view from the placed lane, so they are
+database. Core gives the core and its utilization as the specification counts
+it (standard cells, taps and macros over the core). The top's figures rest on
+the lanes' abstract and SS timing view from the placed lane, so they are
 estimates.
 
-=======  =====  =========  =======  ========  ===========  =======  ========  ==========================
-Run      Level  RTL        Stage    WNS (ps)  TNS (ps)     Hold     Overflow  Core
-=======  =====  =========  =======  ========  ===========  =======  ========  ==========================
-lane-01  lane   before     placed   -178.4    -9,964.6     not run  0         216.92 x 154.98 um, 50.9%
+=======  =====  =========  =========  ========  ===========  =======  ========  ==========================
+Run      Level  RTL        Stage      WNS (ps)  TNS (ps)     Hold     Overflow  Core
+=======  =====  =========  =========  ========  ===========  =======  ========  ==========================
+lane-01  lane   before     placed     -178.4    -9,964.6     not run  0         216.92 x 154.98 um, 50.9%
                 fafc471
-lane-02  lane   fafc471    placed   -169.9    -3,933.1     not run  0         214.65 x 153.36 um, 51.1%
-lane-03  lane   272a405    placed   +0.2      0.0          not run  0         214.70 x 153.36 um, 51.1%
-top-01   top    1695b32    placed   +16.3     0.0          not run  0         299.54 x 730.89 um, 68.9%
-top-02   top    1695b32    placed   +1.7      0.0          not run  stopped   305.86 x 730.89 um, 67.6%
-top-03   top    1695b32    placed   TOP03WNS  TOP03TNS     not run  TOP03OV   TOP03CORE
-=======  =====  =========  =======  ========  ===========  =======  ========  ==========================
+lane-02  lane   fafc471    placed     -169.9    -3,933.1     not run  0         214.65 x 153.36 um, 51.1%
+lane-03  lane   272a405    placed     +0.2      0.0          not run  0         214.70 x 153.36 um, 51.1%
+top-01   top    1695b32    placed     +16.3     0.0          not run  0         299.54 x 730.89 um, 68.9%
+top-02   top    1695b32    placed     +1.7      0.0          not run  stopped   305.86 x 730.89 um, 67.6%
+top-03   top    1695b32    global     not run   not run      not run  not run   330.86 x 730.89 um
+                           placement
+                           (stopped)
+top-04   top    1695b32    placed     +73.3     0.0          not run  0         330.86 x 730.89 um, 62.4%
+=======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
-lane-03 and top-02 onward repair setup after detailed placement. top-01 used
-the lane-02 views, top-02 and top-03 the lane-03 views. The records are
+lane-03, top-02 and top-04 repair setup after detailed placement. top-01 used
+the lane-02 views, the later top runs the lane-03 views. The records are
 ``hpf_lane/lane-01.rst`` to ``lane-03.rst`` and ``hpf_top/top-01.rst`` to
-``top-03.rst``. The lane's cell count at each queue depth is in
+``top-04.rst``. The lane's cell count at each queue depth is in
 ``hpf_lane/depth.rst``.
 
 2. Run times
 ============
 
-The stage times of lane-03 and top-03 on 8 threads are given in the table
-below.
+The stage times of the last runs of lane-03 and top-04 on 8 threads are given
+in the table below.
 
 =================  ============  ============
-Stage              lane-03       top-03
+Stage              lane-03       top-04
 =================  ============  ============
 Synthesis          74 s          13 s
-Scan swap          10 s          8 s
-Floorplan          1 s           1 s
-Power grid         60 s          TOP03PDN
-Placement          445 s         TOP03PLACE
-Placed reports     71 s          TOP03REPORT
-Lane views         24 s          not made
+Scan swap          10 s          6 s
+Floorplan          2 s           1 s
+Power grid         67 s          243 s
+Placement          430 s         232 s
+Placed reports     48 s          326 s
+Lane views         15 s          not made
 =================  ============  ============
+
+The top's report time is mostly its global route.
 
 3. Not yet run
 ==============
@@ -64,4 +69,5 @@ Lane views         24 s          not made
 Clock tree, routing, hold repair, the SRAM clock advance, IR analysis and
 sign-off are later stages of the flow and were not run. Every slack above has
 ideal clocks. The lane's hold-buffer budget is counted in its outline but not
-used yet.
+used yet. The lane's database passes sign-off's early check (constraints and
+taps), with its partial verdict.

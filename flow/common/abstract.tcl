@@ -11,7 +11,7 @@ set out_dir $build_dir/abstract
 file mkdir $out_dir
 open_stage_database $build_dir/place.odb
 
-# One corner a session
+# One corner loaded
 # With several corners loaded, every view gets the slow corner's
 # clock-to-output, which hides hold at the top.
 load_corners $corner $extra_libs

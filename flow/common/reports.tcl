@@ -176,9 +176,10 @@ proc report_placed_timing {prefix clock_name} {
 
 # Congestion estimate by global routing
 proc report_congestion {prefix} {
-  tee -file $prefix.log -quiet {
-    global_route -allow_congestion -verbose
-  }
+  # The command is built as a list, so that the report's name is substituted
+  # here and not where tee runs it.
+  tee -file $prefix.log -quiet \
+    [list global_route -allow_congestion -congestion_report_file $prefix.rpt -verbose]
   set channel [open $prefix.log r]
   set text [read $channel]
   close $channel

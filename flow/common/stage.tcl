@@ -5,7 +5,7 @@ source flow/common/corners.tcl
 source flow/common/pins.tcl
 
 # Stage start
-# The machine is shared, so the thread count is fixed.
+# Other jobs run on the same machine, so the thread count is fixed at 8.
 proc stage_start {name} {
   global stage_name stage_clock
   set stage_name  $name

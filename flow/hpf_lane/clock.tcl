@@ -9,6 +9,6 @@
 #   of the registers that drive its inputs, so that the SRAMs' 50 ps input
 #   hold does not use up the hold-buffer cap
 # - source the SDC again once the tree is built, then repair setup at SS and
-#   hold at SS and FF, one corner a session for the reports
+#   hold at SS and FF, with one corner loaded at a time for the reports
 source flow/hpf_lane/setup.tcl
 error "the clock tree stage of $design is not written yet"

@@ -52,6 +52,7 @@ repair_timing -setup -verbose
 repair_design
 detailed_placement
 optimize_mirroring
+
 # Supplies of repair cells
 # Buffers, clones and resized cells from the repairs have no supply
 # connection until the grid's connection rules, kept in the database, run again.

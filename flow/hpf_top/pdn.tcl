@@ -28,11 +28,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 
 # Bump straps
 # M8 rows and M9 columns run under the bump rows and columns of each rail,
-# so that every 16 um pad lands on its own rail's straps. Offsets count from
-# the core edge to the strap's lower or left edge.
+# so that every 16 um pad is centred on its own rail's straps. Offsets count
+# from the core edge to the strap's centre.
 set strap_width 1.6
-set vdd_offset_x [expr {$vdd_bump_offset - $core_x0 - $strap_width / 2.0}]
-set vdd_offset_y [expr {$vdd_bump_offset - $core_y0 - $strap_width / 2.0}]
+set vdd_offset_x [expr {$vdd_bump_offset - $core_x0}]
+set vdd_offset_y [expr {$vdd_bump_offset - $core_y0}]
 set rail_spacing [expr {$vss_bump_offset - $vdd_bump_offset - $strap_width}]
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $rail_spacing \
   -pitch $bump_pitch -offset $vdd_offset_y -starts_with POWER

@@ -52,8 +52,8 @@ proc left_out_reason {inst} {
 
 # Swap
 # SDFHx1 to x4 have QN only, like DFFHQN, and the same polarity with SE low.
-# SI takes the flop's own QN until the chains are stitched: no tie cell and
-# no long net distort placement, and a shift then holds each flop inverted.
+# SI takes the flop's own QN until the chains are stitched. That needs no tie
+# cell and no long net to distort placement. In shift each flop then toggles.
 set swapped       0
 set left_out      [dict create synchronizer 0 ring_counter 0]
 set swaps_by_cell [dict create]

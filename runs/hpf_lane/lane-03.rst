@@ -108,10 +108,13 @@ logic gathers in the band between them.
 5. Repeat
 =========
 
-The flow then gained a second ``repair_design`` after the setup repair,
-because the top's setup repair had left three slew violations (top-04). The
-lane was placed again with it from the same RTL. The repair found nothing to
-change, and cell counts, slack and congestion equalled those above.
+The project's gate on placed databases then found the supply pins of the
+cells that the repairs had added unconnected in lane-03's database. The
+placement stage now runs the grid's connection rules again after its last
+detailed placement. It also gained a second ``repair_design`` after the setup
+repair, because the top's setup repair had left three slew violations
+(top-04). The lane was placed again with both from the same RTL. Cell counts,
+slack and congestion equalled those above.
 
 6. Not checked here
 ===================

@@ -79,6 +79,8 @@ Global placement           timing and routability driven, density 0.60
 Repair                     ``repair_design``, then ``repair_timing -setup``
                            and ``repair_design`` again after detailed placement
                            (from lane-03)
+Supplies                   ``global_connect`` after the last detailed placement,
+                           for the cells that the repairs add
 Routing layers             signals M2 to M6, clocks M4 to M6, adjustment 0.25
 Threads                    8
 =========================  ====================================================

@@ -27,10 +27,10 @@ gate that synthesis inferred moves to ``scan_en``.
 
 The lanes are macros. Their abstract LEF (``write_abstract_lef
 -bloat_occupied_layers``) and their SS timing view (``write_timing_model``)
-come from the placed lane database, in a session with only the SS corner
-loaded, from a copy of the lane's functional constraints without
-``set_driving_cell`` and without derates. The view has ideal clocks, since the
-lane has no clock tree yet.
+come from the placed lane database, with only the SS corner loaded, from a
+copy of the lane's functional constraints without ``set_driving_cell`` and
+without derates. The view has ideal clocks, since the lane has no clock tree
+yet.
 
 4. Floorplan and power grid
 ===========================
