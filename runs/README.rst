@@ -53,12 +53,12 @@ in the table below.
 Stage              lane-03       top-04
 =================  ============  ============
 Synthesis          74 s          13 s
-Scan swap          10 s          6 s
-Floorplan          2 s           1 s
-Power grid         67 s          243 s
-Placement          430 s         232 s
-Placed reports     48 s          326 s
-Lane views         15 s          not made
+Scan swap          11 s          7 s
+Floorplan          2 s           under 1 s
+Power grid         59 s          219 s
+Placement          482 s         208 s
+Placed reports     58 s          333 s
+Lane views         16 s          not made
 =================  ============  ============
 
 The top's report time is mostly its global route.

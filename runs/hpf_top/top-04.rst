@@ -11,7 +11,10 @@ The dispatch channel is 20 um wide and the east band 46.2 um. Global placement
 is timing driven only, and ``scan_en``, ``test_mode`` and ``test_clk`` are
 freed in placement. The supplies of the repair cells are connected again after
 the last detailed placement, and a second ``repair_design`` follows the setup
-repair.
+repair. The M8 and M9 straps stand centred under the bump rows and columns.
+A first grid of this run had put them 0.8 um off centre, because pdngen counts
+a strap's offset to its centre. The placement and its figures did not change
+when the grid was corrected.
 
 1. Results
 ==========
@@ -33,7 +36,7 @@ Global-route overflow         0                       0
 Utilization                   68.9%                   62.4%
 Standard cells                13,041, 2,051.9 um2     12,918, 2,041.1 um2
 SLVT share                    7.6%                    7.9%
-Place stage                   530 s                   232 s
+Place stage                   530 s                   208 s
 ============================  ======================  ======================
 
 The setup repair took the worst path, at ``ahb_hreadyout``, from -147.0 ps to
