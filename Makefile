@@ -102,7 +102,7 @@ pdn-lane: floorplan-lane
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/hpf_lane/pdn.tcl))
 
 place-lane: pdn-lane
-	$(call stage,place-lane,$(LANE)/place.odb,$(LANE)/pdn.odb.inputs $(LANE_SDC_ALL) flow/hpf_lane/place.tcl $(LANE_SETUP),,\
+	$(call stage,place-lane,$(LANE)/place.odb,$(LANE)/pdn.odb.inputs $(LANE_SDC_ALL) flow/hpf_lane/place.tcl flow/common/place.tcl $(LANE_SETUP),,\
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/hpf_lane/place.tcl))
 	$(call stage,report-lane,$(LANE)/reports/place_timing.summary.txt,$(LANE)/place.odb.inputs flow/common/place_report.tcl $(REPORT_TCL) $(LANE_SETUP),,\
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/place_report.tcl),$(LANE)/logs)
@@ -159,7 +159,7 @@ pdn-top: floorplan-top
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/hpf_top/pdn.tcl))
 
 place-top: pdn-top
-	$(call stage,place-top,$(TOP)/place.odb,$(TOP)/pdn.odb.inputs $(TOP_SDC_ALL) flow/hpf_top/place.tcl $(TOP_SETUP),,\
+	$(call stage,place-top,$(TOP)/place.odb,$(TOP)/pdn.odb.inputs $(TOP_SDC_ALL) flow/hpf_top/place.tcl flow/common/place.tcl $(TOP_SETUP),,\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/hpf_top/place.tcl))
 	$(call stage,report-top,$(TOP)/reports/place_timing.summary.txt,$(TOP)/place.odb.inputs flow/common/place_report.tcl $(REPORT_TCL) $(TOP_SETUP),,\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/place_report.tcl),$(TOP)/logs)
