@@ -73,16 +73,19 @@ endef
 openroad = FLOW_LEVEL=$(1) FLOW_SDC=$(2) $(OPENROAD) $(3)
 
 .PHONY: lane top clean \
-        synth-lane scan-lane floorplan-lane pdn-lane place-lane abstract-lane depth-lane \
-        synth-top scan-top floorplan-top pdn-top place-top
+        synth-lane scan-lane floorplan-lane pdn-lane place-lane depth-lane \
+        stitch-lane clock-lane groute-lane route-lane final-lane \
+        synth-top scan-top floorplan-top pdn-top place-top \
+        stitch-top clock-top groute-top route-top final-top
 
-lane: place-lane abstract-lane
-top: place-top
+lane: final-lane views-lane gds-lane
+top: final-top gds-top
 
 # ----------------------------------------------------------------------------
 # hpf_lane
 # ----------------------------------------------------------------------------
 LANE_SETUP := flow/hpf_lane/setup.tcl $(COMMON_TCL)
+LANE_BACKEND := $(LANE_SETUP) flow/hpf_lane/backend.tcl
 
 synth-lane:
 	$(call stage,synth-lane,$(LANE)/synth.v,$(LANE_RTL) $(SYNTH_TCL),$(LANE_RTL) $(PERIOD_PS),\
@@ -107,9 +110,27 @@ place-lane: pdn-lane
 	$(call stage,report-lane,$(LANE)/reports/place_timing.summary.txt,$(LANE)/place.odb.inputs flow/common/place_report.tcl $(REPORT_TCL) $(LANE_SETUP),,\
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/place_report.tcl),$(LANE)/logs)
 
-abstract-lane: place-lane
-	$(call stage,abstract-lane,$(LANE)/abstract/hpf_lane_SS.lib,$(LANE)/place.odb.inputs $(LANE_SDC_ALL) flow/common/abstract.tcl $(LANE_SETUP),SS,\
-	  FLOW_CORNER=SS $(call openroad,hpf_lane,$(LANE_SDC),flow/common/abstract.tcl),$(LANE)/logs)
+# Scan chains, clock tree, routing and the final database
+# The stages after placement share their scripts with the top.
+stitch-lane: place-lane
+	$(call stage,stitch-lane,$(LANE)/stitch.odb,$(LANE)/place.odb.inputs flow/scan/stitch.tcl $(LANE_BACKEND),,\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/scan/stitch.tcl))
+
+clock-lane: stitch-lane
+	$(call stage,clock-lane,$(LANE)/clock.odb,$(LANE)/stitch.odb.inputs flow/common/clock.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/clock.tcl))
+
+groute-lane: clock-lane
+	$(call stage,groute-lane,$(LANE)/global_route.odb,$(LANE)/clock.odb.inputs flow/common/global_route.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/global_route.tcl))
+
+route-lane: groute-lane
+	$(call stage,route-lane,$(LANE)/route.odb,$(LANE)/global_route.odb.inputs flow/common/detail_route.tcl $(LANE_BACKEND),,\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/detail_route.tcl))
+
+final-lane: route-lane
+	$(call stage,final-lane,$(LANE)/final.odb,$(LANE)/route.odb.inputs flow/common/final.tcl flow/hpf_lane/eco.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/final.tcl))
 
 # Queue depth trials
 # Each depth is synthesized from a copy of the package, never by a parameter
@@ -139,14 +160,15 @@ depth-lane-%:
 # The lane is a black box in synthesis and a hardened macro from its
 # placed abstract in every later stage.
 TOP_SETUP  := flow/hpf_top/setup.tcl $(COMMON_TCL)
-LANE_VIEWS := $(LANE)/abstract/hpf_lane_SS.lib.inputs
+TOP_BACKEND  := $(TOP_SETUP) flow/hpf_top/backend.tcl
+LANE_VIEWS := $(foreach corner,SS TT FF,$(LANE)/abstract/hpf_lane_$(corner).lib.inputs)
 
 synth-top:
 	$(call stage,synth-top,$(TOP)/synth.v,$(TOP_RTL) $(SYNTH_TCL),$(TOP_RTL) $(PERIOD_PS) hpf_lane,\
 	  SYNTH_TOP=hpf_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=hpf_lane SYNTH_OUT=$(TOP) \
 	  SYNTH_PERIOD_PS=$(PERIOD_PS) $(YOSYS) -c flow/synth/synth.tcl)
 
-scan-top: synth-top abstract-lane
+scan-top: synth-top views-lane
 	$(call stage,scan-top,$(TOP)/scan.odb,$(TOP)/synth.v.inputs $(LANE_VIEWS) flow/scan/swap.tcl $(TOP_SETUP),,\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/scan/swap.tcl))
 
@@ -164,7 +186,31 @@ place-top: pdn-top
 	$(call stage,report-top,$(TOP)/reports/place_timing.summary.txt,$(TOP)/place.odb.inputs flow/common/place_report.tcl $(REPORT_TCL) $(TOP_SETUP),,\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/place_report.tcl),$(TOP)/logs)
 
+stitch-top: place-top
+	$(call stage,stitch-top,$(TOP)/stitch.odb,$(TOP)/place.odb.inputs $(LANE)/scan_chains.txt flow/scan/stitch.tcl $(TOP_BACKEND),,\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/scan/stitch.tcl))
+
+clock-top: stitch-top
+	$(call stage,clock-top,$(TOP)/clock.odb,$(TOP)/stitch.odb.inputs flow/common/clock.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/clock.tcl))
+
+groute-top: clock-top
+	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/global_route.tcl))
+
+route-top: groute-top
+	$(call stage,route-top,$(TOP)/route.odb,$(TOP)/global_route.odb.inputs flow/common/detail_route.tcl $(TOP_BACKEND),,\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/detail_route.tcl))
+
+final-top: route-top
+	$(call stage,final-top,$(TOP)/final.odb,$(TOP)/route.odb.inputs flow/common/final.tcl flow/hpf_top/eco.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/final.tcl))
+
 clean:
 	rm -rf $(LANE) $(TOP)
 
+include mk/views.mk
+include mk/flat.mk
+include mk/flush.mk
+include mk/ir.mk
 include tests/test.mk

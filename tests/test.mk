@@ -19,7 +19,8 @@ test-model:
 	python3 -m pytest -q tests/test_model.py
 
 test-scripts:
-	python3 -m pytest -q tests/test_scripts.py
+	python3 -m pytest -q tests/test_scripts.py tests/test_ir_sum.py tests/test_flat_summary.py tests/test_gds.py
+	python3 -m pytest -q tests/test_scan_flush.py
 
 # Ring-counter proof, and the same proof seen to fail on a divider that
 # keeps an illegal start state

@@ -1,58 +1,163 @@
 # ============================================================================
-# abstract.tcl : abstract LEF and timing view of a placed level
+# abstract.tcl : a level's hand-off from its database
 # ============================================================================
+# One OpenROAD session for each job, chosen by FLOW_VIEW:
+#
+#   stream   the DEF beside the database, and the manifest that gds.py reads
+#   shared   abstract LEF, netlist, parasitics and constraint copies
+#   liberty  the timing view of one corner (FLOW_CORNER), after shared
+#
+# FLOW_SOURCE is the database (default: the level's final.odb), FLOW_OUT the
+# folder of the views (default: the level's abstract/), FLOW_STREAM_DEF the
+# DEF (default: beside the database) and FLOW_THREADS the thread count
+# (default 4, so that three corner sessions share the machine).
 set level  $::env(FLOW_LEVEL)
-set corner $::env(FLOW_CORNER)
+if {![info exists ::env(FLOW_VIEW)] || $::env(FLOW_VIEW) ni {stream shared liberty}} {
+  error "FLOW_VIEW must be stream, shared or liberty (the targets of mk/views.mk)"
+}
+set view   $::env(FLOW_VIEW)
 source flow/$level/setup.tcl
 source flow/common/stage.tcl
-stage_start abstract_$corner
+source flow/common/views.tcl
 
-set out_dir $build_dir/abstract
-file mkdir $out_dir
-open_stage_database $build_dir/place.odb
-
-# One corner loaded
-# With several corners loaded, every view gets the slow corner's
-# clock-to-output, which hides hold at the top.
-load_corners $corner $extra_libs
-
-# Constraints without driving cells
-# write_timing_model counts an input's driving cell into every arc, so the
-# views are written from a copy of the SDC without set_driving_cell. Project
-# files that the SDC sources are copied into it the same way.
-proc copy_without_driving_cells {source_file channel} {
-  set source [open $source_file r]
-  set lines [split [read $source] "\n"]
-  close $source
-  foreach line $lines {
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
-      continue
-    }
-    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
-      if {[file pathtype $sourced] == "relative" && [file exists $sourced]} {
-        copy_without_driving_cells $sourced $channel
-        continue
-      }
-      if {[file pathtype $sourced] == "relative" || [string match {*[[$]*} $sourced]} {
-        error "cannot follow '$line' in $source_file"
-      }
-    }
-    puts $channel $line
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) != ""} {
+    return $::env($name)
   }
+  return $default
 }
-set copy [open $out_dir/$design.views.sdc w]
-copy_without_driving_cells $sdc_file $copy
-close $copy
-read_sdc $out_dir/$design.views.sdc
 
-# Derates are left to the level that reads the view, which applies its own.
-unset_timing_derate
-set_flow_rc
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+set source_db [env_or FLOW_SOURCE $build_dir/final.odb]
+set out_dir   [env_or FLOW_OUT $build_dir/abstract]
+set corner    [env_or FLOW_CORNER ""]
+set threads   [env_or FLOW_THREADS 4]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
-if {$corner == "SS"} {
+if {$view == "liberty"} {
+  if {$corner == ""} {
+    error "FLOW_VIEW=liberty needs FLOW_CORNER"
+  }
+  stage_start abstract_$corner
+} else {
+  stage_start abstract_$view
+}
+set_thread_count $threads
+open_stage_database $source_db
+set routed [database_is_routed]
+puts "FLOW source $source_db, [expr {$routed ? {routed} : {not routed}}]"
+
+# Files of the views
+set views_sdc $out_dir/$design.views.sdc
+set spef_file $out_dir/$design.spef
+
+# ----------------------------------------------------------------------------
+# Stream: DEF and manifest
+# ----------------------------------------------------------------------------
+# The manifest names the DEF, the LEF files that the flow reads (technology
+# first), the kit's cell layouts of the flavours in use, and the SRAMs, each
+# with its layout where the platform keeps one (gds/NAME.gds) or else as a
+# black box. A hardened block's layout is given to gds.py by the Makefile.
+if {$view == "stream"} {
+  set def_file [env_or FLOW_STREAM_DEF [file rootname $source_db].def]
+  set manifest_file [file rootname $def_file].stream
+  file mkdir [file dirname $def_file]
+  write_def $def_file
+  set channel [open $manifest_file w]
+  puts $channel "# Written by flow/common/abstract.tcl (FLOW_VIEW=stream) from $source_db."
+  puts $channel "design $design"
+  puts $channel "def $def_file"
+  foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs $extra_lefs] {
+    puts $channel "lef $lef"
+  }
+  foreach vt $vt_flavours {
+    set gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+    if {![file exists $gds]} {
+      error "no cell layout for flavour $vt: $gds"
+    }
+    puts $channel "gds $gds"
+  }
+  foreach macro $macro_names {
+    set gds $platform_dir/gds/$macro.gds
+    if {[file exists $gds]} {
+      puts $channel "gds $gds"
+    } else {
+      puts "FLOW $macro has no layout in $platform_dir/gds: a black box in the GDS"
+      puts $channel "black_box $macro"
+    }
+  }
+  close $channel
+  puts "FLOW wrote $def_file and $manifest_file"
+  stage_end
+  exit
+}
+
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Shared views: LEF, netlist, parasitics, constraints
+# ----------------------------------------------------------------------------
+if {$view == "shared"} {
+  # Abstract LEF, with every layer that the level uses blocked over it
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+
+  # Netlist without taps, fill and decaps
+  set physical [physical_only_masters]
+  write_verilog -remove_cells $physical $out_dir/$design.v
+
+  # Constraints
+  # Each mode's SDC with the project files that it sources written in place,
+  # as the level was built with it. The timing views read the main mode's
+  # copy without set_driving_cell.
+  dict for {mode file} [mode_constraints $design $sdc_file] {
+    write_constraints_copy $file $out_dir/$design.$mode.sdc 0
+  }
+  write_constraints_copy $sdc_file $views_sdc 1
+
+  # Parasitics
+  # Extracted from the routes with the platform's rules, which have one
+  # corner. Before routing there is nothing to extract, and each timing
+  # view estimates from placement instead.
+  if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+  } else {
+    file delete -force $spef_file
+  }
+
+  # Record of what the views were made from
+  set channel [open $out_dir/$design.views.txt w]
+  puts $channel "source $source_db"
+  puts $channel "routed $routed"
+  puts $channel "parasitics [expr {$routed ? {extracted, rcx_patterns.rules} : {estimated from placement}}]"
+  puts $channel "constraints $sdc_file, without set_driving_cell; case analysis on $free_ports unset"
+  puts $channel "netlist without [llength $physical] physical-only masters"
+  close $channel
+  stage_end
+  exit
 }
-stage_end
+
+# ----------------------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------------------
+# One corner a session: with several loaded, every view gets the slow
+# corner's clock-to-output, which hides hold at the top.
+if {$view == "liberty"} {
+  if {![file exists $views_sdc]} {
+    error "missing $views_sdc: run FLOW_VIEW=shared first"
+  }
+  if {$routed && ![file exists $spef_file]} {
+    error "missing $spef_file: run FLOW_VIEW=shared first"
+  }
+  load_corners $corner $extra_libs
+  read_view_timing $views_sdc $routed $spef_file
+
+  # Derates are left to the level that reads the view, which applies its
+  # own, and the clock's source latency is the reader's too.
+  unset_timing_derate
+  set_clock_latency -source 0 [all_clocks]
+
+  write_timing_model -library_name ${design}_$corner -cell_name $design \
+    $out_dir/${design}_$corner.lib
+  stage_end
+  exit
+}

@@ -84,3 +84,13 @@ set clock_gate     ICGx1_ASAP7_75t_R
 set site_name      asap7sc7p5t
 set row_height     0.270
 set site_width     0.054
+
+# Fill, largest first: decaps, then fillers down to the half-site FILLERxp5
+# that closes any gap. Each flavour's own, since a gap between cells of one
+# threshold implant takes a filler of that implant (DPL-0050).
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach stem {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${stem}_ASAP7_75t_$vt
+  }
+}

@@ -81,3 +81,22 @@ proc place_fixed {inst x y orient} {
   $inst setLocation [to_dbu $x] [to_dbu $y]
   $inst setPlacementStatus FIRM
 }
+
+# Hold repair under a cap
+# The resizer counts its cap in instances, and stops with RSZ-0060 when it
+# reaches it. The specification's cap is 10% of the standard-cell area,
+# measured on the final database by scripts/hold_share.py; hold buffers are
+# small, so the resizer is allowed twice as many instances. A repair that
+# reaches the resizer's cap ends the repair, not the stage: what is left is
+# listed from the reports.
+proc repair_hold_capped {} {
+  global hold_margin_ps hold_budget
+  set cap_percent [expr {200 * $hold_budget}]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $cap_percent \
+                -allow_setup_violations -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "FLOW WARNING hold repair stopped at the resizer's cap of $cap_percent % of instances"
+  }
+}

@@ -1,9 +1,7 @@
 # ============================================================================
-# eco.tcl : hpf_lane changes on the routed database, not yet written
+# eco.tcl : hpf_lane ECO edits on the routed database
 # ============================================================================
-# This stage will apply a change to the routed lane as a script on its
-# database: edits or repair_timing, detailed placement of the changed cells
-# only, removal of the touched nets' wires, incremental global routing and
-# detailed routing. The frozen design's RTL and scripts stay as they are.
-source flow/hpf_lane/setup.tcl
-error "the ECO stage of $design is not written yet"
+# Sourced by flow/common/final.tcl with route.odb loaded, both corners and
+# the functional constraints read. No edit is made in this pass: every
+# violation of the routed lane is listed with its cause in the run record
+# before an edit is written here.

@@ -1,7 +1,7 @@
 # ============================================================================
-# eco.tcl : hpf_top changes on the routed database, not yet written
+# eco.tcl : hpf_top ECO edits on the routed database
 # ============================================================================
-# This stage will apply a change to the routed top as a script on its
-# database, in the same way as the lane's ECO stage.
-source flow/hpf_top/setup.tcl
-error "the ECO stage of $design is not written yet"
+# Sourced by flow/common/final.tcl with route.odb loaded, both corners and
+# the functional constraints read. No edit is made in this pass: every
+# violation of the routed top is listed with its cause in the run record
+# before an edit is written here.

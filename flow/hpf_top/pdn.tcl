@@ -24,20 +24,31 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# M7 carries the lanes' current across the column to the bump straps. Its
+# widest allowed strap is 0.544 um (the layer's width table), so the straps
+# stand 3.6 um apart for each rail pair, 15% of M7 a rail. With one pair
+# every 10.8 um, M7 alone dropped about 8 mV to the inner lanes (IR run on
+# the placed top of run top-04).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.256 -pitch 3.6 -offset 1.0
 
 # Bump straps
 # M8 rows and M9 columns run under the bump rows and columns of each rail,
-# so that every 16 um pad is centred on its own rail's straps. Offsets count
-# from the core edge to the strap's centre.
-set strap_width 1.6
-set vdd_offset_x [expr {$vdd_bump_offset - $core_x0}]
-set vdd_offset_y [expr {$vdd_bump_offset - $core_y0}]
+# so that every 16 um pad covers only its own rail's straps. Each pad has a
+# bundle of five straps, 2.0 um wide (the layers' widest) on a 3.0 um
+# pitch, 14 um across. One 1.6 um strap a pad dropped about 11 mV on each of
+# M8 and M9 to the inner lanes (IR run on the placed top of run top-04).
+# Offsets count from the core edge to the strap's centre.
+set strap_width  2.0
+set strap_pitch  3.0
 set rail_spacing [expr {$vss_bump_offset - $vdd_bump_offset - $strap_width}]
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $rail_spacing \
-  -pitch $bump_pitch -offset $vdd_offset_y -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $rail_spacing \
-  -pitch $bump_pitch -offset $vdd_offset_x -starts_with POWER
+foreach shift {-6.0 -3.0 0.0 3.0 6.0} {
+  set offset_x [expr {$vdd_bump_offset - $core_x0 + $shift}]
+  set offset_y [expr {$vdd_bump_offset - $core_y0 + $shift}]
+  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $rail_spacing \
+    -pitch $bump_pitch -offset $offset_y -starts_with POWER
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $rail_spacing \
+    -pitch $bump_pitch -offset $offset_x -starts_with POWER
+}
 
 # Connections
 # pdngen's default via arrays between M6 and M7 and between M8 and M9 break
@@ -58,8 +69,10 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 # Lane grid
 # The lanes' supply pins are their M6 straps. The top's M7 straps cross them.
-define_pdn_grid -name lane -macro -cells {hpf_lane} -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# No halo: with one, the core grid's M5 straps stopped 1 um short of each
+# lane, and the rail of the last row below a lane got no via to them (IR run
+# on the placed top of run top-04: 19.6 mV on that row).
+define_pdn_grid -name lane -macro -cells {hpf_lane} -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

@@ -1,0 +1,176 @@
+# ============================================================================
+# clock.tcl : clock tree, SRAM clock advance, setup and hold repair
+# ============================================================================
+# For either level, from the stitched database. The level's setup.tcl gives
+# the tree's buffers and the SRAM clock advance.
+set level $::env(FLOW_LEVEL)
+source flow/$level/setup.tcl
+source flow/$level/backend.tcl
+source flow/common/stage.tcl
+stage_start clock
+
+open_stage_database $build_dir/stitch.odb
+set block [ord::get_db_block]
+
+# SS for the tree and setup, FF for hold and the SRAM clock advance
+load_corners {SS FF} $extra_libs
+read_flow_constraints $sdc_file
+set_flow_rc
+set_dont_use $dont_use_place
+
+# Static test inputs are freed as in placement, so that shift paths (SI
+# pins behind scan_en) are timed and get hold repair.
+unset_case_analysis [get_ports $free_ports]
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# The SRAM clock pins stay on the clock net. The tree builder gives macros a
+# tree of their own, shorter than the register tree, so that each SRAM is
+# clocked ahead of its registers. The advance is measured below.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_names} {
+    lappend sram_clocks $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# Buffers of the primary flavour, estimated on M5 where the tree is routed
+# (set_flow_rc). Clock wires are routed on M4 to the level's top layer.
+# The builder's dummy loads are left out: it looks for an inverter whose
+# layout it does not find (CTS-0118), and the tree is balanced by buffers.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+clock_tree_synthesis \
+  -root_buf  $cts_root_buffer \
+  -buf_list  $cts_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -dont_use_dummy_load \
+  {*}$cts_extra_args
+repair_clock_nets
+save_stage_database $build_dir/clock_tree.odb
+
+# Clocks are propagated from here on, and the SDC is read again so that the
+# port budgets count from the registers' mean arrival (a -reference_pin).
+set ::clock_tree_built 1
+read_flow_constraints $sdc_file
+unset_case_analysis [get_ports $free_ports]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock advance
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin must switch at least sram_advance_ps (at FF) before the
+# earliest register that drives the SRAM's inputs. An LVT flop's
+# clock-to-output at FF is shorter than the SRAMs' 50 ps input hold; the
+# advance covers the difference (specification, section 6.3).
+
+# Rising-edge arrival at a pin at one corner, in ps, midway between early
+# and late, from the same measure that the port budgets use.
+proc rise_arrival_ps {pin_name corner} {
+  # Arrivals are searched at both corners and both sides before reading.
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set found {}
+  dict for {clock corners} $arrivals {
+    if {[dict exists $corners $corner]} {
+      lappend found [dict get $corners $corner]
+    }
+  }
+  if {![llength $found]} {
+    error "no clock arrival at $pin_name at $corner"
+  }
+  return [expr {1e12 * [tcl::mathfunc::min {*}$found]}]
+}
+
+# Registers whose outputs reach an SRAM's inputs, by their clock pins. The
+# walk goes back from each input through the driving cells until it meets a
+# register, a latch or a port. Every SRAM input is driven from a register
+# (specification, section 6.3), so the walk is short; it stops at a depth
+# of 12 cells all the same.
+proc driving_register_clock_pins {inst} {
+  set clock_pins {}
+  set seen [dict create]
+  set todo {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getMTerm] getName] != "clk"} {
+      lappend todo [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $todo]} {
+    set todo [lassign $todo entry]
+    lassign $entry net depth
+    if {[dict exists $seen [$net getName]] || $depth > 12} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstDriverInst]
+    if {$driver == "NULL"} {
+      continue
+    }
+    set clock_pin [$driver findITerm CLK]
+    if {$clock_pin != "NULL"} {
+      lappend clock_pins "[$driver getName]/CLK"
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        lappend todo [list [$iterm getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lsort -unique $clock_pins]
+}
+
+set advance_report [open $build_dir/reports/sram_clock_advance.txt w]
+puts $advance_report "SRAM clock advance at FF, in ps: earliest driving register, SRAM clock pin, advance; target $sram_advance_ps ps"
+puts $advance_report [format "%-40s %9s %9s %8s" sram register sram advance]
+set short 0
+foreach inst $sram_clocks {
+  set registers [driving_register_clock_pins $inst]
+  if {![llength $registers]} {
+    error "no register drives [$inst getName]"
+  }
+  set earliest 1e9
+  foreach pin $registers {
+    set earliest [expr {min($earliest, [rise_arrival_ps $pin FF])}]
+  }
+  set arrival [rise_arrival_ps "[$inst getName]/clk" FF]
+  set advance [expr {$earliest - $arrival}]
+  if {$advance < $sram_advance_ps} {
+    incr short
+  }
+  puts $advance_report [format "%-40s %9.1f %9.1f %8.1f" [$inst getName] $earliest $arrival $advance]
+}
+puts $advance_report "SRAMs short of the advance: $short"
+close $advance_report
+puts [exec cat $build_dir/reports/sram_clock_advance.txt]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup at SS, then hold at every corner loaded (FF binds) with the
+# specification's cap on hold buffers.
+repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations \
+  {*}$repair_setup_args -verbose
+repair_hold_capped
+repair_design
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+report_clock_skew > $build_dir/reports/clock_skew.txt
+report_worst_slack -max > $build_dir/reports/clock_slack.txt
+report_worst_slack -min >> $build_dir/reports/clock_slack.txt
+report_tns >> $build_dir/reports/clock_slack.txt
+puts [exec cat $build_dir/reports/clock_slack.txt]
+save_stage_database $build_dir/clock.odb
+stage_end

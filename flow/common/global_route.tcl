@@ -1,0 +1,54 @@
+# ============================================================================
+# global_route.tcl : global route and repair, for either level
+# ============================================================================
+# From the clock-tree database to global_route.odb, from which detailed
+# routing starts.
+set level $::env(FLOW_LEVEL)
+source flow/$level/setup.tcl
+source flow/$level/backend.tcl
+source flow/common/stage.tcl
+stage_start global_route
+
+open_stage_database $build_dir/clock.odb
+load_corners {SS FF} $extra_libs
+set ::clock_tree_built 1
+read_flow_constraints $sdc_file
+unset_case_analysis [get_ports $free_ports]
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_dont_use $dont_use_place
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Signals from M2 and clocks from M4, up to the level's top layer. The
+# platform's layer adjustment of 0.25 is kept.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $build_dir/reports/route_congestion.rpt \
+  -verbose
+
+# Repair on global-route parasitics. The incremental router follows the
+# cells that the repairs add or move.
+estimate_parasitics -global_routing
+report_worst_slack -max > $build_dir/reports/route_slack.txt
+report_worst_slack -min >> $build_dir/reports/route_slack.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations \
+  {*}$repair_setup_args -verbose
+repair_hold_capped
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repaired.rpt
+global_connect
+
+estimate_parasitics -global_routing
+puts "FLOW after repair at global route"
+report_worst_slack -max >> $build_dir/reports/route_slack.txt
+report_worst_slack -min >> $build_dir/reports/route_slack.txt
+report_tns >> $build_dir/reports/route_slack.txt
+puts [exec cat $build_dir/reports/route_slack.txt]
+save_stage_database $build_dir/global_route.odb
+stage_end

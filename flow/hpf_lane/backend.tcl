@@ -1,0 +1,51 @@
+# ============================================================================
+# backend.tcl : hpf_lane settings for scan stitching, clock tree and routing
+# ============================================================================
+# Read by the stages after placement only, so that a change here does not
+# redo synthesis, floorplan or placement.
+
+# Scan chains
+# Eight chains, each a slab of columns 6.7 um wide walked up and down, so
+# that a chain starts and ends near the south edge where its ports are.
+set scan_chains          8
+set scan_band_direction  vertical
+set scan_band_um         6.7
+set scan_lockup_pattern  u_lockup%d.u_latch
+set scan_blocks          {}
+set scan_block_chains    ""
+
+# Clock tree
+# Buffers of the primary flavour. Clusters of 16 sinks within 25 um: against
+# 24 within 40 um they cut the failing hold endpoints at FF from 2,703 to
+# 2,607 and the hold TNS from -67.4 to -51.8 ns, and the setup WNS at SS from
+# -185 to -160 ps, before repair (trials of run lane-04; clustering off was
+# worse on both).
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size     16
+set cts_cluster_diameter 25
+
+# SRAM clock advance at FF (specification, section 6.3) and hold margin.
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,
+# so the block repairs hold with 6 ps in hand.
+set sram_advance_ps      40.0
+set hold_margin_ps       6.0
+
+# Timing repair effort after the tree and at global route
+# Paths that miss by more than sizing and buffering can mend (clock-gate
+# enables behind the tree's latency) otherwise hold the repair for an hour.
+# The repair stops after this many iterations, working on the worst quarter
+# of the failing endpoints; what is left is listed from the reports. Hold
+# repair may then cross failing setup paths, since shift paths behind SI
+# have setup slack to spare.
+set repair_tns_percent    25
+set repair_max_iterations 150
+
+# Stock tree builder and repair moves.
+set cts_extra_args       {}
+set repair_setup_args    {}
+
+# Flops of other shift phases, by their clock's source: none in the lane,
+# whose flops all run on clk.
+set scan_other_phase_clocks {}
+set scan_other_phase_count  0

@@ -1,0 +1,59 @@
+# ============================================================================
+# backend.tcl : hpf_top settings for scan stitching, clock tree and routing
+# ============================================================================
+# Read by the stages after placement only, so that a change here does not
+# redo synthesis, floorplan or placement.
+
+# Scan chains
+# Each chain runs through lanes 0 to 3 and then the top's own segment. The
+# segments are slabs of rows 10 um high, walked from the north edge down,
+# so that each ends towards the scan ports on the south edge.
+set scan_chains          8
+set scan_band_direction  horizontal
+set scan_band_um         10.0
+set scan_lockup_pattern  ""
+set scan_blocks          {u_lane0 u_lane1 u_lane2 u_lane3}
+set scan_block_chains    build/hpf_lane/scan_chains.txt
+
+# Timing repair effort after the tree and at global route
+# Paths that miss by more than sizing and buffering can mend (clock-gate
+# enables behind the tree's latency) otherwise hold the repair for an hour.
+# The repair stops after this many iterations, working on the worst quarter
+# of the failing endpoints; what is left is listed from the reports. Hold
+# repair may then cross failing setup paths, since shift paths behind SI
+# have setup slack to spare.
+set repair_tns_percent    25
+set repair_max_iterations 150
+
+# Clock tree
+# As in the lane: buffers of the primary flavour, clusters of 24 sinks
+# within 40 um. The lanes' clock pins are sinks of their own mux outputs.
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size     24
+set cts_cluster_diameter 40
+
+# SRAM clock advance at FF (specification, section 6.3) and hold margin.
+set sram_advance_ps      40.0
+set hold_margin_ps       6.0
+
+# Tree builder with the lanes' insertion delay
+# The builder balances the top's registers against the lanes' inner clock
+# latency, read from the lane's timing view. With a view of the placed lane,
+# whose clock port carries the whole unbuffered clock net (1,338 fF), it
+# added about 900 delay buffers and 4.5 ns of latency (trial of run top-05).
+# The top's tree is therefore built only from the routed lane's views.
+set cts_extra_args       {}
+
+# Setup repair without buffer removal
+# Removing a buffer next to a lane's pin crashed the resizer (signal 11 in
+# LibertyPort::capacitance and in the capacitance check of a threshold-flavour swap next to a lane pin, trials of run top-05, both with the placed lane's view).
+set repair_setup_args    {-skip_buffer_removal}
+
+# Flops of other shift phases, by their clock's source
+# The four lane reset registers run on their lanes' clocks (the outputs of
+# u_clkmux_lane0 to 3), which shift on phases 0 to 3, while the top's own
+# segments shift on phase 4. They are left out of the chains; the gate-level
+# flush found each one losing a shift cycle in a phase-4 segment.
+set scan_other_phase_clocks {u_clkmux_lane*}
+set scan_other_phase_count  4
