@@ -619,10 +619,21 @@ As built, the scan stage swaps every flop for its SDFH twin and ties the test
 enable of every clock gate that synthesis inferred to ``scan_en``. It swapped
 all 9,206 flops of the lane (run lane-03) and 3,248 flops of the top, leaving
 out the five ring-counter flops and the first stages of the seven
-synchronizers (run top-01). Until the chains are stitched each flop's SI takes
-its own QN. Stitching, the lockup latches' inputs and the chain descriptions
-have not been run yet. In eight chains the lane's flops make chains of 1,150
-and 1,151, and the top's own make segments of 406.
+synchronizers (run top-01). The stitch stage (``flow/scan/stitch.tcl``)
+then orders the scan flops along bands of the placed core, cuts the order
+into eight equal pieces and gives each piece, in the direction of least wire,
+to the chain whose ports or lane pins lie nearest. The lane's bands are
+6.7 um columns; its chains hold 1,150 and 1,151 flops and end in their lockup
+latches (run lane-04). The top's bands are 10 um rows walked from the north
+edge down; each top chain runs through lane 0 to lane 3 and then a top
+segment of 405 or 406 flops, 5,006 to 5,010 elements in all, a spread of
+0.08% (run top-05). The four lane reset registers of the top run on their
+lanes' clocks, which shift on phases 0 to 3, and are left out of the top's
+phase-4 segments: in a first stitch the gate-level flush found each one
+losing a shift cycle. The chain descriptions are ``build/LEVEL/scan_chains.txt``,
+one line a chain with its length and polarity and one line a flop, and the
+gate-level flush (``make flush-lane``, ``make flush-top``) checks every chain's
+length and polarity against them.
 
 The modes and their port values are given in "Barramundi-HPF ports, registers
 and timing", section 4.2. Capture is a slow stuck-at capture, one pulse of each
@@ -699,6 +710,17 @@ by script after the clock tree is built. An LVT flop's clock-to-output at FF
 is only about 28 to 44 ps, short of the SRAMs' 50 ps input hold. The advance
 covers the difference. It costs 40 ps of an SRAM input path, which has over
 500 ps of setup slack at SS (estimate).
+
+The advance is not met yet. In run lane-04 the tree builder kept the SRAM
+clock pins on the register tree and balanced them with the registers; the
+clock stage measures each SRAM against the earliest register that drives it
+(``reports/sram_clock_advance.txt``) and found every one of the 18 SRAMs
+11 to 42 ps behind it at FF. A first trial that moved each SRAM clock pin to a
+net higher in the tree made them 250 to 1,100 ps later instead, because the
+higher nets' drivers lie far from the SRAMs. Hold repair then covered the
+SRAM inputs, within the hold-buffer cap (6.9% of the standard-cell area at
+global route, run lane-04). A driver of its own for each SRAM, placed at its
+clock pin and fed from a net of the tree's upper levels, is the next step.
 
 The planned critical paths are the stall decision (section 2.5), the 8-to-1
 slot-write multiplexers of the bank queues and the SRAM read path (section

@@ -45,7 +45,7 @@ IR_SUM_TOP_FUNC   ?= $(IR_TOP_OUT)/func
 IR_SUM_LANE_SHIFT ?= $(IR_LANE_OUT)/shift
 IR_SUM_TOP_SHIFT  ?= $(foreach slot,$(IR_SLOTS),$(IR_TOP_OUT)/shift_$(slot))
 
-.PHONY: ir-sources ir-lane-func ir-lane-shift ir-top-func ir-top-shift ir-sum test-ir
+.PHONY: ir-sources signoff-sources ir-lane-func ir-lane-shift ir-top-func ir-top-shift ir-sum test-ir
 
 # $(call ir_inputs,FILES): stops with a message when one is missing
 ir_inputs = @for file in $(1); do \
@@ -64,6 +64,10 @@ ir-sources:
 	python3 scripts/bump_sources.py --odb $(IR_TOP_DB) --out $(IR_TOP_OUT)/sources.toml \
 	  --pads $(IR_TOP_OUT)/pads.csv
 	@echo "ir-sources: $(IR_TOP_OUT)/sources.toml holds the [power] block for signoff/hpf_top.toml"
+
+# The committed copy that the top's sign-off configuration includes
+signoff-sources: ir-sources
+	cp $(IR_TOP_OUT)/sources.toml signoff/hpf_top.sources.toml
 
 ir-lane-func:
 	$(call ir_inputs,$(IR_LANE_DB) $(IR_LANE_FUNC_VCD))

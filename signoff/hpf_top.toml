@@ -1,7 +1,7 @@
 # ============================================================================
 # hpf_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/hpf_top.limits.toml"
+include = ["signoff/hpf_top.limits.toml", "signoff/hpf_top.sources.toml"]
 design  = "designs/hpf_top.json"
 
 [[macro]]

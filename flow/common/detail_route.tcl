@@ -9,7 +9,188 @@ source flow/common/stage.tcl
 stage_start detail_route
 
 open_stage_database $build_dir/global_route.odb
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock M3-$top_routing_layer
+
+# ----------------------------------------------------------------------------
+# SRAM pins on the M3 tracks
+# ----------------------------------------------------------------------------
+# Each SRAM pin is a 24 nm square of M4 at the pin edge, off the routing
+# grid, and the router reaches it from an M3 track that crosses it. At banks
+# 3 and 11 the nearest M3 track passed 3 nm outside the pins, and the router
+# found no path to them (DRT-0255, run lane-04). Each SRAM whose pin edge no
+# M3 track crosses is moved along x by the few nanometres that put one
+# there; its power pins are M4 bars across its width, which the grid's vias
+# still meet.
+set block [ord::get_db_block]
+set m3_offset [to_dbu 0.009]
+set m3_pitch  [to_dbu 0.036]
+set pin_width [to_dbu 0.024]
+set shifted {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_names} {
+    continue
+  }
+  # An SRAM named in sram_route_moves_um is first moved by the distance
+  # given, along x.
+  foreach {name distance} $sram_route_moves_um {
+    if {[$inst getName] eq $name} {
+      set box [$inst getBBox]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {[$box xMin] + [to_dbu $distance]}] [$box yMin]
+      $inst setPlacementStatus FIRM
+      lappend shifted "[$inst getName] $distance"
+    }
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] == "MY"} {
+    set pin_lo [expr {[$box xMax] - $pin_width}]
+  } else {
+    set pin_lo [$box xMin]
+  }
+  set pin_hi [expr {$pin_lo + $pin_width}]
+  set above [expr {int(ceil(double($pin_lo - $m3_offset) / $m3_pitch)) * $m3_pitch + $m3_offset}]
+  if {$above <= $pin_hi} {
+    continue
+  }
+  set below [expr {$above - $m3_pitch}]
+  set left  [expr {$below - $pin_lo}]
+  set right [expr {$above - $pin_hi}]
+  set shift [expr {abs($left) <= abs($right) ? $left : $right}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {[$box xMin] + $shift}] [$box yMin]
+  $inst setPlacementStatus FIRM
+  lappend shifted "[$inst getName] [ord::dbu_to_microns $shift]"
+}
+puts "FLOW SRAMs moved onto the M3 tracks (um): $shifted"
+
+# ----------------------------------------------------------------------------
+# Keep-out in front of SRAM pins
+# ----------------------------------------------------------------------------
+# An SRAM's pins stand on M4 along one edge at the M4 track pitch, and each
+# is reached along its own track. Repair buffers that cluster against that
+# edge, beside the power grid's via stacks, left the router no path to
+# bank 11's pins (DRT-0255 on its clock, wd_in and rd_out nets, run
+# lane-04). Cells within sram_pin_keepout_um in front of each pin edge are
+# set back beyond it and legalized, and the global route is run again on the
+# legalized placement. (A placement blockage there failed the placement
+# check on 1,628 cells, so none is made.)
+set keepout [to_dbu $sram_pin_keepout_um]
+set keepouts {}
+set blocked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_names} {
+    continue
+  }
+  set box [$inst getBBox]
+  # The masters' pins are on their west edge; MY puts them on the east.
+  if {[$inst getOrient] == "MY"} {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $keepout}]
+  } else {
+    set x0 [expr {[$box xMin] - $keepout}]
+    set x1 [$box xMin]
+  }
+  lappend keepouts [list $x0 [$box yMin] $x1 [$box yMax] [$inst getOrient]]
+  incr blocked
+}
+puts "FLOW keep-outs in front of $blocked SRAM pin edges"
+
+# Each cell inside a keep-out is set just beyond it, away from the SRAM.
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1 orient
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    if {$orient == "MY"} {
+      $inst setLocation $x1 [$box yMin]
+    } else {
+      $inst setLocation [expr {$x0 - [$master getWidth]}] [$box yMin]
+    }
+    incr moved
+    break
+  }
+}
+puts "FLOW $moved cells set outside the keep-outs"
+
+# The via stacks from M2 to M5 under the core grid's M5 straps block M3 and
+# M4 at every rail. Where such a stack stands in front of an SRAM's pin edge
+# the router found no path across it to the pins (DRT-0255 at banks 3 and
+# 11, whose straps lie 3.85 um in front of their pins on the edge of the
+# router's work boxes, run lane-04). The stacks within sram_pin_via_clear_um
+# in front of each pin edge are removed; those rails still meet the grid at
+# the next strap, 5.4 um away.
+set clear [to_dbu $sram_pin_via_clear_um]
+set removed 0
+foreach keepout $keepouts {
+  lassign $keepout x0 y0 x1 y1 orient
+  if {$orient == "MY"} {
+    set cx0 $x0
+    set cx1 [expr {$x0 + $clear}]
+  } else {
+    set cx0 [expr {$x1 - $clear}]
+    set cx1 $x1
+  }
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        if {[$box xMin] < $cx0 || [$box xMax] > $cx1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via == "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom in {M2 M3 M4}} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+}
+puts "FLOW $removed power vias removed in front of SRAM pin edges"
+detailed_placement
+check_placement -verbose
+global_connect
+# ----------------------------------------------------------------------------
+# Nets left to a later pass
+# ----------------------------------------------------------------------------
+# The router stops on the first net it finds no path for. The signal nets
+# of the SRAMs named in sram_unrouted_macros are held out of global and
+# detailed routing, as special nets, and given back afterwards unrouted, so
+# that the rest of the level is routed and every check can run; sign-off
+# then lists them as opens.
+set held {}
+foreach name $sram_unrouted_macros {
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    error "no SRAM $name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    $net setSpecial
+    lappend held $net
+  }
+}
+puts "FLOW [llength $held] nets held out of detailed routing"
+
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+global_route -congestion_iterations 50 -verbose \
+  -grid_origin [list [to_dbu [lindex $route_grid_origin_um 0]] [to_dbu [lindex $route_grid_origin_um 1]]]
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -28,6 +209,15 @@ check_placement -verbose
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
+set channel [open $build_dir/reports/route_held_nets.txt w]
+puts $channel "# Signal nets held out of detailed routing, unrouted (flow/common/detail_route.tcl)"
+foreach net $held {
+  puts $channel [$net getName]
+}
+close $channel
 global_connect
 save_stage_database $build_dir/route.odb
 stage_end

@@ -21,9 +21,13 @@ set_dont_use $dont_use_place
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Signals from M2 and clocks from M4, up to the level's top layer. The
-# platform's layer adjustment of 0.25 is kept.
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+# Signals from M2 and clocks from M3, up to the level's top layer. The
+# platform's layer adjustment of 0.25 is kept. The platform starts clocks
+# at M4, but an SRAM's clock pin is an M4 pin among dense edge pins and
+# power vias, and with M4 as the lowest clock layer the router found no path
+# to bank 11's clock pin (DRT-0255, run lane-04). M3 gives it the vertical
+# access that signal nets have.
+set_routing_layers -signal M2-$top_routing_layer -clock M3-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 global_route \
   -congestion_iterations 50 \

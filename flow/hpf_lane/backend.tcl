@@ -49,3 +49,35 @@ set repair_setup_args    {}
 # whose flops all run on clk.
 set scan_other_phase_clocks {}
 set scan_other_phase_count  0
+
+# Keep-out in front of each SRAM's pin edge at detailed routing: the
+# placement halo of 1 um and 1.5 um more.
+set sram_pin_keepout_um  2.5
+
+# Origin of the routing grid for detailed routing
+# The router works in boxes of 3.99 um from the grid's origin. With the
+# origin at 0, a box edge 3.85 um in front of banks 3 and 11 fell on an M5
+# power strap and its via stack, and the router found no path across it to
+# those banks' pins (DRT-0255, run lane-04). Shifted by 1.05 um, no box edge
+# within 5 um in front of any SRAM pin edge lies on a strap.
+set route_grid_origin_um {1.05 0.0}
+
+# Power via stacks are removed within this distance in front of each SRAM
+# pin edge (detail_route.tcl says why).
+set sram_pin_via_clear_um 4.5
+
+# SRAMs moved along x before detailed routing, by instance name and
+# distance in um: none. (Banks 3 and 11 moved 1.0 um away from the edge of
+# the router's work box did not help, trial of run lane-04.)
+set sram_route_moves_um {}
+
+# SRAMs whose signal nets are held out of detailed routing
+# In the column from x = 87.78 to 91.77 um the router finds no path to the
+# pins of banks 3 and 11 (DRT-0255), whether their pins lie 0.14 or 1.14 um
+# from the work box's edge, on or off the M3 tracks, with cells kept 2.5 um
+# away and the power vias in front removed (trials of run lane-04). Their
+# nets stay unrouted in this pass and are listed as opens.
+set sram_unrouted_macros {
+  {gen_bank\[3\].u_bank.u_sram.u_mem}
+  {gen_bank\[11\].u_bank.u_sram.u_mem}
+}

@@ -37,18 +37,23 @@ set cts_cluster_diameter 40
 set sram_advance_ps      40.0
 set hold_margin_ps       6.0
 
-# Tree builder with the lanes' insertion delay
-# The builder balances the top's registers against the lanes' inner clock
-# latency, read from the lane's timing view. With a view of the placed lane,
-# whose clock port carries the whole unbuffered clock net (1,338 fF), it
-# added about 900 delay buffers and 4.5 ns of latency (trial of run top-05).
-# The top's tree is therefore built only from the routed lane's views.
-set cts_extra_args       {}
+# Tree builder without the lanes' insertion delay
+# Read from the lane's timing view, the builder balanced the top's registers
+# against the lanes with 265 delay buffers, to 813 ps at FF, three times the
+# lanes' own clock-tree path of the view (trial of run top-05, lane views
+# from the lane's global route). With a view of the placed lane it added
+# about 900. The tree is built without it, so the top's registers come
+# before the lanes' registers by about the lanes' inner latency; balancing
+# them by a delay at the root of the top's core tree is open.
+set cts_extra_args       {-no_insertion_delay}
 
 # Setup repair without buffer removal
 # Removing a buffer next to a lane's pin crashed the resizer (signal 11 in
 # LibertyPort::capacitance and in the capacitance check of a threshold-flavour swap next to a lane pin, trials of run top-05, both with the placed lane's view).
-set repair_setup_args    {-skip_buffer_removal}
+# A threshold-flavour swap next to a lane pin crashed it the same way (signal
+# 11 in the capacitance check, trial of run top-05 with the lane's
+# global-route views), so the top's setup repair sizes and buffers only.
+set repair_setup_args    {-skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap}
 
 # Flops of other shift phases, by their clock's source
 # The four lane reset registers run on their lanes' clocks (the outputs of
@@ -57,3 +62,31 @@ set repair_setup_args    {-skip_buffer_removal}
 # flush found each one losing a shift cycle in a phase-4 segment.
 set scan_other_phase_clocks {u_clkmux_lane*}
 set scan_other_phase_count  4
+
+# Keep-out in front of each SRAM's pin edge at detailed routing, as in the
+# lane.
+set sram_pin_keepout_um  2.5
+
+# Hold-buffer budget: the specification's cap of 10% of the standard-cell
+# area, as in the lane.
+set hold_budget          0.10
+
+# Origin of the routing grid for detailed routing, as in the lane.
+set route_grid_origin_um {1.05 0.0}
+
+# The lanes' fast and typical timing views
+# The stages after placement load SS and FF. Without the lanes' FF view the
+# lane instances had no Liberty cell at FF, and the resizer crashed in its
+# capacitance check beside a lane pin (signal 11, trials of run top-05).
+dict set extra_libs FF [list $lane_views/hpf_lane_FF.lib]
+dict set extra_libs TT [list $lane_views/hpf_lane_TT.lib]
+
+# Power via stacks are removed within this distance in front of each SRAM
+# pin edge, as in the lane.
+set sram_pin_via_clear_um 4.5
+
+# No SRAM of the top is moved before detailed routing.
+set sram_route_moves_um {}
+
+# No SRAM's nets are held out of detailed routing.
+set sram_unrouted_macros {}
