@@ -745,7 +745,11 @@ credit and the 16-way arbiter, to the collect register had 27 levels and
 path of the placed top runs from the ingress head's flow selects, through the
 same-flow hold and the head's take decision, back to those selects, with 19
 levels and +1.7 ps after setup repair (run top-02). The clock tree's skew will take from these margins, and no
-path is timed with propagated clocks yet.
+path was timed with propagated clocks at placement. After the clock tree of
+run lane-04 the worst lane paths are the clock-gate enables, which lose the
+tree's latency below the gates (about 190 ps at SS): -70.3 ps after repair at
+global route. At the top the registers are clocked about 490 ps after the
+lanes' clock pins (run top-05), which is open.
 
 6.4 Threshold flavours and hold buffers
 ---------------------------------------
@@ -755,8 +759,8 @@ flops, ties and clock buffers. SLVT is at most 25% of the standard cells at each
 level. Hold buffers are under 10% of the standard-cell area at each level. Both
 shares are measured by the project's own scripts on each level's final
 database. Placed, the lane has 11.6% SLVT cells (run lane-03) and the top 7.6%
-(run top-01). Hold is repaired only after the clock tree, so the
-hold-buffer share has not been measured yet.
+(run top-01). At the lane's global route the hold buffers take 6.86% of the
+standard-cell area and SLVT 12.71% of the cells (run lane-04).
 
 6.5 Timing exceptions
 ---------------------
@@ -1360,10 +1364,14 @@ cases, and a check that cannot run fails.
      - A flush through every chain of each routed netlist gives each chain's
        length and polarity. It asserts that no SRAM enable is active in shift,
        and gives each instance's charge per shift edge.
-     - not written, needs stitched chains and routed netlists
+     - written (``scripts/scan_flush.py``, ``make flush-lane``, ``make
+       flush-top``), seen to fail on its kept cases; passes on the stitched
+       netlists of runs lane-04 and top-05. A 2 ns slot of the lane's shift
+       is dumped as a VCD (``make shift-vcd-lane``) for the IR runs
    * - chain balance
      - The eight chains of each level lie within 10% of each other.
-     - not written, needs stitched chains
+     - in the stitch stage, which stops on a wider spread: 0.09% in the lane
+       (run lane-04), 0.08% at the top (run top-05)
    * - four-state reset simulation
      - In Icarus, from an all-unknown start, no control output of the top is
        unknown after reset.
@@ -1376,12 +1384,16 @@ cases, and a check that cannot run fails.
    * - flat timing
      - Setup and hold across the lane boundary in every mode and corner, with
        both levels' final netlists and each lane copy's parasitics.
-     - not written, needs routed levels
+     - written (``flow/common/flat_sta.tcl``, ``make flat-top``), seen to fail
+       on its kept cases; run on placed netlists only, since no sign-off run
+       of a routed level exists yet
    * - IR sum
      - For each lane copy and rail, the lane's drop is at most 1.4%, the top's
        drop at the lane's pins at most 1.0%, and their sum at most 2.4%, under
        both loads (section 8.2). It writes the IR maps.
-     - not written, needs routed levels
+     - written (``flow/common/ir.tcl``, ``scripts/ir_sum.py``, ``make
+       ir-sum``), seen to fail on its kept cases; on the placed databases it
+       fails the top's share (section 8.2 figures in run top-05)
    * - SLVT share, hold-buffer share
      - Section 6.4, at each level.
      - written and seen to fail on its kept cases, to run on the final
@@ -1389,7 +1401,8 @@ cases, and a check that cannot run fails.
    * - SRAM clock advance
      - Every SRAM clock pin is at least 40 ps ahead of its driving registers at
        FF.
-     - not written, needs the clock tree
+     - in the clock stage (``reports/sram_clock_advance.txt``); it reports
+       all 18 lane SRAMs and all 4 top SRAMs short (runs lane-04, top-05)
    * - floorplan and scan targets
      - Utilization, outline ratio, keep-outs, pin sides, macro orientation,
        chains and routing layers against sections 5 and 7.

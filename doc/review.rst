@@ -81,9 +81,12 @@ The state of each fault is given in the table below.
    * - DR-07
      - SRAMs enabled in shift, shift-slot IR load too low
      - ``hpf_sram_64x256``, ``hpf_sram_128x64``, ``hpf_sram_2048x39``
-     - scan shift simulation of the routed netlists, not written yet
+     - gate-level scan flush (``make flush-lane``, ``make flush-top``),
+       which checks every macro's enables in every shift cycle: 0 of 18 and
+       0 of 76 macros enabled, on the stitched netlists of runs lane-04 and
+       top-05. The routed netlists are not flushed yet
      - Ports 4.2
-     - open
+     - passing on the stitched netlists
    * - DR-08
      - depth 3 and some segment lengths missed the line rate
      - ``hpf_pkg`` ``HPF_QDEPTH`` of 4, ``hpf_segbuf`` and ``hpf_window``
@@ -102,17 +105,23 @@ The state of each fault is given in the table below.
    * - DR-10
      - hold buffers on SRAM inputs over the 10% cap
      - lane clock-tree script, SRAM clock advance
-     - post-route hold repair at FF, hold-buffer share, SRAM clock advance.
-       None has run, because the flow stops at placement
+     - the clock stage's SRAM clock advance report and the hold-buffer
+       share. Run lane-04: no SRAM is ahead of its registers (-8.7 to
+       -37.3 ps at FF); hold repair covers the SRAM inputs and the hold-buffer
+       share is 6.86% at global route, under the cap
      - Spec 6.3, 6.4
-     - open
+     - open: the advance is not met
    * - DR-11
      - static IR failed at the ends of the lane column
      - top floorplan and power grid, die height and width
-     - IR runs at both levels and the IR sum, not run yet. The floorplan of
-       run top-03 keeps the column between bump rows and columns of both rails
+     - IR runs at both levels and the IR sum (``make ir-sum``), on placed
+       databases so far. The column ends read less than the inner lanes
+       (lane 0's south row 9.7 mV, lane 3's north row 8.5 mV on VDD, against
+       28 to 33 mV in the middle on the grid of run top-04). The new top
+       grid of run top-05 reads 0.71% to 1.26% at the lanes' pins
      - Spec 7.2, 8.1
-     - open
+     - open: the top's share is above 1.0% at five of eight rail and lane
+       pairs
    * - DR-12
      - lane latency from the input port cannot hold for buffered bytes
      - latency counted from window issue in ``hpf_lane``, residency bound

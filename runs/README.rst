@@ -35,12 +35,22 @@ top-03   top    1695b32    global     not run   not run      not run  not run   
                            placement
                            (stopped)
 top-04   top    1695b32    placed     +73.3     0.0          not run  0         330.86 x 730.89 um, 62.4%
+lane-04  lane   272a405    clock      -112.1    -1,920.4     +6.0     not run   as lane-03
+                           tree
+lane-04  lane   272a405    global     -70.3     -487.6       -7.0     0         as lane-03
+                           route
+top-05   top    1695b32    clock      -326.9    -14,812.5    -224.7   not run   as top-04, new grid
+                           tree
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-03, top-02 and top-04 repair setup after detailed placement. top-01 used
-the lane-02 views, the later top runs the lane-03 views. The records are
-``hpf_lane/lane-01.rst`` to ``lane-03.rst`` and ``hpf_top/top-01.rst`` to
-``top-04.rst``. The lane's cell count at each queue depth is in
+the lane-02 views, top-02 to top-04 the lane-03 views, and top-05 the views
+of the lane's global-route database of lane-04. From lane-04 on, slack after
+the clock tree is timed with propagated clocks, SS for setup and FF for hold,
+on wires estimated from placement or from the global route; sign-off's
+extracted figures are not in this table. The records are
+``hpf_lane/lane-01.rst`` to ``lane-04.rst`` and ``hpf_top/top-01.rst`` to
+``top-05.rst``. The lane's cell count at each queue depth is in
 ``hpf_lane/depth.rst``.
 
 2. Run times
@@ -63,11 +73,13 @@ Lane views         16 s          not made
 
 The top's report time is mostly its global route.
 
-3. Not yet run
-==============
+3. First pass after placement
+=============================
 
-Clock tree, routing, hold repair, the SRAM clock advance, IR analysis and
-sign-off are later stages of the flow and were not run. Every slack above has
-ideal clocks. The lane's hold-buffer budget is counted in its outline but not
-used yet. The lane's database passes sign-off's early check (constraints and
-taps), with its partial verdict.
+lane-04 and top-05 are the first runs through scan stitching, the clock
+tree and routing. Their records give every failure with its cause. Both
+levels are routed globally without overflow. The lane's detailed routing
+stopped with DRT-0255 at the SRAM pins until the stage put the pins on the
+routing tracks, and was then stopped at the end of the session in its second
+pass; the top's was stopped by the memory guard. No level has a sign-off run
+on a routed and extracted database yet.

@@ -12,19 +12,27 @@ open_stage_database $build_dir/global_route.odb
 set_routing_layers -signal M2-$top_routing_layer -clock M3-$top_routing_layer
 
 # ----------------------------------------------------------------------------
-# SRAM pins on the M3 tracks
+# SRAM pins on the routing tracks
 # ----------------------------------------------------------------------------
-# Each SRAM pin is a 24 nm square of M4 at the pin edge, off the routing
-# grid, and the router reaches it from an M3 track that crosses it. At banks
-# 3 and 11 the nearest M3 track passed 3 nm outside the pins, and the router
-# found no path to them (DRT-0255, run lane-04). Each SRAM whose pin edge no
-# M3 track crosses is moved along x by the few nanometres that put one
-# there; its power pins are M4 bars across its width, which the grid's vias
-# still meet.
+# Each SRAM pin is a 24 nm square of M4 at the pin edge. The floorplan puts
+# the macros at coordinates of its own, which left every pin half an M4
+# pitch off the M4 tracks and off the M3 tracks, and the router found no
+# path to many of them (DRT-0255 at banks 3, 11 and 12, run lane-04). Each
+# SRAM is moved by the few nanometres that put its clock pin's centre on an
+# M4 track and an M3 track across its pins; the other pins stand on the same
+# grid. A move stays inside the core. Its power pins are M4 bars across its
+# width, which the grid's vias still meet.
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set m3_offset [to_dbu 0.009]
 set m3_pitch  [to_dbu 0.036]
-set pin_width [to_dbu 0.024]
+set m4_offset [to_dbu 0.012]
+set m4_pitch  [to_dbu 0.048]
+proc nearest_shift {value offset pitch} {
+  set below [expr {int(floor(double($value - $offset) / $pitch)) * $pitch + $offset}]
+  set above [expr {$below + $pitch}]
+  return [list [expr {$below - $value}] [expr {$above - $value}]]
+}
 set shifted {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_names} {
@@ -38,30 +46,35 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus PLACED
       $inst setLocation [expr {[$box xMin] + [to_dbu $distance]}] [$box yMin]
       $inst setPlacementStatus FIRM
-      lappend shifted "[$inst getName] $distance"
+      lappend shifted "[$inst getName] x $distance"
     }
   }
   set box [$inst getBBox]
-  if {[$inst getOrient] == "MY"} {
-    set pin_lo [expr {[$box xMax] - $pin_width}]
-  } else {
-    set pin_lo [$box xMin]
+  set pin [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  # Along x the SRAM moves towards its pins, away from the bank that may
+  # abut its back: west in R0, east in MY.
+  lassign [nearest_shift $pin_x $m3_offset $m3_pitch] west east
+  set dx [expr {[$inst getOrient] == "MY" ? $east : $west}]
+  set dy ""
+  foreach shift [lsort -integer -command {apply {{a b} {expr {abs($a) - abs($b)}}}} [nearest_shift $pin_y $m4_offset $m4_pitch]] {
+    if {[$box yMin] + $shift >= [$core yMin] && [$box yMax] + $shift <= [$core yMax]} {
+      set dy $shift
+      break
+    }
   }
-  set pin_hi [expr {$pin_lo + $pin_width}]
-  set above [expr {int(ceil(double($pin_lo - $m3_offset) / $m3_pitch)) * $m3_pitch + $m3_offset}]
-  if {$above <= $pin_hi} {
-    continue
+  if {$dy == ""} {
+    error "[$inst getName] cannot move onto an M4 track inside the core"
   }
-  set below [expr {$above - $m3_pitch}]
-  set left  [expr {$below - $pin_lo}]
-  set right [expr {$above - $pin_hi}]
-  set shift [expr {abs($left) <= abs($right) ? $left : $right}]
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {[$box xMin] + $shift}] [$box yMin]
-  $inst setPlacementStatus FIRM
-  lappend shifted "[$inst getName] [ord::dbu_to_microns $shift]"
+  if {$dx != 0 || $dy != 0} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}]
+    $inst setPlacementStatus FIRM
+    lappend shifted "[$inst getName] [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]"
+  }
 }
-puts "FLOW SRAMs moved onto the M3 tracks (um): $shifted"
+puts "FLOW SRAMs moved onto the tracks (um): $shifted"
 
 # ----------------------------------------------------------------------------
 # Keep-out in front of SRAM pins
@@ -191,6 +204,13 @@ puts "FLOW [llength $held] nets held out of detailed routing"
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 global_route -congestion_iterations 50 -verbose \
   -grid_origin [list [to_dbu [lindex $route_grid_origin_um 0]] [to_dbu [lindex $route_grid_origin_um 1]]]
+
+# The global router routes special nets too; their guides are dropped, as
+# the detailed router refuses guides of a net whose pins it does not route
+# (DRT-0218).
+foreach net $held {
+  $net clearGuides
+}
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -71,13 +71,7 @@ set sram_pin_via_clear_um 4.5
 # the router's work box did not help, trial of run lane-04.)
 set sram_route_moves_um {}
 
-# SRAMs whose signal nets are held out of detailed routing
-# In the column from x = 87.78 to 91.77 um the router finds no path to the
-# pins of banks 3 and 11 (DRT-0255), whether their pins lie 0.14 or 1.14 um
-# from the work box's edge, on or off the M3 tracks, with cells kept 2.5 um
-# away and the power vias in front removed (trials of run lane-04). Their
-# nets stay unrouted in this pass and are listed as opens.
-set sram_unrouted_macros {
-  {gen_bank\[3\].u_bank.u_sram.u_mem}
-  {gen_bank\[11\].u_bank.u_sram.u_mem}
-}
+# SRAMs whose signal nets are held out of detailed routing: none. (Holding
+# out banks 3 and 11 let the router reach bank 12, which failed the same way,
+# trial of run lane-04; the cause was the pins' offset from the tracks.)
+set sram_unrouted_macros {}
