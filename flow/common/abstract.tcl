@@ -43,7 +43,8 @@ if {$view == "liberty"} {
 set_thread_count $threads
 open_stage_database $source_db
 set routed [database_is_routed]
-puts "FLOW source $source_db, [expr {$routed ? {routed} : {not routed}}]"
+set tree   [database_has_clock_tree]
+puts "FLOW source $source_db, [expr {$routed ? {routed} : {not routed}}], [expr {$tree ? {clock tree built} : {ideal clocks}}]"
 
 # Files of the views
 set views_sdc $out_dir/$design.views.sdc
@@ -128,6 +129,7 @@ if {$view == "shared"} {
   set channel [open $out_dir/$design.views.txt w]
   puts $channel "source $source_db"
   puts $channel "routed $routed"
+  puts $channel "clocks [expr {$routed || $tree ? {propagated} : {ideal}}]"
   puts $channel "parasitics [expr {$routed ? {extracted, rcx_patterns.rules} : {estimated from placement}}]"
   puts $channel "constraints $sdc_file, without set_driving_cell; case analysis on $free_ports unset"
   puts $channel "netlist without [llength $physical] physical-only masters"
@@ -149,7 +151,7 @@ if {$view == "liberty"} {
     error "missing $spef_file: run FLOW_VIEW=shared first"
   }
   load_corners $corner $extra_libs
-  read_view_timing $views_sdc $routed $spef_file
+  read_view_timing $views_sdc $routed $spef_file $tree
 
   # Derates are left to the level that reads the view, which applies its
   # own, and the clock's source latency is the reader's too.

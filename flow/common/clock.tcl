@@ -129,6 +129,29 @@ proc driving_register_clock_pins {inst} {
   return [lsort -unique $clock_pins]
 }
 
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# Where the level names clock roots, delay chains balance the tree across
+# its muxes and clock gates (clock_balance.tcl says why).
+# A lane counts with its inner latency from its SS and FF views, and an
+# SRAM with the lead that its clock pin needs on its registers (SS, then
+# the advance at FF that the specification sets).
+if {[llength $clock_balance_roots]} {
+  source flow/common/clock_balance.tcl
+  set offsets [dict create]
+  if {[info exists lane_views]} {
+    dict set offsets hpf_lane [list \
+      [clock_balance::lane_latency_ps $lane_views/hpf_lane_SS.lib] \
+      [clock_balance::lane_latency_ps $lane_views/hpf_lane_FF.lib]]
+  }
+  foreach macro $macro_names {
+    dict set offsets $macro [list $clock_balance_sram_lead_ps $sram_advance_ps]
+  }
+  clock_balance::run $clock_balance_roots $clock_balance_tolerance_ps {*}$clock_balance_cells \
+    $offsets $build_dir/reports/clock_balance.txt
+}
+
 set advance_report [open $build_dir/reports/sram_clock_advance.txt w]
 puts $advance_report "SRAM clock advance at FF, in ps: earliest driving register, SRAM clock pin, advance; target $sram_advance_ps ps"
 puts $advance_report [format "%-40s %9s %9s %8s" sram register sram advance]
@@ -157,9 +180,17 @@ puts [exec cat $build_dir/reports/sram_clock_advance.txt]
 # Repair
 # ----------------------------------------------------------------------------
 # Setup at SS, then hold at every corner loaded (FF binds) with the
-# specification's cap on hold buffers.
+# specification's cap on hold buffers. Ports named in setup_repair_case are
+# held at their functional values for the setup repair only, and freed
+# again for hold.
+dict for {port value} $setup_repair_case {
+  set_case_analysis $value [get_ports $port]
+}
 repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations \
   {*}$repair_setup_args -verbose
+if {[dict size $setup_repair_case]} {
+  unset_case_analysis [get_ports [dict keys $setup_repair_case]]
+}
 repair_hold_capped
 repair_design
 detailed_placement

@@ -41,8 +41,16 @@ report_worst_slack -max > $build_dir/reports/route_slack.txt
 report_worst_slack -min >> $build_dir/reports/route_slack.txt
 global_route -start_incremental
 repair_design
+# Ports named in setup_repair_case are held for the setup repair only, as
+# after the tree.
+dict for {port value} $setup_repair_case {
+  set_case_analysis $value [get_ports $port]
+}
 repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations \
   {*}$repair_setup_args -verbose
+if {[dict size $setup_repair_case]} {
+  unset_case_analysis [get_ports [dict keys $setup_repair_case]]
+}
 repair_hold_capped
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repaired.rpt

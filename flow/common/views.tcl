@@ -20,6 +20,17 @@ proc database_is_routed {} {
   return 0
 }
 
+# A database whose clock tree is built: the tree builder names its buffers
+# clkbuf_*.
+proc database_has_clock_tree {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Masters without a logic function: taps, fill and decaps (the kit's decaps
 # are CORE SPACER).
 proc physical_only_masters {} {
@@ -115,15 +126,26 @@ proc mode_constraints {design main_sdc} {
 # ----------------------------------------------------------------------------
 # Timing of a view session
 # ----------------------------------------------------------------------------
-# One corner is loaded before this. On a routed database the tree is built:
-# the extracted parasitics come before the constraints, so that
-# at_mean_arrival (sourced by the SDC) measures the tree with them, and
-# ::clock_tree_built makes it give a -reference_pin and propagate the clocks.
-proc read_view_timing {sdc routed spef} {
+# One corner is loaded before this. Once the tree is built the clocks are
+# propagated, so that the view's arcs count the level's inner clock latency
+# as the routed view's do; a view with ideal clocks leaves it out, and the
+# top then sees the lane's registers at its clock pin (lane views of run
+# lane-04's global route). On a routed database the extracted parasitics
+# come before the constraints, so that at_mean_arrival (sourced by the SDC)
+# measures the tree with them, and ::clock_tree_built makes it give a
+# -reference_pin.
+proc read_view_timing {sdc routed spef {tree 0}} {
   global free_ports
   if {$routed} {
     read_spef $spef
+  }
+  if {$routed || $tree} {
     set ::clock_tree_built 1
+  }
+  if {!$routed} {
+    # Before routing the estimate is from placement.
+    set_flow_rc
+    estimate_parasitics -placement
   }
   read_sdc $sdc
   # Test inputs held by case analysis in one mode are freed, as in the flow,
@@ -132,14 +154,14 @@ proc read_view_timing {sdc routed spef} {
   if {[llength $free_ports]} {
     unset_case_analysis [get_ports $free_ports]
   }
-  if {$routed} {
+  if {$routed || $tree} {
     set_propagated_clock [all_clocks]
+  }
+  if {$routed} {
     # OpenSTA times a load set after read_spef wrongly until the SPEF is
     # read again, and the SDC sets the output loads.
     read_spef $spef
   } else {
-    # Before the tree, clocks are ideal and the estimate is from placement.
-    set_flow_rc
     estimate_parasitics -placement
   }
 }

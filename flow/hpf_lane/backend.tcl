@@ -45,6 +45,15 @@ set repair_max_iterations 150
 set cts_extra_args       {}
 set repair_setup_args    {}
 
+# The stock tree balances the lane's clock gates (registers about 381 ps at
+# SS, run lane-04); no delay chains. Setup repair sees the free test ports
+# as hold repair does.
+set clock_balance_roots        {}
+set clock_balance_tolerance_ps 0.0
+set clock_balance_cells        {}
+set clock_balance_sram_lead_ps 0.0
+set setup_repair_case          {}
+
 # Flops of other shift phases, by their clock's source: none in the lane,
 # whose flops all run on clk.
 set scan_other_phase_clocks {}

@@ -41,11 +41,38 @@ set hold_margin_ps       6.0
 # Read from the lane's timing view, the builder balanced the top's registers
 # against the lanes with 265 delay buffers, to 813 ps at FF, three times the
 # lanes' own clock-tree path of the view (trial of run top-05, lane views
-# from the lane's global route). With a view of the placed lane it added
-# about 900. The tree is built without it, so the top's registers come
-# before the lanes' registers by about the lanes' inner latency; balancing
-# them by a delay at the root of the top's core tree is open.
+# from the lane's global route). The tree is built without it, and balanced
+# afterwards by delay chains (clock_balance.tcl).
 set cts_extra_args       {-no_insertion_delay}
+
+# Balance across muxes, clock gates and the lanes
+# Without it the top's registers spread from 301 to 861 ps at SS, by clock
+# gate and mux (run top-05's clock database). Chains of HB4xp67 (86 ps at
+# SS) and BUFx2 (31 ps), with a BUFx8 driver where a net is split, brought
+# them to 850 to 916 ps at SS (run top-06). But HB4xp67 falls about 18 ps
+# slower than it rises, so a lane's falling clock edge (its lockup latches)
+# came 161 ps after the next lane's rising edge. The chains are of BUFx2
+# alone, whose rise and fall differ by 2 ps; on run top-05's tree BUFx2
+# chains gave 810 to 866 ps at SS (trial of run top-06). hclk is balanced on
+# its own.
+set clock_balance_roots        {clk hclk}
+set clock_balance_tolerance_ps 10.0
+set clock_balance_cells        {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# SRAM lead in the balance
+# An SRAM clock pin counts as balanced 80 ps at SS before the registers:
+# the specification's 40 ps advance at FF, where cells take about 0.6 of
+# their SS delay, with margin.
+set clock_balance_sram_lead_ps 80.0
+
+# Setup repair in the functional case
+# With scan_en and test_mode free, the shift paths between lanes (a lane's
+# scan_out at the lockup latch's falling edge into the next lane's scan_in)
+# are timed at the functional clock and missed by up to 382 ps (trial of run
+# top-06). In shift mode they run on the shift clocks. Setup repair holds
+# both ports at 0, as the functional constraints do; hold repair frees them,
+# so that shift paths still get hold buffers.
+set setup_repair_case    {scan_en 0 test_mode 0}
 
 # Setup repair without buffer removal
 # Removing a buffer next to a lane's pin crashed the resizer (signal 11 in

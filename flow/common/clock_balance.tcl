@@ -1,0 +1,308 @@
+# ============================================================================
+# clock_balance.tcl : delay chains that balance a built clock tree
+# ============================================================================
+# Sourced by clock.tcl after the tree is built and the clocks propagated,
+# when the level's backend.tcl sets clock_balance_roots.
+#
+# Why: the tree builder balances each clock net's own tree, but at the top
+# the clock passes muxes and clock gates, and with -no_insertion_delay it
+# does not balance one net's tree against the trees below it. The top's
+# registers then spread from 301 to 861 ps at SS (run top-05's clock
+# database, means by clock gate or mux). With the lanes' insertion delay
+# counted, the builder padded them to 1,170 to 1,370 ps instead (trial of
+# run top-06).
+#
+# What: the tree is walked from each root port through buffers, inverters,
+# clock gates and muxes (a mux on its functional input A1). Each sink has a
+# latency: its rising arrival at SS plus an offset by master, which is a
+# hardened lane's inner latency from its views or an SRAM's lead (see run).
+# Each cell of the tree gets the latest latency below it. A chain of delay
+# cells on a cell's clock input brings the latest sink below that cell up to
+# the target, the latest sink of the root; chains above count towards those
+# below. Sinks on one net that are earlier than the latest sink below the
+# net's driver get a chain of their own, ending in a driver cell that takes
+# them over. The delay of each cell type is measured once, ahead of one pin,
+# and four rounds mend what the estimates missed. On run top-05's tree the
+# clk sinks went from 303 to 883 ps at SS to 823 to 866 ps, with 333 cells
+# (trial of run top-06, SRAM lead 80 ps).
+#
+# Settings from backend.tcl:
+#   clock_balance_roots         ports whose trees are balanced, each alone
+#   clock_balance_tolerance_ps  no chain below this delay
+#   clock_balance_cells         coarse delay cell, fine delay cell, driver
+#   clock_balance_sram_lead_ps  an SRAM's lead at SS
+
+# The walk fills cells: cell name -> {latest latency below, clock input
+# pin, nearest tree cell above, direct sinks of its output net as {pin
+# latency}, their latest latency}; and sinks: {pin latency}.
+namespace eval clock_balance {
+  variable through_pattern {^(BUF|INV|CKINV|HB|ICG|AO22)}
+  variable cells
+  variable sinks
+  variable delay_ps
+}
+
+proc clock_balance::lane_latency_ps {lib_file} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  set values {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;"
+    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)}
+    if {![regexp $pattern $text -> value]} {
+      error "clock_balance: no ${kind}_clock_tree_path rise value in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Rising arrival of one pin, in ps (rise_arrival_ps from clock.tcl), at SS
+# unless another corner is named.
+proc clock_balance::arrival_ps {iterm {corner SS}} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [rise_arrival_ps $name $corner]
+}
+
+# Walks down from one net and returns the latest sink latency below it, and
+# the direct sinks of the net with their latest latency.
+proc clock_balance::walk {net parent offsets} {
+  variable through_pattern
+  variable cells
+  variable sinks
+  set latest -1e9
+  set direct {}
+  set direct_latest -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set mterm [[$iterm getMTerm] getName]
+    if {[dict exists $offsets [$master getName]] && $mterm in {CLK clk}} {
+      set latency [expr {[arrival_ps $iterm] + [lindex [dict get $offsets [$master getName]] 0]}]
+    } elseif {[regexp $through_pattern [$master getName]] && $mterm in {A A1 CLK}} {
+      # A clock gate passes the clock on CLK, a mux on A1 (the functional
+      # clock); their other inputs are data.
+      set output {}
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+          set output [$out getNet]
+        }
+      }
+      if {$output eq ""} {
+        continue
+      }
+      lassign [walk $output [$inst getName] $offsets] below below_direct below_latest
+      dict set cells [$inst getName] [list $below $iterm $parent $below_direct $below_latest]
+      set latest [expr {max($latest, $below)}]
+      continue
+    } elseif {$mterm in {CLK clk}} {
+      set latency [arrival_ps $iterm]
+    } else {
+      continue
+    }
+    lappend sinks [list $iterm $latency]
+    lappend direct [list $iterm $latency]
+    set direct_latest [expr {max($direct_latest, $latency)}]
+    set latest [expr {max($latest, $latency)}]
+  }
+  return [list $latest $direct $direct_latest]
+}
+
+# Input and output pin names of a one-input cell.
+proc clock_balance::pin_names {master} {
+  set in_name ""
+  set out_name ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      set in_name [$mterm getName]
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      set out_name [$mterm getName]
+    }
+  }
+  return [list $in_name $out_name]
+}
+
+# A string of cells (master names in order) from a net to the pins given,
+# which leave that net. The cells stand at the first pin's instance; the
+# stage's detailed placement legalizes them.
+proc clock_balance::insert_chain {net iterms masters tag} {
+  set block [ord::get_db_block]
+  set box [[[lindex $iterms 0] getInst] getBBox]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set driven $net
+  set i 0
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    lassign [pin_names $master] in_name out_name
+    set name "clkbal_${tag}_$i"
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm $in_name] connect $driven
+    set driven [odb::dbNet_create $block "${name}_net"]
+    $driven setSigType CLOCK
+    [$cell findITerm $out_name] connect $driven
+    incr i
+  }
+  foreach iterm $iterms {
+    $iterm connect $driven
+  }
+}
+
+# Cells for a delay: coarse cells, then fine cells, then the driver cell
+# when the chain drives more than one pin.
+proc clock_balance::chain_masters {pad_ps coarse fine driver} {
+  variable delay_ps
+  set left $pad_ps
+  set masters {}
+  if {$driver ne ""} {
+    # A split net needs the driver's own delay at least; a smaller delay is
+    # left, since the driver alone would overshoot.
+    set left [expr {$left - [dict get $delay_ps $driver]}]
+    if {$left < 0} {
+      return {}
+    }
+    lappend masters $driver
+  }
+  set coarse_count [expr {max(0, int(floor($left / [dict get $delay_ps $coarse])))}]
+  set left [expr {$left - $coarse_count * [dict get $delay_ps $coarse]}]
+  # Behind a driver the count is rounded down, since the driver's delay
+  # grows with its load and the chain should fall short rather than past the
+  # target; the next round adds what is missing.
+  set fine_steps [expr {$left / [dict get $delay_ps $fine]}]
+  set fine_count [expr {max(0, int($driver ne "" ? floor($fine_steps) : round($fine_steps)))}]
+  return [concat [lrepeat $coarse_count $coarse] [lrepeat $fine_count $fine] $masters]
+}
+
+# Delay of one cell at SS, measured ahead of one pin and removed again.
+proc clock_balance::measure {iterm master_name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set before [arrival_ps $iterm]
+  insert_chain $net [list $iterm] [list $master_name] probe
+  estimate_parasitics -placement
+  set after [arrival_ps $iterm]
+  set cell [$block findInst clkbal_probe_0]
+  set probe_net [$block findNet clkbal_probe_0_net]
+  $iterm disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $probe_net
+  $iterm connect $net
+  estimate_parasitics -placement
+  set delay [expr {$after - $before}]
+  if {$delay <= 1.0} {
+    error "clock_balance: $master_name measured at $delay ps"
+  }
+  return $delay
+}
+
+# offsets: master name -> {SS offset, FF offset} in ps, added to the clock
+# pin's arrival of each instance of that master: a hardened block's inner
+# latency, or an SRAM's lead (an SRAM with a lead of L is balanced when its
+# clock pin comes L before the registers).
+proc clock_balance::run {roots tolerance_ps coarse fine driver offsets report_file} {
+  variable cells
+  variable sinks
+  variable delay_ps
+  set block [ord::get_db_block]
+  set report [open $report_file w]
+  puts $report "Clock balance (flow/common/clock_balance.tcl)"
+  dict for {master values} $offsets {
+    puts $report [format "offset of %s: %.1f ps at SS, %.1f ps at FF" $master {*}$values]
+  }
+  set delay_ps [dict create]
+  set chain_index 0
+  for {set round 1} {$round <= 4} {incr round} {
+    foreach root $roots {
+      set cells [dict create]
+      set sinks {}
+      set net [[$block findBTerm $root] getNet]
+      set target [lindex [walk $net "" $offsets] 0]
+      set latencies [lmap sink $sinks {lindex $sink 1}]
+      puts $report [format "round %d, %s: %d sinks, latency %.1f to %.1f ps, target %.1f ps" \
+        $round $root [llength $sinks] [tcl::mathfunc::min {*}$latencies] $target $target]
+      if {![dict size $delay_ps]} {
+        set probe [lindex [dict get $cells [lindex [dict keys $cells] end]] 1]
+        foreach master_name [list $coarse $fine $driver] {
+          dict set delay_ps $master_name [measure $probe $master_name]
+          puts $report [format "delay of one %s at SS: %.1f ps" $master_name [dict get $delay_ps $master_name]]
+        }
+      }
+      # Delay wanted above each cell; a chain gives what the nearest cell
+      # above does not. Direct sinks of a cell's net that are earlier than
+      # the latest sink below that cell get a chain of their own, ending in
+      # a driver.
+      set plan {}
+      dict for {name entry} $cells {
+        lassign $entry below iterm parent direct direct_latest
+        set wanted [expr {$target - $below}]
+        set above [expr {$parent eq "" ? 0.0 : $target - [lindex [dict get $cells $parent] 0]}]
+        set pad [expr {$wanted - $above}]
+        if {$pad >= $tolerance_ps} {
+          lappend plan [list [$iterm getNet] [list $iterm] [chain_masters $pad $coarse $fine ""]]
+        }
+        set early {}
+        set early_latest -1e9
+        foreach sink $direct {
+          lassign $sink sink_iterm latency
+          if {$latency < $below - $tolerance_ps} {
+            lappend early $sink_iterm
+            set early_latest [expr {max($early_latest, $latency)}]
+          }
+        }
+        if {[llength $early]} {
+          set output [[lindex $early 0] getNet]
+          lappend plan [list $output $early [chain_masters [expr {$below - $early_latest}] $coarse $fine $driver]]
+        }
+      }
+      set chains 0
+      set added 0
+      foreach step $plan {
+        lassign $step net iterms masters
+        if {![llength $masters]} {
+          continue
+        }
+        insert_chain $net $iterms $masters [incr chain_index]
+        incr chains
+        incr added [llength $masters]
+      }
+      puts $report "round $round, $root: $chains chains, $added cells"
+      estimate_parasitics -placement
+    }
+  }
+  foreach root $roots {
+    set cells [dict create]
+    set sinks {}
+    set target [lindex [walk [[$block findBTerm $root] getNet] "" $offsets] 0]
+    set latencies [lmap sink $sinks {lindex $sink 1}]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set sorted [lsort -real $latencies]
+    set p05 [lindex $sorted [expr {int(0.05 * [llength $sorted])}]]
+    puts $report [format "result, %s: %d sinks, latency at SS %.1f to %.1f ps (5%% below %.1f), mean %.1f ps" \
+      $root [llength $sinks] [lindex $sorted 0] $target $p05 $mean]
+    # The same sinks at FF, lanes with their inner latency at FF
+    set fast {}
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      set latency [arrival_ps $iterm FF]
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[dict exists $offsets $master_name]} {
+        set latency [expr {$latency + [lindex [dict get $offsets $master_name] 1]}]
+      }
+      lappend fast $latency
+    }
+    set fast [lsort -real $fast]
+    puts $report [format "result, %s: latency at FF %.1f to %.1f ps, mean %.1f ps, offsets counted" \
+      $root [lindex $fast 0] [lindex $fast end] [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]]
+  }
+  close $report
+  puts [exec cat $report_file]
+}
