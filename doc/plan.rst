@@ -597,6 +597,39 @@ Every crossing path and both reset ports are bounded to 909 ps, one ``clk``
 period, with no hold check. The qualifying toggle needs at least two
 destination cycles, so held data settles before it is used.
 
+4.6 Clock trees
+---------------
+
+The lane's tree is the tree builder's own, with the lane's insertion delay
+counted through its clock gates. It balances the gated registers with the
+others: register latency about 381 ps at SS (run lane-04).
+
+At the top the clock passes a mux per lane, a mux for the top's ``clk``
+registers and one for its ``hclk`` registers, and 16 clock gates. The tree
+builder balances each net's tree but not the trees below one another once it
+is told to leave out the lanes' insertion delay, which it had overcounted
+(265 delay buffers, run top-05). The top's registers then spread from 301 to
+861 ps at SS. The clock stage therefore balances the built tree with delay
+chains (``flow/common/clock_balance.tcl``). It walks each root port through
+buffers, gates and muxes, and gives each cell of the tree the latest sink
+latency below it. A lane counts with its inner latency, the mean of the
+clock-tree paths of its SS view, and an SRAM counts with a lead of 80 ps at
+SS, so that it is balanced when it comes 80 ps before the registers (the 40 ps
+advance of section 6.3 at FF, with margin). A chain of BUFx2 on a cell's clock
+input brings the latest sink below it up to the latest sink of the root;
+registers that share a net with a later branch get a chain of their own. The
+chains are BUFx2 alone, since the HB4xp67 delay cell falls about 18 ps slower
+than it rises and moved the lanes' falling edges, on which their lockup
+latches open.
+
+In run top-06 the ``clk`` sinks read 832 to 872 ps at SS after balancing (483
+to 575 ps at FF, offsets counted), and the ``hclk`` sinks 295 to 316 ps. The
+tree is long: the clock port feeds the lanes' muxes across the 733 um die,
+and the two largest gated groups (308 registers each) sit 230 ps below their
+gates. The 5% clock derates then take about 10% of the latency from every
+port path (section 6.2 counts from the registers' mean arrival), which is the
+main cause of the top's failing input paths after the tree.
+
 
 5. Scan
 =======
@@ -1337,6 +1370,20 @@ of ``hpf_ahb``, in its held, check and error states. The surviving mutants,
 three over all modules and four in control logic at the lane and three over
 all modules at the top, still need better tests.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``272a405``, the last change to ``rtl/`` (the
+top's RTL is unchanged since ``1695b32``). On that RTL ``signoff run --only
+coverage`` read the figures of the table above again at both levels (lane
+100% of lines and branches, top 99.4% and 98.4%), and the mutant figures
+above stand; both checks run in continuous integration from the freeze on
+(section 13.5). The first pass through routing (runs lane-04, lane-05,
+top-05 and top-06) called for no RTL change that could be made and tested
+before the freeze: the failing clock-gate enable paths of the lane (section
+6.3) are open in the layout. A later RTL change needs a reason from a report,
+a review or a failing test, named in its commit.
+
 13.3 Gate-level simulation, equivalence and crossings
 -----------------------------------------------------
 
@@ -1413,8 +1460,9 @@ cases, and a check that cannot run fails.
 ---------------------------
 
 Every landing runs the tests of the reference model and of the project's own
-layout scripts, the ring counter proof, and the sign-off lock, design, bench
-and mutant checks at both levels. Coverage joins from RTL freeze on. It also
+layout scripts, the ring counter proof, and the sign-off lock, design, bench,
+coverage and mutant checks at both levels; coverage joined at RTL freeze
+(section 13.2). It also
 runs the lane's flow through placement, whose database gate fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply, and then the floorplan and scan target check. It runs

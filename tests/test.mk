@@ -28,12 +28,13 @@ test-formal:
 	cd tests/formal && sby -f -d ../../build/formal/hpf_testclk hpf_testclk.sby
 	cd tests/formal && sby -f -d ../../build/formal/hpf_testclk_broken hpf_testclk_broken.sby
 
-# Lock, design, benches and mutants at both levels
+# Lock, design, benches, coverage and mutants at both levels. Coverage joined
+# at RTL freeze (specification, section 13.5).
 test-lane-function:
-	signoff run signoff/hpf_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out build/signoff/test_lane_function
+	signoff run signoff/hpf_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/test_lane_function
 
 test-top-function:
-	signoff run signoff/hpf_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out build/signoff/test_top_function
+	signoff run signoff/hpf_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/test_top_function
 
 # The lane, the main partition, through placement, then the gate on its
 # database and the floorplan and scan targets

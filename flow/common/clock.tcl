@@ -71,24 +71,9 @@ estimate_parasitics -placement
 # advance covers the difference (specification, section 6.3).
 
 # Rising-edge arrival at a pin at one corner, in ps, midway between early
-# and late, from the same measure that the port budgets use.
-proc rise_arrival_ps {pin_name corner} {
-  # Arrivals are searched at both corners and both sides before reading.
-  sta::worst_slack_cmd max
-  sta::worst_slack_cmd min
-  set pin [get_pins $pin_name]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  set found {}
-  dict for {clock corners} $arrivals {
-    if {[dict exists $corners $corner]} {
-      lappend found [dict get $corners $corner]
-    }
-  }
-  if {![llength $found]} {
-    error "no clock arrival at $pin_name at $corner"
-  }
-  return [expr {1e12 * [tcl::mathfunc::min {*}$found]}]
-}
+# and late, from the same measure that the port budgets use
+# (clock_balance::pin_arrival_ps).
+source flow/common/clock_balance.tcl
 
 # Registers whose outputs reach an SRAM's inputs, by their clock pins. The
 # walk goes back from each input through the driving cells until it meets a
@@ -138,16 +123,8 @@ proc driving_register_clock_pins {inst} {
 # SRAM with the lead that its clock pin needs on its registers (SS, then
 # the advance at FF that the specification sets).
 if {[llength $clock_balance_roots]} {
-  source flow/common/clock_balance.tcl
-  set offsets [dict create]
-  if {[info exists lane_views]} {
-    dict set offsets hpf_lane [list \
-      [clock_balance::lane_latency_ps $lane_views/hpf_lane_SS.lib] \
-      [clock_balance::lane_latency_ps $lane_views/hpf_lane_FF.lib]]
-  }
-  foreach macro $macro_names {
-    dict set offsets $macro [list $clock_balance_sram_lead_ps $sram_advance_ps]
-  }
+  set offsets [clock_balance::offsets [expr {[info exists lane_views] ? $lane_views : ""}] \
+    $macro_names $clock_balance_sram_lead_ps $sram_advance_ps]
   clock_balance::run $clock_balance_roots $clock_balance_tolerance_ps {*}$clock_balance_cells \
     $offsets $build_dir/reports/clock_balance.txt
 }
@@ -163,9 +140,9 @@ foreach inst $sram_clocks {
   }
   set earliest 1e9
   foreach pin $registers {
-    set earliest [expr {min($earliest, [rise_arrival_ps $pin FF])}]
+    set earliest [expr {min($earliest, [clock_balance::pin_arrival_ps $pin FF])}]
   }
-  set arrival [rise_arrival_ps "[$inst getName]/clk" FF]
+  set arrival [clock_balance::pin_arrival_ps "[$inst getName]/clk" FF]
   set advance [expr {$earliest - $arrival}]
   if {$advance < $sram_advance_ps} {
     incr short

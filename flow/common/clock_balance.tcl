@@ -1,8 +1,9 @@
 # ============================================================================
 # clock_balance.tcl : delay chains that balance a built clock tree
 # ============================================================================
-# Sourced by clock.tcl after the tree is built and the clocks propagated,
-# when the level's backend.tcl sets clock_balance_roots.
+# Sourced by clock.tcl, which runs the balance after the tree is built and
+# the clocks propagated when the level's backend.tcl sets
+# clock_balance_roots, and by global_route.tcl, which runs it again there.
 #
 # Why: the tree builder balances each clock net's own tree, but at the top
 # the clock passes muxes and clock gates, and with -no_insertion_delay it
@@ -40,6 +41,11 @@ namespace eval clock_balance {
   variable cells
   variable sinks
   variable delay_ps
+  # Parasitics: from placement after the tree, from the global route there
+  variable estimate -placement
+  # Name prefix of the chain cells and nets, one for each stage, since a
+  # name already taken stops dbInst_create
+  variable prefix clkbal
 }
 
 proc clock_balance::lane_latency_ps {lib_file} {
@@ -57,11 +63,45 @@ proc clock_balance::lane_latency_ps {lib_file} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-# Rising arrival of one pin, in ps (rise_arrival_ps from clock.tcl), at SS
-# unless another corner is named.
+# Rising arrival of one pin by name, in ps at one corner: the earliest
+# clock's arrival, midway between early and late. clock.tcl measures the
+# SRAM clock advance with it too.
+proc clock_balance::pin_arrival_ps {pin_name corner} {
+  # Arrivals are searched at both corners and both sides before reading.
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set found {}
+  dict for {clock corners} $arrivals {
+    if {[dict exists $corners $corner]} {
+      lappend found [dict get $corners $corner]
+    }
+  }
+  if {![llength $found]} {
+    error "no clock arrival at $pin_name at $corner"
+  }
+  return [expr {1e12 * [tcl::mathfunc::min {*}$found]}]
+}
+
+# The same for an instance pin, at SS unless another corner is named.
 proc clock_balance::arrival_ps {iterm {corner SS}} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  return [rise_arrival_ps $name $corner]
+  return [pin_arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner]
+}
+
+# Offsets by master: a lane's inner latency from its views, and each SRAM
+# master's lead at SS with the advance at FF.
+proc clock_balance::offsets {lane_views sram_masters lead_ps advance_ps} {
+  set offsets [dict create]
+  if {$lane_views ne ""} {
+    dict set offsets hpf_lane [list \
+      [lane_latency_ps $lane_views/hpf_lane_SS.lib] \
+      [lane_latency_ps $lane_views/hpf_lane_FF.lib]]
+  }
+  foreach master $sram_masters {
+    dict set offsets $master [list $lead_ps $advance_ps]
+  }
+  return $offsets
 }
 
 # Walks down from one net and returns the latest sink latency below it, and
@@ -132,6 +172,7 @@ proc clock_balance::pin_names {master} {
 # which leave that net. The cells stand at the first pin's instance; the
 # stage's detailed placement legalizes them.
 proc clock_balance::insert_chain {net iterms masters tag} {
+  variable prefix
   set block [ord::get_db_block]
   set box [[[lindex $iterms 0] getInst] getBBox]
   foreach iterm $iterms {
@@ -142,8 +183,11 @@ proc clock_balance::insert_chain {net iterms masters tag} {
   foreach master_name $masters {
     set master [[ord::get_db] findMaster $master_name]
     lassign [pin_names $master] in_name out_name
-    set name "clkbal_${tag}_$i"
+    set name "${prefix}_${tag}_$i"
     set cell [odb::dbInst_create $block $master $name]
+    if {$cell == "NULL"} {
+      error "clock_balance: cannot create $name"
+    }
     $cell setLocation [$box xMin] [$box yMin]
     $cell setPlacementStatus PLACED
     [$cell findITerm $in_name] connect $driven
@@ -187,16 +231,18 @@ proc clock_balance::measure {iterm master_name} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
   set before [arrival_ps $iterm]
+  variable estimate
+  variable prefix
   insert_chain $net [list $iterm] [list $master_name] probe
-  estimate_parasitics -placement
+  estimate_parasitics $estimate
   set after [arrival_ps $iterm]
-  set cell [$block findInst clkbal_probe_0]
-  set probe_net [$block findNet clkbal_probe_0_net]
+  set cell [$block findInst ${prefix}_probe_0]
+  set probe_net [$block findNet ${prefix}_probe_0_net]
   $iterm disconnect
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $probe_net
   $iterm connect $net
-  estimate_parasitics -placement
+  estimate_parasitics $estimate
   set delay [expr {$after - $before}]
   if {$delay <= 1.0} {
     error "clock_balance: $master_name measured at $delay ps"
@@ -212,9 +258,10 @@ proc clock_balance::run {roots tolerance_ps coarse fine driver offsets report_fi
   variable cells
   variable sinks
   variable delay_ps
+  variable estimate
   set block [ord::get_db_block]
   set report [open $report_file w]
-  puts $report "Clock balance (flow/common/clock_balance.tcl)"
+  puts $report "Clock balance (flow/common/clock_balance.tcl), parasitics $estimate"
   dict for {master values} $offsets {
     puts $report [format "offset of %s: %.1f ps at SS, %.1f ps at FF" $master {*}$values]
   }
@@ -275,7 +322,7 @@ proc clock_balance::run {roots tolerance_ps coarse fine driver offsets report_fi
         incr added [llength $masters]
       }
       puts $report "round $round, $root: $chains chains, $added cells"
-      estimate_parasitics -placement
+      estimate_parasitics $estimate
     }
   }
   foreach root $roots {

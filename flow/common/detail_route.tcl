@@ -9,7 +9,7 @@ source flow/common/stage.tcl
 stage_start detail_route
 
 open_stage_database $build_dir/global_route.odb
-set_routing_layers -signal M2-$top_routing_layer -clock M3-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 
 # ----------------------------------------------------------------------------
 # SRAM pins on the routing tracks

@@ -21,13 +21,9 @@ set_dont_use $dont_use_place
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Signals from M2 and clocks from M3, up to the level's top layer. The
-# platform's layer adjustment of 0.25 is kept. The platform starts clocks
-# at M4, but an SRAM's clock pin is an M4 pin among dense edge pins and
-# power vias, and with M4 as the lowest clock layer the router found no path
-# to bank 11's clock pin (DRT-0255, run lane-04). M3 gives it the vertical
-# access that signal nets have.
-set_routing_layers -signal M2-$top_routing_layer -clock M3-$top_routing_layer
+# Signals from M2 and clocks from the level's clock_bottom_layer, up to the
+# level's top layer. The platform's layer adjustment of 0.25 is kept.
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 global_route \
   -congestion_iterations 50 \
@@ -39,6 +35,25 @@ global_route \
 estimate_parasitics -global_routing
 report_worst_slack -max > $build_dir/reports/route_slack.txt
 report_worst_slack -min >> $build_dir/reports/route_slack.txt
+# A level that balances its tree by delay chains balances it again on the
+# global route's parasitics, since the routed clock nets differ from the
+# estimate that the clock stage balanced on (clock_balance.tcl), and the
+# level is routed again with the chains. (Balanced inside the incremental
+# route, the next repair stopped with EST-0104, run top-06.)
+if {[llength $clock_balance_roots]} {
+  source flow/common/clock_balance.tcl
+  set clock_balance::estimate -global_routing
+  set clock_balance::prefix   clkbalgr
+  set offsets [clock_balance::offsets [expr {[info exists lane_views] ? $lane_views : ""}] \
+    $macro_names $clock_balance_sram_lead_ps $sram_advance_ps]
+  clock_balance::run $clock_balance_roots $clock_balance_tolerance_ps {*}$clock_balance_cells \
+    $offsets $build_dir/reports/route_clock_balance.txt
+  detailed_placement
+  global_route -congestion_iterations 50 -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max >> $build_dir/reports/route_slack.txt
+  report_worst_slack -min >> $build_dir/reports/route_slack.txt
+}
 global_route -start_incremental
 repair_design
 # Ports named in setup_repair_case are held for the setup repair only, as

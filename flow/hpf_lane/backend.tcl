@@ -54,6 +54,13 @@ set clock_balance_cells        {}
 set clock_balance_sram_lead_ps 0.0
 set setup_repair_case          {}
 
+# Lowest clock layer at global and detailed routing
+# The platform starts clocks at M4, but an SRAM's clock pin is an M4 pin
+# among dense edge pins and power vias, and with M4 as the lowest clock
+# layer the router found no path to bank 11's clock pin (DRT-0255, run
+# lane-04). M3 gives it the vertical access that signal nets have.
+set clock_bottom_layer   M3
+
 # Flops of other shift phases, by their clock's source: none in the lane,
 # whose flops all run on clk.
 set scan_other_phase_clocks {}

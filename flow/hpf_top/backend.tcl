@@ -59,11 +59,21 @@ set clock_balance_roots        {clk hclk}
 set clock_balance_tolerance_ps 10.0
 set clock_balance_cells        {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
+# Lowest clock layer at global and detailed routing
+# The tree is built and balanced on wires estimated at M5. Routed from M3,
+# as in the lane, the balanced clk registers spread from about 820 to
+# 1,185 ps at SS on the global route's parasitics (run top-06). Clocks route
+# from M5, the layer of the estimate, and the tree is balanced again on the
+# global route; the four tail-store SRAMs' clock pins are reached by vias.
+set clock_bottom_layer   M5
+
 # SRAM lead in the balance
-# An SRAM clock pin counts as balanced 80 ps at SS before the registers:
-# the specification's 40 ps advance at FF, where cells take about 0.6 of
-# their SS delay, with margin.
-set clock_balance_sram_lead_ps 80.0
+# An SRAM clock pin counts as balanced this long at SS before the latest
+# register. With 80 ps the four tail-store SRAMs came 16.7 to 27.7 ps at FF
+# before their earliest driving register (run top-06), short of the
+# specification's 40 ps: the earliest driving register comes before the
+# latest, and cells take about 0.6 of their SS delay at FF. 140 ps is set.
+set clock_balance_sram_lead_ps 140.0
 
 # Setup repair in the functional case
 # With scan_en and test_mode free, the shift paths between lanes (a lane's
