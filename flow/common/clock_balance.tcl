@@ -226,6 +226,27 @@ proc clock_balance::chain_masters {pad_ps coarse fine driver} {
   return [concat [lrepeat $coarse_count $coarse] [lrepeat $fine_count $fine] $masters]
 }
 
+# Delay of one cell at SS, read on a chain cell of an earlier balance when
+# one of that master exists: from its input to its first load, with no
+# edit. (A probe removed again under the global route's parasitics left
+# them inconsistent, and the next repair stopped with EST-0104, run top-06.)
+proc clock_balance::measure_existing {master_name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbal* [$inst getName]] || [[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    lassign [pin_names [$inst getMaster]] in_name out_name
+    set input [$inst findITerm $in_name]
+    set output [[$inst findITerm $out_name] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        return [expr {[arrival_ps $load] - [arrival_ps $input]}]
+      }
+    }
+  }
+  return ""
+}
+
 # Delay of one cell at SS, measured ahead of one pin and removed again.
 proc clock_balance::measure {iterm master_name} {
   set block [ord::get_db_block]
@@ -279,7 +300,11 @@ proc clock_balance::run {roots tolerance_ps coarse fine driver offsets report_fi
       if {![dict size $delay_ps]} {
         set probe [lindex [dict get $cells [lindex [dict keys $cells] end]] 1]
         foreach master_name [list $coarse $fine $driver] {
-          dict set delay_ps $master_name [measure $probe $master_name]
+          set delay [measure_existing $master_name]
+          if {$delay eq ""} {
+            set delay [measure $probe $master_name]
+          }
+          dict set delay_ps $master_name $delay
           puts $report [format "delay of one %s at SS: %.1f ps" $master_name [dict get $delay_ps $master_name]]
         }
       }

@@ -38,8 +38,7 @@ report_worst_slack -min >> $build_dir/reports/route_slack.txt
 # A level that balances its tree by delay chains balances it again on the
 # global route's parasitics, since the routed clock nets differ from the
 # estimate that the clock stage balanced on (clock_balance.tcl), and the
-# level is routed again with the chains. (Balanced inside the incremental
-# route, the next repair stopped with EST-0104, run top-06.)
+# level is routed again with the chains before the repairs.
 if {[llength $clock_balance_roots]} {
   source flow/common/clock_balance.tcl
   set clock_balance::estimate -global_routing
