@@ -39,7 +39,7 @@ report_worst_slack -min >> $build_dir/reports/route_slack.txt
 # global route's parasitics, since the routed clock nets differ from the
 # estimate that the clock stage balanced on (clock_balance.tcl), and the
 # level is routed again with the chains before the repairs.
-if {[llength $clock_balance_roots]} {
+if {[llength $clock_balance_roots] && $clock_balance_at_global_route} {
   source flow/common/clock_balance.tcl
   set clock_balance::estimate -global_routing
   set clock_balance::prefix   clkbalgr

@@ -52,6 +52,7 @@ set clock_balance_roots        {}
 set clock_balance_tolerance_ps 0.0
 set clock_balance_cells        {}
 set clock_balance_sram_lead_ps 0.0
+set clock_balance_at_global_route 0
 set setup_repair_case          {}
 
 # Lowest clock layer at global and detailed routing

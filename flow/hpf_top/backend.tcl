@@ -59,6 +59,14 @@ set clock_balance_roots        {clk hclk}
 set clock_balance_tolerance_ps 10.0
 set clock_balance_cells        {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
+# Second balance at the global route: off
+# Balanced again on the global route's parasitics (clk sinks 968 to 1,019 ps
+# at SS, against about 820 to 1,185 ps without it), the stage's next repair
+# stopped with EST-0104 twice, with and without a probe cell, after the
+# route had been run again with the chains (run top-06). It stays off until
+# the cause is found.
+set clock_balance_at_global_route 0
+
 # Lowest clock layer at global and detailed routing
 # The tree is built and balanced on wires estimated at M5. Routed from M3,
 # as in the lane, the balanced clk registers spread from about 820 to
