@@ -613,17 +613,22 @@ is told to leave out the lanes' insertion delay, which it had overcounted
 chains (``flow/common/clock_balance.tcl``). It walks each root port through
 buffers, gates and muxes, and gives each cell of the tree the latest sink
 latency below it. A lane counts with its inner latency, the mean of the
-clock-tree paths of its SS view, and an SRAM counts with a lead of 80 ps at
-SS, so that it is balanced when it comes 80 ps before the registers (the 40 ps
-advance of section 6.3 at FF, with margin). A chain of BUFx2 on a cell's clock
+clock-tree paths of its SS view, and an SRAM counts with a lead of 140 ps at
+SS, so that it is balanced when it comes 140 ps before the latest register
+(the 40 ps advance of section 6.3 at FF, from the earliest driving register,
+with margin). A chain of BUFx2 on a cell's clock
 input brings the latest sink below it up to the latest sink of the root;
 registers that share a net with a later branch get a chain of their own. The
 chains are BUFx2 alone, since the HB4xp67 delay cell falls about 18 ps slower
 than it rises and moved the lanes' falling edges, on which their lockup
 latches open.
 
-In run top-06 the ``clk`` sinks read 832 to 872 ps at SS after balancing (483
-to 575 ps at FF, offsets counted), and the ``hclk`` sinks 295 to 316 ps. The
+In run top-06 the ``clk`` sinks read 825 to 873 ps at SS after balancing (484
+to 575 ps at FF, offsets counted), and the ``hclk`` sinks 295 to 316 ps; the
+four tail-store SRAMs came 52.7 to 66.2 ps ahead of their registers at FF. On
+the global route's parasitics the sinks spread again; a second balance
+there is written (``clock_balance_at_global_route``) but off, since the
+repair after it stopped with EST-0104 (run top-06). The
 tree is long: the clock port feeds the lanes' muxes across the 733 um die,
 and the two largest gated groups (308 registers each) sit 230 ps below their
 gates. The 5% clock derates then take about 10% of the latency from every
@@ -752,8 +757,13 @@ clock stage measures each SRAM against the earliest register that drives it
 net higher in the tree made them 250 to 1,100 ps later instead, because the
 higher nets' drivers lie far from the SRAMs. Hold repair then covered the
 SRAM inputs, within the hold-buffer cap (6.9% of the standard-cell area at
-global route, run lane-04). A driver of its own for each SRAM, placed at its
-clock pin and fed from a net of the tree's upper levels, is the next step.
+global route, run lane-04). The top's clock stage now sets the advance by
+its balance (section 4.6): each SRAM counts as balanced 140 ps at SS before
+the latest register, and the four tail-store SRAMs came 52.7 to 66.2 ps ahead
+at FF (run top-06). On the lane's tree of run lane-04 the same script with a
+lead of 80 ps gave 27.8 to 51.1 ps (trial), so the lane takes the balance with
+a larger lead at its next clock-stage run; its routed database of run lane-05
+still has the tree of lane-04.
 
 The planned critical paths are the stall decision (section 2.5), the 8-to-1
 slot-write multiplexers of the bank queues and the SRAM read path (section
@@ -781,8 +791,17 @@ levels and +1.7 ps after setup repair (run top-02). The clock tree's skew will t
 path was timed with propagated clocks at placement. After the clock tree of
 run lane-04 the worst lane paths are the clock-gate enables, which lose the
 tree's latency below the gates (about 190 ps at SS): -70.3 ps after repair at
-global route. At the top the registers are clocked about 490 ps after the
-lanes' clock pins (run top-05), which is open.
+global route. Routed and extracted (sign-off, run lane-05) the lane misses
+setup in func at SS by 81.9 ps on 97 endpoints: ``scan_in`` ports to SI
+pins (the 718 ps budget plus the hold buffers of the port's 0 ps minimum),
+the window's clock-gate enable (-55.0 ps) and the hit collection's FIFO to
+its collect register (-48.3 ps). At the top the tree is balanced across its
+muxes, gates and the lanes (section 4.6, run top-06); its worst paths at
+global route are long wires inside one cycle across the 733 um die: the
+last register of a top chain segment to its ``scan_out`` port (-790.7 ps),
+the configuration broadcast from ``hpf_cdc`` to lanes 2 and 3 (-628.9 ps)
+and the AHB read data (-337.0 ps). The broadcast and the read-back need a
+register stage near each lane.
 
 6.4 Threshold flavours and hold buffers
 ---------------------------------------
@@ -1205,10 +1224,13 @@ SIGNOFF PASS at both levels and the project's own checks pass. Shift-mode hold
 and both IR loads must meet their targets on the final routed databases. Until
 then each miss stands in the pending list with its figure.
 
-As built, the flow runs through placement. For the top's placement it writes
-the placed lane's abstract LEF and an SS timing view with ideal clocks. These
-are working views, not the hand-off views of the table, which need the clock
-tree, routing and extraction and have not been built yet.
+As built, the flow runs to the routed GDS at both levels. ``make views-lane``
+writes the lane's views of the table from its final database (run lane-05):
+abstract LEF, netlist, extracted SPEF, constraint copies and one Liberty view
+a corner, each corner in a session of its own, with propagated clocks. From a
+database with a clock tree but no routing (``VIEW_SOURCE=global_route``) the
+same target writes working views with estimated parasitics, with which an
+early top can start; they are not hand-off views.
 
 
 13. Verification

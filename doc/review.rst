@@ -84,9 +84,10 @@ The state of each fault is given in the table below.
      - gate-level scan flush (``make flush-lane``, ``make flush-top``),
        which checks every macro's enables in every shift cycle: 0 of 18 and
        0 of 76 macros enabled, on the stitched netlists of runs lane-04 and
-       top-05. The routed netlists are not flushed yet
+       top-05, and 0 of 18 on the lane's routed netlist (run lane-05). The
+       top's routed netlist is not flushed yet
      - Ports 4.2
-     - passing on the stitched netlists
+     - passing on the lane's routed netlist and the top's stitched one
    * - DR-08
      - depth 3 and some segment lengths missed the line rate
      - ``hpf_pkg`` ``HPF_QDEPTH`` of 4, ``hpf_segbuf`` and ``hpf_window``
@@ -98,19 +99,24 @@ The state of each fault is given in the table below.
    * - DR-09
      - the eighteen lane macros did not fit
      - lane floorplan script, facing bank pairs
-     - runs lane-01 to lane-03, placed with no global-route overflow.
-       Congestion after detailed routing is not known yet
+     - runs lane-01 to lane-03, placed with no global-route overflow; run
+       lane-05, detailed-routed on M2 to M6 with no router marker and
+       sign-off's drc, lvs and routing checks passed
      - Spec 7.1
-     - shown by run at placement, open for routing
+     - shown by run
    * - DR-10
      - hold buffers on SRAM inputs over the 10% cap
      - lane clock-tree script, SRAM clock advance
      - the clock stage's SRAM clock advance report and the hold-buffer
        share. Run lane-04: no SRAM is ahead of its registers (-8.7 to
        -37.3 ps at FF); hold repair covers the SRAM inputs and the hold-buffer
-       share is 6.86% at global route, under the cap
+       share is 6.86% at global route and on the routed lane (run lane-05),
+       under the cap. At the top, the clock stage's balance with an SRAM lead
+       of 140 ps at SS puts the four tail-store SRAMs 52.7 to 66.2 ps ahead
+       at FF (run top-06); on the lane's tree a lead of 80 ps gave 27.8 to
+       51.1 ps in a trial, not yet in a lane run
      - Spec 6.3, 6.4
-     - open: the advance is not met
+     - shown by run at the top's clock stage; open in the lane
    * - DR-11
      - static IR failed at the ends of the lane column
      - top floorplan and power grid, die height and width

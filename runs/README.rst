@@ -41,9 +41,18 @@ lane-04  lane   272a405    global     -70.3     -487.6       -7.0     0         
                            route
 top-05   top    1695b32    clock      -326.9    -14,812.5    -224.7   not run   as top-04, new grid
                            tree
+lane-05  lane   272a405    routed,    -81.9     not read     -7.4     0         54.0% routed
+                           sign-off
+top-06   top    1695b32    clock      -356.4    -45,925.1    +6.0     not run   as top-05
+                           tree
+top-06   top    1695b32    global     -790.7    -112,776.7   -2.4     0         as top-05
+                           route
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
-lane-03, top-02 and top-04 repair setup after detailed placement. top-01 used
+lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
+hold (its worst hold, met by no mode). top-06's setup at the clock tree is
+read with the scan ports free, and at global route with ``scan_en`` and
+``test_mode`` at 0. lane-03, top-02 and top-04 repair setup after detailed placement. top-01 used
 the lane-02 views, top-02 to top-04 the lane-03 views, and top-05 the views
 of the lane's global-route database of lane-04. From lane-04 on, slack after
 the clock tree is timed with propagated clocks, SS for setup and FF for hold,
@@ -83,3 +92,12 @@ stopped with DRT-0255 at the SRAM pins until the stage put the pins on the
 routing tracks, and was then stopped at the end of the session in its second
 pass; the top's was stopped by the memory guard. No level has a sign-off run
 on a routed and extracted database yet.
+
+4. Routed runs
+==============
+
+lane-05 detailed-routed the lane of lane-04 without a marker and ran a full
+sign-off (``runs/signoff.csv`` holds its recorded figures, written by
+``signoff run --record``). top-06 rebuilt the top with lane views that carry
+the lane's inner clock latency, balanced its tree by delay chains and routed
+it; its record gives how far it got.
