@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 top-06, balanced clock tree, lane views with propagated clocks, routing
-=====================================================================
+=======================================================================
 
 This run took the top (RTL ``1695b32``, unchanged since top-01) from the
 scan swap through placement, scan stitching, the clock tree, global and
