@@ -124,10 +124,14 @@ The state of each fault is given in the table below.
        databases so far. The column ends read less than the inner lanes
        (lane 0's south row 9.7 mV, lane 3's north row 8.5 mV on VDD, against
        28 to 33 mV in the middle on the grid of run top-04). The new top
-       grid of run top-05 reads 0.71% to 1.26% at the lanes' pins
+       grid of run top-05 reads 0.71% to 1.26% at the lanes' pins. On the
+       top's global-route database with the routed lane's loads (runs
+       top-06, lane-05) the top reads 0.586% to 1.199% at the lanes' pins,
+       the worst in the lanes' middle bands, and the sums 1.650% to 2.189%
+       functional and at most 0.782% in a shift slot
      - Spec 7.2, 8.1
-     - open: the top's share is above 1.0% at five of eight rail and lane
-       pairs
+     - open: the top's share is above 1.0% at three of eight rail and lane
+       pairs (``make ir-sum``)
    * - DR-12
      - lane latency from the input port cannot hold for buffered bytes
      - latency counted from window issue in ``hpf_lane``, residency bound

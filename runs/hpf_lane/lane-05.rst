@@ -140,3 +140,8 @@ register at FF (DR-10). A trial of the top's balance script on the lane's
 tree with an SRAM lead of 80 ps at SS gave 27.8 to 51.1 ps of advance at FF,
 at a mean register latency of 458 ps instead of 381 ps; the lane takes it
 with the next clock-stage run.
+
+The IR maps (``flow/common/ir.tcl``, the drop of each rail, written by
+``make ir-lane-func`` and ``make ir-lane-shift``) are in ``ir/`` beside this
+record: ``func_VDD.png``, ``func_VSS.png``, ``shift_VDD.png`` and
+``shift_VSS.png``.

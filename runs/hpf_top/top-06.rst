@@ -122,3 +122,55 @@ The broadcast and read-back need a register stage near each lane, which is
 an RTL change with the run reports as its reason; the scan ends and port
 paths need the stitch and the placement to follow the ports.
 
+
+5. IR on the global-route database
+==================================
+
+The top's IR runs (``flow/common/ir.tcl``) read this run's global-route
+database, whose grid is the final one, with each lane at the load of its
+routed run (lane-05): ``make ir-top-func ir-top-shift
+IR_TOP_DB=build/hpf_top/global_route.odb``, then ``make ir-sum``. The bumps
+are the sources. The top's own logic in a lane's shift slot holds (leakage
+only); in its own slot every register output and clock pin makes one
+transition in the 2 ns slot, a stand-in without simulation.
+
+========  =======  ==================  ==================  ==================
+Load      Copy     Top at lane pins    Lane's own drop     Sum
+========  =======  ==================  ==================  ==================
+func      lane 0   0.586% / 1.199%     1.064% / 0.989%     1.650% / 2.189%
+func      lane 1   0.950% / 0.999%     1.064% / 0.989%     2.014% / 1.988%
+func      lane 2   1.027% / 0.856%     1.064% / 0.989%     2.091% / 1.845%
+func      lane 3   0.772% / 1.129%     1.064% / 0.989%     1.836% / 2.119%
+shift     lane 0   0.222% / 0.248%     0.416% / 0.508%     0.638% / 0.756%
+shift     lane 1   0.245% / 0.267%     0.416% / 0.508%     0.661% / 0.775%
+shift     lane 2   0.237% / 0.247%     0.416% / 0.508%     0.653% / 0.755%
+shift     lane 3   0.235% / 0.274%     0.416% / 0.508%     0.651% / 0.782%
+========  =======  ==================  ==================  ==================
+
+Each cell gives VDD / VSS. Every sum is within the specification's 2.4%, and
+every shift slot within its share, but the top's share of 1.0% is exceeded
+at three of the eight functional pairs (lane 2 VDD, lanes 0 and 3 VSS), so
+``make ir-sum`` fails 3 of 16 rows. The worst drop in each pair lies in the
+lane's middle band, not at the column's ends (DR-11). In the top's own shift
+slot the worst drop is 0.827% (VDD) and 0.795% (VSS), at the top's cells.
+
+6. Detailed routing
+===================
+
+The routing stage moved the four tail-store SRAMs onto the tracks, set
+2,221 cells back from their pin edges, removed 7,398 power vias in front of
+them and routed on M2 to M7, clocks from M5. The router's markers fell from
+about 69,000 in the first pass to 4,427 in the third and 162 in the fifth,
+and then stayed between 128 and 163 (shorts on M4 to M7, spacing on M4 and
+M7, cut spacing on V6) through pass 32 at the end of the session; the stage
+was still running, so the top has no routed database, GDS or sign-off run
+from this session. The top's pre-route stages of this run also stand apart
+from make's records: an unplanned make call rewrote the scan and floorplan
+databases with the lane's final views, while placement and stitching are
+from the views of the lane's global route; the next run rebuilds the top
+from its scan swap.
+
+The IR maps of section 5 are in ``ir/`` beside this record, written by the
+same runs: ``func_VDD.png`` and ``func_VSS.png`` for the functional load,
+``shift_top_VDD.png`` for the top's own shift slot and
+``shift_lane0_VDD.png`` for lane 0's slot.

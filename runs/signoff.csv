@@ -1,0 +1,15 @@
+name,figure,value
+hpf_lane,bench_conflict_stalls_per_kcycle,57.7
+hpf_lane,bench_lane_latency_cycles,7
+hpf_lane,cell_area_um2,8767.73
+hpf_lane,core_area_um2,32927
+hpf_lane,die_area_um2,33726.7
+hpf_lane,excepted_endpoints,0
+hpf_lane,exceptions,3
+hpf_lane,hold_slack_ns,-0.007444
+hpf_lane,period_ns,0.909
+hpf_lane,power_mw,100.266
+hpf_lane,setup_slack_ns,-0.08192
+hpf_lane,synth_cells,52891
+hpf_lane,timed_endpoints,61245
+hpf_lane,wire_length_um,575273
