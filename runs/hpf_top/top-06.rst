@@ -162,9 +162,9 @@ The routing stage moved the four tail-store SRAMs onto the tracks, set
 them and routed on M2 to M7, clocks from M5. The router's markers fell from
 about 69,000 in the first pass to 4,427 in the third and 162 in the fifth,
 and then stayed between 128 and 163 (shorts on M4 to M7, spacing on M4 and
-M7, cut spacing on V6) through pass 32 at the end of the session; the stage
-was still running, so the top has no routed database, GDS or sign-off run
-from this session. The top's pre-route stages of this run also stand apart
+M7, cut spacing on V6) up to pass 28, after which they fell to 58; the stage
+was still running at the end of the session, so the top has no routed
+database, GDS or sign-off run from this session. The top's pre-route stages of this run also stand apart
 from make's records: an unplanned make call rewrote the scan and floorplan
 databases with the lane's final views, while placement and stitching are
 from the views of the lane's global route; the next run rebuilds the top
