@@ -4,6 +4,12 @@
 include = ["signoff/hpf_top.limits.toml", "signoff/hpf_top.sources.toml"]
 design  = "designs/hpf_top.json"
 
+# The top's layout checks read the four lanes' GDS merged with the top's own
+# (about 480 MB of shapes) and its timing loads four lane views a corner. The
+# tools' time-outs are set four times their stock values, so that a slow
+# check ends with its verdict rather than a time-out.
+patience = 4
+
 [[macro]]
 name  = "fakeram7_2048x39"
 model = ["sim/fakeram7_2048x39.sv"]

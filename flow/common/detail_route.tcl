@@ -225,9 +225,14 @@ check_placement -verbose
 # Detailed route
 # ----------------------------------------------------------------------------
 # ASAP7's technology LEF has no antenna rules, so no antenna repair is run.
-# The layers are those of set_routing_layers above.
+# The layers are those of set_routing_layers above. A marker report is
+# written every fifth pass as well as at the end, so that the places of the
+# markers that stay through the late passes can be read while the router
+# still runs (the top's route of run top-06 stood at 58 to 66 markers from
+# pass 30 on, with no report until the end).
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
+  -drc_report_iter_step 5 \
   -verbose 1
 foreach net $held {
   $net clearSpecial
