@@ -87,11 +87,19 @@ puts "FLOW SRAMs moved onto the tracks (um): $shifted"
 # set back beyond it and legalized, and the global route is run again on the
 # legalized placement. (A placement blockage there failed the placement
 # check on 1,628 cells, so none is made.)
+#
+# A hardened block named in pin_edge_blocks gets the same keep-out and via
+# clearance in front of its west edge (east in MY). At the top, the lanes'
+# 340 west-edge pins stand on M4 at 0.096 um, every second track; all 207
+# router markers left after the tenth pass stood within 0.5 um of a lane's
+# west edge (shorts of access vias with the lane's obstruction and between
+# top nets, run top-07).
 set keepout [to_dbu $sram_pin_keepout_um]
 set keepouts {}
 set blocked 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_names} {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name ni $macro_names && $master_name ni $pin_edge_blocks} {
     continue
   }
   set box [$inst getBBox]
@@ -106,7 +114,7 @@ foreach inst [$block getInsts] {
   lappend keepouts [list $x0 [$box yMin] $x1 [$box yMax] [$inst getOrient]]
   incr blocked
 }
-puts "FLOW keep-outs in front of $blocked SRAM pin edges"
+puts "FLOW keep-outs in front of $blocked macro pin edges"
 
 # Each cell inside a keep-out is set just beyond it, away from the SRAM.
 set moved 0
@@ -172,7 +180,7 @@ foreach keepout $keepouts {
     }
   }
 }
-puts "FLOW $removed power vias removed in front of SRAM pin edges"
+puts "FLOW $removed power vias removed in front of macro pin edges"
 detailed_placement
 check_placement -verbose
 global_connect

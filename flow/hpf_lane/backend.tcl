@@ -92,3 +92,7 @@ set sram_route_moves_um {}
 # out banks 3 and 11 let the router reach bank 12, which failed the same way,
 # trial of run lane-04; the cause was the pins' offset from the tracks.)
 set sram_unrouted_macros {}
+
+# No hardened block inside the lane: the keep-out at detailed routing serves
+# the SRAMs alone.
+set pin_edge_blocks {}

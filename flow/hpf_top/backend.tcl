@@ -98,7 +98,11 @@ set setup_repair_case    {scan_en 0 test_mode 0}
 # A threshold-flavour swap next to a lane pin crashed it the same way (signal
 # 11 in the capacitance check, trial of run top-05 with the lane's
 # global-route views), so the top's setup repair sizes and buffers only.
-set repair_setup_args    {-skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap}
+# Nor does it clone gates: in run top-07 the clock stage's repair cloned the
+# core clock mux three times, lane 3's clock mux and a clock gate after the
+# balance had walked the tree, and the sinks behind the copies came 100 ps
+# and more early (694.6 ps against a mean of 870.1 ps at SS).
+set repair_setup_args    {-skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -skip_gate_cloning}
 
 # Flops of other shift phases, by their clock's source
 # The four lane reset registers run on their lanes' clocks (the outputs of
@@ -135,3 +139,10 @@ set sram_route_moves_um {}
 
 # No SRAM's nets are held out of detailed routing.
 set sram_unrouted_macros {}
+
+# Keep-out and power-via clearance in front of the lanes' west pin edges at
+# detailed routing, as in front of an SRAM's pin edge (detail_route.tcl says
+# why). A trial on run top-07's global-route database set 3,941 cells back,
+# removed 14,309 power vias in front of the eight SRAM and lane pin edges and
+# routed globally without overflow.
+set pin_edge_blocks {hpf_lane}
