@@ -47,6 +47,10 @@ top-06   top    1695b32    clock      -356.4    -45,925.1    +6.0     not run   
                            tree
 top-06   top    1695b32    global     -790.7    -112,776.7   -2.4     0         as top-05
                            route
+top-07   top    1695b32    clock      -345.9    -41,570.2    +6.0     not run   as top-05
+                           tree
+top-07   top    1695b32    global     -698.1    -126,517.2   -3.6     0         as top-05
+                           route
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
@@ -58,8 +62,8 @@ of the lane's global-route database of lane-04. From lane-04 on, slack after
 the clock tree is timed with propagated clocks, SS for setup and FF for hold,
 on wires estimated from placement or from the global route; sign-off's
 extracted figures are not in this table. The records are
-``hpf_lane/lane-01.rst`` to ``lane-04.rst`` and ``hpf_top/top-01.rst`` to
-``top-05.rst``. The lane's cell count at each queue depth is in
+``hpf_lane/lane-01.rst`` to ``lane-05.rst`` and ``hpf_top/top-01.rst`` to
+``top-07.rst``. The lane's cell count at each queue depth is in
 ``hpf_lane/depth.rst``.
 
 2. Run times
@@ -101,3 +105,8 @@ sign-off (``runs/signoff.csv`` holds its recorded figures, written by
 ``signoff run --record``). top-06 rebuilt the top with lane views that carry
 the lane's inner clock latency, balanced its tree by delay chains and routed
 it; its record gives how far it got.
+
+top-07 rebuilt the top from its power grid on the views of the routed lane
+(lane-05), so that placement, tree and routing read the lane that sign-off
+reads. Its record gives where the router's last markers stand (every one at
+a lane's west pin edge) and the route stage's change for them.

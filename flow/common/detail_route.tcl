@@ -91,7 +91,7 @@ puts "FLOW SRAMs moved onto the tracks (um): $shifted"
 # A hardened block named in pin_edge_blocks gets the same keep-out and via
 # clearance in front of its west edge (east in MY). At the top, the lanes'
 # 340 west-edge pins stand on M4 at 0.096 um, every second track; all 207
-# router markers left after the tenth pass stood within 0.5 um of a lane's
+# router markers left after the tenth pass stood within 0.63 um of a lane's
 # west edge (shorts of access vias with the lane's obstruction and between
 # top nets, run top-07).
 set keepout [to_dbu $sram_pin_keepout_um]

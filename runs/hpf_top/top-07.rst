@@ -1,0 +1,135 @@
+==================================================================
+top-07, the top rebuilt on the routed lane's views, routed and judged
+==================================================================
+
+This run took the top (RTL ``1695b32``, unchanged since top-01; frozen at
+``272a405``) from its power grid through placement, scan stitching, the
+clock tree, global and detailed routing, the ECO stage, GDS and sign-off.
+Every stage reads the views that ``make views-lane`` wrote from the routed
+lane of run lane-05, so the top is built and judged against the same lane.
+The chain was one ``make top`` call (log ``build/hpf_top/logs``); the lane's
+stages were held with ``-o`` (the lane's databases are those of lane-05).
+
+1. Why the top was rebuilt
+==========================
+
+The pre-route databases of run top-06 were placed against the lane views of
+the lane's global route, and routed against the routed lane. The two
+abstracts have the same 604 pins but not the same obstructions: the routed
+lane's M1 to M6 obstruction reaches 154.883 um, the global-route lane's
+154.463 um, on a 155.52 um tall outline (both read with OpenROAD from the
+LEF and from top-06's ``global_route.odb``). A top route in the 0.42 um strip
+between them could meet the lane's own wires in the merged GDS. The power
+grid stage of top-06 had also left no record of its inputs, so make rebuilt
+the top from there on.
+
+2. Clock tree and balance
+=========================
+
+``reports/clock_balance.txt`` and ``reports/sram_clock_advance.txt`` of the
+clock stage (142 s):
+
+==========================================  ==================================
+Figure                                      After the tree and balance
+==========================================  ==================================
+Lane offset (inner clock latency)           323.8 ps at SS, 209.2 ps at FF
+clk sinks, SS (lanes with inner latency)    694.6 to 890.4 ps, mean 870.1 ps;
+                                            5% of sinks below 857.1 ps
+clk sinks, FF                               434.9 to 581.4 ps, mean 535.6 ps
+hclk sinks, SS                              294.8 to 315.6 ps
+SRAM clock advance at FF, lead 140 ps       43.8 to 81.4 ps, none short
+Hold buffers after the tree                 4,053
+Setup WNS at SS, scan ports free            -345.9 ps
+Hold WNS, scan ports free                   +6.0 ps
+==========================================  ==================================
+
+The spread of the clk sinks is wider than in top-06 (825.3 to 872.8 ps): the
+balance's fourth round still found sinks at 694.6 ps that no chain reached.
+Clock arrivals grouped by the first cell of the tree that is not a buffer
+(an OpenSTA session on ``clock.odb`` at SS, placement parasitics) show why:
+the clock stage's setup repair cloned clock cells. ``clone_1_u_clkmux_core.u_mux``,
+``clone_2_`` and ``clone_3_u_clkmux_core.u_mux`` (copies of the core clock
+mux, 98, 20 and 5 sinks, from 783.0 ps), ``clone_1_u_clkmux_lane3.u_mux``
+(lane 3's clock pin) and ``clone_1__16655_`` (a clock gate) were made after
+the balance had walked the tree, and sinks behind them start 100 ps or more
+early. The repair of the clock stage and the global route must not clone
+gates (``-skip_gate_cloning``); that is a change for the next run. The four
+lane reset registers, on the lanes' clock muxes, arrive at 543.4 to 557.2 ps
+at SS, as they stand beside the lane's clock pin without the lane's inner
+latency.
+
+3. Global route
+===============
+
+No overflow. Usage 6.3% on M2, 13.7% on M3, 4.3% on M4, 9.2% on M5, 2.7% on
+M6 and 3.6% on M7; 654,568 um of wire. The stage's repair added 1,133
+buffers in 508 nets for transition, sized 234 cells for setup (160 of 640
+failing endpoints taken, the repair stopped at its iteration cap) and added
+310 hold buffers. Stage time 2,462 s, most of it in hold repair, which held
+at -71.5 ps on ``u_cdc.core_reset_q``'s scan input for over 500 iterations
+while the total fell.
+
+Timing on the global route's parasitics, func at SS with ``scan_en`` and
+``test_mode`` at 0 (``flow/common/case_timing.tcl`` on ``global_route.odb``,
+reports ``build/hpf_top/reports/case_groute_*.txt``):
+
+* setup WNS -698.1 ps, TNS -126,517.2 ps, 330 of the 400 endpoints read;
+* hold WNS -3.6 ps with the scan ports free.
+
+The failing classes are those of top-06: the configuration broadcast to
+lanes 3 and 2 (-698.1 ps at ``u_lane3/cfg_enable``, -691.7 ps at
+``u_lane3/cfg_bank[2]``), a top chain's end to ``scan_out[3]`` (-645.3 ps),
+the ingress slot registers' scan inputs (-624.0 ps), a clock gate's enable
+(``clone_1__16655_/ENA``, -551.5 ps), the lanes' ``scan_in`` from the
+previous lane's lockup latch (-403.4 ps), and ``ahb_hrdata`` (-407.4 ps).
+
+4. Detailed routing
+===================
+
+The routing stage moved the four tail-store SRAMs onto the tracks, set cells
+back from their pin edges and removed the power vias in front of them, as in
+top-06, and routed on M2 to M7, clocks from M5. The router now writes its
+marker report every fifth pass (``reports/route_drc.rpt-N.rpt``). Markers by
+pass (``logs/route-top.log``):
+
+======  ========  ======  ========  ======  ========
+Pass    Markers   Pass    Markers   Pass    Markers
+======  ========  ======  ========  ======  ========
+0       81,191    10      207       30      133
+1       5,825     15      178       35      104
+2       3,290     20      176       38      58
+3       364       25      171       40      55
+5       257       28      163       43      88
+======  ========  ======  ========  ======  ========
+
+The first five passes took 70 minutes; after pass 35 each took 1 to 8
+minutes, as the few tiles left run one at a time.
+
+Where the markers stand
+-----------------------
+
+Every one of the 207 markers of pass 10 stands within 0.63 um of a lane's
+west edge (a short script over ``route_drc.rpt-10.rpt``, each marker's centre
+against the four lane outlines of ``reports/floorplan_macros.txt``): 169
+shorts on M2 to M7, 9 end-of-line keep-outs on M4, 15 spacing and 2
+end-of-line spacing markers on M4, M6 and M7, and 12 cut-spacing markers on
+V6; 69 at lane 0, 60 at lane 1, 47 at lane 2 and 31 at lane 3. Each lane has 340 pins on its west edge, M4 rectangles 0.084 um long
+at a 0.096 um pitch (every second M4 track), grouped in three bands of 83 to
+104 pins. The shorts are of two kinds:
+
+* a top net's access to a lane pin, with a via stack up to M5 or M6 that
+  stands inside the lane's outline and so meets the lane's obstruction on
+  those layers (``inst:u_lane0 net:net16343`` and the like);
+* two top nets side by side on M4 just west of the edge (x 67.56 to
+  67.86 um), where all 340 wires leave the edge on alternate tracks.
+
+The top's standard cells and its M2 to M5 power via stacks stand right up to
+the lanes' west edges, so the router has no room to step the wires off
+their tracks before the edge. The route stage now gives the lanes' west edges
+the keep-out and via clearance that the SRAM pin edges have
+(``pin_edge_blocks`` in ``flow/hpf_top/backend.tcl``). A trial of the stage
+without the detailed route, on this run's global-route database, set 3,941
+cells back, removed 14,309 power vias in front of the eight pin edges,
+legalized every cell and routed globally without overflow (6.7% on M2,
+14.7% on M3). It is not yet routed in detail: the change reaches the next
+run of the route stage.
