@@ -238,9 +238,16 @@ check_placement -verbose
 # markers that stay through the late passes can be read while the router
 # still runs (the top's route of run top-06 stood at 58 to 66 markers from
 # pass 30 on, with no report until the end).
+# A level may end the router at a pass of its own (route_end_iteration);
+# empty keeps the router's own end.
+set end_args {}
+if {$route_end_iteration ne ""} {
+  set end_args [list -droute_end_iter $route_end_iteration]
+}
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
+  {*}$end_args \
   -verbose 1
 foreach net $held {
   $net clearSpecial

@@ -96,3 +96,6 @@ set sram_unrouted_macros {}
 # No hardened block inside the lane: the keep-out at detailed routing serves
 # the SRAMs alone.
 set pin_edge_blocks {}
+
+# The router's own last pass (lane-05 had no marker left from pass 7 on).
+set route_end_iteration ""

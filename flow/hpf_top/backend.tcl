@@ -146,3 +146,11 @@ set sram_unrouted_macros {}
 # removed 14,309 power vias in front of the eight SRAM and lane pin edges and
 # routed globally without overflow.
 set pin_edge_blocks {hpf_lane}
+
+# Last pass of the detailed router
+# In run top-07 the markers fell to 257 by the fifth pass and then crept from
+# 207 (pass 10) to 88 (pass 45), each late pass taking 1 to 8 minutes on a few
+# tiles at the lanes' pin edges, and the stage was stopped before its end at
+# pass 64. The router ends at pass 24; what is left is listed by sign-off's
+# drc check.
+set route_end_iteration 24
