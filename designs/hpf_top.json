@@ -26,6 +26,7 @@
     "rtl/hpf_merge.sv",
     "rtl/hpf_ahb.sv",
     "rtl/hpf_cdc.sv",
+    "rtl/hpf_cfgstage.sv",
     "rtl/hpf_testclk.sv",
     "rtl/hpf_top.sv"
   ],

@@ -58,7 +58,7 @@ module hpf_cdc (
   logic          issue;
   logic          finish;
   logic [3:0]    busy_q;
-  logic          valid_d1;
+  logic [2:0]    valid_d;
   logic          lanes_idle;
   logic [1:0]    read_lane;
   logic [3:0]    lane_mask;
@@ -173,14 +173,15 @@ module hpf_cdc (
   end
 
   // Lane state
-  // cfg_busy rises the cycle after cfg_valid and is seen a cycle later
-  // through busy_q, so the two cycles after a strobe count as busy.
+  // Each lane's configuration stage adds a register in both directions, so
+  // cfg_busy rises three cycles after cfg_valid and is seen a cycle later
+  // through busy_q. The strobe and the three cycles after it count as busy.
   always_ff @(posedge clk) begin
-    busy_q   <= cfg_busy;
-    valid_d1 <= |cfg_valid;
+    busy_q  <= cfg_busy;
+    valid_d <= {valid_d[1:0], |cfg_valid};
   end
 
-  assign lanes_idle = ~(|busy_q) & ~(|cfg_valid) & ~valid_d1;
+  assign lanes_idle = ~(|busy_q) & ~(|cfg_valid) & ~(|valid_d);
 
   // Write and clear go to every lane, reads to the lane named
   assign lane_mask = ((command_op == CFG_WRITE) | (command_op == CFG_CLEAR)) ? 4'b1111 : (4'b0001 << command_lane);

@@ -104,7 +104,7 @@ module hpf_top (
   logic [7:0]          lane2_scan_unused;
   logic [7:0]          lane3_scan_unused;
 
-  // Lane commands
+  // Lane commands from the command engine
   logic [3:0]          cfg_anchor_len;
   logic                cfg_enable;
   logic [3:0]          cfg_valid;
@@ -114,6 +114,17 @@ module hpf_top (
   logic [63:0]         cfg_wdata;
   logic [3:0]          cfg_busy;
   logic [3:0][63:0]    cfg_rdata;
+
+  // Lane commands after each lane's configuration stage
+  logic [3:0][3:0]     lane_cfg_anchor_len;
+  logic [3:0]          lane_cfg_enable;
+  logic [3:0]          lane_cfg_valid;
+  logic [3:0][1:0]     lane_cfg_op;
+  logic [3:0][3:0]     lane_cfg_bank;
+  logic [3:0][6:0]     lane_cfg_row;
+  logic [3:0][63:0]    lane_cfg_wdata;
+  logic [3:0]          lane_cfg_busy;
+  logic [3:0][63:0]    lane_cfg_rdata;
 
   // AHB commands
   logic                command_issue;
@@ -326,15 +337,15 @@ module hpf_top (
     .cand_valid     (lane_cand_valid[0]),
     .cand_ready     (lane_cand_ready[0]),
     .cand_data      (lane_cand_data[0]),
-    .cfg_anchor_len (cfg_anchor_len),
-    .cfg_enable     (cfg_enable),
-    .cfg_valid      (cfg_valid[0]),
-    .cfg_op         (cfg_op),
-    .cfg_bank       (cfg_bank),
-    .cfg_row        (cfg_row),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_busy       (cfg_busy[0]),
-    .cfg_rdata      (cfg_rdata[0]),
+    .cfg_anchor_len (lane_cfg_anchor_len[0]),
+    .cfg_enable     (lane_cfg_enable[0]),
+    .cfg_valid      (lane_cfg_valid[0]),
+    .cfg_op         (lane_cfg_op[0]),
+    .cfg_bank       (lane_cfg_bank[0]),
+    .cfg_row        (lane_cfg_row[0]),
+    .cfg_wdata      (lane_cfg_wdata[0]),
+    .cfg_busy       (lane_cfg_busy[0]),
+    .cfg_rdata      (lane_cfg_rdata[0]),
     .scan_en        (scan_en),
     .scan_in        (8'd0),
     .scan_out       (lane0_scan_unused)
@@ -356,15 +367,15 @@ module hpf_top (
     .cand_valid     (lane_cand_valid[1]),
     .cand_ready     (lane_cand_ready[1]),
     .cand_data      (lane_cand_data[1]),
-    .cfg_anchor_len (cfg_anchor_len),
-    .cfg_enable     (cfg_enable),
-    .cfg_valid      (cfg_valid[1]),
-    .cfg_op         (cfg_op),
-    .cfg_bank       (cfg_bank),
-    .cfg_row        (cfg_row),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_busy       (cfg_busy[1]),
-    .cfg_rdata      (cfg_rdata[1]),
+    .cfg_anchor_len (lane_cfg_anchor_len[1]),
+    .cfg_enable     (lane_cfg_enable[1]),
+    .cfg_valid      (lane_cfg_valid[1]),
+    .cfg_op         (lane_cfg_op[1]),
+    .cfg_bank       (lane_cfg_bank[1]),
+    .cfg_row        (lane_cfg_row[1]),
+    .cfg_wdata      (lane_cfg_wdata[1]),
+    .cfg_busy       (lane_cfg_busy[1]),
+    .cfg_rdata      (lane_cfg_rdata[1]),
     .scan_en        (scan_en),
     .scan_in        (8'd0),
     .scan_out       (lane1_scan_unused)
@@ -386,15 +397,15 @@ module hpf_top (
     .cand_valid     (lane_cand_valid[2]),
     .cand_ready     (lane_cand_ready[2]),
     .cand_data      (lane_cand_data[2]),
-    .cfg_anchor_len (cfg_anchor_len),
-    .cfg_enable     (cfg_enable),
-    .cfg_valid      (cfg_valid[2]),
-    .cfg_op         (cfg_op),
-    .cfg_bank       (cfg_bank),
-    .cfg_row        (cfg_row),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_busy       (cfg_busy[2]),
-    .cfg_rdata      (cfg_rdata[2]),
+    .cfg_anchor_len (lane_cfg_anchor_len[2]),
+    .cfg_enable     (lane_cfg_enable[2]),
+    .cfg_valid      (lane_cfg_valid[2]),
+    .cfg_op         (lane_cfg_op[2]),
+    .cfg_bank       (lane_cfg_bank[2]),
+    .cfg_row        (lane_cfg_row[2]),
+    .cfg_wdata      (lane_cfg_wdata[2]),
+    .cfg_busy       (lane_cfg_busy[2]),
+    .cfg_rdata      (lane_cfg_rdata[2]),
     .scan_en        (scan_en),
     .scan_in        (8'd0),
     .scan_out       (lane2_scan_unused)
@@ -416,18 +427,114 @@ module hpf_top (
     .cand_valid     (lane_cand_valid[3]),
     .cand_ready     (lane_cand_ready[3]),
     .cand_data      (lane_cand_data[3]),
-    .cfg_anchor_len (cfg_anchor_len),
-    .cfg_enable     (cfg_enable),
-    .cfg_valid      (cfg_valid[3]),
-    .cfg_op         (cfg_op),
-    .cfg_bank       (cfg_bank),
-    .cfg_row        (cfg_row),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_busy       (cfg_busy[3]),
-    .cfg_rdata      (cfg_rdata[3]),
+    .cfg_anchor_len (lane_cfg_anchor_len[3]),
+    .cfg_enable     (lane_cfg_enable[3]),
+    .cfg_valid      (lane_cfg_valid[3]),
+    .cfg_op         (lane_cfg_op[3]),
+    .cfg_bank       (lane_cfg_bank[3]),
+    .cfg_row        (lane_cfg_row[3]),
+    .cfg_wdata      (lane_cfg_wdata[3]),
+    .cfg_busy       (lane_cfg_busy[3]),
+    .cfg_rdata      (lane_cfg_rdata[3]),
     .scan_en        (scan_en),
     .scan_in        (8'd0),
     .scan_out       (lane3_scan_unused)
+  );
+
+  // ==========================================================================
+  // Configuration stages
+  // ==========================================================================
+
+  // One register stage in each direction between the command engine and each
+  // lane, to be placed beside the lane's cfg_ pins. The engine drives all four
+  // lanes across the die, which one cycle did not cover (run top-06).
+
+  hpf_cfgstage u_cfgstage0 (
+    .clk             (core_clk),
+    .cfg_anchor_len  (cfg_anchor_len),
+    .cfg_enable      (cfg_enable),
+    .cfg_valid       (cfg_valid[0]),
+    .cfg_op          (cfg_op),
+    .cfg_bank        (cfg_bank),
+    .cfg_row         (cfg_row),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_busy        (cfg_busy[0]),
+    .cfg_rdata       (cfg_rdata[0]),
+    .lane_anchor_len (lane_cfg_anchor_len[0]),
+    .lane_enable     (lane_cfg_enable[0]),
+    .lane_valid      (lane_cfg_valid[0]),
+    .lane_op         (lane_cfg_op[0]),
+    .lane_bank       (lane_cfg_bank[0]),
+    .lane_row        (lane_cfg_row[0]),
+    .lane_wdata      (lane_cfg_wdata[0]),
+    .lane_busy       (lane_cfg_busy[0]),
+    .lane_rdata      (lane_cfg_rdata[0])
+  );
+
+  hpf_cfgstage u_cfgstage1 (
+    .clk             (core_clk),
+    .cfg_anchor_len  (cfg_anchor_len),
+    .cfg_enable      (cfg_enable),
+    .cfg_valid       (cfg_valid[1]),
+    .cfg_op          (cfg_op),
+    .cfg_bank        (cfg_bank),
+    .cfg_row         (cfg_row),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_busy        (cfg_busy[1]),
+    .cfg_rdata       (cfg_rdata[1]),
+    .lane_anchor_len (lane_cfg_anchor_len[1]),
+    .lane_enable     (lane_cfg_enable[1]),
+    .lane_valid      (lane_cfg_valid[1]),
+    .lane_op         (lane_cfg_op[1]),
+    .lane_bank       (lane_cfg_bank[1]),
+    .lane_row        (lane_cfg_row[1]),
+    .lane_wdata      (lane_cfg_wdata[1]),
+    .lane_busy       (lane_cfg_busy[1]),
+    .lane_rdata      (lane_cfg_rdata[1])
+  );
+
+  hpf_cfgstage u_cfgstage2 (
+    .clk             (core_clk),
+    .cfg_anchor_len  (cfg_anchor_len),
+    .cfg_enable      (cfg_enable),
+    .cfg_valid       (cfg_valid[2]),
+    .cfg_op          (cfg_op),
+    .cfg_bank        (cfg_bank),
+    .cfg_row         (cfg_row),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_busy        (cfg_busy[2]),
+    .cfg_rdata       (cfg_rdata[2]),
+    .lane_anchor_len (lane_cfg_anchor_len[2]),
+    .lane_enable     (lane_cfg_enable[2]),
+    .lane_valid      (lane_cfg_valid[2]),
+    .lane_op         (lane_cfg_op[2]),
+    .lane_bank       (lane_cfg_bank[2]),
+    .lane_row        (lane_cfg_row[2]),
+    .lane_wdata      (lane_cfg_wdata[2]),
+    .lane_busy       (lane_cfg_busy[2]),
+    .lane_rdata      (lane_cfg_rdata[2])
+  );
+
+  hpf_cfgstage u_cfgstage3 (
+    .clk             (core_clk),
+    .cfg_anchor_len  (cfg_anchor_len),
+    .cfg_enable      (cfg_enable),
+    .cfg_valid       (cfg_valid[3]),
+    .cfg_op          (cfg_op),
+    .cfg_bank        (cfg_bank),
+    .cfg_row         (cfg_row),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_busy        (cfg_busy[3]),
+    .cfg_rdata       (cfg_rdata[3]),
+    .lane_anchor_len (lane_cfg_anchor_len[3]),
+    .lane_enable     (lane_cfg_enable[3]),
+    .lane_valid      (lane_cfg_valid[3]),
+    .lane_op         (lane_cfg_op[3]),
+    .lane_bank       (lane_cfg_bank[3]),
+    .lane_row        (lane_cfg_row[3]),
+    .lane_wdata      (lane_cfg_wdata[3]),
+    .lane_busy       (lane_cfg_busy[3]),
+    .lane_rdata      (lane_cfg_rdata[3])
   );
 
   // ==========================================================================

@@ -1,0 +1,47 @@
+// ============================================================================
+// hpf_cfgstage.sv : lane command and read-back register stage
+// ============================================================================
+module hpf_cfgstage (
+  input  logic        clk,
+
+  input  logic [3:0]  cfg_anchor_len,
+  input  logic        cfg_enable,
+  input  logic        cfg_valid,
+  input  logic [1:0]  cfg_op,
+  input  logic [3:0]  cfg_bank,
+  input  logic [6:0]  cfg_row,
+  input  logic [63:0] cfg_wdata,
+  output logic        cfg_busy,
+  output logic [63:0] cfg_rdata,
+
+  output logic [3:0]  lane_anchor_len,
+  output logic        lane_enable,
+  output logic        lane_valid,
+  output logic [1:0]  lane_op,
+  output logic [3:0]  lane_bank,
+  output logic [6:0]  lane_row,
+  output logic [63:0] lane_wdata,
+  input  logic        lane_busy,
+  input  logic [63:0] lane_rdata
+);
+
+  // Commands to the lane
+  // No reset, as in the lane's own input registers: the lane takes no
+  // command while its registered reset is low, and that covers this cycle.
+  always_ff @(posedge clk) begin
+    lane_anchor_len <= cfg_anchor_len;
+    lane_enable     <= cfg_enable;
+    lane_valid      <= cfg_valid;
+    lane_op         <= cfg_op;
+    lane_bank       <= cfg_bank;
+    lane_row        <= cfg_row;
+    lane_wdata      <= cfg_wdata;
+  end
+
+  // Busy and read-back from the lane
+  always_ff @(posedge clk) begin
+    cfg_busy  <= lane_busy;
+    cfg_rdata <= lane_rdata;
+  end
+
+endmodule
