@@ -28,6 +28,9 @@ module hpf_cfgstage (
   // Commands to the lane
   // No reset, as in the lane's own input registers: the lane takes no
   // command while its registered reset is low, and that covers this cycle.
+  // Kept in synthesis, because the four stages take the same command and
+  // would otherwise be merged into the one register set they replace.
+  (* keep *)
   always_ff @(posedge clk) begin
     lane_anchor_len <= cfg_anchor_len;
     lane_enable     <= cfg_enable;
