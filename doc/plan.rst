@@ -53,6 +53,13 @@ standard cells at synthesis and 4 x 18 + 4 = 76 macros. Placed, the lane has
 53,562 standard cells besides its taps (run lane-03) and the top 13,041 of its
 own (run top-01).
 
+The configuration stages of section 2.2 came after these runs. With them
+``make synth-top`` gives 11,801 cells, 3,854 of them flip-flops, at commit
+``e686295``. The four stages hold 4 x 148 = 592 flip-flops, and the command
+engine's longer count two more. Synthesis would merge the four stages'
+command registers, which take the same inputs, into one set, so they carry a
+keep attribute.
+
 The requirements estimated about 26,000 cells a lane, 15,000 at the top and
 119,000 in the block. The lane's first synthesis at the planned queue depth
 of 4 gave twice the lane's estimate (section 10). As section 10 provides, the
@@ -272,6 +279,14 @@ The top's units are given in the table below.
        sends a filter command only when every lane is idle, a filter write or
        clear to all four lanes and a read to the lane named, and acknowledges
        the command when every lane is idle again (section 2.7).
+   * - ``hpf_cfgstage``
+     - One per lane, ``u_cfgstage0`` to ``u_cfgstage3``, between the command
+       engine and the lane's ``cfg_`` port, on the top's ``clk``. Registers
+       the command (``cfg_valid``, ``cfg_op``, ``cfg_bank``, ``cfg_row``,
+       ``cfg_wdata``, ``cfg_anchor_len``, ``cfg_enable``) on its way to the
+       lane and ``cfg_busy`` and ``cfg_rdata`` on their way back, with no
+       reset, like the lane's own input registers. It is placed beside its
+       lane's ``cfg_`` pins (section 7.2).
    * - ``hpf_testclk``
      - Holds the ring counter on ``test_clk`` and the five shift-clock gates
        (section 4.2).
@@ -436,15 +451,55 @@ counters are given in "Barramundi-HPF ports, registers and timing", sections
 
 On the AHB side a filter write goes to all four lanes' copies. The command
 engine of ``hpf_cdc`` starts a filter write, read-back or counter read only
-when every lane is idle. It counts a lane as busy in the two cycles after its
-strobe as well, because ``cfg_busy`` rises one cycle after the strobe and is
-registered before use. The engine acknowledges a command when every lane is
-idle again, so a clear is acknowledged only when the sweep has ended in all
-four lanes. Each lane's busy state is in the core domain and ``hresetn`` does
-not reset it. So after an AHB reset during a sweep, the next filter command
-still waits until all four lanes are idle, and a sweep begun before the reset
-cannot erase a later write. The outcomes are given in "Barramundi-HPF ports,
-registers and timing", sections 3.3 and 4.1.
+when every lane is idle. Its strobe and fields reach each lane through that
+lane's ``hpf_cfgstage`` one cycle later, and the lane's ``cfg_busy`` and
+``cfg_rdata`` come back through the same stage one cycle later. So
+``cfg_busy`` reaches the engine three cycles after the strobe, and the engine
+registers it once more before use. The engine therefore counts the lanes as
+busy in the strobe's cycle and the three cycles after it as well. The engine
+acknowledges a command when every lane is idle again, so a clear is
+acknowledged only when the sweep has ended in all four lanes. A read-back or
+counter read takes the lane's word from the stage in the cycle of the
+acknowledge. The word stands in the stage from the cycle after the lane's
+``cfg_busy`` falls and is held until the next read. Each lane's busy state is
+in the core domain and ``hresetn`` does not reset it. So after an AHB reset
+during a sweep, the next filter command still waits until all four lanes are
+idle, and a sweep begun before the reset cannot erase a later write. A strobe
+already in a stage when ``hresetn`` acts is carried out, and the engine's
+count of the cycles after a strobe has no reset, so the next filter command
+waits for it too. The outcomes are given in "Barramundi-HPF ports, registers
+and timing", sections 3.3 and 4.1.
+
+The command engine's latency is counted in ``clk`` cycles from the cycle in
+which it sees a new request to the cycle in which it toggles the
+acknowledge, with every lane idle and each lane busy for the times of
+"Barramundi-HPF ports, registers and timing", section 5. The latencies are
+given in the table below. The stages add two cycles to every filter command.
+A CTRL command is acknowledged in the cycle of its request, as before, and
+its anchor length and enable reach the lanes' input registers two cycles
+after the acknowledge instead of one.
+
+==================  ======================  ======================
+Command             Without the stages      With the stages
+==================  ======================  ======================
+CTRL                0                       0
+FILTER_WRITE        5                       7
+FILTER_READ         7                       9
+CLEAR               132                     134
+COUNTER_READ        5                       7
+==================  ======================  ======================
+
+The stages were added because the configuration broadcast from one register
+set in ``hpf_cdc`` to the four lanes failed setup at SS by up to -628.9 ps
+(``u_lane3/cfg_bank[0]``), and the read-back from the lanes towards
+``ahb_hrdata`` by -337.0 ps, in the global route of run top-06 ("top-06,
+balanced clock tree, lane views with propagated clocks, routing", section 4).
+Each path crossed the 733 um die within one 909 ps cycle. The AHB side sees
+the two cycles only as longer wait states of a command write, which
+"Barramundi-HPF ports, registers and timing", section 3.1, allows: the data
+phase of a command is held until the command has been carried out. Local
+registers still answer with no wait state, and RDATA_LO and RDATA_HI still
+take the read word when the command ends with OKAY.
 
 
 3. Memories
@@ -665,10 +720,11 @@ to the chain whose ports or lane pins lie nearest. The lane's bands are
 latches (run lane-04). The top's bands are 10 um rows walked from the north
 edge down; each top chain runs through lane 0 to lane 3 and then a top
 segment of 405 or 406 flops, 5,006 to 5,010 elements in all, a spread of
-0.08% (run top-05). The four lane reset registers of the top run on their
-lanes' clocks, which shift on phases 0 to 3, and are left out of the top's
-phase-4 segments: in a first stitch the gate-level flush found each one
-losing a shift cycle. The chain descriptions are ``build/LEVEL/scan_chains.txt``,
+0.08% (run top-05). The configuration stages (section 2.2) are on the
+top's ``clk`` and shift in its phase-4 segments. The four lane reset
+registers of the top run on their lanes' clocks, which shift on phases 0 to
+3, and are left out of the top's phase-4 segments: in a first stitch the
+gate-level flush found each one losing a shift cycle. The chain descriptions are ``build/LEVEL/scan_chains.txt``,
 one line a chain with its length and polarity and one line a flop, and the
 gate-level flush (``make flush-lane``, ``make flush-top``) checks every chain's
 length and polarity against them.
@@ -716,6 +772,9 @@ the table below. Every lane port faces a register on both sides. The top gets
 60% of the ``clk`` period (545 ps) for its clock-to-output or setup time and up
 to about 520 um of buffered route to lane 3. The lane keeps
 909 - 545 - 27 = 336 ps for its own pin-to-register or register-to-pin path.
+At ``cfg_`` the top's register is the lane's ``hpf_cfgstage``, which is
+placed beside the lane's pins, so that the top's 545 ps cover a short route
+(section 2.7).
 
 ==============================================  ===========  ===========  ==============  ==============
 Ports                                           func input   func output  shift and       shift and
@@ -800,8 +859,11 @@ muxes, gates and the lanes (section 4.6, run top-06); its worst paths at
 global route are long wires inside one cycle across the 733 um die: the
 last register of a top chain segment to its ``scan_out`` port (-790.7 ps),
 the configuration broadcast from ``hpf_cdc`` to lanes 2 and 3 (-628.9 ps)
-and the AHB read data (-337.0 ps). The broadcast and the read-back need a
-register stage near each lane.
+and the AHB read data (-337.0 ps). The broadcast and the read-back now pass
+a register stage beside each lane (``hpf_cfgstage``, section 2.7), so the
+paths between ``hpf_cdc`` and the lanes have a cycle of their own across the
+die. The ``ahb_hrdata`` port paths start at the registers of ``hpf_ahb`` and
+are not changed by the stage. No run has timed the top with the stages yet.
 
 6.4 Threshold flavours and hold buffers
 ---------------------------------------
@@ -870,7 +932,11 @@ and the column carries the ``seg_`` bus to the four lanes, because with a
 10 um channel the global route of run top-02 did not settle. The merger lies
 in the band east of the column, 47.3 um wide. AHB, CDC and test logic fill
 the band south of the column, and top logic may fill the band north of it.
-The die is 333.02 x 733.05 um (run top-03, section 9.3).
+The die is 333.02 x 733.05 um (run top-03, section 9.3). Each lane's
+``hpf_cfgstage`` belongs beside that lane's ``cfg_`` pins on its south edge:
+lane 0's in the band south of the column, and the others' in the 8 um
+channel below their lane. The floorplan and placement scripts do not place
+the stages there yet.
 
 Each lane takes ``seg_`` on its west edge and gives ``cand_`` on its east edge.
 Its ``cfg_`` and scan pins lie on its south edge. Top signals route on M2 to M7
@@ -1405,6 +1471,27 @@ top-05 and top-06) called for no RTL change that could be made and tested
 before the freeze: the failing clock-gate enable paths of the lane (section
 6.3) are open in the layout. A later RTL change needs a reason from a report,
 a review or a failing test, named in its commit.
+
+One such change has followed. Commit ``26a239e`` adds the configuration stage
+``hpf_cfgstage`` between ``hpf_cdc`` and each lane and lets the command engine
+wait for it (sections 2.2 and 2.7), and commit ``e686295`` keeps the four
+stages' command registers apart in synthesis (section 1.1). The reason is the
+global-route timing of run top-06 ("top-06, balanced clock tree, lane views
+with propagated clocks, routing", section 4): setup at SS failed by -628.9 ps
+on the configuration broadcast and by -337.0 ps on the read-back. The lane's
+RTL is unchanged. At commit ``e686295`` ``signoff run --only
+lock,design,bench,coverage,mutants`` passed at the top with 99.4% of lines
+(987 of 993), 98.4% of branches (377 of 383), 28 of 30 mutants over all
+modules and 20 of 20 in control logic. The two survivors, in ``hpf_ingress``
+and ``hpf_testclk``, are the same as on the RTL before the change, and the one
+mutant drawn in ``hpf_cfgstage`` was caught. The top bench's workload run gave
+28,261 bytes per 1,000 cycles and 62.7 stall cycles per 1,000 active cycles in
+the worst lane, against 28,404 and 63.1 before the change.
+
+The top bench has no cycle count of the configuration path, so it is
+unchanged. With the stages in place it fails in its ``config``, ``latency``,
+``core_reset``, ``ahb_reset`` and ``workload`` runs when the command engine
+keeps its former count, or waits one cycle less than section 2.7 gives.
 
 13.3 Gate-level simulation, equivalence and crossings
 -----------------------------------------------------
