@@ -1488,6 +1488,14 @@ mutant drawn in ``hpf_cfgstage`` was caught. The top bench's workload run gave
 28,261 bytes per 1,000 cycles and 62.7 stall cycles per 1,000 active cycles in
 the worst lane, against 28,404 and 63.1 before the change.
 
+A second draw of mutants (``signoff run --only mutants --seed 2``) caught 27
+of 30 over all modules and 18 of 20 in control logic at commit ``e686295``,
+and it caught the mutants drawn in ``hpf_cfgstage`` and in the engine's busy
+count. Its five survivors are the same as on the RTL before the change: in the
+lane mask of ``hpf_cdc``, the FDATA_LO view of ``hpf_ahb``, the top's
+test-mode select of the AHB reset, the read-bank enable of ``hpf_lanecfg`` and
+a group flag of ``hpf_window``. They still need better tests.
+
 The top bench has no cycle count of the configuration path, so it is
 unchanged. With the stages in place it fails in its ``config``, ``latency``,
 ``core_reset``, ``ahb_reset`` and ``workload`` runs when the command engine
