@@ -690,6 +690,11 @@ gates. The 5% clock derates then take about 10% of the latency from every
 port path (section 6.2 counts from the registers' mean arrival), which is the
 main cause of the top's failing input paths after the tree.
 
+The setup repair after the tree may not clone gates at the top. In run
+top-07 it cloned the core clock mux three times, lane 3's clock mux and a
+clock gate after the balance had walked the tree; the sinks behind the copies
+came up to 176 ps early (694.6 ps against a mean of 870.1 ps at SS).
+
 
 5. Scan
 =======
@@ -964,6 +969,14 @@ top    bumps    ``VDD``, ``VSS``                                                
 
 The lane routes signals and supply on M1 to M6. The top routes signals on M2 to
 M7, and uses M7, M8 and M9 for power.
+
+Each lane's west edge holds 340 pins on M4 at 0.096 um, every second track.
+In the top's detailed route of run top-07 every router marker left after the
+tenth pass stood within 0.63 um of a lane's west edge. The route stage keeps
+standard cells 2.5 um clear of that edge and removes the top grid's M2 to M5
+via stacks within 4.5 um of it, as in front of an SRAM's pin edge
+(``pin_edge_blocks``, ``flow/common/detail_route.tcl``). The top's router ends
+at pass 24.
 
 
 8. Power grid and static IR drop
