@@ -123,13 +123,58 @@ at a 0.096 um pitch (every second M4 track), grouped in three bands of 83 to
 * two top nets side by side on M4 just west of the edge (x 67.56 to
   67.86 um), where all 340 wires leave the edge on alternate tracks.
 
-The top's standard cells and its M2 to M5 power via stacks stand right up to
-the lanes' west edges, so the router has no room to step the wires off
-their tracks before the edge. The route stage now gives the lanes' west edges
-the keep-out and via clearance that the SRAM pin edges have
-(``pin_edge_blocks`` in ``flow/hpf_top/backend.tcl``). A trial of the stage
-without the detailed route, on this run's global-route database, set 3,941
-cells back, removed 14,309 power vias in front of the eight pin edges,
-legalized every cell and routed globally without overflow (6.7% on M2,
-14.7% on M3). It is not yet routed in detail: the change reaches the next
-run of the route stage.
+This first route was stopped at pass 45 (88 markers, every one at a lane's
+west edge), since each late pass took 1 to 8 minutes and the stage writes no
+database before its end.
+
+The top's standard cells and its M2 to M5 power via stacks stood right up to
+the lanes' west edges. The route stage now gives the lanes' west edges the
+keep-out and via clearance that the SRAM pin edges have (``pin_edge_blocks``
+in ``flow/hpf_top/backend.tcl``), and the top's router ends at pass 24
+(``route_end_iteration``). A trial of the stage without the detailed route,
+on this run's global-route database, set 3,941 cells back, removed 14,309
+power vias in front of the eight pin edges, legalized every cell and routed
+globally without overflow (6.7% on M2, 14.7% on M3).
+
+Second route
+------------
+
+The route stage was run again from the same global-route database with
+these changes (commit ``ddfec84``; 5,656 s, 22.1 GB peak, 8 threads):
+
+======  ========  ======  ========  ======  ========
+Pass    Markers   Pass    Markers   Pass    Markers
+======  ========  ======  ========  ======  ========
+0       80,485    5       194       15      157
+1       5,221     8       174       20      136
+2       2,919     10      172       24      131
+3       336       12      166
+======  ========  ======  ========  ======  ========
+
+The keep-out did not change the outcome. All 131 markers at the end
+(``reports/route_drc.rpt``: 112 shorts, 6 end-of-line keep-outs, 6 spacing
+and 7 cut-spacing markers) again stand at the lanes' west edges, 36 at lane
+0, 38 at lane 1, 18 at lane 2 and 39 at lane 3. 104 of them are a top net
+against a lane's obstruction: the router reaches a pin from above, with a
+via stack from M4 to M5, M6 or M7 whose centre stands 0.1 to 0.45 um inside
+the lane's outline (for example ``net9781`` at (68.12, 540.58) um, lane 3's
+edge at x = 67.776 um), where the pin is only 0.084 um long and the lane's
+obstruction covers M1 to M6 all round it. The rest are two top nets side by
+side on M4 just west of the edge, or on M7 above it. The cause is the lane's
+pin pattern, not the top's cells: 340 pins on alternate M4 tracks leave no
+track free beside a pin for a wire to turn, so the router climbs at the
+pin. The fix is in the lane's pin plan (pins every fourth track, or on two
+layers, or longer pins with the obstruction cut back around them) and needs
+a new lane; it is listed in ``signoff/pending`` under the top's drc row.
+
+5. Final database
+=================
+
+The ECO stage removed 2,466 power fill patches cut from their via stacks in
+front of the pin edges and made no timing edit. ``final.odb``: 20,643
+standard cells (2,998.5 um2), utilization 62.8% of the core as the
+specification counts it, 623,074 um of wire and 310,814 vias. Hold buffers
+are 11.43% of the standard-cell area (4,701 cells, 342.7 um2;
+``scripts/hold_share.py``), over the specification's 10%; SLVT cells are
+4.98% (``scripts/vt_share.py``). ``final.png`` beside this record is the
+routed top.
