@@ -336,7 +336,12 @@ module hpf_top_tb;
     // Core reset control
     int          reset_request     = 0;
     int          reset_low_cycles  = 0;
-    int          release_age       = 1000000;
+    // No release is seen before the first cycle: the bench starts in reset.
+    int          release_age       = 0;
+    // Records are judged only once a core reset has acted (four cycles low,
+    // through the two-flop synchronizer): before it the registers hold
+    // their start state, all ones in sign-off's gate-level runs.
+    bit          reset_acted       = 1'b0;
     bit          ready_after_reset = 1'b1;
 
     // AHB master
@@ -585,7 +590,7 @@ module hpf_top_tb;
     function void record_cycle();
       bit ready;
 
-      if (previous_waiting && reset_low_cycles == 0) begin
+      if (previous_waiting && reset_acted && rst_n && reset_low_cycles == 0) begin
         if (!cand_valid) begin
           fail("cand_valid fell before the record was taken");
         end else if (cand_data != previous_data) begin
@@ -612,10 +617,10 @@ module hpf_top_tb;
       endcase
       cand_ready = ready;
 
-      if (cand_valid && cand_ready && reset_low_cycles == 0 && release_age > 0) begin
+      if (cand_valid && cand_ready && reset_acted && rst_n && reset_low_cycles == 0 && release_age > 0) begin
         take_record(cand_data);
       end
-      previous_waiting = cand_valid && !cand_ready && reset_low_cycles == 0;
+      previous_waiting = cand_valid && !cand_ready && rst_n && reset_low_cycles == 0;
       previous_data    = cand_data;
     endfunction
 
@@ -634,6 +639,7 @@ module hpf_top_tb;
       // The reset passes a two-flop synchronizer before it acts
       if (reset_low_cycles == 4) begin
         purge_for_reset();
+        reset_acted = 1'b1;
       end
       if (reset_low_cycles >= 4) begin
         if (in_ready) begin
@@ -2433,6 +2439,8 @@ module hpf_top_tb;
       ready_rise_seen = 1'b0;
       rst_n   = 1'b1;
       hresetn = 1'b1;
+      // The ports' reset has been low for 27 test_clk cycles here.
+      reset_acted = 1'b1;
 
       // The first rise of in_ready is a shift_clk4 edge
       waited = 0;
