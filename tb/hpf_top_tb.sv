@@ -1668,6 +1668,7 @@ module hpf_top_tb;
       hpf_segment  first_segment;
       hpf_segment  second_segment;
       hpf_segment  segment;
+      hpf_segment  batch[$];
       byte_queue_t tail;
       byte_queue_t empty_tail;
       int          flow;
@@ -1743,6 +1744,36 @@ module hpf_top_tb;
         end
         filter_flush();
         wait_idle();
+      end
+
+      // Four-beat segments of one flow offered in every cycle. Each first
+      // beat waits 4 cycles at the head for its flow's write-back, while
+      // the skid buffer fills with it and the second beat. in_ready, which
+      // leaves room for the beat in the port register and one more, rises
+      // in the cycle after the first beat leaves the head, so the third and
+      // fourth beats follow the first two without a gap. The last beats are
+      // therefore accepted 8 cycles apart: 4 beats and the 4-cycle wait.
+      set_ctrl(8, 1'b1);
+      gap_percent      = 0;
+      withdraw_percent = 0;
+      flow  = fresh_flow();
+      batch = {};
+      for (int n = 0; n < 8; n++) begin
+        segment = new_segment(128, flow);
+        plant_random(segment, 1);
+        batch.push_back(segment);
+      end
+      filter_flush();
+      bus_sync();
+      foreach (batch[i]) begin
+        send(batch[i]);
+      end
+      wait_idle();
+      for (int n = 1; n < 8; n++) begin
+        if (batch[n].last_cycle - batch[n - 1].last_cycle != 8) begin
+          fail($sformatf("last beats of four-beat segments of one flow accepted %0d cycles apart, expected 8",
+                         batch[n].last_cycle - batch[n - 1].last_cycle));
+        end
       end
       check_exact_segments();
       check_counters(1'b0);
