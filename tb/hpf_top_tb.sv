@@ -1926,6 +1926,20 @@ module hpf_top_tb;
         bus_check(REG_FDATA_HI, value, '1);
         fdata_hi_model = value;
       end
+
+      // A read in the data phase that follows a write of the same register,
+      // before the write has reached the register, returns the new value
+      for (int n = 0; n < 4; n++) begin
+        value = random32();
+        void'(post(make_transfer(1'b1, REG_FDATA_LO, value, EXPECT_LOCAL)));
+        bus_check(REG_FDATA_LO, value, '1);
+        fdata_lo_model = value;
+        value = random32();
+        void'(post(make_transfer(1'b1, REG_FDATA_HI, value, EXPECT_LOCAL)));
+        bus_check(REG_FDATA_HI, value, '1);
+        fdata_hi_model = value;
+      end
+      bus_sync();
       bus_check(REG_STATUS, 32'd0, 32'h3);
 
       // Transfers that must get ERROR and change nothing
