@@ -2079,6 +2079,8 @@ module hpf_top_tb;
       set_ctrl(6, 1'b1);
       bus_check(REG_STATUS, 32'd0, 32'h3);
 
+      named_read_stalls();
+
       // CTRL written while a 2,048-byte segment is in issue in every lane:
       // each segment keeps the anchor length and enable that it started with
       for (int round = 0; round < 2; round++) begin
@@ -2100,6 +2102,102 @@ module hpf_top_tb;
       set_ctrl(6, 1'b1);
       check_exact_segments();
       check_counters(1'b0);
+    endtask
+
+    // Segment of one repeated byte, in a flow not used before
+    function hpf_segment repeat_segment(input byte unsigned value, input int length);
+      hpf_segment segment;
+      segment = fresh_segment();
+      for (int i = 0; i < length; i++) begin
+        segment.data.push_back(value);
+      end
+      flow_next_seq[int'(segment.flow)] = segment.seq + 32'(length);
+      return segment;
+    endfunction
+
+    // A read-back goes to the lane named alone. Every window of a segment of
+    // one repeated byte looks up one bank, so its issue is paced by that
+    // bank's reads, and the segment gives the same number of stall cycles in
+    // any idle lane. Read-backs of that bank in lane 0, while one such
+    // segment is in issue in each lane, leave the stall counts of the other
+    // lanes at the count of the segment alone.
+    task named_read_stalls();
+      localparam int LENGTH = 1024;
+      hpf_segment   batch[$];
+      byte unsigned value;
+      logic [31:0]  hash;
+      logic [31:0]  windows_before [4];
+      logic [31:0]  stalls_before [4];
+      longint       reference_windows;
+      longint       reference_stalls;
+      longint       windows;
+      longint       stalls;
+      int           bank;
+      int           checked;
+
+      set_ctrl(8, 1'b1);
+      bank  = random_range(0, 15);
+      value = bank_byte(bank);
+      hash  = window_hash({8{value}});
+      // Every window misses, so the hit path adds no wait
+      filter_write(int'(hash_bank(hash)), int'(hash_word(hash)), 64'd0);
+      bus_sync();
+      wait_idle();
+
+      // One segment alone, with no command
+      read_all_counters();
+      for (int lane = 0; lane < 4; lane++) begin
+        windows_before[lane] = counter_values[lane][COUNTER_WINDOWS];
+        stalls_before[lane]  = counter_values[lane][COUNTER_STALLS];
+      end
+      send(repeat_segment(value, LENGTH));
+      wait_idle();
+      // The bank takes one probe a cycle, so issue lasts about a cycle a byte
+      wait_cycles(LENGTH + 100);
+      read_all_counters();
+      reference_windows = 0;
+      reference_stalls  = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        reference_windows += longint'(counter_values[lane][COUNTER_WINDOWS] - windows_before[lane]);
+        reference_stalls  += longint'(counter_values[lane][COUNTER_STALLS] - stalls_before[lane]);
+        windows_before[lane] = counter_values[lane][COUNTER_WINDOWS];
+        stalls_before[lane]  = counter_values[lane][COUNTER_STALLS];
+      end
+      if (reference_stalls == 0) begin
+        fail("a segment of one repeated byte gave no stall cycle");
+      end
+
+      // One segment a lane, and read-backs of the bank in lane 0 while they issue
+      for (int n = 0; n < 4; n++) begin
+        batch.push_back(repeat_segment(value, LENGTH));
+        send(batch[n]);
+      end
+      while (batch[3].last_cycle < 0) begin
+        @(negedge core_tick);
+      end
+      for (int n = 0; n < 12; n++) begin
+        fcmd_model = fcmd_word(OP_FILTER_READ, bank, random_range(0, 127), 0, random_range(0, 3));
+        void'(post(make_transfer(1'b1, REG_FCMD, fcmd_model, EXPECT_COMMAND)));
+      end
+      bus_sync();
+      wait_idle();
+      wait_cycles(LENGTH + 100);
+      read_all_counters();
+      checked = 0;
+      for (int lane = 1; lane < 4; lane++) begin
+        windows = longint'(counter_values[lane][COUNTER_WINDOWS] - windows_before[lane]);
+        stalls  = longint'(counter_values[lane][COUNTER_STALLS] - stalls_before[lane]);
+        if (windows == reference_windows) begin
+          checked++;
+          if (stalls != reference_stalls) begin
+            fail($sformatf("lane %0d counted %0d stall cycles with read-backs of lane 0, %0d without",
+                           lane, stalls, reference_stalls));
+          end
+        end
+      end
+      if (checked == 0) begin
+        fail("no lane but lane 0 issued one of the segments read back against");
+      end
     endtask
 
     task test_core_reset();
