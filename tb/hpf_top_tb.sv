@@ -1641,6 +1641,17 @@ module hpf_top_tb;
       measure_idle_latency(1'b1, latency);
       $display("idle-block lane latency %0d cycles from issue", latency);
       check_counters(1'b1);
+
+      // Segments of one repeated byte, one at a time, which the round robin
+      // sends to each lane in turn. All their windows look up one bank. 47 bytes give 40 windows at
+      // anchor length 8, so the last group holds eight windows, more than a
+      // bank queue, and waits at the crossbar with no group behind it.
+      // ACTIVE counts the issue and stall cycles and no other cycle.
+      for (int n = 0; n < 4; n++) begin
+        send(repeat_segment(bank_byte(random_range(0, 15)), 47));
+        wait_idle();
+      end
+      check_counters(1'b1);
     endtask
 
     task test_lengths();
