@@ -2560,11 +2560,12 @@ module hpf_top_tb;
     // top register on shift_clk4 at 100 MHz. The absolute phase of the top's
     // outputs is checked only on request.
     task test_scan(input bit absolute);
-      realtime    rise_time;
-      realtime    first_edge;
-      realtime    offset;
-      hpf_segment segment;
-      int         waited;
+      realtime     rise_time;
+      realtime     first_edge;
+      realtime     offset;
+      hpf_segment  segment;
+      ahb_transfer transfer;
+      int          waited;
 
       // test_clk in function mode loads the ring with 11000
       test_mode_set = 1'b0;
@@ -2642,6 +2643,22 @@ module hpf_top_tb;
       if (phase_changes < 20) begin
         fail($sformatf("only %0d output changes seen in test mode", phase_changes));
       end
+
+      // hresetn alone in test mode, with the bus idle, resets the slave
+      // straight from the port: the registers read their reset values
+      bus_write(REG_FDATA_LO, random32() | 32'h1, EXPECT_LOCAL, transfer);
+      bus_write(REG_FDATA_HI, random32() | 32'h1, EXPECT_LOCAL, transfer);
+      set_ctrl(5, 1'b1);
+      bus_sync();
+      hreset_request = 4;
+      wait_bus_cycles(6);
+      ctrl_anchor_len = 8;
+      ctrl_enable     = 1'b0;
+      fdata_lo_model  = '0;
+      fdata_hi_model  = '0;
+      fcmd_model      = '0;
+      check_reset_values();
+      bus_sync();
       phase_check = 1'b0;
     endtask
 
