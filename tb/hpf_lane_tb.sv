@@ -202,6 +202,10 @@ module hpf_lane_tb;
     logic [63:0] command_result  [int];
     bit          command_aborted [int];
 
+    // cfg_rdata is valid once cfg_busy falls and holds until the next command
+    bit          rdata_watch       = 1'b0;
+    logic [63:0] rdata_seen        = '0;
+
     // Reset control
     int          reset_request     = 0;
     int          reset_low_cycles  = 0;
@@ -472,6 +476,8 @@ module hpf_lane_tb;
       end
       command_result[command_completed]  = cfg_rdata;
       command_aborted[command_completed] = aborted;
+      rdata_watch = !aborted;
+      rdata_seen  = cfg_rdata;
       command_completed++;
       command_state  = COMMAND_IDLE;
       progress_cycle = cycle;
@@ -485,7 +491,14 @@ module hpf_lane_tb;
         if (command_state != COMMAND_IDLE) begin
           finish_command(1'b1);
         end
+        rdata_watch = 1'b0;
         return;
+      end
+
+      if (command_state == COMMAND_IDLE && rdata_watch && cfg_rdata !== rdata_seen) begin
+        fail($sformatf("cfg_rdata changed from %h to %h with no command since cfg_busy fell",
+                       rdata_seen, cfg_rdata));
+        rdata_watch = 1'b0;
       end
 
       case (command_state)
@@ -519,6 +532,7 @@ module hpf_lane_tb;
         cfg_row       = command.row;
         cfg_wdata     = command.wdata;
         command_state = COMMAND_STROBED;
+        rdata_watch   = 1'b0;
       end else begin
         drive_idle_command();
       end
@@ -1409,6 +1423,19 @@ module hpf_lane_tb;
         end
         filter_check(b, 127);
       end
+
+      // A read-back of a word of ones, then of zeros, stays on cfg_rdata
+      // from cfg_busy falling to the next command
+      bank = random_range(0, 15);
+      row  = random_range(0, 127);
+      filter_write(bank, row, '1);
+      filter_check(bank, row);
+      sync_commands();
+      wait_cycles(4);
+      filter_write(bank, row, '0);
+      filter_check(bank, row);
+      sync_commands();
+      wait_cycles(4);
 
       // Clear, then at once writes to rows 0, 64 and 127 of several banks
       found = 0;
