@@ -1382,6 +1382,81 @@ module hpf_lane_tb;
       wait_idle();
       ready_mode = READY_ALWAYS;
       check_counters(1'b0);
+
+      // All eight table entries held, in two rounds, so that an entry not
+      // freed after the first round shows in the second
+      for (int round = 0; round < 2; round++) begin
+        table_capacity();
+      end
+      check_counters(1'b0);
+    endtask
+
+    // With cand_ready low, a first segment's twelve hits, one a bank in
+    // banks 0 to 11, fill the candidate FIFO and leave hits waiting in their
+    // hit buffers. Each of the eight segments after it has a miss in every
+    // bank and one hit, in banks 12 to 15 in turn, which waits in its hit
+    // buffer and keeps the segment's entry. So the first segment and seven
+    // more hold the eight entries, and the last waits for an entry, with its
+    // windows not issued, until cand_ready rises.
+    task table_capacity();
+      hpf_segment  batch[$];
+      hpf_segment  segment;
+      logic [63:0] windows[$];
+      window_t     listed[$];
+      logic [31:0] issued_before;
+      logic [31:0] issued_after;
+      longint      expected;
+      int          hits;
+
+      filter_clear();
+      set_config(8, 1'b1);
+      do begin
+        foreach (filter_model[b, r]) begin
+          filter_model[b][r] = '0;
+        end
+        batch   = {};
+        windows = {};
+        for (int bank = 0; bank < 12; bank++) begin
+          windows.push_back(bank_window(bank));
+          plant(windows[bank]);
+        end
+        batch.push_back(window_segment(windows));
+        for (int n = 0; n < 8; n++) begin
+          windows = {};
+          for (int bank = 0; bank < 16; bank++) begin
+            windows.push_back(bank_window(bank));
+          end
+          windows.push_back(bank_window(12 + n % 4));
+          plant(windows[16]);
+          batch.push_back(window_segment(windows));
+        end
+        hits = 0;
+        foreach (batch[i]) begin
+          hits += (hit_count(batch[i]) == (i == 0 ? 12 : 1));
+        end
+      end while (hits != 9);
+      filter_flush();
+      counter_read(COUNTER_WINDOWS, issued_before);
+      expected = 0;
+      for (int i = 0; i < 8; i++) begin
+        segment_window_list(batch[i], listed);
+        expected += listed.size();
+      end
+      ready_mode = READY_NEVER;
+      foreach (batch[i]) begin
+        send(batch[i]);
+      end
+      while (send_queue.size() != 0 || current_segment != null) begin
+        @(negedge clk);
+      end
+      wait_cycles(1500);
+      counter_read(COUNTER_WINDOWS, issued_after);
+      if (longint'(issued_after - issued_before) != expected) begin
+        fail($sformatf("%0d windows issued with cand_ready low, expected %0d: eight segments hold the eight table entries",
+                       issued_after - issued_before, expected));
+      end
+      ready_mode = READY_ALWAYS;
+      wait_idle();
     endtask
 
     task test_config();
