@@ -161,6 +161,8 @@ module hpf_lane_tb;
     bit          measure_latency   = 1'b0;
     bit          check_residency   = 1'b0;
     int          latency_values[$];
+    bit          log_banks         = 1'b0;
+    int          bank_log[$];
 
     // Ingress driver
     hpf_segment  send_queue[$];
@@ -290,6 +292,9 @@ module hpf_lane_tb;
       if (measure_latency) begin
         latency = cycle - expected_issue[record];
         latency_values.push_back(int'(latency));
+      end
+      if (log_banks) begin
+        bank_log.push_back(int'(record[17:14]));
       end
       if (check_residency) begin
         issue = cycle - ISSUE_LATENCY;
@@ -1245,6 +1250,75 @@ module hpf_lane_tb;
       wait_idle();
       ready_mode = READY_ALWAYS;
       check_counters(1'b0);
+
+      // Hits leave their hit buffers by round robin. With cand_ready low,
+      // one hit in each of banks 0 to 3 fills the candidate FIFO, and two
+      // hits in each of two other banks wait in their hit buffers. Once
+      // cand_ready rises those two banks take turns: no bank gives two
+      // records in a row while another still holds a hit.
+      for (int round = 0; round < 4; round++) begin
+        round_robin_order();
+      end
+      check_counters(1'b0);
+    endtask
+
+    task round_robin_order();
+      hpf_segment  segment;
+      logic [63:0] windows[$];
+      int          bank_a;
+      int          bank_b;
+
+      bank_a = random_range(4, 15);
+      do begin
+        bank_b = random_range(4, 15);
+      end while (bank_b == bank_a);
+      filter_clear();
+      set_config(8, 1'b1);
+      do begin
+        windows = {};
+        for (int bank = 0; bank < 4; bank++) begin
+          windows.push_back(bank_window(bank));
+        end
+        windows.push_back(bank_window(bank_a));
+        windows.push_back(bank_window(bank_b));
+        windows.push_back(bank_window(bank_a));
+        windows.push_back(bank_window(bank_b));
+        foreach (filter_model[b, r]) begin
+          filter_model[b][r] = '0;
+        end
+        foreach (windows[i]) begin
+          plant(windows[i]);
+        end
+        segment = window_segment(windows);
+      end while (hit_count(segment) != 8);
+      filter_flush();
+      ready_mode = READY_NEVER;
+      send(segment);
+      while (send_queue.size() != 0 || current_segment != null) begin
+        @(negedge clk);
+      end
+      wait_cycles(200);
+      bank_log  = {};
+      log_banks = 1'b1;
+      ready_mode = READY_ALWAYS;
+      wait_idle();
+      log_banks = 1'b0;
+      if (bank_log.size() != 8) begin
+        fail($sformatf("round-robin segment gave %0d records, expected 8", bank_log.size()));
+        return;
+      end
+      // The first four records were taken into the FIFO before cand_ready fell
+      for (int k = 4; k < 7; k++) begin
+        if (bank_log[k] == bank_log[k + 1]) begin
+          for (int j = k + 2; j < 8; j++) begin
+            if (bank_log[j] != bank_log[k]) begin
+              fail($sformatf("records %0d and %0d from bank %0d while bank %0d held a hit (banks %p)",
+                             k, k + 1, bank_log[k], bank_log[j], bank_log));
+              break;
+            end
+          end
+        end
+      end
     endtask
 
     task test_short();
