@@ -1326,13 +1326,20 @@ drive only the ports: ``hpf_lane_tb`` for the lane and ``hpf_top_tb`` for the
 block. Each carries its own reference of splice, masking, CRC-32C and lookup,
 checked first against the model's hash vectors. Each compares the records at
 ``cand_`` with the expected set as a multiset, since their order is free, and
-checks the counters, the command responses and the resets. The top bench
-leaves the lane field out of the comparison and checks it against each lane's
-CANDIDATES counter instead. The top bench's runs test all four lane copies
-where they stand.
+checks the counters, the command responses and the resets. Record order is
+checked only where this specification fixes it, in the round robin of the hit
+collection (section 2.6). The top bench leaves the lane field out of the
+comparison and checks it against each lane's CANDIDATES counter instead. The
+top bench's runs test all four lane copies where they stand. In every run the
+lane bench checks that ``cfg_rdata`` keeps its value from the fall of
+``cfg_busy`` to the next command, since the configuration stage and the
+command engine take it one and two cycles later (section 2.7).
 
 Every run of both benches passed at commit ``bdff44d`` (``signoff run --only
-design,bench,coverage``). The lane bench's runs are given in the table below.
+design,bench,coverage``), and again at commit ``1a8aac6`` with the tests added
+for the surviving mutants (section 13.2), in ``signoff run --only
+lock,design,bench,coverage,mutants`` at both levels. The lane bench's runs are
+given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -1357,7 +1364,11 @@ design,bench,coverage``). The lane bench's runs are given in the table below.
      -
    * - ``backpressure``
      - Every window in one bank, which must stall at least once a group, then
-       long spells, random cycles and a long time of ``cand_ready`` low.
+       long spells, random cycles and a long time of ``cand_ready`` low. Then
+       four rounds in which four hits fill the candidate FIFO and two hits in
+       each of two other banks wait in their hit buffers: once ``cand_ready``
+       rises, no bank gives two records in a row while the other still holds
+       a hit.
      -
    * - ``short``
      - More than 32 segments shorter than L in each of three rounds, at
@@ -1366,13 +1377,17 @@ design,bench,coverage``). The lane bench's runs are given in the table below.
    * - ``reuse``
      - 32-byte and 128-byte segments with hits in their last bytes. Every
        segment-table entry in use while records are held back. Tiny spliced
-       segments with probes in flight.
+       segments with probes in flight. Then two rounds with ``cand_ready``
+       low in which a segment with twelve hits and seven with one hit each,
+       and a miss in every bank, hold the eight entries: WINDOWS must count
+       their windows and none of a ninth segment's.
      -
    * - ``config``
-     - Writes and read-backs, a clear followed at once by writes to rows 0,
-       64 and 127, each anchor length, lookup disabled, anchor length and
-       enable changed while a segment is in issue, and writes to banks that
-       traffic is probing.
+     - Writes and read-backs, a read-back of a word of ones and of a word of
+       zeros with the command port idle after each, a clear followed at once
+       by writes to rows 0, 64 and 127, each anchor length, lookup disabled,
+       anchor length and enable changed while a segment is in issue, and
+       writes to banks that traffic is probing.
      -
    * - ``reset``
      - A beat and a command offered as the reset ends. Reset in mid-traffic,
@@ -1401,6 +1416,9 @@ The top bench's runs are given in the table below.
        ``lane_latency_cycles`` 7
    * - ``latency``
      - Single segments into an idle block. Checks A, D, LAT and B exactly.
+       Then four 47-byte segments of one repeated byte, one at a time, whose
+       last groups of eight windows to one bank wait at the crossbar with no
+       group behind them. ACTIVE must equal issue plus stall cycles.
      -
    * - ``lengths``
      - Streams of segments of 1 to 2,048 bytes at L = 4 and L = 8. Each
@@ -1410,7 +1428,10 @@ The top bench's runs are given in the table below.
      - Anchors across boundaries, with sequence mismatches, sequence numbers
        that differ above bit 15 and ``in_fin``. One-beat segments of one flow
        back to back, two flows of one tail-store pair, and segments shorter
-       than L spliced one to the next.
+       than L spliced one to the next. Eight four-beat segments of one flow
+       offered in every cycle, whose last beats must be accepted 8 cycles
+       apart: 4 beats and the 4-cycle wait for the write-back, with no gap
+       from ``in_ready``.
      -
    * - ``backpressure``
      - Repeated anchors behind long spells of ``cand_ready`` low, random
@@ -1418,10 +1439,14 @@ The top bench's runs are given in the table below.
        2,000 cycles. No record is lost or repeated.
      -
    * - ``config``
-     - Every local register and error response, a transfer held by another
+     - Every local register and error response, a read of FDATA_LO and
+       FDATA_HI in the data phase after its write, a transfer held by another
        slave's wait state, filter writes and read-backs in every lane, a clear
-       with writes waiting behind it, each anchor length, lookup disabled, and
-       CTRL written while 2,048-byte segments are in issue.
+       with writes waiting behind it, each anchor length, lookup disabled,
+       read-backs of lane 0 while each lane issues a 1,024-byte segment of one
+       repeated byte (every other lane must count the stall cycles of the
+       segment alone), and CTRL written while 2,048-byte segments are in
+       issue.
      -
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, during commands and during a clear
@@ -1438,7 +1463,8 @@ The top bench's runs are given in the table below.
    * - ``scan``
      - Test mode entered from function mode, with ``scan_en`` low, resets and
        traffic on the shift clocks. ``in_ready`` rises on a ``test_clk`` edge
-       after the sweep.
+       after the sweep. At the end ``hresetn`` alone, after which every
+       register reads its reset value.
      -
    * - ``phase``
      - The top's outputs change 8 ns into each 10 ns shift period, on
@@ -1453,23 +1479,40 @@ runs catch mutants at the rates that sign-off requires, over all modules and in
 control logic. A surviving mutant gets a better test, and the design is never
 changed to remove one.
 
-The figures are given in the table below. Coverage comes from the sign-off run
-at commit ``bdff44d`` above, and the mutants from ``signoff run --only
-mutants`` on the same RTL and benches.
+The figures are given in the table below, on the RTL of commit ``e686295``
+(the lane's RTL is unchanged since ``272a405``). The columns "before" come from
+commit ``5ca2642`` and the columns "after" from commit ``1a8aac6``, which adds
+the tests of the survivors (section "Surviving mutants" below) and changes no
+RTL. Coverage and the default draw of mutants come from ``signoff run --only
+lock,design,bench,coverage,mutants -j 4`` at each level, and the second draw
+from ``signoff run --only mutants --seed 2 -j 4``. Every one of these runs
+passed but one: the lane's second draw failed at commit ``5ca2642``, with 24
+of 30 mutants over all modules caught against the bar of 26.
 
-==================================  ===================  ===================  =============
-Figure                              Lane                 Top                  Bar
-==================================  ===================  ===================  =============
-lines                               100% (527 of 527)    99.4% (976 of 982)   at least 90%
-branches                            100% (169 of 169)    98.4% (377 of 383)   at least 90%
-mutants, all modules                27 of 30 (90%)       27 of 30 (90%)       at least 85%
-mutants, control logic              16 of 20 (80%)       20 of 20 (100%)      at least 70%
-==================================  ===================  ===================  =============
+==================================  ==========  ==========  ==========  ==========  =============
+Figure                              Lane        Lane        Top         Top         Bar
+                                    before      after       before      after
+==================================  ==========  ==========  ==========  ==========  =============
+lines                               100%        100%        99.4%       99.4%       at least 90%
+                                    (527/527)   (527/527)   (987/993)   (987/993)
+branches                            100%        100%        98.4%       98.4%       at least 90%
+                                    (169/169)   (169/169)   (377/383)   (377/383)
+mutants, all modules, default draw  27 of 30    29 of 30    28 of 30    29 of 30    at least 26
+mutants, control, default draw      16 of 20    18 of 20    20 of 20    20 of 20    at least 14
+mutants, all modules, second draw   24 of 30    27 of 30    27 of 30    30 of 30    at least 26
+mutants, control, second draw       17 of 20    17 of 20    18 of 20    19 of 20    at least 14
+==================================  ==========  ==========  ==========  ==========  =============
+
+The tests added at commit ``1a8aac6`` lengthen the top bench's eleven runs
+from 19.1 s to 20.7 s together, and the lane bench's ten runs from 1.1 s to
+1.2 s (simulation wall time in the sign-off runs above). At commit
+``bdff44d``, before the configuration stages, the top read 99.4% of lines (976
+of 982), 98.4% of branches (377 of 383), 27 of 30 mutants over all modules and
+20 of 20 in control logic, and the lane the figures of the column "Lane
+before".
 
 The top's uncovered points are six branches of the data-phase state machine
-of ``hpf_ahb``, in its held, check and error states. The surviving mutants,
-three over all modules and four in control logic at the lane and three over
-all modules at the top, still need better tests.
+of ``hpf_ahb``, in its held, check and error states.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1507,12 +1550,137 @@ and it caught the mutants drawn in ``hpf_cfgstage`` and in the engine's busy
 count. Its five survivors are the same as on the RTL before the change: in the
 lane mask of ``hpf_cdc``, the FDATA_LO view of ``hpf_ahb``, the top's
 test-mode select of the AHB reset, the read-bank enable of ``hpf_lanecfg`` and
-a group flag of ``hpf_window``. They still need better tests.
+a group flag of ``hpf_window``. Their status is given in section "Surviving
+mutants" below.
 
 The top bench has no cycle count of the configuration path, so it is
 unchanged. With the stages in place it fails in its ``config``, ``latency``,
 ``core_reset``, ``ahb_reset`` and ``workload`` runs when the command engine
 keeps its former count, or waits one cycle less than section 2.7 gives.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Each mutant that survived a draw before commit ``1a8aac6`` is given in the
+table below with its status. A mutant that changes what a port shows got a
+test in the run named, which fails with the mutant applied and passes on the
+design; the failure was seen in the mutants check at commit ``1a8aac6`` and
+by hand on a copy of the RTL with the change applied. A mutant that no port
+can see is called equivalent, with the reason. Sign-off's proof of
+equivalence cuts out latches and kit-cell instances and stops after about a
+minute, so these stay survivors in its count, and no test is added for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Draw
+     - Mutant
+     - Status
+   * - top, default
+     - ``hpf_ingress``: the present ``in_ready`` taken as 1 in the sum that
+       sets the next ``in_ready``, so ``in_ready`` stays low one cycle longer
+       after a held first beat leaves the head
+     - caught by ``splice``: four-beat segments of one flow, offered in every
+       cycle, must have their last beats accepted 8 cycles apart (section
+       2.2 and "Barramundi-HPF ports, registers and timing", section 2.2);
+       the mutant gives 9
+   * - top, default
+     - ``hpf_testclk``: ``test_mode`` stuck at 1 at pin B of the phase gate
+       of ``shift_clk[1]``
+     - equivalent. ``shift_clk[1]`` reaches only pin B1 of lane 1's clock
+       multiplexer, whose pin B2 is ``test_mode``. With ``test_mode`` 0 that
+       AND term is 0 whatever B1 is, and with ``test_mode`` 1 the gate gives
+       ring bit 1 as the design does, so lane 1's clock is the same at every
+       instant
+   * - top, second
+     - ``hpf_cdc``: the lane mask takes every command as a write, so a
+       FILTER_READ or COUNTER_READ goes to all four lanes
+     - caught by ``config``: read-backs of lane 0 while each lane issues a
+       segment whose windows all look up one bank; the mutant's read-backs
+       take that bank's RAM in the other lanes and add stall cycles (899
+       against 887)
+   * - top, second
+     - ``hpf_ahb``: bit 17 of the write data inverted in the FDATA_LO view
+       that serves a read in the cycle after the write
+     - caught by ``config``: FDATA_LO and FDATA_HI read in the data phase
+       after their write
+   * - top, second
+     - ``hpf_top``: ``hresetn`` stuck at 1 in the test-mode select of the AHB
+       reset
+     - caught by ``scan``: ``hresetn`` alone in test mode, after which every
+       register must read its reset value
+   * - top, second
+     - ``hpf_lanecfg`` in lane 3: the read-bank register loaded in every
+       cycle but the read's first
+     - equivalent at the top. The command engine holds ``cfg_bank`` from a
+       command's issue to the next issue, and issues only when every lane is
+       idle (section 2.7), so the lane's command register holds the read's
+       bank in the cycles in which the register is loaded. At the lane's own
+       ports ``cfg_bank`` may change between commands: the lane bench drives
+       it at random then, and its ``config`` and ``reset`` runs fail with
+       this change applied to the lane (by hand, commit ``1a8aac6``). It
+       stays a survivor of the top's second draw
+   * - top, second
+     - ``hpf_window`` in lane 2: ``group_full`` set while the crossbar holds
+       a group
+     - caught by ``latency``: a last group that waits with the window
+       register empty gives one ACTIVE cycle too many
+   * - lane, default
+     - ``hpf_segtab``: a miss in bank 15 of entry 5 not subtracted from the
+       entry's count, so the entry is never freed
+     - caught by ``reuse``: with all eight entries held, WINDOWS reads 863
+       against 992, one segment short
+   * - lane, default
+     - ``hpf_lanecfg``: bit 48 of ``cfg_rdata`` cleared in the cycles after a
+       read-back
+     - caught by ``config``: ``cfg_rdata`` must hold from the fall of
+       ``cfg_busy`` to the next command, checked for a word of ones
+   * - lane, default
+     - ``hpf_lockup``: the clock pin of ``u_lockup5`` stuck at 0
+     - equivalent. In the RTL the lockup latch's D is tied to 0 until scan
+       insertion rewires it, so ``scan_out[5]`` is 0 whether the latch is
+       open always or only while the clock is low, from the first low phase
+       of the clock on, before any reset has acted
+   * - lane, default, control
+     - ``hpf_window``: ``cur_last`` stuck at 1, so group 4r+3 does not wait
+       for row r+1 in the read register
+     - equivalent: the wait never happens (section 2.3). In an idle lane
+       row 0 is read in the cycle in which the splice group is formed and
+       row 1 two cycles later, so row 1 stands in the read register in the
+       cycle in which group 3 is formed; a segment that follows another only
+       adds cycles. Row r+1 is read in the cycle after row r enters the
+       current-row register and stands in the read register two cycles
+       later, while group 4r+3 comes four cycles after that entry at the
+       earliest. A copy of the RTL that prints each cycle in which the design
+       would wait printed none in any run of either bench at commit
+       ``1a8aac6``
+   * - lane, default, control
+     - ``hpf_segtab``: entry 6 marked allocated by every allocation of
+       another entry, so it is lost
+     - caught by ``reuse``: 863 windows against 992
+   * - lane, default, control
+     - ``hpf_hitcol``: the round-robin pointer moved only in cycles with no
+       hit to collect
+     - caught by ``backpressure``: parked hits of two banks must leave in
+       turn; the mutant gives banks 13, 13, 15, 15
+   * - lane, default, control
+     - ``hpf_bankq`` of bank 2: the read pointer reset to 2 instead of 0
+     - equivalent. Every slot of the queue is named relative to the read
+       pointer modulo 4: the write pointer, the slot ranks, the head and the
+       popped probe. The slot valid bits reset to 0, so the state after reset
+       is the design's state turned by two slots, and every output is the
+       same
+
+The lane's second draw was not examined before commit ``1a8aac6``. The tests
+above catch three of its survivors at that commit: the release of entry 1
+that leaves its used bit set and the allocation of entry 2 inverted, both in
+``hpf_segtab`` and caught by ``reuse``, and the round-robin mask bit of bank 9
+in ``hpf_hitcol``, caught by ``backpressure``. Six survivors of that draw
+are not yet examined: the clock pin of ``u_lockup6`` inverted, the RAM enable
+of bank 15 stuck on, the reset of bank 4's read stage removed, bit 19 of the
+STALLS counter stuck at 0, the window unit's segment-end term stuck at 0 in
+``row_empty``, and the last-row flag of segment buffer 1 stuck at 1.
 
 13.3 Gate-level simulation, equivalence and crossings
 -----------------------------------------------------
