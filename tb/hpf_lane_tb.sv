@@ -161,6 +161,8 @@ module hpf_lane_tb;
     bit          measure_latency   = 1'b0;
     bit          check_residency   = 1'b0;
     int          latency_values[$];
+    bit          log_banks         = 1'b0;
+    int          bank_log[$];
 
     // Ingress driver
     hpf_segment  send_queue[$];
@@ -201,6 +203,10 @@ module hpf_lane_tb;
     int          command_state     = COMMAND_IDLE;
     logic [63:0] command_result  [int];
     bit          command_aborted [int];
+
+    // cfg_rdata is valid once cfg_busy falls and holds until the next command
+    bit          rdata_watch       = 1'b0;
+    logic [63:0] rdata_seen        = '0;
 
     // Reset control
     int          reset_request     = 0;
@@ -286,6 +292,9 @@ module hpf_lane_tb;
       if (measure_latency) begin
         latency = cycle - expected_issue[record];
         latency_values.push_back(int'(latency));
+      end
+      if (log_banks) begin
+        bank_log.push_back(int'(record[17:14]));
       end
       if (check_residency) begin
         issue = cycle - ISSUE_LATENCY;
@@ -472,6 +481,8 @@ module hpf_lane_tb;
       end
       command_result[command_completed]  = cfg_rdata;
       command_aborted[command_completed] = aborted;
+      rdata_watch = !aborted;
+      rdata_seen  = cfg_rdata;
       command_completed++;
       command_state  = COMMAND_IDLE;
       progress_cycle = cycle;
@@ -485,7 +496,14 @@ module hpf_lane_tb;
         if (command_state != COMMAND_IDLE) begin
           finish_command(1'b1);
         end
+        rdata_watch = 1'b0;
         return;
+      end
+
+      if (command_state == COMMAND_IDLE && rdata_watch && cfg_rdata !== rdata_seen) begin
+        fail($sformatf("cfg_rdata changed from %h to %h with no command since cfg_busy fell",
+                       rdata_seen, cfg_rdata));
+        rdata_watch = 1'b0;
       end
 
       case (command_state)
@@ -519,6 +537,7 @@ module hpf_lane_tb;
         cfg_row       = command.row;
         cfg_wdata     = command.wdata;
         command_state = COMMAND_STROBED;
+        rdata_watch   = 1'b0;
       end else begin
         drive_idle_command();
       end
@@ -1231,6 +1250,75 @@ module hpf_lane_tb;
       wait_idle();
       ready_mode = READY_ALWAYS;
       check_counters(1'b0);
+
+      // Hits leave their hit buffers by round robin. With cand_ready low,
+      // one hit in each of banks 0 to 3 fills the candidate FIFO, and two
+      // hits in each of two other banks wait in their hit buffers. Once
+      // cand_ready rises those two banks take turns: no bank gives two
+      // records in a row while another still holds a hit.
+      for (int round = 0; round < 4; round++) begin
+        round_robin_order();
+      end
+      check_counters(1'b0);
+    endtask
+
+    task round_robin_order();
+      hpf_segment  segment;
+      logic [63:0] windows[$];
+      int          bank_a;
+      int          bank_b;
+
+      bank_a = random_range(4, 15);
+      do begin
+        bank_b = random_range(4, 15);
+      end while (bank_b == bank_a);
+      filter_clear();
+      set_config(8, 1'b1);
+      do begin
+        windows = {};
+        for (int bank = 0; bank < 4; bank++) begin
+          windows.push_back(bank_window(bank));
+        end
+        windows.push_back(bank_window(bank_a));
+        windows.push_back(bank_window(bank_b));
+        windows.push_back(bank_window(bank_a));
+        windows.push_back(bank_window(bank_b));
+        foreach (filter_model[b, r]) begin
+          filter_model[b][r] = '0;
+        end
+        foreach (windows[i]) begin
+          plant(windows[i]);
+        end
+        segment = window_segment(windows);
+      end while (hit_count(segment) != 8);
+      filter_flush();
+      ready_mode = READY_NEVER;
+      send(segment);
+      while (send_queue.size() != 0 || current_segment != null) begin
+        @(negedge clk);
+      end
+      wait_cycles(200);
+      bank_log  = {};
+      log_banks = 1'b1;
+      ready_mode = READY_ALWAYS;
+      wait_idle();
+      log_banks = 1'b0;
+      if (bank_log.size() != 8) begin
+        fail($sformatf("round-robin segment gave %0d records, expected 8", bank_log.size()));
+        return;
+      end
+      // The first four records were taken into the FIFO before cand_ready fell
+      for (int k = 4; k < 7; k++) begin
+        if (bank_log[k] == bank_log[k + 1]) begin
+          for (int j = k + 2; j < 8; j++) begin
+            if (bank_log[j] != bank_log[k]) begin
+              fail($sformatf("records %0d and %0d from bank %0d while bank %0d held a hit (banks %p)",
+                             k, k + 1, bank_log[k], bank_log[j], bank_log));
+              break;
+            end
+          end
+        end
+      end
     endtask
 
     task test_short();
@@ -1368,6 +1456,81 @@ module hpf_lane_tb;
       wait_idle();
       ready_mode = READY_ALWAYS;
       check_counters(1'b0);
+
+      // All eight table entries held, in two rounds, so that an entry not
+      // freed after the first round shows in the second
+      for (int round = 0; round < 2; round++) begin
+        table_capacity();
+      end
+      check_counters(1'b0);
+    endtask
+
+    // With cand_ready low, a first segment's twelve hits, one a bank in
+    // banks 0 to 11, fill the candidate FIFO and leave hits waiting in their
+    // hit buffers. Each of the eight segments after it has a miss in every
+    // bank and one hit, in banks 12 to 15 in turn, which waits in its hit
+    // buffer and keeps the segment's entry. So the first segment and seven
+    // more hold the eight entries, and the last waits for an entry, with its
+    // windows not issued, until cand_ready rises.
+    task table_capacity();
+      hpf_segment  batch[$];
+      hpf_segment  segment;
+      logic [63:0] windows[$];
+      window_t     listed[$];
+      logic [31:0] issued_before;
+      logic [31:0] issued_after;
+      longint      expected;
+      int          hits;
+
+      filter_clear();
+      set_config(8, 1'b1);
+      do begin
+        foreach (filter_model[b, r]) begin
+          filter_model[b][r] = '0;
+        end
+        batch   = {};
+        windows = {};
+        for (int bank = 0; bank < 12; bank++) begin
+          windows.push_back(bank_window(bank));
+          plant(windows[bank]);
+        end
+        batch.push_back(window_segment(windows));
+        for (int n = 0; n < 8; n++) begin
+          windows = {};
+          for (int bank = 0; bank < 16; bank++) begin
+            windows.push_back(bank_window(bank));
+          end
+          windows.push_back(bank_window(12 + n % 4));
+          plant(windows[16]);
+          batch.push_back(window_segment(windows));
+        end
+        hits = 0;
+        foreach (batch[i]) begin
+          hits += (hit_count(batch[i]) == (i == 0 ? 12 : 1));
+        end
+      end while (hits != 9);
+      filter_flush();
+      counter_read(COUNTER_WINDOWS, issued_before);
+      expected = 0;
+      for (int i = 0; i < 8; i++) begin
+        segment_window_list(batch[i], listed);
+        expected += listed.size();
+      end
+      ready_mode = READY_NEVER;
+      foreach (batch[i]) begin
+        send(batch[i]);
+      end
+      while (send_queue.size() != 0 || current_segment != null) begin
+        @(negedge clk);
+      end
+      wait_cycles(1500);
+      counter_read(COUNTER_WINDOWS, issued_after);
+      if (longint'(issued_after - issued_before) != expected) begin
+        fail($sformatf("%0d windows issued with cand_ready low, expected %0d: eight segments hold the eight table entries",
+                       issued_after - issued_before, expected));
+      end
+      ready_mode = READY_ALWAYS;
+      wait_idle();
     endtask
 
     task test_config();
@@ -1409,6 +1572,19 @@ module hpf_lane_tb;
         end
         filter_check(b, 127);
       end
+
+      // A read-back of a word of ones, then of zeros, stays on cfg_rdata
+      // from cfg_busy falling to the next command
+      bank = random_range(0, 15);
+      row  = random_range(0, 127);
+      filter_write(bank, row, '1);
+      filter_check(bank, row);
+      sync_commands();
+      wait_cycles(4);
+      filter_write(bank, row, '0);
+      filter_check(bank, row);
+      sync_commands();
+      wait_cycles(4);
 
       // Clear, then at once writes to rows 0, 64 and 127 of several banks
       found = 0;

@@ -1647,6 +1647,17 @@ module hpf_top_tb;
       measure_idle_latency(1'b1, latency);
       $display("idle-block lane latency %0d cycles from issue", latency);
       check_counters(1'b1);
+
+      // Segments of one repeated byte, one at a time, which the round robin
+      // sends to each lane in turn. All their windows look up one bank. 47 bytes give 40 windows at
+      // anchor length 8, so the last group holds eight windows, more than a
+      // bank queue, and waits at the crossbar with no group behind it.
+      // ACTIVE counts the issue and stall cycles and no other cycle.
+      for (int n = 0; n < 4; n++) begin
+        send(repeat_segment(bank_byte(random_range(0, 15)), 47));
+        wait_idle();
+      end
+      check_counters(1'b1);
     endtask
 
     task test_lengths();
@@ -1674,6 +1685,7 @@ module hpf_top_tb;
       hpf_segment  first_segment;
       hpf_segment  second_segment;
       hpf_segment  segment;
+      hpf_segment  batch[$];
       byte_queue_t tail;
       byte_queue_t empty_tail;
       int          flow;
@@ -1749,6 +1761,36 @@ module hpf_top_tb;
         end
         filter_flush();
         wait_idle();
+      end
+
+      // Four-beat segments of one flow offered in every cycle. Each first
+      // beat waits 4 cycles at the head for its flow's write-back, while
+      // the skid buffer fills with it and the second beat. in_ready, which
+      // leaves room for the beat in the port register and one more, rises
+      // in the cycle after the first beat leaves the head, so the third and
+      // fourth beats follow the first two without a gap. The last beats are
+      // therefore accepted 8 cycles apart: 4 beats and the 4-cycle wait.
+      set_ctrl(8, 1'b1);
+      gap_percent      = 0;
+      withdraw_percent = 0;
+      flow  = fresh_flow();
+      batch = {};
+      for (int n = 0; n < 8; n++) begin
+        segment = new_segment(128, flow);
+        plant_random(segment, 1);
+        batch.push_back(segment);
+      end
+      filter_flush();
+      bus_sync();
+      foreach (batch[i]) begin
+        send(batch[i]);
+      end
+      wait_idle();
+      for (int n = 1; n < 8; n++) begin
+        if (batch[n].last_cycle - batch[n - 1].last_cycle != 8) begin
+          fail($sformatf("last beats of four-beat segments of one flow accepted %0d cycles apart, expected 8",
+                         batch[n].last_cycle - batch[n - 1].last_cycle));
+        end
       end
       check_exact_segments();
       check_counters(1'b0);
@@ -1901,6 +1943,20 @@ module hpf_top_tb;
         bus_check(REG_FDATA_HI, value, '1);
         fdata_hi_model = value;
       end
+
+      // A read in the data phase that follows a write of the same register,
+      // before the write has reached the register, returns the new value
+      for (int n = 0; n < 4; n++) begin
+        value = random32();
+        void'(post(make_transfer(1'b1, REG_FDATA_LO, value, EXPECT_LOCAL)));
+        bus_check(REG_FDATA_LO, value, '1);
+        fdata_lo_model = value;
+        value = random32();
+        void'(post(make_transfer(1'b1, REG_FDATA_HI, value, EXPECT_LOCAL)));
+        bus_check(REG_FDATA_HI, value, '1);
+        fdata_hi_model = value;
+      end
+      bus_sync();
       bus_check(REG_STATUS, 32'd0, 32'h3);
 
       // Transfers that must get ERROR and change nothing
@@ -2040,6 +2096,8 @@ module hpf_top_tb;
       set_ctrl(6, 1'b1);
       bus_check(REG_STATUS, 32'd0, 32'h3);
 
+      named_read_stalls();
+
       // CTRL written while a 2,048-byte segment is in issue in every lane:
       // each segment keeps the anchor length and enable that it started with
       for (int round = 0; round < 2; round++) begin
@@ -2061,6 +2119,102 @@ module hpf_top_tb;
       set_ctrl(6, 1'b1);
       check_exact_segments();
       check_counters(1'b0);
+    endtask
+
+    // Segment of one repeated byte, in a flow not used before
+    function hpf_segment repeat_segment(input byte unsigned value, input int length);
+      hpf_segment segment;
+      segment = fresh_segment();
+      for (int i = 0; i < length; i++) begin
+        segment.data.push_back(value);
+      end
+      flow_next_seq[int'(segment.flow)] = segment.seq + 32'(length);
+      return segment;
+    endfunction
+
+    // A read-back goes to the lane named alone. Every window of a segment of
+    // one repeated byte looks up one bank, so its issue is paced by that
+    // bank's reads, and the segment gives the same number of stall cycles in
+    // any idle lane. Read-backs of that bank in lane 0, while one such
+    // segment is in issue in each lane, leave the stall counts of the other
+    // lanes at the count of the segment alone.
+    task named_read_stalls();
+      localparam int LENGTH = 1024;
+      hpf_segment   batch[$];
+      byte unsigned value;
+      logic [31:0]  hash;
+      logic [31:0]  windows_before [4];
+      logic [31:0]  stalls_before [4];
+      longint       reference_windows;
+      longint       reference_stalls;
+      longint       windows;
+      longint       stalls;
+      int           bank;
+      int           checked;
+
+      set_ctrl(8, 1'b1);
+      bank  = random_range(0, 15);
+      value = bank_byte(bank);
+      hash  = window_hash({8{value}});
+      // Every window misses, so the hit path adds no wait
+      filter_write(int'(hash_bank(hash)), int'(hash_word(hash)), 64'd0);
+      bus_sync();
+      wait_idle();
+
+      // One segment alone, with no command
+      read_all_counters();
+      for (int lane = 0; lane < 4; lane++) begin
+        windows_before[lane] = counter_values[lane][COUNTER_WINDOWS];
+        stalls_before[lane]  = counter_values[lane][COUNTER_STALLS];
+      end
+      send(repeat_segment(value, LENGTH));
+      wait_idle();
+      // The bank takes one probe a cycle, so issue lasts about a cycle a byte
+      wait_cycles(LENGTH + 100);
+      read_all_counters();
+      reference_windows = 0;
+      reference_stalls  = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        reference_windows += longint'(counter_values[lane][COUNTER_WINDOWS] - windows_before[lane]);
+        reference_stalls  += longint'(counter_values[lane][COUNTER_STALLS] - stalls_before[lane]);
+        windows_before[lane] = counter_values[lane][COUNTER_WINDOWS];
+        stalls_before[lane]  = counter_values[lane][COUNTER_STALLS];
+      end
+      if (reference_stalls == 0) begin
+        fail("a segment of one repeated byte gave no stall cycle");
+      end
+
+      // One segment a lane, and read-backs of the bank in lane 0 while they issue
+      for (int n = 0; n < 4; n++) begin
+        batch.push_back(repeat_segment(value, LENGTH));
+        send(batch[n]);
+      end
+      while (batch[3].last_cycle < 0) begin
+        @(negedge core_tick);
+      end
+      for (int n = 0; n < 12; n++) begin
+        fcmd_model = fcmd_word(OP_FILTER_READ, bank, random_range(0, 127), 0, random_range(0, 3));
+        void'(post(make_transfer(1'b1, REG_FCMD, fcmd_model, EXPECT_COMMAND)));
+      end
+      bus_sync();
+      wait_idle();
+      wait_cycles(LENGTH + 100);
+      read_all_counters();
+      checked = 0;
+      for (int lane = 1; lane < 4; lane++) begin
+        windows = longint'(counter_values[lane][COUNTER_WINDOWS] - windows_before[lane]);
+        stalls  = longint'(counter_values[lane][COUNTER_STALLS] - stalls_before[lane]);
+        if (windows == reference_windows) begin
+          checked++;
+          if (stalls != reference_stalls) begin
+            fail($sformatf("lane %0d counted %0d stall cycles with read-backs of lane 0, %0d without",
+                           lane, stalls, reference_stalls));
+          end
+        end
+      end
+      if (checked == 0) begin
+        fail("no lane but lane 0 issued one of the segments read back against");
+      end
     endtask
 
     task test_core_reset();
@@ -2412,11 +2566,12 @@ module hpf_top_tb;
     // top register on shift_clk4 at 100 MHz. The absolute phase of the top's
     // outputs is checked only on request.
     task test_scan(input bit absolute);
-      realtime    rise_time;
-      realtime    first_edge;
-      realtime    offset;
-      hpf_segment segment;
-      int         waited;
+      realtime     rise_time;
+      realtime     first_edge;
+      realtime     offset;
+      hpf_segment  segment;
+      ahb_transfer transfer;
+      int          waited;
 
       // test_clk in function mode loads the ring with 11000
       test_mode_set = 1'b0;
@@ -2496,6 +2651,22 @@ module hpf_top_tb;
       if (phase_changes < 20) begin
         fail($sformatf("only %0d output changes seen in test mode", phase_changes));
       end
+
+      // hresetn alone in test mode, with the bus idle, resets the slave
+      // straight from the port: the registers read their reset values
+      bus_write(REG_FDATA_LO, random32() | 32'h1, EXPECT_LOCAL, transfer);
+      bus_write(REG_FDATA_HI, random32() | 32'h1, EXPECT_LOCAL, transfer);
+      set_ctrl(5, 1'b1);
+      bus_sync();
+      hreset_request = 4;
+      wait_bus_cycles(6);
+      ctrl_anchor_len = 8;
+      ctrl_enable     = 1'b0;
+      fdata_lo_model  = '0;
+      fdata_hi_model  = '0;
+      fcmd_model      = '0;
+      check_reset_values();
+      bus_sync();
       phase_check = 1'b0;
     endtask
 
