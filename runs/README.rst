@@ -51,10 +51,13 @@ top-07   top    1695b32    clock      -345.9    -41,570.2    +6.0     not run   
                            tree
 top-07   top    1695b32    global     -698.1    -126,517.2   -3.6     0         as top-05
                            route
+top-07   top    1695b32    routed,    -624.8    not read     -440.4   0         62.8% routed
+                           sign-off
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
-hold (its worst hold, met by no mode). top-06's setup at the clock tree is
+hold (its worst hold, met by no mode). top-07's routed figures are
+sign-off's too: setup in func at SS, hold in shift and capture at SS. top-06's setup at the clock tree is
 read with the scan ports free, and at global route with ``scan_en`` and
 ``test_mode`` at 0. lane-03, top-02 and top-04 repair setup after detailed placement. top-01 used
 the lane-02 views, top-02 to top-04 the lane-03 views, and top-05 the views

@@ -178,3 +178,88 @@ are 11.43% of the standard-cell area (4,701 cells, 342.7 um2;
 ``scripts/hold_share.py``), over the specification's 10%; SLVT cells are
 4.98% (``scripts/vt_share.py``). ``final.png`` beside this record is the
 routed top.
+
+6. Scan flush of the routed netlist
+===================================
+
+``make flush-top`` on ``final.v`` with the lane's ``final.v`` in each copy
+(zero-delay Verilator runs of ``scripts/scan_flush.py``, seeds 1 and 2):
+every chain passes, lengths 5,006 to 5,010 scan flops and polarity as
+described in ``scan_chains.txt``; no net bit without a driver or with two;
+and no SRAM's ``ce_in`` or ``we_in`` seen high while ``scan_en`` is 1 at any of
+the 76 macros (DR-07).
+
+7. Sign-off
+===========
+
+``signoff run signoff/hpf_top.toml --record -j 8`` on ``final.odb`` and
+``final.gds`` (commit ``ddfec84``, the RTL before the configuration stage;
+run from a worktree of that commit with this build folder).
+
+Passed: lock, design, size, structure, placement, bench, parasitics,
+corners, exceptions, constrained, sdc, coverage, macros, power, mutants.
+Not applicable: rebuilt, frozen, antenna (the kit has no antenna rules).
+Failed, each a row of ``signoff/pending`` with its cause: equiv, crossings,
+grid, electrical, slack, rtl, clocks, gatesim, lvs; ir stopped with an error
+(VDD and VSS not in one piece).
+
+Timing from the run's reports (``timing/MODE/CORNER/sta.tsv``), worst slack
+and the endpoints listed with negative slack:
+
+========  ======  =========================================  ==========================================
+Mode      Corner  Setup                                      Hold
+========  ======  =========================================  ==========================================
+func      SS      -624.8 ps, ``u_lane3/cfg_bank[2]`` (616)   -15.4 ps, ``u_lane0/scan_in[2]`` (8)
+func      TT      -442.0 ps, ``scan_out[3]`` (216)           -15.0 ps (1)
+func      FF      -318.6 ps, ``scan_out[3]`` (49)            -15.8 ps (13)
+shift     SS      -45.8 ps, ``lane0_rst_n`` from ``rst_n``   -440.4 ps, ``u_ahb.rdata_hi[8]/SI`` (295)
+shift     FF      +196.3 ps                                  -297.8 ps (322)
+capture   SS      -45.8 ps                                   -440.4 ps (295)
+capture   FF      +196.3 ps                                  -297.8 ps (322)
+========  ======  =========================================  ==========================================
+
+The shift-mode hold misses are the largest finding of this run. In test
+mode the clk and hclk trees both carry ``shift_clk4``, but the clock stage
+balances each root on its own (clk sinks 870.1 ps mean at SS, hclk 308.6
+ps), and the top's chains mix the two domains: ``u_cdc.busy_q[2]`` (clk)
+launches 560 ps after ``u_ahb.rdata_hi[8]`` (hclk) takes its scan input.
+The balance must give both roots one target, or the chains must keep the
+domains apart with a lockup latch between them.
+
+The gate-level runs from all ones failed because the top bench judged
+records before reset had acted; the bench is fixed (commit ``fbc6a30``)
+and ``signoff run --only bench,gatesim`` on this run's netlists then passed
+16 of 16 and 22 of 22 (``build/signoff/top_benchfix``).
+
+8. Flat timing
+==============
+
+``make flat-top`` (``flow/common/flat_sta.tcl``, six OpenSTA sessions on the
+top's and the lane's final netlists and extracted SPEF from the two sign-off
+runs, all four lane copies, propagated clocks; ``scripts/flat_summary.py``):
+
+========  ======  ===================  =======  ===================  =======
+Mode      Corner  Setup WNS, TNS (ns)  Failing  Hold WNS, TNS (ns)   Failing
+========  ======  ===================  =======  ===================  =======
+func      SS      -0.677, -147.932     955      -0.025, -1.010       93
+func      FF      -0.293, -5.299       55       -0.009, -0.870       294
+shift     SS      -0.046, -0.046       1        -0.440, -45.691      295
+shift     FF      +0.198, 0.000        0        -0.298, -41.656      544
+capture   SS      -0.046, -0.046       1        -0.440, -45.691      295
+capture   FF      +0.198, 0.000        0        -0.298, -41.655      544
+========  ======  ===================  =======  ===================  =======
+
+The flat setup WNS in func at SS (-676.8 ps) is 52 ps worse than sign-off's
+hierarchical figure, and the flat run counts 955 failing endpoints, as it
+sees the paths that end inside the lanes; shift and capture agree with
+sign-off to the picosecond.
+
+9. IR
+=====
+
+``make ir-top-func`` on ``final.odb`` stopped with PSM-0069: VDD is not
+connected at the endcaps of the rows in the 6.0 um channels between the
+paired tail-store SRAMs (``PHY_EDGE_ROW_1765_2_Left_377`` at x = 22.464 um
+and others), the same cut as sign-off's grid check. No IR figure of the
+routed top exists yet; top-06's figures on the global-route database stand
+(``ir/`` beside top-06's record).
