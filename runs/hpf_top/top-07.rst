@@ -218,13 +218,18 @@ capture   SS      -45.8 ps                                   -440.4 ps (295)
 capture   FF      +196.3 ps                                  -297.8 ps (322)
 ========  ======  =========================================  ==========================================
 
-The shift-mode hold misses are the largest finding of this run. In test
-mode the clk and hclk trees both carry ``shift_clk4``, but the clock stage
-balances each root on its own (clk sinks 870.1 ps mean at SS, hclk 308.6
-ps), and the top's chains mix the two domains: ``u_cdc.busy_q[2]`` (clk)
-launches 560 ps after ``u_ahb.rdata_hi[8]`` (hclk) takes its scan input.
-The balance must give both roots one target, or the chains must keep the
-domains apart with a lockup latch between them.
+The shift-mode hold misses are the largest finding of this run. The worst
+path (``timing/shift/SS/hold.rpt``) runs from ``u_cdc.busy_q[2]``, clocked
+through ``clone_3_u_clkmux_core.u_mux``, to the scan input of
+``u_ahb.rdata_hi[8]``, clocked through ``clone_1_u_clkmux_ahb.u_mux``. In
+shift mode both copies take ``shift_clk4`` from ``u_testclk.u_phase4``, but
+the second is reached through nine repair buffers and long wires and its
+register's clock comes 551 ps later (9.294 ns against 8.743 ns at SS).
+Both muxes are copies that the clock stage's setup repair made after the
+balance (section 2), and the balance itself counts only the functional
+roots, clk and hclk, not the shift clock's path from the phase gate to the
+muxes. The top's repair no longer clones gates; the balance has still to
+take the shift clock's paths into account.
 
 The gate-level runs from all ones failed because the top bench judged
 records before reset had acted; the bench is fixed (commit ``fbc6a30``)
