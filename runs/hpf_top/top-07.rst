@@ -196,12 +196,16 @@ the 76 macros (DR-07).
 ``final.gds`` (commit ``ddfec84``, the RTL before the configuration stage;
 run from a worktree of that commit with this build folder).
 
-Passed: lock, design, size, structure, placement, bench, parasitics,
-corners, exceptions, constrained, sdc, coverage, macros, power, mutants.
-Not applicable: rebuilt, frozen, antenna (the kit has no antenna rules).
-Failed, each a row of ``signoff/pending`` with its cause: equiv, crossings,
-grid, electrical, slack, rtl, clocks, gatesim, lvs; ir stopped with an error
-(VDD and VSS not in one piece).
+Verdict SIGNOFF FAIL after 3,588 s, 16 checks passed: lock, design, size,
+structure, placement, bench, parasitics, corners, exceptions, constrained,
+sdc, coverage, macros, power, mutants, goals. Not applicable: rebuilt,
+frozen, antenna (the kit has no antenna rules), faults, record (16 figures
+written to ``runs/signoff.csv``). Failed, each a row of ``signoff/pending``
+with its cause: gatesim, equiv, rtl, crossings, grid, routing, drc, lvs,
+slack, clocks, electrical, levels (the lane's own run fails); ir stopped with
+an error (VDD and VSS not in one piece). The drc deck ran on 504 of the
+die's 2,516 windows and found 8 markers, all at the lanes' west edges.
+Power at the functional load: 436.5 mW.
 
 Timing from the run's reports (``timing/MODE/CORNER/sta.tsv``), worst slack
 and the endpoints listed with negative slack:
@@ -255,7 +259,8 @@ capture   FF      +0.198, 0.000        0        -0.298, -41.655      544
 ========  ======  ===================  =======  ===================  =======
 
 The flat setup WNS in func at SS (-676.8 ps) is 52 ps worse than sign-off's
-hierarchical figure, and the flat run counts 955 failing endpoints, as it
+hierarchical figure (-624.8 ps), the hold WNS in func at SS 9.6 ps worse
+(-25.0 against -15.4 ps), and the flat run counts 955 failing endpoints, as it
 sees the paths that end inside the lanes; shift and capture agree with
 sign-off to the picosecond.
 
