@@ -1,6 +1,6 @@
-==================================================================
+=====================================================================
 top-07, the top rebuilt on the routed lane's views, routed and judged
-==================================================================
+=====================================================================
 
 This run took the top (RTL ``1695b32``, unchanged since top-01; frozen at
 ``272a405``) from its power grid through placement, scan stitching, the
