@@ -84,10 +84,10 @@ The state of each fault is given in the table below.
      - gate-level scan flush (``make flush-lane``, ``make flush-top``),
        which checks every macro's enables in every shift cycle: 0 of 18 and
        0 of 76 macros enabled, on the stitched netlists of runs lane-04 and
-       top-05, and 0 of 18 on the lane's routed netlist (run lane-05). The
-       top's routed netlist is not flushed yet
+       top-05, 0 of 18 on the lane's routed netlist (run lane-05) and 0 of
+       76 on the top's routed netlist (run top-07)
      - Ports 4.2
-     - passing on the lane's routed netlist and the top's stitched one
+     - passing on both levels' routed netlists
    * - DR-08
      - depth 3 and some segment lengths missed the line rate
      - ``hpf_pkg`` ``HPF_QDEPTH`` of 4, ``hpf_segbuf`` and ``hpf_window``
@@ -113,8 +113,10 @@ The state of each fault is given in the table below.
        share is 6.86% at global route and on the routed lane (run lane-05),
        under the cap. At the top, the clock stage's balance with an SRAM lead
        of 140 ps at SS puts the four tail-store SRAMs 52.7 to 66.2 ps ahead
-       at FF (run top-06); on the lane's tree a lead of 80 ps gave 27.8 to
-       51.1 ps in a trial, not yet in a lane run
+       at FF (run top-06), and 43.8 to 81.4 ps in run top-07; on the lane's
+       tree a lead of 80 ps gave 27.8 to 51.1 ps in a trial, not yet in a
+       lane run. The routed top's hold-buffer share is 11.43% (run top-07),
+       over the cap, mostly on scan and port paths
      - Spec 6.3, 6.4
      - shown by run at the top's clock stage; open in the lane
    * - DR-11
@@ -128,7 +130,9 @@ The state of each fault is given in the table below.
        top's global-route database with the routed lane's loads (runs
        top-06, lane-05) the top reads 0.586% to 1.199% at the lanes' pins,
        the worst in the lanes' middle bands, and the sums 1.650% to 2.189%
-       functional and at most 0.782% in a shift slot
+       functional and at most 0.782% in a shift slot. The routed top of run
+       top-07 has no IR figure: its grid is cut in the channels between the
+       paired tail-store SRAMs, and the IR runs stop there
      - Spec 7.2, 8.1
      - open: the top's share is above 1.0% at three of eight rail and lane
        pairs (``make ir-sum``)
