@@ -116,7 +116,7 @@ The state of each fault is given in the table below.
        at FF (run top-06), and 43.8 to 81.4 ps in run top-07; on the lane's
        tree a lead of 80 ps gave 27.8 to 51.1 ps in a trial, not yet in a
        lane run. The routed top's hold-buffer share is 11.43% (run top-07),
-       over the cap, mostly on scan and port paths
+       over the cap
      - Spec 6.3, 6.4
      - shown by run at the top's clock stage; open in the lane
    * - DR-11
