@@ -710,8 +710,17 @@ Scan insertion is the project's own script on the synthesized database. It
 swaps flops to scan flops (SDFH), stitches each chain by placement and adds the
 lockup latches. Chains invert through QN, and the chain descriptions record the
 polarity. The ring counter and the first stage of every synchronizer are left
-out of the chains. Scan ports stand in the RTL of both levels, with outputs tied
-low, and are rewired by insertion.
+out of the chains. Scan ports stand in the RTL of both levels. In the lane's
+RTL the lockup latches' inputs are tied low and insertion rewires them. In the
+top's RTL the joins between levels are written out: ``scan_in`` to lane 0,
+each lane's ``scan_out`` to the next lane's ``scan_in``, and lane 3's
+``scan_out`` to ``scan_out``. Insertion puts the top's own segment between
+lane 3 and ``scan_out`` and leaves the joins as they are, so that the
+equivalence check finds the same lane pins in the RTL and in the netlist
+(run top-07 had the lane inputs tied in the RTL and failed it). The last
+flop of each top segment is a ``clk`` register, so that ``scan_out``, timed
+on ``clk`` in func, starts no crossing from ``hclk`` (run top-07 ended chain 5
+on an ``hclk`` register).
 
 As built, the scan stage swaps every flop for its SDFH twin and ties the test
 enable of every clock gate that synthesis inferred to ``scan_en``. It swapped

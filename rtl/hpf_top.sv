@@ -98,11 +98,13 @@ module hpf_top (
   logic [3:0]          lane_cand_ready;
   logic [3:0][63:0]    lane_cand_data;
 
-  // Lane scan outputs, wired by scan insertion
-  logic [7:0]          lane0_scan_unused;
-  logic [7:0]          lane1_scan_unused;
-  logic [7:0]          lane2_scan_unused;
-  logic [7:0]          lane3_scan_unused;
+  // Scan chain joins: scan_in to lane 0, lane 0 to lane 1, lane 1 to
+  // lane 2, lane 2 to lane 3, lane 3 to scan_out. Scan insertion puts the
+  // top's own segments between lane 3 and scan_out.
+  logic [7:0]          lane0_scan_out;
+  logic [7:0]          lane1_scan_out;
+  logic [7:0]          lane2_scan_out;
+  logic [7:0]          lane3_scan_out;
 
   // Lane commands from the command engine
   logic [3:0]          cfg_anchor_len;
@@ -319,8 +321,8 @@ module hpf_top (
   // Lanes
   // ==========================================================================
 
-  // Scan chains are stitched by scan insertion, so the chain inputs are tied
-  // here and the lanes' chain outputs are left unread.
+  // Each scan chain enters lane 0 from its scan_in port and passes through
+  // lanes 0 to 3 in order (specification, section on scan chains).
   hpf_lane u_lane0 (
     .clk            (lane0_clk),
     .rst_n          (lane0_rst_n),
@@ -347,8 +349,8 @@ module hpf_top (
     .cfg_busy       (lane_cfg_busy[0]),
     .cfg_rdata      (lane_cfg_rdata[0]),
     .scan_en        (scan_en),
-    .scan_in        (8'd0),
-    .scan_out       (lane0_scan_unused)
+    .scan_in        (scan_in),
+    .scan_out       (lane0_scan_out)
   );
 
   hpf_lane u_lane1 (
@@ -377,8 +379,8 @@ module hpf_top (
     .cfg_busy       (lane_cfg_busy[1]),
     .cfg_rdata      (lane_cfg_rdata[1]),
     .scan_en        (scan_en),
-    .scan_in        (8'd0),
-    .scan_out       (lane1_scan_unused)
+    .scan_in        (lane0_scan_out),
+    .scan_out       (lane1_scan_out)
   );
 
   hpf_lane u_lane2 (
@@ -407,8 +409,8 @@ module hpf_top (
     .cfg_busy       (lane_cfg_busy[2]),
     .cfg_rdata      (lane_cfg_rdata[2]),
     .scan_en        (scan_en),
-    .scan_in        (8'd0),
-    .scan_out       (lane2_scan_unused)
+    .scan_in        (lane1_scan_out),
+    .scan_out       (lane2_scan_out)
   );
 
   hpf_lane u_lane3 (
@@ -437,8 +439,8 @@ module hpf_top (
     .cfg_busy       (lane_cfg_busy[3]),
     .cfg_rdata      (lane_cfg_rdata[3]),
     .scan_en        (scan_en),
-    .scan_in        (8'd0),
-    .scan_out       (lane3_scan_unused)
+    .scan_in        (lane2_scan_out),
+    .scan_out       (lane3_scan_out)
   );
 
   // ==========================================================================
@@ -619,7 +621,8 @@ module hpf_top (
   // Scan
   // ==========================================================================
 
-  // Tied until scan insertion rewires the chains
-  assign scan_out = 8'd0;
+  // Lane 3's chain ends drive the scan outputs until scan insertion puts
+  // the top's own segments in between.
+  assign scan_out = lane3_scan_out;
 
 endmodule

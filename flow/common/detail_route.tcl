@@ -147,40 +147,119 @@ puts "FLOW $moved cells set outside the keep-outs"
 # router's work boxes, run lane-04). The stacks within sram_pin_via_clear_um
 # in front of each pin edge are removed; those rails still meet the grid at
 # the next strap, 5.4 um away.
+#
+# A rail piece whose every stack lies in a clearance keeps the stack
+# farthest from the pin edge. At the top the rails in the 6.0 um channels
+# between the paired tail-store SRAMs have no strap outside the clearance,
+# and with all their stacks removed the cells there had no supply (grid and
+# lvs checks, run top-07).
 set clear [to_dbu $sram_pin_via_clear_um]
-set removed 0
+set zones {}
 foreach keepout $keepouts {
   lassign $keepout x0 y0 x1 y1 orient
+  # A zone is its box and the x of its pin edge.
   if {$orient == "MY"} {
-    set cx0 $x0
-    set cx1 [expr {$x0 + $clear}]
+    lappend zones [list $x0 $y0 [expr {$x0 + $clear}] $y1 $x0]
   } else {
-    set cx0 [expr {$x1 - $clear}]
-    set cx1 $x1
+    lappend zones [list [expr {$x1 - $clear}] $y0 $x1 $y1 $x1]
   }
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia]} {
-          continue
+}
+# The distance of a box from the pin edge of the zone that holds it, or -1
+# when no zone holds it.
+proc clearance_distance {box zones} {
+  foreach zone $zones {
+    lassign $zone cx0 cy0 cx1 cy1 edge
+    if {[$box xMin] < $cx0 || [$box xMax] > $cx1 || [$box yMin] < $cy0 || [$box yMax] > $cy1} {
+      continue
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    return [expr {abs($centre - $edge)}]
+  }
+  return -1
+}
+set removed 0
+set kept 0
+foreach net_name {VDD VSS} {
+  # Rail pieces on M2 by their centre line, and the via boxes with their
+  # stack position (x and y of the box centre).
+  set rails [dict create]
+  set stacks [dict create]
+  set candidates {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M2"} {
+          dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+        } elseif {$layer in {M3 M4} && [clearance_distance $box $zones] >= 0} {
+          # The grid has no M3 or M4 straps; such a box is a stack's landing
+          # pad and goes with its stack.
+          lappend candidates [list $box [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        if {[$box xMin] < $cx0 || [$box xMax] > $cx1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
-          continue
-        }
-        set via [$box getTechVia]
-        if {$via == "NULL"} {
-          set via [$box getBlockVia]
-        }
-        set bottom [[$via getBottomLayer] getName]
-        if {$bottom in {M2 M3 M4}} {
-          odb::dbSBox_destroy $box
-          incr removed
-        }
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via == "NULL"} {
+        set via [$box getBlockVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      if {$bottom ni {M2 M3 M4}} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [clearance_distance $box $zones]
+      if {$bottom eq "M2"} {
+        dict lappend stacks $y [list $x $distance]
+      }
+      if {$distance >= 0} {
+        lappend candidates [list $box $x $y]
       }
     }
   }
+  # Stacks kept: on each rail piece with no stack outside the clearances,
+  # the one farthest from its pin edge.
+  set keep [dict create]
+  dict for {y pieces} $rails {
+    if {![dict exists $stacks $y]} {
+      continue
+    }
+    foreach piece $pieces {
+      lassign $piece rx0 rx1
+      set outside 0
+      set best ""
+      set best_distance -1
+      foreach stack [dict get $stacks $y] {
+        lassign $stack x distance
+        if {$x < $rx0 || $x > $rx1} {
+          continue
+        }
+        if {$distance < 0} {
+          set outside 1
+          break
+        }
+        if {$distance > $best_distance} {
+          set best $x
+          set best_distance $distance
+        }
+      }
+      if {!$outside && $best ne ""} {
+        dict set keep "$best $y" 1
+      }
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate box x y
+    if {[dict exists $keep "$x $y"]} {
+      incr kept
+      continue
+    }
+    odb::dbSBox_destroy $box
+    incr removed
+  }
 }
-puts "FLOW $removed power vias removed in front of macro pin edges"
+puts "FLOW $kept power vias and pads kept as their rail's last stack in front of macro pin edges"
+puts "FLOW $removed power vias and pads removed in front of macro pin edges"
 detailed_placement
 check_placement -verbose
 global_connect

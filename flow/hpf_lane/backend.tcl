@@ -13,6 +13,9 @@ set scan_band_um         6.7
 set scan_lockup_pattern  u_lockup%d.u_latch
 set scan_blocks          {}
 set scan_block_chains    ""
+# Each chain ends in its lockup latch, so no clock root is asked of a
+# chain's last flop.
+set scan_segment_end_clock ""
 
 # Clock tree
 # Buffers of the primary flavour. Clusters of 16 sinks within 25 um: against

@@ -14,6 +14,9 @@ set scan_band_um         10.0
 set scan_lockup_pattern  ""
 set scan_blocks          {u_lane0 u_lane1 u_lane2 u_lane3}
 set scan_block_chains    build/hpf_lane/scan_chains.txt
+# Each top segment ends on a register of the core clock mux (clk), since
+# scan_out is timed on clk in the functional mode (stitch.tcl says why).
+set scan_segment_end_clock u_clkmux_core.u_mux
 
 # Timing repair effort after the tree and at global route
 # Paths that miss by more than sizing and buffering can mend (clock-gate

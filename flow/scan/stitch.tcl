@@ -9,6 +9,9 @@
 # The lane: scan_in[k] -> chain k -> lockup latch u_lockupk -> scan_out[k].
 # The top:  scan_in[k] -> u_lane0 chain k -> ... -> u_lane3 chain k
 #           -> the top's own segment k -> scan_out[k].
+# At the top the joins between the ports and the blocks are in the RTL;
+# this script checks them and puts each top segment between the last
+# block's scan_out and the scan_out port.
 #
 # SDFH has QN only, so every scan flop inverts the shifted value. The
 # lockup latch does not invert.
@@ -142,6 +145,56 @@ proc clock_source_name {inst} {
   return ""
 }
 
+# The clock root of a flop: its clock net's driver, followed back through
+# buffers and clock gates.
+proc clock_root_name {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net != "NULL"} {
+    set driver [$net getFirstDriverInst]
+    if {$driver == "NULL"} {
+      return [$net getName]
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master_name]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return ""
+}
+
+# What drives an instance pin, followed back through buffers: "port NAME"
+# for an input port, "INSTANCE/PIN" for a cell's or a block's output.
+proc pin_source {iterm} {
+  set net [$iterm getNet]
+  while {$net != "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 set flops {}
 set other_phase {}
 foreach inst [$block getInsts] {
@@ -266,6 +319,31 @@ foreach pair [lsort -integer -index 0 $pairs] {
   lappend taken_chains $chain
 }
 
+# Last flop of a segment
+# Where scan_segment_end_clock names a clock root, each segment ends on a
+# flop of that root: the output port that it drives is timed on that clock
+# in the functional mode. At the top a segment that ended on an hclk
+# register made scan_out an unlisted hclk to clk crossing (run top-07).
+# The nearest such flop before the end moves to the end.
+if {$scan_segment_end_clock != ""} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set segment [lindex $segments $chain]
+    set index [expr {[llength $segment] - 1}]
+    while {$index >= 0 && [clock_root_name [lindex $segment $index]] ne $scan_segment_end_clock} {
+      incr index -1
+    }
+    if {$index < 0} {
+      error "segment $chain has no flop clocked from $scan_segment_end_clock"
+    }
+    if {$index != [llength $segment] - 1} {
+      set inst [lindex $segment $index]
+      set segment [concat [lreplace $segment $index $index] [list $inst]]
+      lset segments $chain $segment
+      puts "FLOW segment $chain: [$inst getName] moved from position $index to the end"
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Wiring
 # ----------------------------------------------------------------------------
@@ -311,27 +389,58 @@ proc block_chain_lengths {file} {
 set summary {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set segment [lindex $segments $chain]
-  set net [buffer_input_port scan_in\[$chain\]]
   set length 0
   set block_lines {}
-  foreach block_inst $scan_blocks {
-    set inst [$block findInst $block_inst]
-    if {$inst == "NULL"} {
-      error "no block $block_inst"
+  if {[llength $scan_blocks]} {
+    # The RTL joins scan_in to the first block and each block to the next.
+    # Each join is checked through the buffers that placement added.
+    set expected "port scan_in\[$chain\]"
+    foreach block_inst $scan_blocks {
+      set inst [$block findInst $block_inst]
+      if {$inst == "NULL"} {
+        error "no block $block_inst"
+      }
+      set source [pin_source [$inst findITerm scan_in\[$chain\]]]
+      if {$source ne $expected} {
+        error "$block_inst/scan_in\[$chain\] is driven from '$source', not from $expected"
+      }
+      set lengths [block_chain_lengths $scan_block_chains]
+      lassign [dict get $lengths $chain] block_length block_inverted
+      incr length $block_length
+      lappend block_lines "block $block_inst chain $chain length $block_length inverted $block_inverted"
+      set expected "$block_inst/scan_out\[$chain\]"
     }
-    set lengths [block_chain_lengths $scan_block_chains]
-    lassign [dict get $lengths $chain] block_length block_inverted
-    rewire [$inst findITerm scan_in\[$chain\]] $net
-    set net [block_net ${block_inst}_scan_out_$chain]
-    rewire [$inst findITerm scan_out\[$chain\]] $net
-    incr length $block_length
-    lappend block_lines "block $block_inst chain $chain length $block_length inverted $block_inverted"
+    # The last block's scan_out net drives the way to the scan_out port. The
+    # top segment takes that net, and the loads on it move to the
+    # segment's end.
+    set net [[$inst findITerm scan_out\[$chain\]] getNet]
+    if {$net == "NULL" || [llength [$net getBTerms]] != 0} {
+      error "$expected must drive the scan_out\[$chain\] port through a port buffer"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      error "$expected has no loads"
+    }
+    set net [stitch_segment $segment $net]
+    foreach iterm $loads {
+      rewire $iterm $net
+    }
+    incr length [llength $segment]
+  } else {
+    set net [buffer_input_port scan_in\[$chain\]]
+    set net [stitch_segment $segment $net]
+    incr length [llength $segment]
   }
-  set net [stitch_segment $segment $net]
-  incr length [llength $segment]
 
   # End of the chain
-  if {$scan_lockup_pattern != ""} {
+  if {[llength $scan_blocks]} {
+    # The port buffers were moved onto the segment's end above.
+  } elseif {$scan_lockup_pattern != ""} {
     set lockup_name [format $scan_lockup_pattern $chain]
     set lockup [$block findInst $lockup_name]
     if {$lockup == "NULL"} {
