@@ -410,26 +410,44 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend block_lines "block $block_inst chain $chain length $block_length inverted $block_inverted"
       set expected "$block_inst/scan_out\[$chain\]"
     }
-    # The last block's scan_out net drives the way to the scan_out port. The
-    # top segment takes that net, and the loads on it move to the
-    # segment's end.
-    set net [[$inst findITerm scan_out\[$chain\]] getNet]
-    if {$net == "NULL" || [llength [$net getBTerms]] != 0} {
-      error "$expected must drive the scan_out\[$chain\] port through a port buffer"
+    # The last block's scan_out reaches the scan_out port through the port
+    # buffer and the buffers that placement's repair put on the long net
+    # between them. Those repair buffers are removed: the top segment starts
+    # at the block's pin and its last flop drives the port buffer, which
+    # stands at the port. (Moving the block net's first load instead sent
+    # each segment's end back to the last lane and down again through the
+    # old buffers: scan_out[0] at -1.74 ns in func at the global route of
+    # run top-08.)
+    set block_net [[$inst findITerm scan_out\[$chain\]] getNet]
+    set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+    if {$block_net == "NULL" || $port_net == "NULL"} {
+      error "$expected or scan_out\[$chain\] has no net"
     }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+    set port_buffer_inst [$port_net getFirstDriverInst]
+    if {$port_buffer_inst == "NULL" || ![string match BUF* [[$port_buffer_inst getMaster] getName]]} {
+      error "scan_out\[$chain\] has no port buffer"
+    }
+    set between {}
+    set feed [[$port_buffer_inst findITerm A] getNet]
+    while {$feed != $block_net} {
+      set driver [$feed getFirstDriverInst]
+      if {$driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] ||
+          [$feed getITermCount] != 2 || [$feed getBTermCount] != 0} {
+        error "the way from $expected to scan_out\[$chain\] is not a plain buffer chain"
       }
+      lappend between $driver $feed
+      set feed [[$driver findITerm A] getNet]
     }
-    if {[llength $loads] == 0} {
-      error "$expected has no loads"
+    if {[$block_net getITermCount] != 2 || [$block_net getBTermCount] != 0} {
+      error "$expected drives more than the way to scan_out\[$chain\]"
     }
-    set net [stitch_segment $segment $net]
-    foreach iterm $loads {
-      rewire $iterm $net
+    [$port_buffer_inst findITerm A] disconnect
+    foreach {buffer feed} $between {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $feed
     }
+    set net [stitch_segment $segment $block_net]
+    [$port_buffer_inst findITerm A] connect $net
     incr length [llength $segment]
   } else {
     set net [buffer_input_port scan_in\[$chain\]]
