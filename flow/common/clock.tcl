@@ -127,6 +127,13 @@ if {[llength $clock_balance_roots]} {
     $macro_names $clock_balance_sram_lead_ps $sram_advance_ps]
   clock_balance::run $clock_balance_roots $clock_balance_tolerance_ps {*}$clock_balance_cells \
     $offsets $build_dir/reports/clock_balance.txt
+  # The clock muxes that one test phase reaches are then balanced on their
+  # test inputs, for shift mode (clock_balance.tcl says why).
+  if {[llength $clock_balance_test_gates]} {
+    clock_balance::test_inputs $clock_balance_test_gates $clock_balance_tolerance_ps \
+      [lindex $clock_balance_cells 0] [lindex $clock_balance_cells 1] $offsets \
+      $build_dir/reports/clock_balance_test.txt
+  }
 }
 
 set advance_report [open $build_dir/reports/sram_clock_advance.txt w]

@@ -378,3 +378,170 @@ proc clock_balance::run {roots tolerance_ps coarse fine driver offsets report_fi
   close $report
   puts [exec cat $report_file]
 }
+
+# ----------------------------------------------------------------------------
+# Test clock inputs of the clock muxes
+# ----------------------------------------------------------------------------
+# Why: in shift mode one phase clock reaches the registers of several clock
+# muxes (at the top, shift_clk4 through the core and AHB muxes and the
+# copies that the tree builder makes of them). The balance above equalizes
+# each functional root on its own, through the muxes' functional inputs, so
+# in shift mode the muxes' trees differ by the functional roots' latencies
+# and by the phase clock's wires to the muxes: registers of one phase came
+# up to 551 ps apart at SS, and sign-off found shift hold misses of up to
+# 440.4 ps (run top-07).
+#
+# What: for each phase gate output pin given, a clock is set there for the
+# measure alone, and the muxes whose test input (B1) it reaches are found.
+# Each mux's latest register below it, at SS with the SRAM leads of the
+# offsets, is its latency; a chain of delay cells on the test input of each
+# earlier mux brings it to the latest mux. Three rounds mend what the
+# estimates missed. The functional clocks do not pass the test inputs, so
+# functional timing does not change. The measuring clock is removed again.
+
+# The rising arrival of one clock at a pin, in ps at SS, or "" if the clock
+# does not reach it.
+proc clock_balance::clock_arrival_ps {iterm clock_name} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock_name SS]} {
+    return ""
+  }
+  return [expr {1e12 * [dict get $arrivals $clock_name SS]}]
+}
+
+# The clock muxes whose B1 input a net reaches through buffers and
+# inverters, as a list of B1 instance pins.
+proc clock_balance::test_mux_inputs {net} {
+  set found {}
+  set todo [list $net]
+  set seen [dict create]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      set mterm [[$iterm getMTerm] getName]
+      if {[string match AO22* $master_name] && $mterm eq "B1"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+            lappend todo [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The latest arrival of one clock at the clock pins below a cell's output,
+# through buffers, inverters and clock gates, with the offsets by master.
+proc clock_balance::latest_below {inst clock_name offsets} {
+  variable through_pattern
+  set latest -1e9
+  set todo {}
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+      lappend todo [$out getNet]
+    }
+  }
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      set master_name [[$cell getMaster] getName]
+      set mterm [[$iterm getMTerm] getName]
+      if {[regexp $through_pattern $master_name] && $mterm in {A A1 CLK}} {
+        foreach out [$cell getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+            lappend todo [$out getNet]
+          }
+        }
+      } elseif {$mterm in {CLK clk}} {
+        set arrival [clock_arrival_ps $iterm $clock_name]
+        if {$arrival eq ""} {
+          continue
+        }
+        if {[dict exists $offsets $master_name]} {
+          set arrival [expr {$arrival + [lindex [dict get $offsets $master_name] 0]}]
+        }
+        set latest [expr {max($latest, $arrival)}]
+      }
+    }
+  }
+  return $latest
+}
+
+proc clock_balance::test_inputs {gate_pins tolerance_ps coarse fine offsets report_file} {
+  variable delay_ps
+  variable estimate
+  set report [open $report_file w]
+  puts $report "Test input balance of the clock muxes (flow/common/clock_balance.tcl), parasitics $estimate"
+  set measure_clock clock_balance_test
+  set chain_index 0
+  foreach gate_pin $gate_pins {
+    create_clock -name $measure_clock -period 10000 [get_pins $gate_pin]
+    set_propagated_clock [get_clocks $measure_clock]
+    lassign [split $gate_pin /] gate_name gate_mterm
+    set gate [[ord::get_db_block] findInst $gate_name]
+    if {$gate == "NULL"} {
+      error "clock_balance: no phase gate $gate_name"
+    }
+    set muxes [test_mux_inputs [[$gate findITerm $gate_mterm] getNet]]
+    if {[llength $muxes] < 2} {
+      puts $report "$gate_pin: [llength $muxes] mux, nothing to balance"
+      delete_clock [get_clocks $measure_clock]
+      continue
+    }
+    for {set round 1} {$round <= 4} {incr round} {
+      # Arrivals are searched before reading, as in pin_arrival_ps.
+      sta::worst_slack_cmd max
+      set latencies {}
+      foreach b_input $muxes {
+        set latency [latest_below [$b_input getInst] $measure_clock $offsets]
+        if {$latency < -1e8} {
+          error "clock_balance: $measure_clock from $gate_pin reaches no register below [[$b_input getInst] getName]"
+        }
+        lappend latencies $latency
+      }
+      set target [tcl::mathfunc::max {*}$latencies]
+      set line [format "round %d, %s: %d muxes, latest register %.1f to %.1f ps" \
+        $round $gate_pin [llength $muxes] [tcl::mathfunc::min {*}$latencies] $target]
+      foreach b_input $muxes latency $latencies {
+        append line [format "; %s %.1f" [[$b_input getInst] getName] $latency]
+      }
+      puts $report $line
+      if {$round == 4} {
+        break
+      }
+      set added 0
+      foreach b_input $muxes latency $latencies {
+        set pad [expr {$target - $latency}]
+        if {$pad < $tolerance_ps} {
+          continue
+        }
+        set masters [chain_masters $pad $coarse $fine ""]
+        if {[llength $masters]} {
+          insert_chain [$b_input getNet] [list $b_input] $masters test[incr chain_index]
+          incr added [llength $masters]
+        }
+      }
+      puts $report "round $round, $gate_pin: $added cells"
+      estimate_parasitics $estimate
+    }
+    delete_clock [get_clocks $measure_clock]
+  }
+  close $report
+  puts [exec cat $report_file]
+}

@@ -56,6 +56,8 @@ set clock_balance_tolerance_ps 0.0
 set clock_balance_cells        {}
 set clock_balance_sram_lead_ps 0.0
 set clock_balance_at_global_route 0
+# No clock mux inside the lane, so no test input is balanced.
+set clock_balance_test_gates     {}
 set setup_repair_case          {}
 
 # Lowest clock layer at global and detailed routing

@@ -70,6 +70,15 @@ set clock_balance_cells        {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_
 # the cause is found.
 set clock_balance_at_global_route 0
 
+# Test inputs of the clock muxes
+# In shift mode shift_clk4 reaches the registers behind the core and AHB
+# clock muxes and their copies; the muxes' test inputs get delay chains so
+# that their latest registers meet (clock_balance.tcl says why). Run top-07
+# had shift_clk4 registers up to 551 ps apart at SS and shift hold misses of
+# up to 440.4 ps. Phases 0 to 3 each reach one lane's mux and the lane's
+# reset register, whose crossings are to other phases.
+set clock_balance_test_gates {u_testclk.u_phase4/Y}
+
 # Lowest clock layer at global and detailed routing
 # The tree is built and balanced on wires estimated at M5. Routed from M3,
 # as in the lane, the balanced clk registers spread from about 820 to
