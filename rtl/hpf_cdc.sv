@@ -24,6 +24,7 @@ module hpf_cdc (
   output logic [3:0]      cfg_anchor_len,
   output logic            cfg_enable,
   output logic [3:0]      cfg_valid,
+  output logic [3:0]      cfg_select,
   output logic [1:0]      cfg_op,
   output logic [3:0]      cfg_bank,
   output logic [6:0]      cfg_row,
@@ -217,7 +218,17 @@ module hpf_cdc (
   assign finish = ~engine_reset & ((new_command & command_ctrl) | ((state == ENGINE_BUSY) & lanes_idle));
 
   // Read data, held until the next read
-  assign lane_rdata = cfg_rdata[read_lane];
+  // Each stage registers the one-hot select of its own lane and holds zero
+  // when not selected, so the word read is the OR of the four stages. The
+  // lane select no longer crosses the die twice within one cycle, which gave
+  // -721.0 ps setup at SS on core_rdata[49] in the global route of run
+  // top-08. read_lane is loaded only at an issue and holds until the next.
+  // The stages gate their words with it from the third cycle after the
+  // issue, and the engine takes the word in the fifth at the earliest, since
+  // the strobe and the three cycles after it count as busy (specification,
+  // section 2.7).
+  assign cfg_select = 4'b0001 << read_lane;
+  assign lane_rdata = cfg_rdata[0] | cfg_rdata[1] | cfg_rdata[2] | cfg_rdata[3];
 
   always_ff @(posedge clk) begin
     if ((state == ENGINE_BUSY) & lanes_idle & cfg_op[0]) begin

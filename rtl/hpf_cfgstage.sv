@@ -7,6 +7,7 @@ module hpf_cfgstage (
   input  logic [3:0]  cfg_anchor_len,
   input  logic        cfg_enable,
   input  logic        cfg_valid,
+  input  logic        cfg_select,
   input  logic [1:0]  cfg_op,
   input  logic [3:0]  cfg_bank,
   input  logic [6:0]  cfg_row,
@@ -41,10 +42,28 @@ module hpf_cfgstage (
     lane_wdata      <= cfg_wdata;
   end
 
-  // Busy and read-back from the lane
+  // Read-back select
+  // One bit of the command engine's one-hot decode of the lane read, taken
+  // into a register here, so the select's long wire from the engine has a
+  // cycle of its own. The lane select crossed the die twice within one cycle
+  // before: -721.0 ps setup at SS on core_rdata[49] in the global route of
+  // run top-08.
+  logic select_q;
+
   always_ff @(posedge clk) begin
-    cfg_busy  <= lane_busy;
-    cfg_rdata <= lane_rdata;
+    select_q <= cfg_select;
+  end
+
+  // Busy and read-back from the lane
+  // A stage whose lane is not selected holds zero, so the engine ORs the
+  // four stages' words with no select (run top-08, as above).
+  always_ff @(posedge clk) begin
+    cfg_busy <= lane_busy;
+    if (select_q) begin
+      cfg_rdata <= lane_rdata;
+    end else begin
+      cfg_rdata <= 64'd0;
+    end
   end
 
 endmodule

@@ -110,6 +110,7 @@ module hpf_top (
   logic [3:0]          cfg_anchor_len;
   logic                cfg_enable;
   logic [3:0]          cfg_valid;
+  logic [3:0]          cfg_select;
   logic [1:0]          cfg_op;
   logic [3:0]          cfg_bank;
   logic [6:0]          cfg_row;
@@ -450,12 +451,18 @@ module hpf_top (
   // One register stage in each direction between the command engine and each
   // lane, to be placed beside the lane's cfg_ pins. The engine drives all four
   // lanes across the die, which one cycle did not cover (run top-06).
+  // Each stage also registers its bit of the engine's one-hot read select
+  // and returns zero unless selected, so the engine ORs the four words.
+  // Before, the lane select crossed the die twice within one cycle and
+  // missed setup at SS by -721.0 ps on core_rdata[49] (run top-08, global
+  // route).
 
   hpf_cfgstage u_cfgstage0 (
     .clk             (core_clk),
     .cfg_anchor_len  (cfg_anchor_len),
     .cfg_enable      (cfg_enable),
     .cfg_valid       (cfg_valid[0]),
+    .cfg_select      (cfg_select[0]),
     .cfg_op          (cfg_op),
     .cfg_bank        (cfg_bank),
     .cfg_row         (cfg_row),
@@ -478,6 +485,7 @@ module hpf_top (
     .cfg_anchor_len  (cfg_anchor_len),
     .cfg_enable      (cfg_enable),
     .cfg_valid       (cfg_valid[1]),
+    .cfg_select      (cfg_select[1]),
     .cfg_op          (cfg_op),
     .cfg_bank        (cfg_bank),
     .cfg_row         (cfg_row),
@@ -500,6 +508,7 @@ module hpf_top (
     .cfg_anchor_len  (cfg_anchor_len),
     .cfg_enable      (cfg_enable),
     .cfg_valid       (cfg_valid[2]),
+    .cfg_select      (cfg_select[2]),
     .cfg_op          (cfg_op),
     .cfg_bank        (cfg_bank),
     .cfg_row         (cfg_row),
@@ -522,6 +531,7 @@ module hpf_top (
     .cfg_anchor_len  (cfg_anchor_len),
     .cfg_enable      (cfg_enable),
     .cfg_valid       (cfg_valid[3]),
+    .cfg_select      (cfg_select[3]),
     .cfg_op          (cfg_op),
     .cfg_bank        (cfg_bank),
     .cfg_row         (cfg_row),
@@ -609,6 +619,7 @@ module hpf_top (
     .cfg_anchor_len     (cfg_anchor_len),
     .cfg_enable         (cfg_enable),
     .cfg_valid          (cfg_valid),
+    .cfg_select         (cfg_select),
     .cfg_op             (cfg_op),
     .cfg_bank           (cfg_bank),
     .cfg_row            (cfg_row),
