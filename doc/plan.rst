@@ -58,7 +58,10 @@ The configuration stages of section 2.2 came after these runs. With them
 ``e686295``. The four stages hold 4 x 148 = 592 flip-flops, and the command
 engine's longer count two more. Synthesis would merge the four stages'
 command registers, which take the same inputs, into one set, so they carry a
-keep attribute.
+keep attribute. The read-back select of section 2.7 adds one flip-flop to
+each stage, so the four stages hold 4 x 149 = 596 flip-flops. With it
+``make synth-top`` gives 11,847 cells, 3,858 of them flip-flops, against
+11,793 cells and 3,854 flip-flops on the RTL before it.
 
 The requirements estimated about 26,000 cells a lane, 15,000 at the top and
 119,000 in the block. The lane's first synthesis at the planned queue depth
@@ -278,15 +281,19 @@ The top's units are given in the table below.
        4.5). Its command engine on ``clk`` applies a CTRL command at once. It
        sends a filter command only when every lane is idle, a filter write or
        clear to all four lanes and a read to the lane named, and acknowledges
-       the command when every lane is idle again (section 2.7).
+       the command when every lane is idle again (section 2.7). It sends each
+       stage one bit of a one-hot decode of the lane read (``cfg_select``)
+       and takes the read-back word as the OR of the four stages' words.
    * - ``hpf_cfgstage``
      - One per lane, ``u_cfgstage0`` to ``u_cfgstage3``, between the command
        engine and the lane's ``cfg_`` port, on the top's ``clk``. Registers
        the command (``cfg_valid``, ``cfg_op``, ``cfg_bank``, ``cfg_row``,
        ``cfg_wdata``, ``cfg_anchor_len``, ``cfg_enable``) on its way to the
        lane and ``cfg_busy`` and ``cfg_rdata`` on their way back, with no
-       reset, like the lane's own input registers. It is placed beside its
-       lane's ``cfg_`` pins (section 7.2).
+       reset, like the lane's own input registers. It also registers its
+       lane's bit of ``cfg_select`` and loads ``cfg_rdata`` with zero while
+       that bit is low (section 2.7). It is placed beside its lane's
+       ``cfg_`` pins (section 7.2).
    * - ``hpf_testclk``
      - Holds the ring counter on ``test_clk`` and the five shift-clock gates
        (section 4.2).
@@ -469,6 +476,25 @@ already in a stage when ``hresetn`` acts is carried out, and the engine's
 count of the cycles after a strobe has no reset, so the next filter command
 waits for it too. The outcomes are given in "Barramundi-HPF ports, registers
 and timing", sections 3.3 and 4.1.
+
+The engine does not choose among the four stages' words. Each stage
+registers its lane's bit of ``cfg_select``, the one-hot decode of the lane
+named by the last filter command, and loads its ``cfg_rdata`` with zero
+unless that bit is set. The engine takes the OR of the four words. The lane
+named is loaded only when a command is issued and holds until the next
+issue. The stages gate their words with it from the third cycle after the
+issue, and the engine takes a word in the fifth cycle after the issue at the
+earliest, since it counts the strobe's cycle and the three after it as busy.
+So the engine takes the same word as with a choice by the lane named, for
+every command and after every reset: a write or clear loads no read data,
+and a reset of the engine returns it to idle, from which only a new issue
+leads to a read. Before this change the lane select ran from the engine to
+a four-way multiplexer beside the stages and back in one cycle, across the
+die twice, and the read-back missed setup at SS by -721.0 ps on
+``core_rdata[49]``, with about 60 bits of ``core_rdata`` worse than
+-500 ps, in the global route of run top-08. Now the select has a cycle of
+its own from the engine to the stages, and the word a cycle of its own from
+the stages to the engine, as the command has on its way out.
 
 The command engine's latency is counted in ``clk`` cycles from the cycle in
 which it sees a new request to the cycle in which it toggles the
@@ -877,7 +903,15 @@ and the AHB read data (-337.0 ps). The broadcast and the read-back now pass
 a register stage beside each lane (``hpf_cfgstage``, section 2.7), so the
 paths between ``hpf_cdc`` and the lanes have a cycle of their own across the
 die. The ``ahb_hrdata`` port paths start at the registers of ``hpf_ahb`` and
-are not changed by the stage. No run has timed the top with the stages yet.
+are not changed by the stage. In the global route of run top-08, with the
+stages, the read-back missed setup in func at SS by -721.0 ps on
+``core_rdata[49]``, and about 60 bits of ``core_rdata`` by more than
+500 ps. Its worst path ran from the engine's lane-select register through
+about 1.2 ns of buffered wire to the lane-select multiplexer, which the
+placer had spread beside the four stages in their 600 um column, and back
+to ``core_rdata``. Each stage now registers its own lane's select and the
+engine ORs the four words (section 2.7), so the select and the word each
+have a cycle of their own. No run has timed the top with this change yet.
 
 6.4 Threshold flavours and hold buffers
 ---------------------------------------
@@ -1562,6 +1596,28 @@ test-mode select of the AHB reset, the read-bank enable of ``hpf_lanecfg`` and
 a group flag of ``hpf_window``. Their status is given in section "Surviving
 mutants" below.
 
+A second such change has followed. The read-back select moved into the
+configuration stages: each stage registers its lane's bit of a one-hot
+decode of the lane read and holds zero unless selected, and the command
+engine ORs the four stages' words (sections 2.2 and 2.7). The reason is the
+global route of run top-08: setup in func at SS failed by -721.0 ps on
+``core_rdata[49]``, and by more than 500 ps on about 60 bits of
+``core_rdata``, because the lane select crossed the die twice within one
+cycle (section 6.3). The lane's RTL and the command latencies are unchanged.
+With this change ``signoff run --only lock,design,bench,coverage,mutants``
+passed at the top with 99.4% of lines (992 of 998), 98.4% of branches (379
+of 385), 28 of 30 mutants over all modules and 20 of 20 in control logic.
+The survivors are the phase-gate mutant of ``hpf_testclk`` (as before) and
+the clock pin of lane 3's ``u_lockup3`` stuck at 0, both equivalent
+(section "Surviving mutants" below). No mutant of this draw falls in the
+new select or gating logic. On copies of the RTL with one stage's select
+tied, the top bench fails: with lane 3's stage selected always in its
+``workload``, ``latency``, ``config``, ``core_reset`` and ``ahb_reset``
+runs, and with lane 1's stage never selected in ten of its eleven runs.
+The top bench's workload run gave 28,261 bytes per 1,000 cycles and 62.7
+stall cycles per 1,000 active cycles in the worst lane, as before the
+change.
+
 The top bench has no cycle count of the configuration path, so it is
 unchanged. With the stages in place it fails in its ``config``, ``latency``,
 ``core_reset``, ``ahb_reset`` and ``workload`` runs when the command engine
@@ -1571,10 +1627,11 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Each mutant that survived a draw before commit ``1a8aac6`` is given in the
-table below with its status. A mutant that changes what a port shows got a
-test in the run named, which fails with the mutant applied and passes on the
-design; the failure was seen in the mutants check at commit ``1a8aac6`` and
-by hand on a copy of the RTL with the change applied. A mutant that no port
+table below with its status, and so is the one new survivor of the top's
+default draw on the RTL with the read-back select of section 2.7. A mutant
+that changes what a port shows got a test in the run named, which fails
+with the mutant applied and passes on the design; the failure was seen in
+the mutants check at commit ``1a8aac6`` and by hand on a copy of the RTL with the change applied. A mutant that no port
 can see is called equivalent, with the reason. Sign-off's proof of
 equivalence cuts out latches and kit-cell instances and stops after about a
 minute, so these stay survivors in its count, and no test is added for them.
@@ -1635,6 +1692,14 @@ minute, so these stay survivors in its count, and no test is added for them.
        a group
      - caught by ``latency``: a last group that waits with the window
        register empty gives one ACTIVE cycle too many
+   * - top, default, after the read-back select
+     - ``hpf_lockup`` in lane 3: the clock pin of ``u_lockup3`` stuck at 0
+     - equivalent, for the reason given for ``u_lockup5`` in the lane's
+       default draw below. The latch's D is tied to 0 in the lane's RTL,
+       and lane 3's ``scan_out`` drives the top's ``scan_out`` ports, so
+       the top's ``scan_out[3]`` is 0 whether the latch is open always or
+       only while lane 3's clock is low, from the first low phase of that
+       clock on, before any reset has acted
    * - lane, default
      - ``hpf_segtab``: a miss in bank 15 of entry 5 not subtracted from the
        entry's count, so the entry is never freed
