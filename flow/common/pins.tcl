@@ -29,7 +29,8 @@ proc port_sides {pin_groups} {
 # Port placement
 # Ports go on their edge of the core. Spans where a macro lies within reach
 # of the edge are left out, because the macro blocks M1 to M4 there.
-proc place_edge_pins {pin_groups horizontal_layer vertical_layer halo {reach 2.0}} {
+# Neighbouring pins stand at least min_tracks routing tracks apart.
+proc place_edge_pins {pin_groups horizontal_layer vertical_layer halo {min_tracks 2} {reach 2.0}} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
   set x0 [ord::dbu_to_microns [$core xMin]]
@@ -68,6 +69,6 @@ proc place_edge_pins {pin_groups horizontal_layer vertical_layer halo {reach 2.0
   place_pins \
     -hor_layers   $horizontal_layer \
     -ver_layers   $vertical_layer \
-    -min_distance 2 -min_distance_in_tracks \
+    -min_distance $min_tracks -min_distance_in_tracks \
     {*}$exclusions
 }

@@ -129,7 +129,7 @@ tapcell \
 
 # Pins
 # A first placement by netlist, placed again after a first global placement.
-place_edge_pins $pin_groups $pin_layer_horizontal $pin_layer_vertical $macro_halo
+place_edge_pins $pin_groups $pin_layer_horizontal $pin_layer_vertical $macro_halo $pin_min_tracks
 
 report_utilization $build_dir/reports/floorplan_utilization.txt
 save_stage_database $build_dir/floorplan.odb

@@ -30,6 +30,14 @@ set macro_halo         1.0
 # Lane signals stay on M4 and M5, below the top's M7 crossings.
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
+# Pins every third track. On every second track (0.096 um apart on M4) the
+# 340 west-edge pins left the top's router no track beside a pin to turn
+# on, and it reached the pins by via stacks inside the lane's outline: 131
+# router markers at the lanes' west edges (run top-07). Every third track
+# (0.144 um) still fits all 371 west-edge pins in the edge's two free spans
+# of about 30 um each beside the edge SRAMs; every fourth track on M4 does
+# not (a trial of place_pins on run lane-05's floorplan database).
+set pin_min_tracks       3
 set pin_groups {
   west  {seg_* clk rst_n}
   east  {cand_*}

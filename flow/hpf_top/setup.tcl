@@ -36,6 +36,8 @@ set bump_size          16.0
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
+# Pins every second track, the placer's stock spacing.
+set pin_min_tracks       2
 set pin_groups {
   west  {in_* clk rst_n}
   east  {cand_*}
