@@ -48,13 +48,23 @@ set repair_max_iterations 150
 set cts_extra_args       {}
 set repair_setup_args    {}
 
+# Balance for the SRAM clock lead
 # The stock tree balances the lane's clock gates (registers about 381 ps at
-# SS, run lane-04); no delay chains. Setup repair sees the free test ports
-# as hold repair does.
-set clock_balance_roots        {}
-set clock_balance_tolerance_ps 0.0
-set clock_balance_cells        {}
-set clock_balance_sram_lead_ps 0.0
+# SS, run lane-04) but clocked the SRAMs 11.2 to 41.6 ps after their
+# earliest driving registers at FF (run lane-05's clock tree), against the
+# specification's 40 ps ahead (DR-10). The delay chains of the top's balance
+# (clock_balance.tcl) delay the register branches instead, counting each
+# SRAM clock pin as balanced this long before the latest register at SS. On
+# run lane-05's clock_tree.odb a lead of 140 ps gave 32.4 to 57.9 ps of
+# advance at FF with 295 cells and a lead of 190 ps gave 61.6 to 87.1 ps
+# with 393 cells, registers then at 496.6 to 571.5 ps at SS (trials with a
+# tolerance of 30 ps). 170 ps is set, about 50 ps at FF by the trials'
+# slope. The tolerance of 30 ps leaves the stock tree's own skew to it, so
+# that the chains serve the lead.
+set clock_balance_roots        {clk}
+set clock_balance_tolerance_ps 30.0
+set clock_balance_cells        {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_balance_sram_lead_ps 170.0
 set clock_balance_at_global_route 0
 # No clock mux inside the lane, so no test input is balanced.
 set clock_balance_test_gates     {}
