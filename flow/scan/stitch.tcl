@@ -448,6 +448,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set net [stitch_segment $segment $block_net]
     [$port_buffer_inst findITerm A] connect $net
+    # The port net's driver may be one of the repair buffers, if placement's
+    # setup repair removed the port buffer itself; it is set at the port, so
+    # that the wire to the port is short. In run top-08 scan_out[0] and
+    # scan_out[5] were driven from 208 um away and had 597 and 717 ps of
+    # transition at the port (sign-off's electrical check).
+    set port_box [[lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0] getBBox]
+    $port_buffer_inst setLocation [$port_box xMin] [$port_box yMin]
+    $port_buffer_inst setPlacementStatus PLACED
     incr length [llength $segment]
   } else {
     set net [buffer_input_port scan_in\[$chain\]]
