@@ -746,7 +746,10 @@ equivalence check finds the same lane pins in the RTL and in the netlist
 (run top-07 had the lane inputs tied in the RTL and failed it). The last
 flop of each top segment is a ``clk`` register, so that ``scan_out``, timed
 on ``clk`` in func, starts no crossing from ``hclk`` (run top-07 ended chain 5
-on an ``hclk`` register).
+on an ``hclk`` register). The stitch stops when a join is not as the RTL
+gives it; on run top-08's placed database with lane 1's ``scan_in[0]`` moved
+to lane 0's ``scan_out[1]`` it stopped with "u_lane1/scan_in[0] is driven
+from 'u_lane0/scan_out[1]', not from u_lane0/scan_out[0]".
 
 As built, the scan stage swaps every flop for its SDFH twin and ties the test
 enable of every clock gate that synthesis inferred to ``scan_en``. It swapped

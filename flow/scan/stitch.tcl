@@ -130,24 +130,9 @@ proc output_port_source_pin {port_name} {
 # out too: between phases a chain needs a lockup latch, and without one the
 # later phase takes the earlier one's new value and a shift cycle is lost.
 # Its clock net's driver, followed back through buffers, names its phase.
-proc clock_source_name {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net != "NULL"} {
-    set driver [$net getFirstDriverInst]
-    if {$driver == "NULL"} {
-      return [$net getName]
-    }
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# The clock root of a flop: its clock net's driver, followed back through
-# buffers and clock gates.
-proc clock_root_name {inst} {
+# With through_gates set, clock gates are followed back too, to the clock
+# root (a clock mux or a port net).
+proc clock_source_name {inst {through_gates 0}} {
   set net [[$inst findITerm CLK] getNet]
   while {$net != "NULL"} {
     set driver [$net getFirstDriverInst]
@@ -157,7 +142,7 @@ proc clock_root_name {inst} {
     set master_name [[$driver getMaster] getName]
     if {[string match BUF* $master_name]} {
       set net [[$driver findITerm A] getNet]
-    } elseif {[string match ICG* $master_name]} {
+    } elseif {$through_gates && [string match ICG* $master_name]} {
       set net [[$driver findITerm CLK] getNet]
     } else {
       return [$driver getName]
@@ -329,7 +314,7 @@ if {$scan_segment_end_clock != ""} {
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set segment [lindex $segments $chain]
     set index [expr {[llength $segment] - 1}]
-    while {$index >= 0 && [clock_root_name [lindex $segment $index]] ne $scan_segment_end_clock} {
+    while {$index >= 0 && [clock_source_name [lindex $segment $index] 1] ne $scan_segment_end_clock} {
       incr index -1
     }
     if {$index < 0} {
