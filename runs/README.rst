@@ -53,11 +53,19 @@ top-07   top    1695b32    global     -698.1    -126,517.2   -3.6     0         
                            route
 top-07   top    1695b32    routed,    -624.8    not read     -440.4   0         62.8% routed
                            sign-off
+top-08   top    7bbc2f6    clock      -363.7    -24,816.8    +6.0     not run   as top-05
+                           tree
+top-08   top    7bbc2f6    global     -721.0    -94,917.2    -33.3    0         as top-05
+                           route
+top-08   top    7bbc2f6    routed,    -547.8    not read     -301.0   0         62.9% routed
+                           sign-off
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
-hold (its worst hold, met by no mode). top-07's routed figures are
-sign-off's too: setup in func at SS, hold in shift and capture at SS. top-06's setup at the clock tree is
+hold (its worst hold, met by no mode). top-07's and top-08's routed figures
+are sign-off's too: setup in func at SS, hold in shift and capture at SS.
+top-08's RTL is that of commit ``7bbc2f6``, with the configuration stages and
+the scan joins. top-06's setup at the clock tree is
 read with the scan ports free, and at global route with ``scan_en`` and
 ``test_mode`` at 0. lane-03, top-02 and top-04 repair setup after detailed placement. top-01 used
 the lane-02 views, top-02 to top-04 the lane-03 views, and top-05 the views
@@ -66,7 +74,7 @@ the clock tree is timed with propagated clocks, SS for setup and FF for hold,
 on wires estimated from placement or from the global route; sign-off's
 extracted figures are not in this table. The records are
 ``hpf_lane/lane-01.rst`` to ``lane-05.rst`` and ``hpf_top/top-01.rst`` to
-``top-07.rst``. The lane's cell count at each queue depth is in
+``top-08.rst``. The lane's cell count at each queue depth is in
 ``hpf_lane/depth.rst``.
 
 2. Run times
@@ -113,3 +121,10 @@ top-07 rebuilt the top from its power grid on the views of the routed lane
 (lane-05), so that placement, tree and routing read the lane that sign-off
 reads. Its record gives where the router's last markers stand (every one at
 a lane's west pin edge) and the route stage's change for them.
+
+top-08 rebuilt the top from synthesis with the configuration stages and the
+scan joins in the RTL, on the same lane views. Its grid is in one piece, so
+the routed top has IR figures, and sign-off's equiv, rtl, crossings, grid
+and gatesim checks pass on it. Its record gives the failures that remain:
+the router's markers at the lanes' west edges (the lane's pin pattern),
+the read-back and other long paths, and shift hold.

@@ -13,19 +13,19 @@ hpf_lane,setup_slack_ns,-0.08192
 hpf_lane,synth_cells,52891
 hpf_lane,timed_endpoints,61245
 hpf_lane,wire_length_um,575273
-hpf_top,bench_bytes_per_kcycle,28404
-hpf_top,bench_conflict_stalls_per_kcycle,63.1
+hpf_top,bench_bytes_per_kcycle,28261
+hpf_top,bench_conflict_stalls_per_kcycle,62.7
 hpf_top,bench_lane_latency_cycles,7
-hpf_top,cell_area_um2,2998.46
+hpf_top,cell_area_um2,3244.14
 hpf_top,core_area_um2,241821
 hpf_top,die_area_um2,244119
-hpf_top,excepted_endpoints,490
+hpf_top,excepted_endpoints,506
 hpf_top,exceptions,13
-hpf_top,hold_slack_ns,-0.440353
+hpf_top,hold_slack_ns,-0.301028
 hpf_top,max_delays_ns,0.909
 hpf_top,period_ns,0.909
-hpf_top,power_mw,436.504
-hpf_top,setup_slack_ns,-0.624766
-hpf_top,synth_cells,10909
-hpf_top,timed_endpoints,26032
-hpf_top,wire_length_um,623075
+hpf_top,power_mw,438.063
+hpf_top,setup_slack_ns,-0.547811
+hpf_top,synth_cells,11785
+hpf_top,timed_endpoints,29596
+hpf_top,wire_length_um,628834
