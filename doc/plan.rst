@@ -717,9 +717,20 @@ port path (section 6.2 counts from the registers' mean arrival), which is the
 main cause of the top's failing input paths after the tree.
 
 The setup repair after the tree may not clone gates at the top. In run
-top-07 it cloned the core clock mux three times, lane 3's clock mux and a
-clock gate after the balance had walked the tree; the sinks behind the copies
-came up to 176 ps early (694.6 ps against a mean of 870.1 ps at SS).
+top-07 copies of the core clock mux, lane 3's clock mux and a clock gate
+were found after the balance, and the sinks behind them came up to 176 ps
+early (694.6 ps against a mean of 870.1 ps at SS). Run top-08 showed where
+the copies come from: the tree builder itself moves and copies clock
+gaters, and the copies are in the tree's database before any repair
+(``clone_1_u_clkmux_core.u_mux``, ``clone_1_u_clkmux_ahb.u_mux``,
+``clone_1_u_clkmux_lane3.u_mux`` and one clock gate). The tree builder has no
+option that turns this off. The functional balance walks the copies as it
+walks the originals (clk sinks 712.7 to 762.8 ps at SS in run top-08). In
+shift mode the copies and the originals take ``shift_clk4`` on their test
+inputs, and the clock stage balances those inputs with delay chains
+(``clock_balance_test_gates``): on run top-08's clock database this brought
+the four muxes' latest registers from 352.4 to 634.3 ps to 631.2 to 642.5 ps
+at SS, and shift hold on ``shift_clk4`` from -312.7 to -126.2 ps.
 
 
 5. Scan

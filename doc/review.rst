@@ -85,7 +85,7 @@ The state of each fault is given in the table below.
        which checks every macro's enables in every shift cycle: 0 of 18 and
        0 of 76 macros enabled, on the stitched netlists of runs lane-04 and
        top-05, 0 of 18 on the lane's routed netlist (run lane-05) and 0 of
-       76 on the top's routed netlist (run top-07)
+       76 on the top's routed netlists (runs top-07 and top-08)
      - Ports 4.2
      - passing on both levels' routed netlists
    * - DR-08
@@ -113,12 +113,14 @@ The state of each fault is given in the table below.
        share is 6.86% at global route and on the routed lane (run lane-05),
        under the cap. At the top, the clock stage's balance with an SRAM lead
        of 140 ps at SS puts the four tail-store SRAMs 52.7 to 66.2 ps ahead
-       at FF (run top-06), and 43.8 to 81.4 ps in run top-07; on the lane's
-       tree a lead of 80 ps gave 27.8 to 51.1 ps in a trial, not yet in a
-       lane run. The routed top's hold-buffer share is 11.43% (run top-07),
-       over the cap
+       at FF (run top-06), 43.8 to 81.4 ps in run top-07 and 39.1 to
+       67.5 ps in run top-08 (``u_tailstore.u_sram2`` 0.9 ps short). On the
+       lane's tree of run lane-05 a lead of 140 ps gave 32.4 to 57.9 ps and
+       a lead of 190 ps 61.6 to 87.1 ps in trials; the lane's clock stage now
+       runs the balance with a lead of 170 ps, not yet in a lane run. The
+       routed top's hold-buffer share is 11.71% (run top-08), over the cap
      - Spec 6.3, 6.4
-     - shown by run at the top's clock stage; open in the lane
+     - open: one top SRAM 0.9 ps short in run top-08; open in the lane
    * - DR-11
      - static IR failed at the ends of the lane column
      - top floorplan and power grid, die height and width
@@ -131,8 +133,11 @@ The state of each fault is given in the table below.
        top-06, lane-05) the top reads 0.586% to 1.199% at the lanes' pins,
        the worst in the lanes' middle bands, and the sums 1.650% to 2.189%
        functional and at most 0.782% in a shift slot. The routed top of run
-       top-07 has no IR figure: its grid is cut in the channels between the
-       paired tail-store SRAMs, and the IR runs stop there
+       top-08 reads the same figures (its grid is that of top-06); its
+       column ends read lane 0's south row 0.300% and north row 0.381% on
+       VDD against 0.586% at its band. Sign-off's ir check on it reads VDD
+       1.74% and VSS 4.60%, with each lane's load on its centre line
+       (``signoff/pending``)
      - Spec 7.2, 8.1
      - open: the top's share is above 1.0% at three of eight rail and lane
        pairs (``make ir-sum``)

@@ -110,10 +110,9 @@ set setup_repair_case    {scan_en 0 test_mode 0}
 # A threshold-flavour swap next to a lane pin crashed it the same way (signal
 # 11 in the capacitance check, trial of run top-05 with the lane's
 # global-route views), so the top's setup repair sizes and buffers only.
-# Nor does it clone gates: in run top-07 the clock stage's repair cloned the
-# core clock mux three times, lane 3's clock mux and a clock gate after the
-# balance had walked the tree, and the sinks behind the copies came 100 ps
-# and more early (694.6 ps against a mean of 870.1 ps at SS).
+# Nor does it clone gates, so that no clock cell is copied after the
+# balance. (The copies of clock muxes found in run top-07 come from the tree
+# builder itself, run top-08: the balance walks them.)
 set repair_setup_args    {-skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -skip_gate_cloning}
 
 # Flops of other shift phases, by their clock's source
