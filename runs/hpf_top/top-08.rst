@@ -301,10 +301,12 @@ about 5 mA, and no other load inside the lanes. VDD's bump column at
 x = 175 um stands over that line; VSS's columns at x = 150 and 200 um stand
 25 um off it. The project's IR run below spreads each lane's load over its
 M6 pins along their length and reads 2.1 mV on VSS in the channel between
-lanes 1 and 2 at x = 174 um, where the check reads 23 mV. A run of the
-project's script with the load on the centre line would show whether the
-load's place is the whole difference; the row ``hpf_top:ir`` of
-``signoff/pending`` stays open.
+lanes 1 and 2 at x = 174 um, where the check reads 23 mV. The analysis that
+both use draws a hardened block's whole current through one node at the
+middle of each pin shape (``flow/common/ir.tcl`` says so and rebuilds the
+lane's pins as 10.8 um pieces for that reason). The check therefore cannot
+serve the top, and its row ``hpf_top:ir`` in ``signoff/pending`` is a
+'tool:' row, with the project's runs standing in.
 
 The project's IR runs on ``final.odb`` (``make ir-top-func``, ``make
 ir-top-shift``, ``make ir-sum``; ``flow/common/ir.tcl`` and
