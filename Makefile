@@ -42,6 +42,8 @@ QDEPTHS       := 4 5 6
 
 COMMON_TCL    := $(addprefix flow/common/,library.tcl corners.tcl stage.tcl pins.tcl)
 REPORT_TCL    := flow/common/reports.tcl
+# The timing ECO that the route stage runs in the router's session
+ROUTE_ECO_TCL := flow/common/route_eco.tcl flow/common/eco_timing.tcl flow/common/clock_balance.tcl
 SYNTH_TCL     := flow/synth/synth.tcl flow/common/library.tcl
 LANE          := build/hpf_lane
 TOP           := build/hpf_top
@@ -125,11 +127,11 @@ groute-lane: clock-lane
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/global_route.tcl))
 
 route-lane: groute-lane
-	$(call stage,route-lane,$(LANE)/route.odb,$(LANE)/global_route.odb.inputs flow/common/detail_route.tcl $(LANE_BACKEND),,\
+	$(call stage,route-lane,$(LANE)/route.odb,$(LANE)/global_route.odb.inputs flow/common/detail_route.tcl $(ROUTE_ECO_TCL) flow/hpf_lane/route_eco.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/detail_route.tcl))
 
 final-lane: route-lane
-	$(call stage,final-lane,$(LANE)/final.odb,$(LANE)/route.odb.inputs flow/common/final.tcl flow/common/power_fill.tcl flow/common/eco_timing.tcl flow/hpf_lane/eco.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
+	$(call stage,final-lane,$(LANE)/final.odb,$(LANE)/route.odb.inputs flow/common/final.tcl flow/common/power_fill.tcl flow/hpf_lane/eco.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/final.tcl))
 	$(call stage,report-final-lane,$(LANE)/reports/final_route.txt,$(LANE)/final.odb.inputs flow/common/final_report.tcl $(REPORT_TCL) $(LANE_BACKEND),,\
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/final_report.tcl),$(LANE)/logs)
@@ -201,7 +203,7 @@ groute-top: clock-top
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/global_route.tcl))
 
 route-top: groute-top
-	$(call stage,route-top,$(TOP)/route.odb,$(TOP)/global_route.odb.inputs flow/common/detail_route.tcl $(TOP_BACKEND),,\
+	$(call stage,route-top,$(TOP)/route.odb,$(TOP)/global_route.odb.inputs flow/common/detail_route.tcl $(ROUTE_ECO_TCL) flow/hpf_top/route_eco.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/detail_route.tcl))
 
 final-top: route-top
@@ -218,3 +220,4 @@ include mk/flat.mk
 include mk/flush.mk
 include mk/ir.mk
 include tests/test.mk
+include mk/signoff.mk

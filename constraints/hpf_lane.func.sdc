@@ -11,6 +11,18 @@ set_clock_uncertainty -hold  8.0  [get_clocks clk]
 # Scan enable is held low in functional mode, as the mode table gives it.
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan data
+# With scan_en low every scan flop takes D, so no value at an SI pin reaches
+# a flop in this mode. The kit's scan-flop Liberty gives SI a setup and hold
+# check conditioned on SE and a second pair with no condition, which case
+# analysis on scan_en does not remove, so without this line the functional
+# clock times every chain link and the scan_in ports at 909 ps (run lane-05:
+# -81.9 ps from scan_in to SI, behind hold buffers). Setup to SI is false
+# here; tests/formal/scan_si.sby proves that a scan flop with SE low ignores
+# SI. Shift mode times these paths at its own clock. Hold to SI stays: it is
+# the same-edge check that shift mode makes on the same tree.
+set_false_path -setup -to [get_pins -hierarchical */SI]
+
 # Drivers
 # BUFx4 of the flow's primary threshold flavour (L), on the clock port too.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

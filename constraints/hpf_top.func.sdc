@@ -19,6 +19,19 @@ set_case_analysis 0 [get_ports scan_en]
 # is loaded with 11000 while test_mode is low and clocks nothing here.
 set_case_analysis 0 [get_ports test_clk]
 
+# Scan data
+# With scan_en low every scan flop takes D, so no value at an SI pin or at a
+# lane's scan_in pin (which reaches only SI pins inside the lane) reaches a
+# flop in this mode. The kit's scan-flop Liberty gives SI a setup check with
+# no condition beside the one conditioned on SE, which case analysis on
+# scan_en does not remove, so without this line the functional clock times
+# every chain link at 909 ps (run top-08: -453.3 ps into the lanes' scan_in,
+# -482.5 ps into the top segment). Setup to these pins is false here;
+# tests/formal/scan_si.sby proves that a scan flop with SE low ignores SI.
+# Shift mode times these paths at its own clocks. Hold stays: it is the
+# same-edge check that shift mode makes on the same trees.
+set_false_path -setup -to [concat [get_pins -hierarchical */SI] [get_pins u_lane*/scan_in*]]
+
 # Drivers
 # BUFx4 of the flow's primary threshold flavour (L), on the clock ports too.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

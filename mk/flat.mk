@@ -26,6 +26,8 @@ FLAT_SIGNOFF_REPORT ?= build/signoff/hpf_top/report.json
 FLAT_CLOCKS         ?= propagated
 FLAT_SOURCE         ?= sign-off runs of hpf_lane and hpf_top: final netlists and extracted SPEF
 FLAT_UNANNOTATED    ?= 5
+# --judge makes negative flat slack fail the summary (make signoff sets it)
+FLAT_JUDGE          ?=
 
 # Six sessions run three at a time, with 4 threads each, so that the
 # machine's other jobs keep their share. On the placed inputs a session
@@ -81,7 +83,7 @@ FORCE_FLAT:
 # Sign-off's report may come or go, so the summary is always written afresh.
 flat-summary:
 	python3 $(FLAT_SUMMARY) --folder $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
-	  --signoff-report $(FLAT_SIGNOFF_REPORT)
+	  --signoff-report $(FLAT_SIGNOFF_REPORT) $(FLAT_JUDGE)
 
 # ----------------------------------------------------------------------------
 # Development inputs

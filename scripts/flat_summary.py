@@ -186,6 +186,8 @@ def main() -> int:
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--signoff-report", type=Path, default=Path("build/signoff/hpf_top/report.json"))
+    parser.add_argument("--judge", action="store_true",
+                        help="exit 1 unless every session's flat setup and hold slack is zero or more")
     args = parser.parse_args()
 
     rows = []
@@ -243,9 +245,28 @@ def main() -> int:
         lines.append("")
         lines.append("Not read:")
         lines.extend(f"  {fault}" for fault in faults)
+    # Verdict: every session read, and no negative flat slack in any
+    negative = []
+    for row in rows:
+        for column in ("flat_setup_wns_ns", "flat_hold_wns_ns"):
+            try:
+                if float(row[column]) < 0.0:
+                    negative.append(f"{row['mode']} {row['corner']} {column.split('_')[1]} {row[column]} ns")
+            except ValueError:
+                pass
+    lines.append("")
+    if faults:
+        verdict = f"flat_summary: FAIL, {len(faults)} inputs not read"
+    elif negative:
+        verdict = f"flat_summary: FAIL, negative slack in {len(negative)} figures: " + "; ".join(negative)
+    else:
+        verdict = f"flat_summary: PASS, no negative setup or hold slack in {len(rows)} sessions"
+    lines.append(verdict)
     (args.folder / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 1 if faults else 0
+    if faults:
+        return 1
+    return 1 if args.judge and negative else 0
 
 
 if __name__ == "__main__":

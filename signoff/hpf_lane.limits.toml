@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 52000                    # ceiling: twice the estimate of 26,000 cells
 
 [limits]
-ir_drop_pct = 2.4                # 3% at 1.25 times the load is 2.4% at 1.0 times (static drop is linear in current)
+ir_drop_pct = 1.4                # the lane's share of 2.4% (3% at 1.25 times the load); the top takes 1.0% from bumps to lane pins
 
 [routing]
 top_layer = "M6"                 # lane routed on M1 to M6
@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.3]
 [[goal]]
 figure = "bench_lane_latency_cycles"
 max = 12                         # window issue to candidate record, without conflicts
+
+[[goal]]
+figure = "die_area_um2"
+max = 33730                      # 53% utilization at 1.4:1 with the hold-buffer budget: core 214.70 x 153.36 um, die 216.86 x 155.52 um

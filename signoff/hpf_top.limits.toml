@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 30000                    # ceiling: twice the top's own estimate of 15,000 cells
 
 [limits]
-ir_drop_pct = 2.4                # 3% at 1.25 times the load is 2.4% at 1.0 times (static drop is linear in current)
+ir_drop_pct = 1.0                # the top's share of 2.4% (3% at 1.25 times the load), bumps to lane pins; the lane takes 1.4%
 
 [routing]
 top_layer = "M7"                 # signals to M7

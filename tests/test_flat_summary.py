@@ -130,3 +130,16 @@ def test_summary_fails_on_a_missing_report(tmp_path):
     assert "func_FF.txt: missing" in summary
     assert "func  FF      missing" in summary
     assert ",0.0000,0,not run" in (tmp_path / "summary.csv").read_text()
+
+
+def test_summary_judges_negative_slack(tmp_path):
+    # The good report holds -0.0120 ns of setup slack: a report without
+    # --judge, a failure with it.
+    shutil.copy(GOOD, tmp_path / "func_SS.txt")
+    plain = run_summary(tmp_path, "--modes", "func", "--corners", "SS",
+                        "--signoff-report", str(tmp_path / "none.json"))
+    assert plain.returncode == 0, plain.stdout + plain.stderr
+    judged = run_summary(tmp_path, "--modes", "func", "--corners", "SS",
+                         "--signoff-report", str(tmp_path / "none.json"), "--judge")
+    assert judged.returncode == 1
+    assert "flat_summary: FAIL, negative slack in 1 figures: func SS setup -0.0120 ns" in judged.stdout

@@ -75,44 +75,9 @@ estimate_parasitics -placement
 # (clock_balance::pin_arrival_ps).
 source flow/common/clock_balance.tcl
 
-# Registers whose outputs reach an SRAM's inputs, by their clock pins. The
-# walk goes back from each input through the driving cells until it meets a
-# register, a latch or a port. Every SRAM input is driven from a register
-# (specification, section 6.3), so the walk is short; it stops at a depth
-# of 12 cells all the same.
-proc driving_register_clock_pins {inst} {
-  set clock_pins {}
-  set seen [dict create]
-  set todo {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getMTerm] getName] != "clk"} {
-      lappend todo [list [$iterm getNet] 0]
-    }
-  }
-  while {[llength $todo]} {
-    set todo [lassign $todo entry]
-    lassign $entry net depth
-    if {[dict exists $seen [$net getName]] || $depth > 12} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set driver [$net getFirstDriverInst]
-    if {$driver == "NULL"} {
-      continue
-    }
-    set clock_pin [$driver findITerm CLK]
-    if {$clock_pin != "NULL"} {
-      lappend clock_pins "[$driver getName]/CLK"
-      continue
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
-        lappend todo [list [$iterm getNet] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return [lsort -unique $clock_pins]
-}
+# The registers that drive each SRAM's inputs come from
+# driving_register_clock_pins (clock_balance.tcl), which the final
+# database's measurement (sram_advance.tcl) uses too.
 
 # ----------------------------------------------------------------------------
 # Balance

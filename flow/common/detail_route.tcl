@@ -338,5 +338,17 @@ foreach net $held {
 }
 close $channel
 global_connect
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+# A level that sets route_eco edits its routed timing in this session
+# (route_eco.tcl says why). The router's result is saved first as
+# route_drt.odb, so that its figures can be read beside the ECO's.
+source flow/$level/route_eco.tcl
+if {$route_eco} {
+  save_stage_database $build_dir/route_drt.odb
+  source flow/common/route_eco.tcl
+}
 save_stage_database $build_dir/route.odb
 stage_end

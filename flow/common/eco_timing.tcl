@@ -1,17 +1,22 @@
 # ============================================================================
 # eco_timing.tcl : timing edits on a routed database
 # ============================================================================
-# Sourced by a level's eco.tcl, with the level's corners and constraints
-# read by final.tcl and the test ports free. The edits follow sign-off's
-# misses on the routed lane (run lane-05): hold at SI pins behind short scan
-# paths, one pin over the transition limit, and one port register clocked
-# early. Each edit is a new cell on one pin; nothing is resized or removed,
-# so that the routed wires of every other net stand.
+# Sourced by route_eco.tcl in the detailed router's own session, with the
+# level's corners and functional constraints read and the test ports free.
+# The edits answer sign-off's misses on a routed lane (run lane-05): hold at
+# SI pins behind short scan paths, a pin over the transition limit, and a
+# port register clocked early. Each edit is a new cell on one pin or a
+# stronger cell of the same function; each finds its pins by query.
 #
-#   eco::extract         extracted parasitics for both corners
-#   eco::hold_buffers    a delay cell ahead of each endpoint that misses hold
-#   eco::clock_delay     a delay cell ahead of a register's clock pin
-#   eco::route           legalizes the new cells and routes their nets
+#   eco::extract               extracted parasitics for both corners
+#   eco::hold_buffers          a delay cell ahead of each endpoint that
+#                              misses hold
+#   eco::slew_upsizes          a stronger driver for each net whose pins
+#                              pass the transition limit
+#   eco::port_register_clocks  a delay cell ahead of the clock pin of each
+#                              port register clocked early
+#   eco::route                 legalizes the new cells and routes the
+#                              touched nets again
 
 namespace eval eco {
   # Nets (odb) whose pins change, so that their wires are routed again
@@ -92,27 +97,139 @@ proc eco::hold_buffers {cell_master margin_ps setup_keep_ps max_rounds} {
   return $lines
 }
 
-# A delay ahead of one register's clock pin.
-proc eco::clock_delay {pin_name cell_master} {
-  return [insert $pin_name $cell_master clock]
-}
-
-# A stronger cell of the same function for the driver of one pin's net; its
-# input and output nets are routed again.
-proc eco::upsize_driver {pin_name master_name} {
+# A stronger cell of the same function and flavour for one instance: the
+# next drive strength that the libraries hold (BUFx2 to BUFx3, SDFHx1 to
+# SDFHx2). Its nets are routed again. Returns a report line, or "" when no
+# stronger cell exists.
+proc eco::upsize {inst} {
   variable touched
-  set net [get_nets -of_objects [get_pins $pin_name]]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set cell [get_cells -of_objects $driver]
-  set inst [sta::sta_to_db_inst $cell]
   set old [[$inst getMaster] getName]
-  replace_cell $cell $master_name
+  if {![regexp {^(.*)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $old -> stem drive fast suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${stem}x(\[0-9\]+)f?_${suffix}\$" [$master getName] -> other]
+          && $other > $drive && $other < $best_drive} {
+        set best [$master getName]
+        set best_drive $other
+      }
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  replace_cell [get_cells [$inst getName]] $best
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       lappend touched [$iterm getNet]
     }
   }
-  return "[get_full_name $cell] $old -> $master_name"
+  return "[$inst getName] $old -> $best"
+}
+
+# Transition: the pins over their limit, as the checker lists them, each
+# net's driver made one step stronger. Rounds repeat until no pin is over or
+# max_rounds is reached. Returns a list of report lines.
+proc eco::slew_upsizes {max_rounds} {
+  set lines {}
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+        lappend pins $pin
+      } elseif {[string match "*VIOLATED*" $line]} {
+        error "eco: unread line of the slew report: $line"
+      }
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} {
+      lappend lines "round $round: no pin over its transition limit"
+      break
+    }
+    set drivers {}
+    foreach pin_name $pins {
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+    set changed 0
+    foreach name [lsort -unique $drivers] {
+      set line [upsize [[ord::get_db_block] findInst $name]]
+      if {$line ne ""} {
+        lappend lines "round $round: $line"
+        incr changed
+      } else {
+        lappend lines "round $round: $name has no stronger cell"
+      }
+    }
+    lappend lines [format "round %d: %d pins over the limit, %d drivers made stronger" \
+      $round [llength $pins] $changed]
+    if {!$changed} {
+      break
+    }
+  }
+  return $lines
+}
+
+# Port registers: the registers that capture from an input port or launch
+# to an output port, as sign-off's port check counts them, less the ports in
+# skip (clocks, static test inputs). Each whose rising clock arrival at SS
+# lies more than early_ps before the mean arrival of the clock's registers
+# gets a delay cell ahead of its clock pin, one more in each round while it
+# is still early, up to max_rounds. Returns a list of report lines.
+proc eco::port_register_clocks {clock_name skip early_ps cell_master max_rounds} {
+  set lines {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $skip} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {[get_full_name $port] ni $skip} {
+      lappend outputs $port
+    }
+  }
+  set registers {}
+  if {[llength $inputs]} {
+    lappend registers {*}[all_fanout -from $inputs -endpoints_only -only_cells]
+  }
+  if {[llength $outputs]} {
+    lappend registers {*}[all_fanin -to $outputs -startpoints_only -only_cells]
+  }
+  set clock_pins {}
+  foreach cell $registers {
+    foreach pin [get_pins -of_objects $cell -filter "is_clock_pin == 1"] {
+      lappend clock_pins [get_full_name $pin]
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  set mean [mean_clock_arrival $clock_name SS]
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set delayed 0
+    foreach pin_name $clock_pins {
+      set arrival [clock_balance::pin_arrival_ps $pin_name SS]
+      if {$arrival < $mean - $early_ps} {
+        set new [insert $pin_name $cell_master clock]
+        lappend lines [format "round %d: %s at %.1f ps, %.1f ps before the mean of %.1f ps: %s ahead of it" \
+          $round $pin_name $arrival [expr {$mean - $arrival}] $mean $new]
+        incr delayed
+      }
+    }
+    lappend lines [format "round %d: %d port register clock pins, %d delayed" $round [llength $clock_pins] $delayed]
+    if {!$delayed} {
+      break
+    }
+  }
+  return $lines
 }
 
 # New cells legalized, fill back, the touched nets' wires removed and routed

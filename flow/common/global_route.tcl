@@ -54,7 +54,10 @@ if {[llength $clock_balance_roots] && $clock_balance_at_global_route} {
   report_worst_slack -min >> $build_dir/reports/route_slack.txt
 }
 global_route -start_incremental
-repair_design
+# Transition and capacitance are repaired with 10% in hand: on the global
+# route's parasitics run lane-05 met the 320 ps limit, and its extracted
+# routes left one pin at 322 ps.
+repair_design -slew_margin 10 -cap_margin 10
 # Ports named in setup_repair_case are held for the setup repair only, as
 # after the tree.
 dict for {port value} $setup_repair_case {

@@ -19,35 +19,29 @@ set bank_height   [ord::dbu_to_microns [$bank_master getHeight]]
 set buffer_width  [ord::dbu_to_microns [$buffer_master getWidth]]
 set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
 
-# Outline from the scan netlist
-# Taps are estimated at one every 25 um of each row, alternating, plus two
-# end caps a row segment.
+# Outline
+# The core is the setup's fixed numbers. The sizing report sets beside it
+# the utilization that the scan netlist and the hold-buffer budget give in
+# it, with taps estimated at one every 25 um of each row, alternating, plus
+# two end caps a row segment.
 set areas        [design_areas]
 set cell_area    [dict get $areas cells]
 set macro_area   [dict get $areas macros]
 set hold_area    [expr {$hold_budget * $cell_area}]
 set tap_master   [[ord::get_db] findMaster $tap_cell]
 set tap_area     [expr {[ord::dbu_to_microns [$tap_master getWidth]] * $row_height}]
-set tap_estimate 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $hold_area + $tap_estimate + $macro_area) / $utilization}]
-  set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-  set core_width  [expr {$aspect_ratio * $core_height}]
-  set rows [expr {$core_height / $row_height}]
-  set tap_estimate [expr {$rows * ($core_width / 50.0 + 4) * $tap_area}]
-}
+set core_width   [snap_up $core_width_um $site_width]
+set core_height  [snap_up $core_height_um $row_height]
+set rows         [expr {$core_height / $row_height}]
+set tap_estimate [expr {$rows * ($core_width / 50.0 + 4) * $tap_area}]
+set fill_ratio   [expr {($cell_area + $hold_area + $tap_estimate + $macro_area) / ($core_width * $core_height)}]
 
-# Bank rows set the least width
-# Four facing pairs a row, each pair two banks and one pin channel.
+# Bank rows set the least width: four facing pairs a row, each pair two
+# banks and one pin channel. A fixed core narrower than that stops here.
 set least_width [expr {8 * $bank_width + 4 * $bank_channel_min}]
-set width_reason utilization
 if {$core_width < $least_width} {
-  set core_width  $least_width
-  set core_height [expr {$core_width / $aspect_ratio}]
-  set width_reason "bank rows"
+  error "floorplan: core width $core_width um is under the bank rows' $least_width um"
 }
-set core_width  [snap_up $core_width $site_width]
-set core_height [snap_up $core_height $row_height]
 set core_x0     $core_margin
 set core_y0     $core_margin
 set core_x1     [expr {$core_x0 + $core_width}]
@@ -60,10 +54,11 @@ puts $sizing [format "%-28s %10.1f um2" "standard cells (scan)" $cell_area]
 puts $sizing [format "%-28s %10.1f um2" "hold-buffer budget" $hold_area]
 puts $sizing [format "%-28s %10.1f um2" "taps (estimate)" $tap_estimate]
 puts $sizing [format "%-28s %10.1f um2" "macros" $macro_area]
-puts $sizing [format "%-28s %10.1f %%" "target utilization" [expr {100 * $utilization}]]
+puts $sizing [format "%-28s %10.1f %%" "utilization in this core" [expr {100 * $fill_ratio}]]
+puts $sizing [format "%-28s %10.1f %%" "specification's target" [expr {100 * $utilization}]]
 puts $sizing [format "%-28s %10.2f x %.2f um" "core" $core_width $core_height]
 puts $sizing [format "%-28s %10.2f x %.2f um" "die" $die_width $die_height]
-puts $sizing [format "%-28s %s" "width set by" $width_reason]
+puts $sizing [format "%-28s %10.1f um2" "die area" [expr {$die_width * $die_height}]]
 close $sizing
 puts [exec cat $build_dir/reports/floorplan_sizing.txt]
 

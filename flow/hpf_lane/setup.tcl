@@ -13,11 +13,17 @@ set clock_name   clk
 set period_ps    909
 
 # Outline
-# Utilization counts standard cells, taps and macros over the core, as the
-# specification does. The hold-buffer budget is the specification's cap of
-# 10% of the standard-cell area.
+# The core is fixed as numbers, so that a netlist change does not move the
+# outline that the top's floorplan and the die-area goal take. The numbers
+# are the outline of 53% utilization at 1.4 : 1 with the hold-buffer budget
+# (the specification's cap of 10% of the standard-cell area), computed from
+# the scan netlist of run lane-05: 7,657.2 um2 of cells, 765.7 um2 of hold
+# budget, 137.4 um2 of taps and 8,890.6 um2 of macros. Die 216.86 x 155.52
+# um, 33,726 um2, against the goal of 33,730 um2. The floorplan stage still
+# reports the utilization that the netlist gives in this core.
+set core_width_um      214.70
+set core_height_um     153.36
 set utilization        0.53
-set aspect_ratio       1.4
 set hold_budget        0.10
 set core_margin        1.08
 
