@@ -219,5 +219,7 @@ include mk/views.mk
 include mk/flat.mk
 include mk/flush.mk
 include mk/ir.mk
+include mk/reset.mk
 include tests/test.mk
 include mk/signoff.mk
+include mk/scanchk.mk

@@ -19,8 +19,11 @@
 
 FLUSH_LANE_NETLIST ?= build/hpf_lane/final.v
 FLUSH_TOP_NETLIST  ?= build/hpf_top/final.v
-FLUSH_LANE_CHAINS  ?= build/hpf_lane/scan_chains.txt
-FLUSH_TOP_CHAINS   ?= build/hpf_top/scan_chains.txt
+# Chain descriptions from the routed databases (make chains-lane and
+# chains-top, mk/scanchk.mk). The stitch's own, from the placed databases,
+# are build/hpf_lane/scan_chains.txt and build/hpf_top/scan_chains.txt.
+FLUSH_LANE_CHAINS  ?= build/hpf_lane/scan_chains.final.txt
+FLUSH_TOP_CHAINS   ?= build/hpf_top/scan_chains.final.txt
 FLUSH_DIR          ?= build/flush
 # Verilator threads and C++ build jobs
 FLUSH_JOBS         ?= 4

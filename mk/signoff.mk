@@ -19,7 +19,11 @@
 # Checks, in the order of the summary:
 #   signoff-lane, signoff-top   `signoff run` on each level; PASS only on
 #                               SIGNOFF PASS (SIGNOFF OPEN lists pending rows)
-#   flush-lane, flush-top       gate-level flush of every chain
+#   chains-lane, chains-top     chain descriptions from the routed
+#                               databases, equal to the stitch's
+#   flush-lane, flush-top       gate-level flush of every chain, against
+#                               those descriptions
+#   scan-enable-lane, -top      every scan flop's SE from scan_en
 #   reset-lane, reset-top       four-state reset simulation, each reset alone
 #   flat-top                    flat timing in every mode at SS and FF
 #   ir                          IR of both workloads at both levels, and the
@@ -37,8 +41,9 @@ SIGNOFF_RUN_ARGS ?=
 # 20 GB, and the flush and reset simulations of the top several GB each.
 SIGNOFF_CHECK_J  ?= 2
 
-SIGNOFF_CHECKS := signoff-lane signoff-top flush-lane flush-top reset-lane reset-top \
-  flat-top ir slvt-lane slvt-top hold-lane hold-top util-lane util-top \
+SIGNOFF_CHECKS := signoff-lane signoff-top chains-lane chains-top flush-lane flush-top \
+  scan-enable-lane scan-enable-top reset-lane reset-top flat-top ir \
+  slvt-lane slvt-top hold-lane hold-top util-lane util-top \
   sram-advance-lane sram-advance-top
 SIGNOFF_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -82,11 +87,23 @@ check-signoff-top: check-signoff-lane
 	$(call check_run,signoff-top,signoff run signoff/hpf_top.toml -j $(SIGNOFF_RUN_J) $(SIGNOFF_RUN_ARGS) \
 	  && tail -1 $$log | grep -q '^SIGNOFF PASS',^SIGNOFF )
 
-check-flush-lane:
+check-chains-lane:
+	$(call check_run,chains-lane,$(SIGNOFF_MAKE) chains-lane,^CHAINS hpf_lane|^CHAINS differs|ERROR)
+
+check-chains-top: check-chains-lane
+	$(call check_run,chains-top,$(SIGNOFF_MAKE) chains-top,^CHAINS hpf_top|^CHAINS differs|ERROR)
+
+check-flush-lane: check-chains-lane
 	$(call check_run,flush-lane,$(SIGNOFF_MAKE) flush-lane,^flush hpf_lane|^scan_flush)
 
-check-flush-top:
+check-flush-top: check-chains-top
 	$(call check_run,flush-top,$(SIGNOFF_MAKE) flush-top,^flush hpf_top|^scan_flush)
+
+check-scan-enable-lane:
+	$(call check_run,scan-enable-lane,$(SIGNOFF_MAKE) scan-enable-lane,^scan enable|^scan_enable_check)
+
+check-scan-enable-top:
+	$(call check_run,scan-enable-top,$(SIGNOFF_MAKE) scan-enable-top,^scan enable|^scan_enable_check)
 
 check-reset-lane:
 	$(call check_run,reset-lane,$(SIGNOFF_MAKE) reset-lane,^reset )

@@ -2,8 +2,9 @@
 # scan_flush_parse.py : chain descriptions and structural netlists
 # ============================================================================
 # Readers for the two inputs of the scan flush: the chain descriptions that
-# flow/scan/stitch.tcl writes, and the structural Verilog netlists that
-# OpenROAD writes. Both readers are strict: a line or statement that they do
+# flow/scan/stitch.tcl writes from the placed database and flow/scan/chains.tcl
+# from the routed one, and the structural Verilog netlists that OpenROAD
+# writes. Both readers are strict: a line or statement that they do
 # not know stops the flush with its file and line, because a flush that
 # skipped part of its input would judge less than it claims.
 
@@ -30,6 +31,9 @@ class Chain:
     blocks: list = field(default_factory=list)
     cells: list = field(default_factory=list)
     lockup: str = ""
+    # The shift clock of the chain's own cells, from a phase line; the
+    # stitch's descriptions have none
+    phase: str = ""
 
 
 @dataclass
@@ -42,7 +46,8 @@ class ChainFile:
 CHAIN_PATTERNS = {
     "design": re.compile(r"^design (\S+)$"),
     "chain":  re.compile(r"^chain (\d+) in (\S+) out (\S+) length (\d+) inverted ([01])$"),
-    "block":  re.compile(r"^block (\S+) chain (\d+) length (\d+) inverted ([01])$"),
+    "phase":  re.compile(r"^phase (\S+)$"),
+    "block":  re.compile(r"^block (\S+) chain (\d+) length (\d+) inverted ([01])(?: phase (\S+))?$"),
     "cell":   re.compile(r"^cell (\d+) (\S+) (\S+)$"),
     "lockup": re.compile(r"^lockup (\S+)$"),
     "end":    re.compile(r"^end (\d+)$"),
@@ -90,7 +95,12 @@ def read_chain_file(path):
         elif kind == "block":
             if int(match.group(2)) != current.index:
                 fail(number, f"block line names chain {match.group(2)} inside chain {current.index}")
-            current.blocks.append((match.group(1), int(match.group(3)), int(match.group(4))))
+            current.blocks.append((match.group(1), int(match.group(3)), int(match.group(4)),
+                                   match.group(5) or ""))
+        elif kind == "phase":
+            if current.phase:
+                fail(number, f"second phase line in chain {current.index}")
+            current.phase = match.group(1)
         elif kind == "cell":
             position = int(match.group(1))
             if position != len(current.cells):

@@ -287,6 +287,45 @@ def test_measure_finds_delay_and_polarity():
     assert delay is None and "no delay up to 20 cycles" in note
 
 
+# ============================================================================
+# Descriptions from the routed database
+# ============================================================================
+# flow/scan/chains.tcl writes the stitch's line format with a phase line per
+# chain and a phase field on block lines. The flush reads it in full.
+
+def test_routed_description_passes(shared_out, cells):
+    result, text = run_flush(shared_out, cells, "scan_flush_mini.v", "scan_flush_phase_chains.txt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert all(chain["result"] == "PASS" for chain in rows(text).values())
+    assert verdict(text) == "PASS"
+
+
+def test_routed_description_that_differs_fails(shared_out, cells):
+    result, text = run_flush(shared_out, cells, "scan_flush_mini.v", "scan_flush_phase_differs_chains.txt")
+    assert result.returncode == 1
+    chains = rows(text)
+    assert chains[0]["result"] == "PASS"
+    assert chains[1]["result"] == "FAIL" and chains[1]["exp_len"] == 3 and chains[1]["meas_len"] == "2/2"
+    assert "length differs" in chains[1]["note"] and "polarity differs" in chains[1]["note"]
+    assert verdict(text) == "FAIL"
+
+
+def test_description_reader_takes_phases():
+    chain_file = scan_flush_parse.read_chain_file(CASES / "scan_flush_phase_chains.txt")
+    assert [chain.phase for chain in chain_file.chains.values()] == ["clk", "clk"]
+    top = scan_flush_parse.read_chain_file(CASES / "scan_chains_mini_top_phase_chains.txt")
+    assert top.chains[0].phase == "shift_clk4"
+    assert top.chains[0].blocks == [("u_lane0", 3, 1, "shift_clk0")]
+
+
+def test_description_reader_rejects_second_phase(tmp_path):
+    text = (CASES / "scan_flush_phase_chains.txt").read_text().replace("phase clk\n", "phase clk\nphase clk\n", 1)
+    description = tmp_path / "two_phases_chains.txt"
+    description.write_text(text)
+    with pytest.raises(scan_flush_parse.ParseError, match="second phase line in chain 0"):
+        scan_flush_parse.read_chain_file(description)
+
+
 def test_description_reader_rejects_disorder(tmp_path):
     with pytest.raises(scan_flush_parse.ParseError, match="cell position 2, expected 1"):
         scan_flush_parse.read_chain_file(CASES / "scan_flush_cell_order_chains.txt")
