@@ -191,3 +191,84 @@ The faults and their fixes are given in the table below.
 
 Later changes to the architecture are reviewed in the same way, and their
 faults are added to this table and to "Review status".
+
+2. Review of the stall-decision and hit-collection change
+=========================================================
+
+After run lane-05, two paths of the lane missed the 909 ps cycle at SS after
+routing: the stall decision into the window's clock-gate enable (-55.0 ps,
+from a bank queue's slot valid bit) and the hit collection's credit bit into
+its collect register (-48.3 ps). Two changes were proposed and reviewed
+against the requirements and the specification alone, before their RTL:
+
+* Change A (section 2.5): each bank queue keeps its free-slot thermometer in
+  a register, so that the crossbar's free-slot check starts from a register
+  instead of a count of the slot valid bits.
+* Change B (section 2.6): the hit collection's round robin and hit
+  multiplexer work from the buffers' head-valid bits alone, and the FIFO's
+  credit bit gates only the result.
+
+The review worked each change through reset, a pop and writes in one cycle
+to a full or an empty queue, a group with more probes to one bank than
+``HPF_QDEPTH``, filter writes and the clear sweep, scan, and the credit bit
+set and clear on consecutive cycles. It found the faults below; the fix of
+each was taken into the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - CR-1
+     - The stall decision has two branches into the free-slot check: the
+       bank fields through each window's rank, and the slot valid bits
+       through their count. Change A shortens only the second, so a path
+       that starts at the hash register stays as long.
+     - medium
+     - Change A goes ahead for the paths that start at a slot valid bit, as
+       run lane-05's did. The gate enables of the stall decision also run
+       ahead of their registers by the gate's delay and the tree below it,
+       so the layout's clock gates take the faster SL flavour (section 6.3).
+     - The next routed lane run's report of the clock-gate enables
+   * - CR-2
+     - An incremental form of the register (present count, less the writes,
+       plus one on a pop) repeats the pop condition. A filter write or the
+       clear sweep holds the pop while that copy counts it, the register
+       then shows a free slot in a full queue, and the next window
+       overwrites an unread probe; the offset never decays.
+     - high
+     - The register is written from the slot valid bits of the next cycle,
+       the same terms that set and clear the bits, so it equals their count
+       by construction (section 2.5).
+     - ``tests/formal/hpf_bankq_free.sby``, and the same proof seen to fail
+       on a copy with stale registers
+   * - CR-3
+     - A bench assertion on the register cannot bind in the synthesized and
+       final netlists, where the benches also run, and it fires from a random
+       start before the reset has acted.
+     - medium
+     - A formal proof on ``hpf_bankq`` with its inputs free replaces the
+       assertion; the claim holds from the first reset on.
+     - ``tests/formal/hpf_bankq_free.sby``
+   * - CR-4
+     - After scan shift the register, like the slot valid bits, holds any
+       value. Functional traffic without a core reset after scan can then
+       stall a lane or overwrite probes.
+     - medium
+     - The specification states that ``rst_n`` is applied after scan and
+       before functional traffic (section 5.1). With the fix of CR-2 the
+       register is right again one cycle after any start.
+     - The four-state reset simulation of the routed lane
+   * - CR-5
+     - Change B names three users of the grant (the pop, the collect load,
+       the round-robin pointer). The collect stage's valid bit, set from an
+       ungated grant, writes a record twice when the credit bit is clear.
+     - high
+     - Only a collected hit, the grant with the credit bit set, pops its
+       buffer, sets the collect valid bit, loads the collect register and
+       moves the pointer (section 2.6).
+     - ``hpf_lane_tb`` runs under back-pressure, and the lane's mutants

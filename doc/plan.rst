@@ -406,12 +406,20 @@ one read a cycle.
 ``hpf_xbar`` accepts the windows of a group in order for each bank. A window's
 rank is the number of earlier pending windows of the group to its bank. A
 window is accepted when its rank plus one fits that bank's free slots at the
-start of the cycle. The windows that are not accepted retry in the next cycle,
+start of the cycle. Each queue keeps its count of valid slots and its free
+slots in registers, the free slots as a thermometer of ``HPF_QDEPTH`` bits in
+which bit k is set when k or more slots are free. At each clock edge they take
+what the slot valid bits of the next cycle give, after the writes and the pop
+of this cycle, so they equal the count of the valid bits in every cycle after
+a reset. A slot freed by a pop is offered to the crossbar from the next cycle
+on. Reset clears every slot's valid bit and sets every bit of the
+thermometer. The windows that are not accepted retry in the next cycle,
 which is a stall cycle, so a group with more than ``HPF_QDEPTH`` probes to one
 bank still completes. The next group is issued only when the present one is
-complete. The stall decision runs from the bank fields in the hash register,
-through each window's rank and its bank's free-slot check, to an AND over the
-eight windows that enables the window and hash registers, in one cycle. Each
+complete. The stall decision runs from the bank fields in the hash register
+and the free-slot registers, through each window's rank and its bank's
+free-slot check, to an AND over the eight windows that enables the window and
+hash registers and their clock gates, in one cycle. Each
 queue slot takes its probe through an 8-to-1 multiplexer that selects the
 window whose rank matches the slot.
 
@@ -429,9 +437,14 @@ go, and no hit is lost while ``cand_ready`` is low.
 ``hpf_hitcol`` moves at most one hit a cycle from the 16 hit buffers, by round
 robin, into its collect register. In the next cycle it forms the record from
 the hit and its segment-table entry and writes it into a four-entry candidate
-FIFO. A hit leaves its buffer only when the FIFO has two free entries, one for
+FIFO. The round robin chooses among the hit buffers whose head is valid. The
+chosen hit leaves its buffer only when the FIFO has two free entries, one for
 the record in the collect stage and one for the hit itself. The FIFO fills
-from entry 0 upwards, so this credit is one register bit. When the FIFO stays
+from entry 0 upwards, so this credit is one register bit. It gates the result
+of the choice: only when it is set does the chosen buffer pop, the collect
+stage's valid bit get set, the collect register load and the round-robin
+pointer move. When it is clear, nothing moves and the choice is made again in
+the next cycle. When the FIFO stays
 full, the hit buffers fill, then the bank queues, and the crossbar holds its
 group. So back-pressure on ``cand_ready`` reaches issue as stall cycles. The
 lane writes zero into the record's lane field, which ``hpf_merge`` fills in.
@@ -789,6 +802,277 @@ phase clock with ``scan_en`` low. The 2 ns stagger puts large intentional skew
 on every phase crossing. Shift hold at FF is repaired within the hold-buffer
 cap of section 6.4.
 
+5.1 Tester sequence
+-------------------
+
+The tester drives ``test_mode``, ``scan_en`` and ``test_clk`` in the order of
+this section. The cycle counts follow from ``hpf_testclk``, ``hpf_clkmux``
+and the reset selection of ``hpf_top``; the timing windows follow from the
+shift and capture constraints (section 6.2). In this section an edge is a
+rising edge of ``test_clk``, 2 ns after the one before while ``test_clk``
+runs. Edge 0 is the first edge with ``test_mode`` at 1, and a shift period is
+the five edges from one rise of ``shift_clk0`` to the next, 10 ns. The steps
+are given in the table below. Steps 5 to 8 repeat for every pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 32 24
+
+   * - Step
+     - ``test_mode``
+     - ``scan_en``
+     - ``test_clk``
+     - Length
+   * - 1 ring load
+     - 0
+     - set to 1
+     - running
+     - at least one edge
+   * - 2 entry
+     - 0 to 1
+     - 1
+     - low when ``test_mode`` changes
+     - one change
+   * - 3 start
+     - 1
+     - 1
+     - running
+     - edges 0 to 9, two shift periods
+   * - 4 load
+     - 1
+     - 1
+     - running
+     - one shift period a flop of the longest chain: 5,084 (run top-08)
+   * - 5 to capture
+     - 1
+     - 1 to 0
+     - held low after the last load period's rise of ``shift_clk4``
+     - until ``scan_en`` has settled
+   * - 6 capture
+     - 1
+     - 0
+     - running
+     - one shift period, five edges
+   * - 7 to shift
+     - 1
+     - 0 to 1
+     - held low after the capture's rise of ``shift_clk4``
+     - until ``scan_en`` has settled
+   * - 8 unload and next load
+     - 1
+     - 1
+     - running
+     - as step 4
+   * - 9 exit
+     - 1 to 0
+     - 1, then 0
+     - held low
+     - as given below
+
+The gate-level flush (section 13.4) drives steps 1 to 4 with its own timing.
+The top bench's ``scan`` and ``phase`` runs (section 13.1) load the ring and
+raise ``test_mode`` as in steps 1 and 2, but with ``scan_en`` at 0, and then
+run the design on the phases with ``scan_en`` at 0. No bench or run yet
+applies a load, a capture and an unload in sequence.
+
+Divider start state and phase order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_clk`` is held low in function mode, so the ring keeps its power-up
+state until the tester's first edge. In step 1 every edge with ``test_mode``
+at 0 loads the ring with 11000 (bit 4 first), and the five phase gates hold
+every shift clock low. From that state the phases follow the edges as given
+in the table below. The ring repeats every five edges.
+
+==================  ==========  ============  ==========================
+Edge                Ring after  Phases high   Phase changes
+==================  ==========  ============  ==========================
+each edge, step 1   11000       none          none
+rise of test_mode   11000       3, 4          3 and 4 rise (step 2)
+5c                  10001       0, 4          0 rises, 3 falls
+5c + 1              00011       0, 1          1 rises, 4 falls
+5c + 2              00110       1, 2          2 rises, 0 falls
+5c + 3              01100       2, 3          3 rises, 1 falls
+5c + 4              11000       3, 4          4 rises, 2 falls
+==================  ==========  ============  ==========================
+
+So phase k rises at edge 5c + k and falls at edge 5c + k + 2: lanes 0 to 3
+are clocked 0, 2, 4 and 6 ns into each shift period, and the top's registers
+of both domains 8 ns into it. Edge 0 is edge 1 of the constraints, whose
+generated clocks count ``test_clk``'s rising and falling edges from 1 (edges
+1 + 2k, 5 + 2k and 11 + 2k for phase k). A ring that was not loaded in step 1
+may hold any rotation of 11000, or is loaded at edge 0 if it holds none, so
+the tester would not know which edge is a rise of ``shift_clk0``; step 1 is
+therefore required.
+
+Entry
+~~~~~
+
+``scan_en`` is set to 1 before ``test_mode`` rises. ``test_mode`` rises while
+``test_clk`` is low and is steady at edge 0; both benches change it at a
+falling edge of ``test_clk``, 1 ns before the next edge. Case analysis holds
+``test_mode`` in every mode, so no run times the change. At the rise:
+
+* ``shift_clk3`` and ``shift_clk4`` go high at once, since the ring holds
+  11000, and the other phases stay low.
+* The six clock muxes switch from ``clk`` and ``hclk`` to their phases. The
+  mux has no glitch protection, so the registers of lane 3 and the top's
+  registers of both domains may take one rising clock edge; lanes 0 to 2 take
+  none, since their phases are low. With ``scan_en`` at 1 that edge is one
+  shift, no SRAM is enabled (section 3), and the load overwrites what it
+  shifted.
+* The core reset and the AHB reset are taken from ``rst_n`` and ``hresetn``
+  instead of their synchronizers (below).
+
+``clk`` and ``hclk`` reach no register while ``test_mode`` is 1, so their
+level is free from here to step 9. Edges 0 to 9 are the ten ``test_clk``
+cycles that section 4.2 asks before the first shift; the chains shift in
+them, and the load pushes out what they shift.
+
+Shift
+~~~~~
+
+In each shift period lane 0's chains shift at edge 5c, lane 1's at 5c + 1,
+lane 2's at 5c + 2, lane 3's at 5c + 3 and the top's segments at 5c + 4. A
+lane chain's lockup latch is closed while its phase is high, from edge
+5c + k to 5c + k + 2, so the next lane or the top's segment, which shifts one
+edge later, takes the value that the chain's last flop held before its own
+shift. ``scan_in[i]`` is taken at each rise of ``shift_clk0``, and
+``scan_out[i]`` changes after each rise of ``shift_clk4``. So a bit driven on
+``scan_in[i]`` before the rise of ``shift_clk0`` in period c leaves on
+``scan_out[i]`` after the rise of ``shift_clk4`` in period c + L - 1, where L
+is the chain's length.
+
+The tester changes ``scan_in`` within 1 ns after a rise of ``shift_clk0``, for
+the next rise, and strobes ``scan_out`` within the 1 ns before a rise of
+``shift_clk4``, where it shows the bit that the previous rise shifted out.
+Both windows count from the phase's mean arrival at the registers (section
+6.2), which follows the edge at the ``test_clk`` port by the clock tree's
+latency ("Barramundi-HPF integration datasheet", section 3.4). A load of the
+eight chains takes as many shift periods as the longest chain: 5,084 in run
+top-08, 50.84 us. The first bits that a shorter chain takes are padding.
+
+Capture
+~~~~~~~
+
+``scan_en`` changes only while ``test_clk`` is held. After the last load
+period's edge 5c + 4 and the falling edge of ``test_clk`` after it, the tester
+holds ``test_clk`` low, sets ``scan_en`` to 0, and lets ``test_clk`` run again
+once ``scan_en`` has settled at every scan flop, clock gate and SRAM wrapper.
+While ``test_clk`` is held, the ring and every phase hold, with
+``shift_clk3`` and ``shift_clk4`` high, so no register is clocked, and a
+clock gate takes the new test enable only when its clock is low. Case
+analysis holds ``scan_en`` in every mode, so no run times its change, and
+the time that it needs to settle is not measured yet. A change while
+``test_clk`` runs, in the 2 ns between a rise of ``shift_clk4`` and the next
+rise of ``shift_clk0``, is not timed and is not part of this sequence.
+
+The next five edges, 5c to 5c + 4, are the capture period, one pulse of
+each phase: lanes 0 to 3 capture at edges 5c to 5c + 3, and the top's
+registers of both domains at edge 5c + 4. Then the tester holds ``test_clk`` low
+again, sets ``scan_en`` to 1 and lets ``test_clk`` run once it has settled.
+The next edge is a rise of ``shift_clk0`` and starts the unload, which is the
+next pattern's load.
+
+The phase order fixes what each capture sees:
+
+* A path from a lane to the top (``seg_ready``, ``cand_``, ``cfg_busy``,
+  ``cfg_rdata``) is launched at the lane's capture edge and taken at edge
+  5c + 4 of the same period, 8 - 2k ns later for lane k. The top captures the
+  values that the lanes' captures gave.
+* A path from the top to a lane is taken at the lane's capture edge from the
+  state that the load left in the top.
+* With ``scan_en`` at 0 the SRAM enables follow their registers, so a
+  capture may read or write an SRAM. The filters and the tail store hold
+  unknown contents after test.
+
+The tester sets the functional inputs, ``rst_n`` and ``hresetn`` for a
+capture while ``test_clk`` is held in step 5, after the last load period's
+rise of ``shift_clk4``, as their 1,000 ps and 0 ps input delays on
+``shift_clk4`` allow. Every output comes from registers on ``shift_clk4``
+(the top's ``clk`` and ``hclk`` registers), and ``ahb_hreadyout`` and
+``ahb_hresp`` also follow the AHB reset through logic in ``hpf_ahb``, which in
+test mode is ``hresetn`` itself. So the outputs show the state that the load
+left, with ``hresetn`` as set for the capture, from step 5 to the capture's
+rise of ``shift_clk4``; the tester strobes them within the 1 ns before that
+rise.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+While ``test_mode`` is 1 the core reset ``core_rst_n`` is ``rst_n`` and the
+AHB reset ``ahb_rst_n`` is ``hresetn``, each straight from its port, without
+its two-flop ``hpf_sync``. Every register's reset is synchronous, and a scan
+flop with ``scan_en`` at 1 takes its scan input, so a reset acts only at an
+edge of its registers' phase with ``scan_en`` at 0: in the capture period,
+or at every edge while ``scan_en`` stays 0. What each reset reaches in test
+mode is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Part
+     - ``rst_n``
+     - ``hresetn``
+   * - Registers that the port reaches at their next capture edge
+     - the top's ``clk`` registers on ``shift_clk4``: ingress, tail store
+       (the sweep starts), dispatcher, merger, the command engine of
+       ``hpf_cdc`` (its reset is ``~rst_n`` or the AHB reset from the core
+       side's synchronizer), the register that holds the core reset for the
+       AHB side, and the lane reset registers ``lane0_rst_n`` to
+       ``lane3_rst_n`` of the top on phases 0 to 3
+     - ``hpf_ahb`` (its port registers have no reset) and the AHB side of
+       ``hpf_cdc`` on ``shift_clk4``, including the register of the AHB reset
+       for the core side
+   * - Registers behind a further register
+     - each lane's own reset register takes the top's lane reset register at
+       the lane's capture edge, and the lane's logic takes the lane's
+       register at the next. So a lane's logic is reset in a capture only by
+       the value that the load put in the lane's reset register, a flop of
+       the lane's chains
+     - the request toggle of ``hpf_cdc``, reset from the AHB reset
+       register; the core side of ``hpf_cdc``, through that register and a
+       two-flop ``hpf_sync`` on ``shift_clk4``
+   * - Crossing synchronizers
+     - the core reset reaches the AHB side through the register above and a
+       two-flop ``hpf_sync`` on ``shift_clk4``; these stay in test mode
+     - as in the row above; these stay in test mode
+
+The four lane reset registers of the top are left out of every chain (section
+5). The scan swap ties each one's scan input to its own inverted output (QN),
+and its scan enable is ``scan_en`` (``flow/scan/swap.tcl``; the routed
+netlist of run top-08). So with ``scan_en`` at 1 each toggles at every rise
+of its phase, and at a capture edge it takes ``rst_n``. The value that a
+lane's own reset register takes at a capture edge is therefore the level of
+``rst_n`` at the previous capture edge of that phase, inverted once for every
+rise of the phase with ``scan_en`` at 1 since then, a rise at the entry
+included. Before the first capture edge of its phase the tester does not
+know it.
+
+Exit
+~~~~
+
+The tester leaves test mode as follows.
+
+#. With ``scan_en`` at 1, ``rst_n`` and ``hresetn`` low and ``test_clk`` held
+   low after a rise of ``shift_clk4``, ``test_mode`` falls. The clock muxes
+   return to ``clk`` and ``hclk``, and any register may take one rising edge,
+   which is a shift with no SRAM enabled. The ring keeps its state, and the
+   phase gates hold every shift clock low.
+#. The reset selection returns to the synchronizers. Their second stages are
+   scan flops, so they hold the bits last shifted into them, and while
+   ``scan_en`` is 1 they take scan data, not their first stages.
+#. ``scan_en`` falls. ``rst_n`` and ``hresetn`` stay low for at least three
+   cycles of their clocks after it ("Barramundi-HPF ports, registers and
+   timing", section 4.1), with ``clk`` and ``hclk`` running, so that each
+   synchronizer carries the reset to its registers and the lanes.
+#. The resets are released. The block starts as after any reset:
+   ``in_ready`` stays low for the tail-store sweep. The filters hold unknown
+   contents, so software clears them (FCMD CLEAR) before lookup is enabled.
+   ``test_clk`` stays low; the next edge with ``test_mode`` at 0 would load
+   the ring with 11000.
+
 
 6. Timing
 =========
@@ -812,7 +1096,9 @@ Each budget leaves a margin inside the top for the port buffer, the route and
 the register. The ingress keeps 909 - 590 - 27 = 292 ps, the candidate stream
 909 - 410 - 27 = 472 ps and the AHB-Lite slave 1,818 - 727 - 55 = 1,036 ps.
 In function mode ``scan_in`` arrives by 545 ps, which leaves 173 ps of route
-ahead of lane 0's own ``scan_in`` budget of 718 ps.
+ahead of lane 0's own ``scan_in`` budget of 718 ps. Setup to the SI pins is
+false in function mode (section 6.5), so these budgets bound hold and the
+constraint checks only.
 
 In shift and capture the top's ports carry 1,000 ps of input and output delay,
 because the tester places each edge within 1 ns of its phase. ``scan_in`` is
@@ -941,8 +1227,22 @@ standard-cell area and SLVT 12.71% of the cells (run lane-04).
 6.5 Timing exceptions
 ---------------------
 
-No false or multicycle path inside one clock is planned. Any that is added
-needs a proof or a testbench assertion and a written reason. The crossings of
+One false path inside one clock stands, in func only: setup to every SI pin
+of a scan flop, and at the top to the lanes' ``scan_in`` pins, which reach only
+SI pins inside the lane. With ``scan_en`` held low each scan flop takes D, so
+no value at an SI pin reaches a flop. The kit's scan-flop Liberty gives SI a
+setup and hold check conditioned on SE and a second pair with no condition,
+which case analysis on ``scan_en`` does not remove, so without the exception
+the functional clock timed every chain link at 909 ps (run lane-05: -81.9 ps
+from ``scan_in`` to SI behind hold buffers; run top-08: -453.3 ps into the
+lanes' ``scan_in``). The proof is ``tests/formal/scan_si.sby``: for every
+scan-flop master of the layouts, from the kit's Liberty function, SE low
+makes the next state independent of SI; and ``scripts/scan_enable_check.py``
+shows on each routed netlist that every SE pin is driven from ``scan_en``
+through buffers alone. Hold to SI stays in func, as it is the same-edge check
+that shift mode makes on the same tree; shift and capture time these paths at
+their own clocks. Any other false or multicycle path inside one clock needs a
+proof or a testbench assertion and a written reason. The crossings of
 section 4.5 are bounded by maximum delay with no hold check, never by clock
 groups, so the bound stays timed. Case analysis holds ``test_mode`` and
 ``scan_en`` at their values from the mode table in each mode, and holds

@@ -186,3 +186,49 @@ The state of each fault is given in the table below.
 ============================
 
 The table above gains rows as later reviews find faults.
+
+The review of the stall-decision and hit-collection change ("Design review",
+section 2) found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 26 20 10 10
+
+   * - ID
+     - Fault
+     - Fix in
+     - Test or run
+     - Rule
+     - Status
+   * - CR-1
+     - the change shortens one of the two branches into the free-slot check
+     - ``hpf_bankq`` occupancy registers; clock gates of the SL flavour in
+       the layout (``flow/scan/swap.tcl``)
+     - the routed lane run after the change
+     - Spec 6.3
+     - open
+   * - CR-2
+     - an incremental free-slot count drifts when a pop is held
+     - ``hpf_bankq`` registers written from the next cycle's valid bits
+     - ``tests/formal/hpf_bankq_free.sby`` and its failing copy
+     - Spec 2.5
+     - passing
+   * - CR-3
+     - a bench assertion cannot bind in the netlists
+     - a formal proof instead
+     - ``tests/formal/hpf_bankq_free.sby``
+     - Spec 2.5
+     - passing
+   * - CR-4
+     - occupancy registers hold scan data after shift
+     - the tester's sequence applies ``rst_n`` after scan
+     - the four-state reset simulation of the routed lane
+     - Spec 5.1
+     - open
+   * - CR-5
+     - collect valid set from a dropped grant
+     - ``hpf_hitcol``: the credit bit gates the pop, the collect valid bit,
+       the collect register's load and the pointer
+     - ``hpf_lane`` bench runs and mutants
+     - Spec 2.6
+     - passing

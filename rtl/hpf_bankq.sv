@@ -32,22 +32,28 @@ module hpf_bankq
   logic [PTR_BITS-1:0]                    read_ptr;
   logic [PTR_BITS-1:0]                    popped_ptr;
   logic [PTR_BITS-1:0]                    write_ptr;
+  logic [HPF_QDEPTH-1:0]                  slot_valid_next;
   logic [PTR_BITS:0]                      used;
-  logic [PTR_BITS:0]                      free_count;
+  logic [PTR_BITS:0]                      used_next;
+  logic [PTR_BITS:0]                      free_count_next;
+  logic [HPF_QDEPTH:1]                    free_next;
 
   // Occupancy and free slots
+  // Both are registers, written at each edge from the slot valid bits of
+  // the next cycle, so that they equal the count of the slot valid bits in
+  // every cycle and the crossbar's free-slot check starts from a register.
   always_comb begin
-    used = '0;
+    used_next = '0;
     for (int s = 0; s < HPF_QDEPTH; s++) begin
-      used = used + {{PTR_BITS{1'b0}}, slot_valid[s]};
+      used_next = used_next + {{PTR_BITS{1'b0}}, slot_valid_next[s]};
     end
   end
 
-  assign free_count = (PTR_BITS+1)'(HPF_QDEPTH) - used;
+  assign free_count_next = (PTR_BITS+1)'(HPF_QDEPTH) - used_next;
 
   always_comb begin
     for (int k = 1; k <= HPF_QDEPTH; k++) begin
-      free[k] = free_count >= (PTR_BITS+1)'(k);
+      free_next[k] = free_count_next >= (PTR_BITS+1)'(k);
     end
   end
 
@@ -120,13 +126,19 @@ module hpf_bankq
     end
   end
 
-  // Slot valid bits and read pointer
+  // Slot valid bits, occupancy and read pointer
+  assign slot_valid_next = (slot_valid & ~slot_pop) | slot_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
+      used       <= '0;
+      free       <= '1;
       read_ptr   <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~slot_pop) | slot_write;
+      slot_valid <= slot_valid_next;
+      used       <= used_next;
+      free       <= free_next;
       if (pop) begin
         if (read_ptr == PTR_BITS'(HPF_QDEPTH - 1)) begin
           read_ptr <= '0;

@@ -31,6 +31,7 @@ module hpf_hitcol
   logic [HPF_BANKS-1:0]                        upper_request;
   logic [HPF_BANKS-1:0]                        grant;
   logic [HPF_BANKS-1:0]                        grant_pool;
+  logic [HPF_BANKS-1:0]                        hit_pop;
   logic [3:0]                                  grant_bank;
   logic [HIT_BITS-1:0]                         grant_hit;
   logic [3:0]                                  last_bank;
@@ -66,18 +67,21 @@ module hpf_hitcol
       .scan_en    (scan_en),
       .push       (hit_valid[b]),
       .push_data  (hit_data[b]),
-      .pop        (grant[b]),
+      .pop        (hit_pop[b]),
       .head_valid (head_valid[b]),
       .head_data  (head_data[b]),
       .free       (hit_free[b])
     );
   end
 
-  // A hit leaves its buffer only when the FIFO has two free entries, one for
-  // the record in the collect stage and one for this hit. The FIFO fills from
-  // entry 0 upwards, so that is one register bit and the arbiter starts early.
+  // The round robin chooses among the buffers whose head is valid. The
+  // chosen hit leaves its buffer only when the FIFO has two free entries, one
+  // for the record in the collect stage and one for this hit. The FIFO fills
+  // from entry 0 upwards, so that is one register bit. It gates the result
+  // of the choice, not the requests, so that the arbiter and the hit
+  // multiplexer start from the buffers' registers alone.
   assign record_credit = ~fifo_valid[DEPTH-2];
-  assign request       = head_valid & {HPF_BANKS{record_credit}};
+  assign request       = head_valid;
 
   // Round-robin arbiter
   always_comb begin
@@ -99,7 +103,10 @@ module hpf_hitcol
     end
   end
 
-  assign collect_load = |request;
+  // Only a collected hit pops its buffer, sets the collect valid bit, loads
+  // the collect register and moves the round-robin pointer.
+  assign collect_load = (|request) & record_credit;
+  assign hit_pop      = grant & {HPF_BANKS{record_credit}};
 
   // Collect stage
   always_ff @(posedge clk) begin

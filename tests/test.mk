@@ -21,12 +21,20 @@ test-model:
 test-scripts:
 	python3 -m pytest -q tests/test_scripts.py tests/test_ir_sum.py tests/test_flat_summary.py tests/test_gds.py
 	python3 -m pytest -q tests/test_scan_flush.py
+	python3 -m pytest -q tests/test_scan_enable.py tests/test_scan_chains.py
+	python3 -m pytest -q tests/test_reset_sim.py
 
 # Ring-counter proof, and the same proof seen to fail on a divider that
-# keeps an illegal start state
+# keeps an illegal start state. The scan-flop SI proof, and the same proof
+# seen to fail on a flop whose mux takes SI with SE low. The bank queue's
+# occupancy registers, and the same proof seen to fail on stale ones.
 test-formal:
 	cd tests/formal && sby -f -d ../../build/formal/hpf_testclk hpf_testclk.sby
 	cd tests/formal && sby -f -d ../../build/formal/hpf_testclk_broken hpf_testclk_broken.sby
+	cd tests/formal && sby -f -d ../../build/formal/scan_si scan_si.sby
+	cd tests/formal && sby -f -d ../../build/formal/scan_si_broken scan_si_broken.sby
+	cd tests/formal && sby -f -d ../../build/formal/hpf_bankq_free hpf_bankq_free.sby
+	cd tests/formal && sby -f -d ../../build/formal/hpf_bankq_free_broken hpf_bankq_free_broken.sby
 
 # Lock, design, benches, coverage and mutants at both levels. Coverage joined
 # at RTL freeze (specification, section 13.5).

@@ -81,6 +81,17 @@ set buffer_cell    BUFx2_ASAP7_75t_$primary_vt
 set port_buffer    BUFx4_ASAP7_75t_$primary_vt
 set tap_cell       TAPCELL_ASAP7_75t_$primary_vt
 set clock_gate     ICGx1_ASAP7_75t_R
+# Clock gates in the layout
+# A gate's enable is timed against the gate's own clock pin, which runs
+# ahead of the gated registers by the gate's delay and the tree below it
+# (about 90 ps at SS in a clock-stage trial of run lane-06, where the
+# window's and segment table's gate enables from the stall decision missed
+# by up to 132 ps). The kit's SS Liberty gives ICGx1's enable a setup time
+# of 57.2 ps in the R flavour and 33.6 ps in SL (smallest slews), and a
+# clock-to-GCLK delay of 18.8 against 12.1 ps. The scan stage swaps every
+# gate, the wrapper's and those synthesis infers, to this master; the
+# function and pins are the same.
+set clock_gate_layout ICGx1_ASAP7_75t_SL
 set site_name      asap7sc7p5t
 set row_height     0.270
 set site_width     0.054

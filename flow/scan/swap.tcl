@@ -113,6 +113,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates of the layout's flavour (library.tcl says why)
+set gate_master [$db findMaster $clock_gate_layout]
+if {$gate_master == "NULL"} {
+  error "no master $clock_gate_layout"
+}
+set gates_swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match ICG* $name] || $name eq $clock_gate_layout} {
+    continue
+  }
+  if {![$inst swapMaster $gate_master]} {
+    error "cannot swap [$inst getName] from $name to $clock_gate_layout"
+  }
+  incr gates_swapped
+}
+
 # Tie cells left without loads
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
@@ -132,6 +149,7 @@ dict for {reason count} $left_out {
   puts $report [format "%-16s %d" "left out $reason" $count]
 }
 puts $report [format "%-16s %d" "gates on scan_en" $gates_moved]
+puts $report [format "%-16s %d" "gates to $clock_gate_layout" $gates_swapped]
 dict for {pair count} $swaps_by_cell {
   puts $report [format "  %-48s %d" $pair $count]
 }
