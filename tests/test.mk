@@ -10,8 +10,16 @@ SIGNOFF_J ?= 4
 .PHONY: test test-model test-scripts test-formal test-lane-function test-top-function \
         test-lane-flow test-lane-early test-top-early
 
-test: test-model test-scripts test-formal test-lane-function test-top-function \
-      test-lane-flow test-lane-early test-top-early
+# The parts run side by side, four at a time, each part's output kept
+# together: the lane's placement (8 threads) and the two sign-off runs of
+# the benches (4 jobs each) set the run's length. A failing part stops the
+# run once the parts already started have ended.
+TEST_PARTS := test-model test-scripts test-formal test-lane-function test-top-function \
+              test-lane-flow test-lane-early test-top-early
+TEST_J     ?= 4
+
+test:
+	$(MAKE) --no-print-directory -j $(TEST_J) --output-sync=target $(TEST_PARTS)
 	@echo "make test: every part passed"
 
 # Reference model and own layout scripts
