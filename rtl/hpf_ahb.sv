@@ -63,6 +63,7 @@ module hpf_ahb (
   logic         held_write;
   logic [2:0]   held_size;
   logic         start;
+  logic         reset_hold;
   logic [4:0]   access_addr;
   logic [2:0]   access_offset;
   logic         access_write;
@@ -213,10 +214,17 @@ module hpf_ahb (
     endcase
   end
 
-  // In reset only the hold of a first-cycle transfer survives
+  // In reset only the hold of a first-cycle transfer survives: a held
+  // transfer while the bus holds hready low, or a transfer that starts in
+  // idle. The reset branch reads these two terms alone, not the whole
+  // next-state logic, so that a state unknown at power-up resolves in the
+  // first reset cycle; through the next-state logic a four-state simulation
+  // of run top-08's routed netlist kept it unknown after hresetn.
+  assign reset_hold = ((state == SLAVE_HOLD) & ~hready_q) | ((state == SLAVE_IDLE) & start);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (next_state == SLAVE_HOLD) begin
+      if (reset_hold) begin
         state <= SLAVE_HOLD;
       end else begin
         state <= SLAVE_IDLE;
