@@ -99,6 +99,12 @@ if {[llength $clock_balance_roots]} {
       [lindex $clock_balance_cells 0] [lindex $clock_balance_cells 1] $offsets \
       $build_dir/reports/clock_balance_test.txt
   }
+  # Each SRAM's clock pin is then brought back towards the advance that it
+  # needs (clock_balance.tcl says why).
+  if {$clock_balance_sram_keep_ps ne ""} {
+    clock_balance::sram_trim $macro_names $clock_balance_sram_keep_ps [lindex $clock_balance_cells 1] \
+      $build_dir/reports/clock_sram_trim.txt
+  }
 }
 
 set advance_report [open $build_dir/reports/sram_clock_advance.txt w]

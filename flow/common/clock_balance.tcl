@@ -587,3 +587,90 @@ proc driving_register_clock_pins {inst} {
   }
   return [lsort -unique $clock_pins]
 }
+
+# ----------------------------------------------------------------------------
+# SRAM trim
+# ----------------------------------------------------------------------------
+# The balance puts every SRAM clock pin its lead ahead of the latest
+# register at SS, but an SRAM's own driving registers lie anywhere in the
+# tree's spread, so the advance at FF came out at 40.7 to 90.9 ps across the
+# lane's 18 SRAMs (clock stage of run lane-06). Each ps of advance beyond
+# what the specification needs is taken from the setup of the paths into the
+# SRAM (-110.5 ps at bank 13's write data, the same stage). Each SRAM whose
+# advance at FF exceeds keep_ps gets delay cells on its clock pin, one at a
+# time, while the advance stays at keep_ps or more. Returns the cells added.
+proc clock_balance::sram_trim {sram_masters keep_ps cell_master report_file} {
+  variable estimate
+  variable prefix
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_master]
+  if {$master == "NULL"} {
+    error "clock_balance: no master $cell_master"
+  }
+  lassign [pin_names $master] in_name out_name
+  set report [open $report_file w]
+  puts $report "SRAM trim (flow/common/clock_balance.tcl), parasitics $estimate: advance at FF kept at $keep_ps ps or more"
+  puts $report [format "%-40s %9s %9s %6s" sram before after cells]
+  set added 0
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    set registers [driving_register_clock_pins $inst]
+    if {![llength $registers]} {
+      error "clock_balance: no register drives [$inst getName]"
+    }
+    set clock_name "[$inst getName]/clk"
+    set advance_of [list apply {{registers clock_name} {
+      set earliest 1e9
+      foreach pin $registers {
+        set earliest [expr {min($earliest, [clock_balance::pin_arrival_ps $pin FF])}]
+      }
+      return [expr {$earliest - [clock_balance::pin_arrival_ps $clock_name FF]}]
+    }} $registers $clock_name]
+    set before [{*}$advance_of]
+    set advance $before
+    set count 0
+    set pin [$inst findITerm clk]
+    while {$advance > $keep_ps} {
+      # One cell between the pin and its net
+      set net [$pin getNet]
+      set name "${prefix}_sramtrim_$index"
+      incr index
+      set cell [odb::dbInst_create $block $master $name]
+      if {$cell == "NULL"} {
+        error "clock_balance: cannot create $name"
+      }
+      # At the pin; the stage's detailed placement legalizes the cell.
+      set box [$pin getBBox]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      $pin disconnect
+      [$cell findITerm $in_name] connect $net
+      set new_net [odb::dbNet_create $block "${name}_net"]
+      $new_net setSigType CLOCK
+      [$cell findITerm $out_name] connect $new_net
+      $pin connect $new_net
+      estimate_parasitics $estimate
+      set trial [{*}$advance_of]
+      if {$trial < $keep_ps} {
+        # Too far: the cell comes out again.
+        $pin disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $new_net
+        $pin connect $net
+        estimate_parasitics $estimate
+        break
+      }
+      set advance $trial
+      incr count
+    }
+    incr added $count
+    puts $report [format "%-40s %9.1f %9.1f %6d" [$inst getName] $before $advance $count]
+  }
+  puts $report "cells added: $added"
+  close $report
+  puts [exec cat $report_file]
+  return $added
+}

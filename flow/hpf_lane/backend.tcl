@@ -65,6 +65,13 @@ set clock_balance_roots        {clk}
 set clock_balance_tolerance_ps 30.0
 set clock_balance_cells        {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_balance_sram_lead_ps 170.0
+# After the balance, an SRAM whose advance at FF passes 55 ps is clocked
+# later by single BUFx2 cells while its advance stays at 55 ps or more: 40
+# ps of the specification and 15 ps for the routed parasitics, which moved
+# the lane's advances by up to about 20 ps between the clock stage and the
+# final database (runs lane-04 and lane-05). The clock stage of run lane-06
+# gave 40.7 to 90.9 ps, and bank 13's write data missed setup by 110.5 ps.
+set clock_balance_sram_keep_ps 55.0
 set clock_balance_at_global_route 0
 # No clock mux inside the lane, so no test input is balanced.
 set clock_balance_test_gates     {}

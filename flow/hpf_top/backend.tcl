@@ -94,6 +94,9 @@ set clock_bottom_layer   M5
 # specification's 40 ps: the earliest driving register comes before the
 # latest, and cells take about 0.6 of their SS delay at FF. 140 ps is set.
 set clock_balance_sram_lead_ps 140.0
+# No trim of the SRAM clock pins at the top: its four tail-store SRAMs
+# were 39.1 to 67.5 ps ahead at FF (run top-08).
+set clock_balance_sram_keep_ps ""
 
 # Setup repair in the functional case
 # With scan_en and test_mode free, the shift paths between lanes (a lane's
