@@ -223,3 +223,4 @@ include mk/reset.mk
 include tests/test.mk
 include mk/signoff.mk
 include mk/scanchk.mk
+include mk/handoff.mk

@@ -30,7 +30,7 @@ test-scripts:
 	python3 -m pytest -q tests/test_scripts.py tests/test_ir_sum.py tests/test_flat_summary.py tests/test_gds.py
 	python3 -m pytest -q tests/test_scan_flush.py
 	python3 -m pytest -q tests/test_scan_enable.py tests/test_scan_chains.py
-	python3 -m pytest -q tests/test_reset_sim.py
+	python3 -m pytest -q tests/test_reset_sim.py tests/test_handoff.py
 
 # Ring-counter proof, and the same proof seen to fail on a divider that
 # keeps an illegal start state. The scan-flop SI proof, and the same proof

@@ -11,9 +11,12 @@
 # folder of the views (default: the level's abstract/), FLOW_STREAM_DEF the
 # DEF (default: beside the database) and FLOW_THREADS the thread count
 # (default 4, so that three corner sessions share the machine).
+# FLOW_BLOCK_VIEWS is the folder of the hardened blocks' timing views,
+# <master>_<corner>.lib, for a level that holds such blocks (default: the
+# level's lane_views).
 set level  $::env(FLOW_LEVEL)
 if {![info exists ::env(FLOW_VIEW)] || $::env(FLOW_VIEW) ni {stream shared liberty}} {
-  error "FLOW_VIEW must be stream, shared or liberty (the targets of mk/views.mk)"
+  error "FLOW_VIEW must be stream, shared or liberty (the targets of mk/views.mk and mk/handoff.mk)"
 }
 set view   $::env(FLOW_VIEW)
 source flow/$level/setup.tcl
@@ -149,6 +152,18 @@ if {$view == "liberty"} {
   }
   if {$routed && ![file exists $spef_file]} {
     error "missing $spef_file: run FLOW_VIEW=shared first"
+  }
+  # Each hardened block (the lane at the top) by its own view of this
+  # corner. The level's setup gives the blocks' SS view only, for the
+  # flow's single-corner stages.
+  set blocks [hardened_block_masters]
+  if {[llength $blocks]} {
+    set block_views [env_or FLOW_BLOCK_VIEWS [expr {[info exists lane_views] ? $lane_views : ""}]]
+    if {$block_views == ""} {
+      error "$design holds [join $blocks {, }]: FLOW_BLOCK_VIEWS must name the folder of their timing views"
+    }
+    set extra_libs [dict create $corner [block_liberty $block_views $corner]]
+    puts "FLOW hardened blocks at $corner: [join [dict get $extra_libs $corner] {, }]"
   }
   load_corners $corner $extra_libs
   read_view_timing $views_sdc $routed $spef_file $tree

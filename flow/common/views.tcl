@@ -45,6 +45,36 @@ proc physical_only_masters {} {
   return $names
 }
 
+# Hardened blocks: masters of class BLOCK other than the kit's SRAMs, as
+# the lane is at the top.
+proc hardened_block_masters {} {
+  global macro_names
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] == "BLOCK" && [$master getName] ni $macro_names} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# The timing view of each hardened block at one corner, named
+# <master>_<corner>.lib in the folder of the blocks' views. A missing view
+# stops the session: without it the block's instances have no timing.
+proc block_liberty {views_dir corner} {
+  set files {}
+  foreach master [hardened_block_masters] {
+    set lib $views_dir/${master}_$corner.lib
+    if {![file exists $lib]} {
+      error "no timing view of $master at $corner: $lib"
+    }
+    lappend files $lib
+  }
+  return $files
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
