@@ -7,14 +7,16 @@
 
 SIGNOFF_J ?= 4
 
-.PHONY: test test-model test-scripts test-formal test-lane-function test-top-function \
+.PHONY: test test-model test-scripts test-formal test-functions test-lane-function test-top-function \
         test-lane-flow test-lane-early test-top-early
 
 # The parts run side by side, four at a time, each part's output kept
-# together: the lane's placement (8 threads) and the two sign-off runs of
-# the benches (4 jobs each) set the run's length. A failing part stops the
-# run once the parts already started have ended.
-TEST_PARTS := test-model test-scripts test-formal test-lane-function test-top-function \
+# together: the lane's placement (8 threads) and the sign-off runs of the
+# benches set the run's length. The two bench runs go one after the other:
+# run side by side with each other and the placement, the lane's mutants
+# could not start a bench ("Text file busy", a CI run at commit 62991be).
+# A failing part stops the run once the parts already started have ended.
+TEST_PARTS := test-model test-scripts test-formal test-functions \
               test-lane-flow test-lane-early test-top-early
 TEST_J     ?= 4
 
@@ -43,6 +45,10 @@ test-formal:
 	cd tests/formal && sby -f -d ../../build/formal/scan_si_broken scan_si_broken.sby
 	cd tests/formal && sby -f -d ../../build/formal/hpf_bankq_free hpf_bankq_free.sby
 	cd tests/formal && sby -f -d ../../build/formal/hpf_bankq_free_broken hpf_bankq_free_broken.sby
+
+test-functions:
+	$(MAKE) --no-print-directory test-lane-function
+	$(MAKE) --no-print-directory test-top-function
 
 # Lock, design, benches, coverage and mutants at both levels. Coverage joined
 # at RTL freeze (specification, section 13.5).
