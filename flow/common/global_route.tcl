@@ -63,8 +63,13 @@ repair_design -slew_margin 10 -cap_margin 10
 dict for {port value} $setup_repair_case {
   set_case_analysis $value [get_ports $port]
 }
+# No buffer removal and no gate cloning here: at the global route of run
+# lane-06 the repair's first ten moves (two buffers removed, one gate
+# cloned) took bank 9's write data from -103.6 to -663.1 ps, and the repair
+# ended at -472.4 ps against -63.4 ps after the clock stage. The moves that
+# size and buffer stay.
 repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations \
-  {*}$repair_setup_args -verbose
+  -skip_buffer_removal -skip_gate_cloning {*}$repair_setup_args -verbose
 if {[dict size $setup_repair_case]} {
   unset_case_analysis [get_ports [dict keys $setup_repair_case]]
 }
