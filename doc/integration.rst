@@ -938,11 +938,12 @@ these models are estimates. They are given in the table below.
 9. Hand-off files
 =================
 
-``make handoff`` will build one folder for each level,
+``make handoff`` builds one folder for each level,
 ``build/handoff/hpf_lane/`` and ``build/handoff/hpf_top/``, from the level's
-final database. The target
-is written with the release; at this writing no target builds these folders.
-The files are given in the table below, with ``<level>`` for ``hpf_lane`` or
+final database (``mk/handoff.mk``), with the working views in
+``build/handoff/work/``. Each folder holds a manifest, ``<level>.manifest``,
+with each file's size, SHA-256, source database and how it was made. The
+files are given in the table below, with ``<level>`` for ``hpf_lane`` or
 ``hpf_top``.
 
 .. list-table::
@@ -1004,13 +1005,10 @@ renewed with the final runs.
        (run top-08)
    * - SRAM layouts
      - not in the GDS (section 8)
-   * - The top's LEF and Liberty views
-     - no target writes them yet; ``make views-lane`` writes the lane's
-       only, and Spec 12 lists LEF and Liberty for the lane alone
    * - SPEF per corner
      - the kit's extraction rules (``rcx_patterns.rules``) have one corner,
-       and the lane's views hold one SPEF; three corner files would carry
-       the same extraction
+       so the three corner files of ``make handoff`` carry one extraction,
+       as the manifest says
    * - Liberty views and the test modes
      - each of the lane's views is written from the functional constraints
        with the case analysis on ``scan_en`` unset, so no view is of shift

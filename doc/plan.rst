@@ -799,8 +799,10 @@ length and polarity against them.
 The modes and their port values are given in "Barramundi-HPF ports, registers
 and timing", section 4.2. Capture is a slow stuck-at capture, one pulse of each
 phase clock with ``scan_en`` low. The 2 ns stagger puts large intentional skew
-on every phase crossing. Shift hold at FF is repaired within the hold-buffer
-cap of section 6.4.
+on every phase crossing. The flow repairs hold in the functional
+constraints, whose hold checks on the scan paths are the same-edge checks of
+shift mode; shift-mode hold at FF on the routed databases is a closure
+target of its own (run top-08 missed it by 224.7 ps at the top).
 
 5.1 Tester sequence
 -------------------
@@ -1327,9 +1329,11 @@ top    bumps    ``VDD``, ``VSS``                                                
 The lane routes signals and supply on M1 to M6. The top routes signals on M2 to
 M7, and uses M7, M8 and M9 for power.
 
-Each lane's west edge holds 340 pins on M4 at 0.096 um, every second track.
-In the top's detailed route of run top-07 every router marker left after the
-tenth pass stood within 0.63 um of a lane's west edge. The route stage keeps
+Each lane's west edge holds 371 pins on M4 at 0.144 um, every third track
+(from run lane-06 on). With 340 pins on every second track (0.096 um), every
+router marker left after the tenth pass of the top's detailed route stood
+within 0.63 um of a lane's west edge (run top-07), 197 markers in run
+top-08. The route stage keeps
 standard cells 2.5 um clear of that edge and removes the top grid's M2 to M5
 via stacks within 4.5 um of it, as in front of an SRAM's pin edge
 (``pin_edge_blocks``, ``flow/common/detail_route.tcl``). The top's router ends
@@ -1369,10 +1373,9 @@ two levels add, so the budget is split as given in the table below.
 ====================================  =========  =======  ==========================================
 Part                                  Share      0.70 V   Held by
 ====================================  =========  =======  ==========================================
-inside the lane, from its M6 pins     1.4%       9.8 mV   the project's IR sum script
-bumps to the lane's M6 pins           1.0%       7.0 mV   the project's IR sum script
+inside the lane, from its M6 pins     1.4%       9.8 mV   the lane's sign-off IR check, and the IR sum
+bumps to the lane's M6 pins           1.0%       7.0 mV   the top's sign-off IR check, and the IR sum
 sum, for every lane and rail          2.4%       16.8 mV  the project's IR sum script
-each level alone                      2.4%       16.8 mV  each level's sign-off IR check
 ====================================  =========  =======  ==========================================
 
 The lane gets the larger share because its current density is the highest in
@@ -1380,15 +1383,11 @@ the block. Its SRAMs alone draw 22.2 mW over the lane's 0.0337 mm2
 (0.66 W/mm2), against 0.41 W/mm2 for the block's 100.8 mW of SRAM power over
 the die of run top-03 (estimate, SRAM power only).
 
-The specification's locked limits give each level the full 2.4%. A level's
-sign-off configuration cannot tighten its own limit to its share, because
-sign-off refuses a second value beside the included one ("limits.ir_drop_pct
-is already set, to another value, by an included file"). So each level's IR
-check holds that level's own drop to 2.4%. That does not carry the
-requirement, since the two levels' drops add. The split is held only by the
-project's IR sum script, which checks both shares and the sum for each lane
-copy and each rail under both loads. The script comes with the first routed
-runs and does not exist yet, so the split is an open item.
+The locked limits carry the split: each level's ``ir_drop_pct`` is its share,
+1.4% for the lane and 1.0% for the top, so each level's sign-off IR check holds
+its own share. The project's IR sum script (``scripts/ir_sum.py``, ``make
+ir-sum``) checks both shares and the sum for each lane copy and each rail
+under both loads, since the two levels' drops add.
 
 8.3 IR loads
 ------------
@@ -1643,9 +1642,10 @@ The Makefile builds the hand-off views of each level, given in the table below.
 View                       Levels     Content
 =========================  =========  ====================================================
 GDS                        lane, top  final layout
-LEF                        lane       abstract for the top
-Liberty                    lane       timing model at SS, TT and FF, each corner written
-                                      alone and without the port driving cell
+LEF                        lane, top  abstract; the lane's serves the top
+Liberty                    lane, top  timing model at SS, TT and FF, each corner written
+                                      alone and without the port driving cell; the
+                                      top's reads each lane by its view of that corner
 netlist                    lane, top  final Verilog
 SPEF                       lane, top  extracted parasitics at each corner
 SDC                        lane, top  constraints for func, shift and capture
@@ -1660,7 +1660,12 @@ SIGNOFF PASS at both levels and the project's own checks pass. Shift-mode hold
 and both IR loads must meet their targets on the final routed databases. Until
 then each miss stands in the pending list with its figure.
 
-As built, the flow runs to the routed GDS at both levels. ``make views-lane``
+As built, the flow runs to the routed GDS at both levels. ``make handoff``
+collects the views of both levels into ``build/handoff/LEVEL/`` with a
+manifest of sizes and checksums ("Barramundi-HPF integration datasheet" lists the
+files). The kit has one set of extraction rules, so the SPEF of each corner is
+one extraction under that corner's name, and the Liberty views are written in
+the functional constraints only. ``make views-lane``
 writes the lane's views of the table from its final database (run lane-05):
 abstract LEF, netlist, extracted SPEF, constraint copies and one Liberty view
 a corner, each corner in a session of its own, with propagated clocks. From a
