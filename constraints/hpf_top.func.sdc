@@ -29,8 +29,10 @@ set_case_analysis 0 [get_ports test_clk]
 # -482.5 ps into the top segment). Setup to these pins is false here;
 # tests/formal/scan_si.sby proves that a scan flop with SE low ignores SI.
 # Shift mode times these paths at its own clocks. Hold stays: it is the
-# same-edge check that shift mode makes on the same trees.
-set_false_path -setup -to [concat [get_pins -hierarchical */SI] [get_pins u_lane*/scan_in*]]
+# same-edge check that shift mode makes on the same trees. The synthesized
+# netlist, which the early constraint check reads, has no scan flops yet,
+# so the SI pins are looked up quietly; the lanes' scan_in pins are there.
+set_false_path -setup -to [concat [get_pins -quiet -hierarchical */SI] [get_pins u_lane*/scan_in*]]
 
 # Drivers
 # BUFx4 of the flow's primary threshold flavour (L), on the clock ports too.
