@@ -22,13 +22,19 @@ namespace eval eco {
   # Nets (odb) whose pins change, so that their wires are routed again
   variable touched {}
   variable count 0
+  # The extraction corner is defined once in a session.
+  variable corner_defined 0
 }
 
 # Parasitics extracted with the platform's rules, one set read for both
 # corners (sign-off does the same: one set of RC rules serves SS and FF).
 proc eco::extract {spef} {
   global platform_dir flow_corners
-  define_process_corner -ext_model_index 0 X
+  variable corner_defined
+  if {!$corner_defined} {
+    define_process_corner -ext_model_index 0 X
+    set corner_defined 1
+  }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   foreach corner $flow_corners {
@@ -97,11 +103,11 @@ proc eco::hold_buffers {cell_master margin_ps setup_keep_ps max_rounds} {
   return $lines
 }
 
-# A stronger cell of the same function and flavour for one instance: the
-# next drive strength that the libraries hold (BUFx2 to BUFx3, SDFHx1 to
-# SDFHx2). Its nets are routed again. Returns a report line, or "" when no
-# stronger cell exists.
-proc eco::upsize {inst} {
+# A stronger cell of the same function and flavour for one instance, given
+# as its database instance and its timer cell: the next drive strength that
+# the libraries hold (BUFx2 to BUFx3, SDFHx1 to SDFHx2). Its nets are routed
+# again. Returns a report line, or "" when no stronger cell exists.
+proc eco::upsize {inst cell} {
   variable touched
   set old [[$inst getMaster] getName]
   if {![regexp {^(.*)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $old -> stem drive fast suffix]} {
@@ -121,7 +127,7 @@ proc eco::upsize {inst} {
   if {$best eq ""} {
     return ""
   }
-  replace_cell [get_cells [$inst getName]] $best
+  replace_cell $cell $best
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       lappend touched [$iterm getNet]
@@ -152,21 +158,28 @@ proc eco::slew_upsizes {max_rounds} {
       lappend lines "round $round: no pin over its transition limit"
       break
     }
-    set drivers {}
+    # Drivers as database instances: a name read back from the timer may
+    # carry escapes that the database's names do not.
+    set drivers [dict create]
     foreach pin_name $pins {
       set net [get_nets -of_objects [get_pins $pin_name]]
       foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        set cell [get_cells -of_objects $driver]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst == "NULL"} {
+          error "eco: no database instance drives $pin_name"
+        }
+        dict set drivers $inst $cell
       }
     }
     set changed 0
-    foreach name [lsort -unique $drivers] {
-      set line [upsize [[ord::get_db_block] findInst $name]]
+    dict for {inst cell} $drivers {
+      set line [upsize $inst $cell]
       if {$line ne ""} {
         lappend lines "round $round: $line"
         incr changed
       } else {
-        lappend lines "round $round: $name has no stronger cell"
+        lappend lines "round $round: [$inst getName] has no stronger cell"
       }
     }
     lappend lines [format "round %d: %d pins over the limit, %d drivers made stronger" \
@@ -200,15 +213,17 @@ proc eco::port_register_clocks {clock_name skip early_ps cell_master max_rounds}
   }
   set registers {}
   if {[llength $inputs]} {
-    lappend registers {*}[all_fanout -from $inputs -endpoints_only -only_cells]
+    lappend registers {*}[get_fanout -from $inputs -flat -endpoints_only -only_cells]
   }
   if {[llength $outputs]} {
-    lappend registers {*}[all_fanin -to $outputs -startpoints_only -only_cells]
+    lappend registers {*}[get_fanin -to $outputs -flat -startpoints_only -only_cells]
   }
   set clock_pins {}
   foreach cell $registers {
-    foreach pin [get_pins -of_objects $cell -filter "is_clock_pin == 1"] {
-      lappend clock_pins [get_full_name $pin]
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clock_pins [get_full_name $pin]
+      }
     }
   }
   set clock_pins [lsort -unique $clock_pins]

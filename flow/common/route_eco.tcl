@@ -62,8 +62,8 @@ foreach line [eco::slew_upsizes 2] {
   lappend lines "transition: $line"
 }
 # Clock ports and the free test inputs have no port registers.
-set skip [get_full_name [get_ports $free_ports]]
-set data_inputs [get_full_name [all_inputs -no_clocks]]
+set skip [lmap port [get_ports $free_ports] {get_full_name $port}]
+set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
 foreach port [all_inputs] {
   if {[get_full_name $port] ni $data_inputs} {
     lappend skip [get_full_name $port]
