@@ -12,13 +12,13 @@
 # The edits (eco_timing.tcl) find their pins by query on the extracted
 # parasitics, in the functional constraints with the test ports free, so
 # that shift paths behind SI are timed too:
-#   1. hold: a delay cell ahead of each endpoint under the level's hold
-#      margin at FF, in up to three rounds;
-#   2. transition: a stronger driver for each net whose pins pass the
-#      limit, in up to two rounds;
-#   3. port registers: a delay cell ahead of the clock pin of each port
+#   1. port registers: a delay cell ahead of the clock pin of each port
 #      register clocked more than eco_port_early_ps before the mean, in up
-#      to three rounds.
+#      to three rounds;
+#   2. hold: a delay cell ahead of each endpoint under the level's hold
+#      margin at FF, in up to three rounds;
+#   3. transition: a stronger driver for each net whose pins pass the
+#      limit, in up to two rounds.
 # Reports: reports/route_eco.txt (the edits), route_eco_slack.txt (worst
 # slack before and after), route_eco_drc.rpt (the second route's markers).
 source flow/common/eco_timing.tcl
@@ -54,13 +54,9 @@ route_eco_slack $slack_report "routed, before the ECO (extracted)"
 remove_fillers
 global_route -start_incremental
 
-set lines {}
-foreach line [eco::hold_buffers $eco_hold_cell $hold_margin_ps $eco_setup_keep_ps 3] {
-  lappend lines "hold: $line"
-}
-foreach line [eco::slew_upsizes 2] {
-  lappend lines "transition: $line"
-}
+# Port-register clocks first, so that the hold cells see the clocks as they
+# end: a delay on a register's clock pin takes hold slack from the paths
+# into that register.
 # Clock ports and the free test inputs have no port registers.
 set skip [lmap port [get_ports $free_ports] {get_full_name $port}]
 set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
@@ -69,8 +65,15 @@ foreach port [all_inputs] {
     lappend skip [get_full_name $port]
   }
 }
+set lines {}
 foreach line [eco::port_register_clocks $clock_name $skip $eco_port_early_ps $eco_clock_delay_cell 3] {
   lappend lines "port register clock: $line"
+}
+foreach line [eco::hold_buffers $eco_hold_cell $hold_margin_ps $eco_setup_keep_ps 3] {
+  lappend lines "hold: $line"
+}
+foreach line [eco::slew_upsizes 2] {
+  lappend lines "transition: $line"
 }
 set channel [open $eco_report w]
 puts $channel "# Timing ECO on the routed database (flow/common/route_eco.tcl)"
