@@ -562,18 +562,23 @@ def compile_bench(level, modules, netlists, out_dir):
                str(BENCH)] + [str(path) for path in netlists] + [str(path) for path in model_files]
     compile_log = out_dir / "compile.log"
     log(f"reset: compiling {top.name} with Icarus, log in {compile_log}")
-    start = time.monotonic()
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=COMPILE_TIMEOUT)
-    except subprocess.TimeoutExpired:
-        raise ResetError(f"iverilog did not finish within {COMPILE_TIMEOUT} s")
-    seconds = time.monotonic() - start
+    result, seconds = run_timed(command, COMPILE_TIMEOUT, "iverilog")
     compile_log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
     if result.returncode != 0 or not image.exists():
         errors = [line for line in (result.stdout + result.stderr).splitlines() if "error" in line.lower()]
         raise ResetError(f"iverilog failed (exit {result.returncode}): "
                          + ("; ".join(errors[:3]) or f"see {compile_log}"))
     return image, summary, seconds
+
+
+def run_timed(command, timeout, what):
+    """Runs a command with a time-out; returns its result and its time in s."""
+    start = time.monotonic()
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise ResetError(f"{what} did not finish within {timeout} s")
+    return result, time.monotonic() - start
 
 
 def run_reset(image, reset, hold, run, out_dir, vcd=False):
@@ -585,12 +590,7 @@ def run_reset(image, reset, hold, run, out_dir, vcd=False):
                f"+record={record}"]
     if vcd:
         command.append(f"+vcd={out_dir / (reset + '.vcd')}")
-    start = time.monotonic()
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=RUN_TIMEOUT)
-    except subprocess.TimeoutExpired:
-        raise ResetError(f"the {reset} run did not finish within {RUN_TIMEOUT} s")
-    seconds = time.monotonic() - start
+    result, seconds = run_timed(command, RUN_TIMEOUT, f"the {reset} run")
     run_log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
     bench_errors = [line for line in result.stdout.splitlines() if "ERROR" in line]
     if result.returncode != 0 or bench_errors:
