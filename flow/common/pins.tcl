@@ -27,8 +27,9 @@ proc port_sides {pin_groups} {
 }
 
 # Port placement
-# Ports go on their edge of the core. Spans where a macro lies within reach
-# of the edge are left out, because the macro blocks M1 to M4 there.
+# Ports go on their edge of the core, or on a span of it (see Port spans below).
+# Spans where a macro lies within reach of the edge are left out, because
+# the macro blocks M1 to M4 there.
 # Neighbouring pins stand at least min_tracks routing tracks apart.
 proc place_edge_pins {pin_groups horizontal_layer vertical_layer halo {min_tracks 2} {reach 2.0}} {
   set block [ord::get_db_block]
@@ -39,8 +40,46 @@ proc place_edge_pins {pin_groups horizontal_layer vertical_layer halo {min_track
   set y1 [ord::dbu_to_microns [$core yMax]]
   set edge_names {west left east right south bottom north top}
 
+  # Port spans
+  # A level whose setup.tcl defines the proc pin_spans keeps some ports of
+  # an edge to a part of it. The proc runs here, on the floorplanned
+  # database, and returns {patterns side low high} entries, the bounds in
+  # microns along the edge. A level without the proc places every port over
+  # its whole edge.
+  set spans {}
+  if {[info commands pin_spans] ne ""} {
+    set spans [pin_spans]
+  }
   dict for {side names} [port_sides $pin_groups] {
     set edge [dict get $edge_names $side]
+    foreach span $spans {
+      lassign $span patterns span_side low high
+      if {$span_side ne $side} {
+        continue
+      }
+      set span_names {}
+      set rest {}
+      foreach name $names {
+        set matched 0
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} {
+            set matched 1
+          }
+        }
+        if {$matched} {
+          lappend span_names $name
+        } else {
+          lappend rest $name
+        }
+      }
+      if {[llength $span_names]} {
+        set_io_pin_constraint -pin_names $span_names -region [format "%s:%.3f-%.3f" $edge $low $high]
+      }
+      set names $rest
+    }
+    if {![llength $names]} {
+      continue
+    }
     if {$edge in {left right}} {
       set_io_pin_constraint -pin_names $names -region $edge:$y0-$y1
     } else {

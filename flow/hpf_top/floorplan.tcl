@@ -126,6 +126,342 @@ tapcell \
 # Pins
 place_edge_pins $pin_groups $pin_layer_horizontal $pin_layer_vertical $macro_halo $pin_min_tracks
 
+# ----------------------------------------------------------------------------
+# Registers placed before global placement
+# ----------------------------------------------------------------------------
+# In run top-08 the global placer drew the AHB slave's read multiplexer
+# over 207 um between its registers and the south edge (ahb_hrdata missed
+# setup by -391.2 ps at sign-off) and put the command engine beside lane 0's
+# configuration stage, 499 um from lane 3's (the broadcast to the stages
+# missed by -347.5 ps). The registers below are placed here, as the macros
+# are, from queries on the netlist:
+#   1. not the ingress port registers: in the trial of these placements
+#      (runs/hpf_top/top-09-trial.rst) the in_ misses of top-08 came from
+#      the port registers' clock, not from distance (the worst path was 18
+#      um long), and the in_ registers placed at their pins made that class
+#      42 ps worse after the tree; their pins keep the ingress span;
+#   2. the AHB slave's port registers: the first register level from each
+#      ahb_ input port, and every register that reaches an ahb_ output port
+#      (the read multiplexer's sources), beside their ports on the AHB span
+#      of the south edge. With both ends of the read multiplexer fixed
+#      there, the placer puts the multiplexer between them;
+#   3. the configuration stages: the registers that drive each lane's cfg_
+#      input pins and those that its cfg_ output pins reach, in the channel
+#      below the lane, each under its pin;
+#   4. the command engine: the registers that drive the stages' D inputs and
+#      those that the stages' outputs reach, in the lane channel nearest the
+#      middle of the column, each under the bit's lane pin, so that the
+#      engine is at most half the column from any stage.
+# Why fixed (FIRM): the global placer moves every cell that is not fixed,
+# from where it stands, and a register pulled by its many other nets leaves
+# its port again. These registers are not moved after this, but the repairs
+# of later stages may size them, and the legalizer moves no fixed cell out
+# of another's way. A cell grows to the east when it is sized, and SDFHx1
+# to SDFHx4 is six sites wider: with two and then four free sites between
+# neighbours, the repairs of the stitch and then the clock stage grew a
+# register over its fixed neighbour, and the stage stopped at its placement
+# check. Each register keeps six free sites from the next.
+set pre_place_pad_sites 6
+# Depth of the band beside an edge that holds the port registers, in um
+set pre_place_port_band 12.0
+
+load_corners SS $extra_libs
+
+# Rows inside a box: {y orient x_low x_high site_width}, in DBU, and the
+# spans already taken in each row (taps, macros' rows cut out, cells placed
+# here), keyed by the row's y.
+proc pre_place_rows {box} {
+  lassign $box bx0 by0 bx1 by1
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] < $by0 || [$rbox yMax] > $by1} {
+      continue
+    }
+    set low  [expr {max([$rbox xMin], $bx0)}]
+    set high [expr {min([$rbox xMax], $bx1)}]
+    if {$high <= $low} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    # Start on the row's site grid
+    set low [expr {[$rbox xMin] + int(ceil(double($low - [$rbox xMin]) / $site_width)) * $site_width}]
+    lappend rows [list [$rbox yMin] [$rbox yMax] [$row getOrient] $low $high $site_width [$rbox xMin]]
+  }
+  return $rows
+}
+
+proc pre_place_taken {rows box} {
+  lassign $box bx0 by0 bx1 by1
+  set taken [dict create]
+  foreach row $rows {
+    dict set taken [lindex $row 0] {}
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $bx0 || [$box xMin] >= $bx1 || [$box yMax] <= $by0 || [$box yMin] >= $by1} {
+      continue
+    }
+    foreach row $rows {
+      lassign $row ry0 ry1
+      if {[$box yMin] < $ry1 && [$box yMax] > $ry0} {
+        dict lappend taken $ry0 [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $taken
+}
+
+# The nearest free place in a row for a cell of width w at target x, as
+# {x distance}, or {} when the row has no room.
+proc pre_place_in_row {row spans width pad target} {
+  lassign $row ry0 ry1 orient low high site_width origin
+  set spans [lsort -integer -index 0 $spans]
+  set best {}
+  set start $low
+  foreach span [concat $spans [list [list $high $high]]] {
+    lassign $span s0 s1
+    set gap0 [expr {$start + $pad}]
+    set gap1 [expr {min($s0, $high) - $pad}]
+    if {$gap1 - $gap0 >= $width} {
+      set x [expr {max($gap0, min($target - $width / 2, $gap1 - $width))}]
+      set x [expr {$origin + int(ceil(double($x - $origin) / $site_width)) * $site_width}]
+      if {$x + $width > $gap1} {
+        set x [expr {$x - $site_width}]
+      }
+      if {$x >= $gap0} {
+        set distance [expr {abs($x + $width / 2 - $target)}]
+        if {![llength $best] || $distance < [lindex $best 1]} {
+          set best [list $x $distance]
+        }
+      }
+    }
+    set start [expr {max($start, $s1)}]
+  }
+  return $best
+}
+
+# Places each cell at the free site nearest its target inside a box, in
+# the order given, with the row's orientation, as FIRM. entries: {inst x y}
+# with the target in DBU; box: {x0 y0 x1 y1} in DBU. Returns the count.
+proc pre_place {entries box pad_sites} {
+  set rows [pre_place_rows $box]
+  if {![llength $rows]} {
+    error "pre_place: no row inside the box $box"
+  }
+  set taken [pre_place_taken $rows $box]
+  set count 0
+  foreach entry $entries {
+    lassign $entry inst tx ty
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach row [lsort -real -index end [lmap row $rows {
+        list {*}$row [expr {abs(([lindex $row 0] + [lindex $row 1]) / 2.0 - $ty)}]}]] {
+      set dy [lindex $row end]
+      if {[llength $best] && $dy >= [lindex $best 2]} {
+        break
+      }
+      set pad [expr {$pad_sites * [lindex $row 5]}]
+      set found [pre_place_in_row [lrange $row 0 end-1] [dict get $taken [lindex $row 0]] $width $pad $tx]
+      if {[llength $found] && (![llength $best] || [lindex $found 1] + $dy < [lindex $best 2])} {
+        set best [list [lrange $row 0 end-1] [lindex $found 0] [expr {[lindex $found 1] + $dy}]]
+      }
+    }
+    if {![llength $best]} {
+      error "pre_place: no room for [$inst getName] in the box $box"
+    }
+    lassign $best row x
+    $inst setOrient [lindex $row 2]
+    $inst setLocation $x [lindex $row 0]
+    $inst setPlacementStatus FIRM
+    dict lappend taken [lindex $row 0] [list $x [expr {$x + $width}]]
+    incr count
+  }
+  return $count
+}
+
+# Registers among STA instances: the masters with a clock pin that are not
+# clock gates or macros.
+proc pre_place_registers {cells} {
+  set found {}
+  foreach cell $cells {
+    # An output port among the endpoints stands for the top cell, which is
+    # no instance of the block.
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[cell_class [$inst getMaster]] in {flop scan_flop}} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc pin_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Entries {inst x y} of the registers at each port of a pattern, at the
+# port's position: the first register level of an input, the registers that
+# drive an output. A register met twice keeps its first port.
+proc port_register_entries {pattern seen_name} {
+  upvar $seen_name seen
+  set block [ord::get_db_block]
+  set entries {}
+  foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    set port [get_ports $name]
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    lassign [pin_centre $term] x y
+    foreach inst [pre_place_registers $cells] {
+      if {![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        lappend entries [list $inst $x $y]
+      }
+    }
+  }
+  return $entries
+}
+
+# Entries of the registers on the far side of a set of instance pins:
+# drivers of input pins, receivers (at D) of output pins, at the pin.
+proc pin_register_entries {pins seen_name} {
+  upvar $seen_name seen
+  set entries {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[get_property $pin direction] eq "input"} {
+      set cells [get_fanin -to $pin -startpoints_only -only_cells -flat]
+    } else {
+      set cells {}
+      foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        if {[get_property $end lib_pin_name] eq "D"} {
+          lappend cells [get_cells -of_objects $end]
+        }
+      }
+    }
+    foreach inst [pre_place_registers $cells] {
+      if {![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        lappend entries [list $inst $x $y]
+      }
+    }
+  }
+  return $entries
+}
+
+set pre_place_report [open $build_dir/reports/floorplan_registers.txt w]
+puts $pre_place_report [format "%-28s %6s  %s" group placed box_um]
+proc report_pre_place {channel group count box} {
+  puts $channel [format "%-28s %6d  %s" $group $count \
+    [lmap value $box {format %.2f [ord::dbu_to_microns $value]}]]
+}
+set seen [dict create]
+set core [$block getCoreArea]
+set band [to_dbu $pre_place_port_band]
+
+# 1. Port registers of each span, in a band along its edge; the west span
+# (in_) keeps its registers to the placer (see above)
+foreach span [pin_spans] {
+  lassign $span patterns side low high
+  if {$side eq "west"} {
+    continue
+  }
+  set entries {}
+  foreach pattern $patterns {
+    lappend entries {*}[port_register_entries $pattern seen]
+  }
+  if {$side eq "west"} {
+    set box [list [$core xMin] [to_dbu [expr {$low - $pre_place_port_band}]] \
+               [expr {[$core xMin] + $band}] [to_dbu [expr {$high + $pre_place_port_band}]]]
+  } elseif {$side eq "south"} {
+    set box [list [to_dbu [expr {$low - $pre_place_port_band}]] [$core yMin] \
+               [to_dbu [expr {$high + $pre_place_port_band}]] [expr {[$core yMin] + $band}]]
+  } else {
+    error "no register band for ports on the $side edge"
+  }
+  report_pre_place $pre_place_report "port registers $patterns" [pre_place $entries $box $pre_place_pad_sites] $box
+}
+
+# 2. Configuration stages, in the channel below each lane: the registers
+# that drive the lane's cfg_ inputs (commands) and those that its cfg_
+# outputs reach (read-back)
+set lane_boxes {}
+set command_stage {}
+set readback_stage {}
+foreach entry $lanes {
+  lassign $entry index inst
+  set lbox [$inst getBBox]
+  set box [list [$lbox xMin] [expr {[$lbox yMin] - [to_dbu $lane_channel]}] [$lbox xMax] [$lbox yMin]]
+  lappend lane_boxes $box
+  set commands [pin_register_entries [get_pins [$inst getName]/cfg_* -filter "direction == input"] seen]
+  set readback [pin_register_entries [get_pins [$inst getName]/cfg_* -filter "direction == output"] seen]
+  lappend command_stage {*}[lmap entry $commands {lindex $entry 0}]
+  lappend readback_stage {*}[lmap entry $readback {lindex $entry 0}]
+  report_pre_place $pre_place_report "stage of [$inst getName]" \
+    [pre_place [concat $commands $readback] $box $pre_place_pad_sites] $box
+}
+
+# 3. Command engine: the registers that drive the command stages' D inputs
+# and those that the read-back stages reach at D, in the lane channel
+# nearest the middle of the column, each at the mean x of the stage
+# registers that it meets
+set column_middle [to_dbu [expr {($column_y0 + $column_y1) / 2.0}]]
+set engine_box {}
+foreach box $lane_boxes {
+  set distance [expr {abs(([lindex $box 1] + [lindex $box 3]) / 2 - $column_middle)}]
+  if {![llength $engine_box] || $distance < [lindex $engine_box 1]} {
+    set engine_box [list $box $distance]
+  }
+}
+set engine_box [lindex $engine_box 0]
+set engine_y [expr {([lindex $engine_box 1] + [lindex $engine_box 3]) / 2}]
+set engine_x [dict create]
+foreach inst $command_stage {
+  set x [lindex [$inst getLocation] 0]
+  foreach cell [get_fanin -to [get_pins "[$inst getName]/D"] -startpoints_only -only_cells -flat] {
+    dict lappend engine_x [get_full_name $cell] $x
+  }
+}
+foreach inst $readback_stage {
+  set x [lindex [$inst getLocation] 0]
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if {[get_property $end lib_pin_name] eq "D"} {
+        dict lappend engine_x [get_full_name [get_cells -of_objects $end]] $x
+      }
+    }
+  }
+}
+set entries {}
+dict for {name xs} $engine_x {
+  foreach inst [pre_place_registers [get_cells [list $name]]] {
+    if {![dict exists $seen [$inst getName]]} {
+      dict set seen [$inst getName] 1
+      lappend entries [list $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $engine_y]
+    }
+  }
+}
+report_pre_place $pre_place_report "command engine" [pre_place $entries $engine_box $pre_place_pad_sites] $engine_box
+close $pre_place_report
+puts [exec cat $build_dir/reports/floorplan_registers.txt]
+
 report_utilization $build_dir/reports/floorplan_utilization.txt
 save_stage_database $build_dir/floorplan.odb
 stage_end

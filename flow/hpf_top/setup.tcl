@@ -44,6 +44,70 @@ set pin_groups {
   south {ahb_* hclk hresetn test_* scan_*}
 }
 
+# Port spans
+# Over the whole west edge the ingress ports lay from y = 183 to 550 um and
+# their registers from 190 to 548 um, in the tail store's channels (run
+# top-08, placement); over the whole south edge the AHB ports lay from
+# x = 1 to 270 um and the slave's registers and read multiplexer from y = 4
+# to 211 um, and ahb_hrdata missed setup by -391.2 ps at sign-off. Each
+# group is kept to a span of its edge, with pin_span_spare times the slots
+# that its ports need at pin_min_tracks: the ingress ports on the west edge
+# ending at the tail store's south edge, beside the ingress and the tail
+# store; the AHB ports on the south edge, centred under the lane column. The
+# floorplan places each group's registers beside its span (floorplan.tcl).
+set pin_span_spare 1.25
+
+proc pin_span_length {pattern layer} {
+  global pin_min_tracks pin_span_spare
+  set count 0
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$term getName]]} {
+      incr count
+    }
+  }
+  set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  return [expr {$count * $pin_min_tracks * $pitch * $pin_span_spare}]
+}
+
+# Called by place_edge_pins (flow/common/pins.tcl) on the floorplanned
+# database: {patterns side low high} with the bounds in microns.
+proc pin_spans {} {
+  global pin_layer_horizontal pin_layer_vertical macro_halo
+  set block [ord::get_db_block]
+  set store_y0 ""
+  set column_x0 ""
+  set column_x1 ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[string match u_tailstore.* [$inst getName]]} {
+      set y [ord::dbu_to_microns [$box yMin]]
+      set store_y0 [expr {$store_y0 eq "" ? $y : min($store_y0, $y)}]
+    } elseif {[[$inst getMaster] getName] eq "hpf_lane"} {
+      set xa [ord::dbu_to_microns [$box xMin]]
+      set xb [ord::dbu_to_microns [$box xMax]]
+      set column_x0 [expr {$column_x0 eq "" ? $xa : min($column_x0, $xa)}]
+      set column_x1 [expr {$column_x1 eq "" ? $xb : max($column_x1, $xb)}]
+    }
+  }
+  if {$store_y0 eq "" || $column_x0 eq ""} {
+    error "pin_spans: tail store or lanes not placed"
+  }
+  set core [$block getCoreArea]
+  set ingress_high [expr {$store_y0 - $macro_halo}]
+  set ingress_low  [expr {$ingress_high - [pin_span_length in_* $pin_layer_horizontal]}]
+  if {$ingress_low < [ord::dbu_to_microns [$core yMin]]} {
+    error "pin_spans: the ingress ports do not fit below the tail store"
+  }
+  set bus_centre [expr {($column_x0 + $column_x1) / 2.0}]
+  set bus_half   [expr {[pin_span_length ahb_* $pin_layer_vertical] / 2.0}]
+  return [list \
+    [list {in_*}  west  $ingress_low $ingress_high] \
+    [list {ahb_*} south [expr {$bus_centre - $bus_half}] [expr {$bus_centre + $bus_half}]]]
+}
+
 # Scan
 set scan_required_left_out {synchronizer ring_counter}
 
