@@ -116,11 +116,16 @@ The state of each fault is given in the table below.
        at FF (run top-06), 43.8 to 81.4 ps in run top-07 and 39.1 to
        67.5 ps in run top-08 (``u_tailstore.u_sram2`` 0.9 ps short). On the
        lane's tree of run lane-05 a lead of 140 ps gave 32.4 to 57.9 ps and
-       a lead of 190 ps 61.6 to 87.1 ps in trials; the lane's clock stage now
-       runs the balance with a lead of 170 ps, not yet in a lane run. The
-       routed top's hold-buffer share is 11.71% (run top-08), over the cap
+       a lead of 190 ps 61.6 to 87.1 ps in trials. Run lane-06 balances the
+       lane with a lead of 170 ps and trims each SRAM's clock back towards
+       55 ps: 40.7 to 81.6 ps after its clock stage, and 57.7 to 91.1 ps on
+       its final database with extracted parasitics
+       (``flow/common/sram_advance.tcl``), every SRAM at least 40 ps ahead;
+       the routed lane's hold-buffer share is 8.38%. The routed top's
+       hold-buffer share is 11.71% (run top-08), over the cap
      - Spec 6.3, 6.4
-     - open: one top SRAM 0.9 ps short in run top-08; open in the lane
+     - shown by run in the lane (lane-06); open at the top: one SRAM 0.9 ps
+       short and the hold-buffer share over the cap in run top-08
    * - DR-11
      - static IR failed at the ends of the lane column
      - top floorplan and power grid, die height and width
@@ -175,11 +180,16 @@ The state of each fault is given in the table below.
      - passing
    * - SR-5
      - IR limit not split between lane and top
-     - the project's IR sum script. The sign-off configurations cannot
-       tighten the locked 2.4%, so each level's IR check holds 2.4% only
-     - IR runs at both levels and the IR sum, not run yet
+     - the locked limits: ``ir_drop_pct`` 1.4 for the lane and 1.0 for the
+       top, held by each level's sign-off IR check; the project's IR sum
+       script checks the sum for every lane copy and rail
+     - the lane's sign-off ir check at 1.4% passes on run lane-06 (the
+       project's IR script: 1.200% VDD and 1.302% VSS functional, 0.572% and
+       0.766% in the shift slot); the top's at 1.0% and the IR sum wait for
+       the next top run (run top-08: the top's share over 1.0% on three of
+       eight rail and lane pairs)
      - Spec 8.2
-     - open
+     - shown by run in the lane (lane-06); open at the top
 
 
 2. Findings of later reviews

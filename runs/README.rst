@@ -59,6 +59,12 @@ top-08   top    7bbc2f6    global     -721.0    -94,917.2    -33.3    0         
                            route
 top-08   top    7bbc2f6    routed,    -547.8    not read     -301.0   0         62.9% routed
                            sign-off
+lane-06  lane   5ee0b1a    clock      -63.4     -3,997.8     +6.0     not run   214.70 x 153.36 um, fixed
+                           tree
+lane-06  lane   5ee0b1a    global     -69.4     -6,938.5     -3.3     0         as lane-06 clock tree
+                           route
+lane-06  lane   5ee0b1a    routed,    -67.6     not read     -9.6     0         54.3% routed
+                           sign-off
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
