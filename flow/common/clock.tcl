@@ -75,9 +75,8 @@ estimate_parasitics -placement
 # (clock_balance::pin_arrival_ps).
 source flow/common/clock_balance.tcl
 
-# The registers that drive each SRAM's inputs come from
-# driving_register_clock_pins (clock_balance.tcl), which the final
-# database's measurement (sram_advance.tcl) uses too.
+# Each SRAM's advance comes from clock_balance::sram_advance, which the trim
+# and the final database's measurement (sram_advance.tcl) use too.
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -112,16 +111,7 @@ puts $advance_report "SRAM clock advance at FF, in ps: earliest driving register
 puts $advance_report [format "%-40s %9s %9s %8s" sram register sram advance]
 set short 0
 foreach inst $sram_clocks {
-  set registers [driving_register_clock_pins $inst]
-  if {![llength $registers]} {
-    error "no register drives [$inst getName]"
-  }
-  set earliest 1e9
-  foreach pin $registers {
-    set earliest [expr {min($earliest, [clock_balance::pin_arrival_ps $pin FF])}]
-  }
-  set arrival [clock_balance::pin_arrival_ps "[$inst getName]/clk" FF]
-  set advance [expr {$earliest - $arrival}]
+  lassign [clock_balance::sram_advance $inst] earliest arrival advance
   if {$advance < $sram_advance_ps} {
     incr short
   }

@@ -617,19 +617,7 @@ proc clock_balance::sram_trim {sram_masters keep_ps cell_master report_file} {
     if {[[$inst getMaster] getName] ni $sram_masters} {
       continue
     }
-    set registers [driving_register_clock_pins $inst]
-    if {![llength $registers]} {
-      error "clock_balance: no register drives [$inst getName]"
-    }
-    set clock_name "[$inst getName]/clk"
-    set advance_of [list apply {{registers clock_name} {
-      set earliest 1e9
-      foreach pin $registers {
-        set earliest [expr {min($earliest, [clock_balance::pin_arrival_ps $pin FF])}]
-      }
-      return [expr {$earliest - [clock_balance::pin_arrival_ps $clock_name FF]}]
-    }} $registers $clock_name]
-    set before [{*}$advance_of]
+    set before [lindex [sram_advance $inst] 2]
     set advance $before
     set count 0
     set pin [$inst findITerm clk]
@@ -653,7 +641,7 @@ proc clock_balance::sram_trim {sram_masters keep_ps cell_master report_file} {
       [$cell findITerm $out_name] connect $new_net
       $pin connect $new_net
       estimate_parasitics $estimate
-      set trial [{*}$advance_of]
+      set trial [lindex [sram_advance $inst] 2]
       if {$trial < $keep_ps} {
         # Too far: the cell comes out again.
         $pin disconnect
@@ -673,4 +661,21 @@ proc clock_balance::sram_trim {sram_masters keep_ps cell_master report_file} {
   close $report
   puts [exec cat $report_file]
   return $added
+}
+
+# The advance at FF of one SRAM's clock pin on its earliest driving
+# register, as {register arrival, SRAM clock arrival, advance}, in ps. The
+# clock stage, the trim and the final database's measurement
+# (sram_advance.tcl) all read it here.
+proc clock_balance::sram_advance {inst} {
+  set registers [driving_register_clock_pins $inst]
+  if {![llength $registers]} {
+    error "clock_balance: no register drives [$inst getName]"
+  }
+  set earliest 1e9
+  foreach pin $registers {
+    set earliest [expr {min($earliest, [pin_arrival_ps $pin FF])}]
+  }
+  set arrival [pin_arrival_ps "[$inst getName]/clk" FF]
+  return [list $earliest $arrival [expr {$earliest - $arrival}]]
 }

@@ -63,16 +63,7 @@ puts $channel [format "%-40s %9s %9s %8s" sram register sram advance]
 set short 0
 set least 1e9
 foreach inst $srams {
-  set registers [driving_register_clock_pins $inst]
-  if {![llength $registers]} {
-    error "sram_advance: no register drives [$inst getName]"
-  }
-  set earliest 1e9
-  foreach pin $registers {
-    set earliest [expr {min($earliest, [clock_balance::pin_arrival_ps $pin FF])}]
-  }
-  set arrival [clock_balance::pin_arrival_ps "[$inst getName]/clk" FF]
-  set advance [expr {$earliest - $arrival}]
+  lassign [clock_balance::sram_advance $inst] earliest arrival advance
   set least [expr {min($least, $advance)}]
   if {$advance < $sram_advance_ps} {
     incr short
