@@ -156,8 +156,11 @@ beside this record.
 (``make check-signoff-lane``, 1,525 s): SIGNOFF FAIL, 25 checks passed,
 slack and electrical open on their pending rows, and clocks failed only on
 its stale pending row: "nothing fails under the pending row hpf_lane:clocks:
-remove the row"; the row is removed. Every other check passed, ir at the
-lane's 1.4% and the die-area goal among them. The open failures:
+remove the row"; the row is removed. ``signoff run --only
+clocks,slack,electrical`` on the same database with the row removed: clocks
+PASS (15 of 15 items), slack and electrical OPEN on their rows. Every other
+check passed, ir at the lane's 1.4% and the die-area goal among them. The
+open failures:
 
 =======  ======  ==============================  ==============================
 Mode     Corner  Setup                           Hold
