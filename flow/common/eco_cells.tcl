@@ -1652,6 +1652,28 @@ proc eco_cells::edit_session {settings} {
     }
   }
   lappend lines "reroute_insts: $extra more nets of [llength [dict get $settings reroute_insts]] named cells lose their wires and keep their guides"
+  # Nets with a non-default rule (the clock tree's)
+  # Why: in four routes of lane-07's edits every M1 marker and 376 of 387
+  # M2 ones that stood from the fifth pass on lay between a supply rail and
+  # an untouched clock net with the clock tree's non-default rule, a net
+  # that the full route had left clean (runs/hpf_lane/lane-07.rst, section
+  # 11). The router keeps such a net's wires as they are when it has no
+  # guides, so it cannot mend them. With reroute_rule_nets 1 every such net
+  # loses its wires and keeps its guides, and the router routes it again
+  # under its rule.
+  set rule_nets 0
+  if {[dict get $settings reroute_rule_nets]} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] == "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getName] ni $touched && [$net getName] ni $neighbours} {
+        lappend neighbours [$net getName]
+        incr rule_nets
+      }
+    }
+    lappend lines "reroute_rule_nets: $rule_nets more nets with a non-default rule lose their wires and keep their guides"
+  }
 
   # Touched nets lose their wires; every other net loses its guides, so
   # that the router's track assignment and passes take only the touched
@@ -1835,6 +1857,7 @@ proc eco_cells::defaults {} {
     max_displacement    20 \
     neighbour_reach_um  0.054 \
     reroute_insts       {} \
+    reroute_rule_nets   0 \
     route_min_free_gb   30.0 \
     route_max_wait_s    7200 \
     route_end_iteration 24 \
@@ -1886,6 +1909,7 @@ proc eco_cells::defaults {} {
 #   neighbour_reach_um     the nets of cells this near a new cell in its row
 #                          are routed again; a negative value leaves them
 #   reroute_insts          cells whose signal nets are routed again too
+#   reroute_rule_nets      1 routes again every net with a non-default rule
 #   route_min_free_gb, route_max_wait_s, route_end_iteration
 #                          the router's memory wait and last pass
 #   setup_corner           the corner of the setup edits

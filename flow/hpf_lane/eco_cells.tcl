@@ -90,12 +90,8 @@
 #   resize_tolerance_ps 0.5 ps: the loss allowed on an endpoint already
 #                       under its keep figure (a larger cell loads the
 #                       shared net before it)
-#   measure_edited      the edits are not applied, so the stage times the
-#                       edit database on estimated parasitics for the
-#                       touched nets, to give the edits' figures before a
-#                       route
 #
-# Edits not applied. Three routes of the edits on run lane-07's route.odb
+# Edits applied. Three routes of the edits on run lane-07's route.odb
 # (runs/hpf_lane/lane-07.rst, sections 9 and 11), each with the same 701
 # new cells legalized and every other instance held FIRM: the first (1,273
 # touched nets) and the second (2,599, with the nets of the cells beside
@@ -105,14 +101,10 @@
 # 226 M1 and 374 M2 metal spacing and 40 M2 shorts, and was stopped after
 # 78 min. A fourth route's marker report put all 226 M1 markers and 376 of
 # the 387 M2 ones between a supply rail and the untouched clock nets with a
-# clock-tree non-default rule (353 nets, clean after the full route), so a
-# next route should take those nets again (section 11 of the record).
-# Until a route of the edits ends with no marker, the
-# stage lists the edits and passes route.odb on.
-set eco_cells_apply_reason "three routes of the edits on run lane-07's route.odb (runs/hpf_lane/lane-07.rst, section 11): two stopped with DRT-1231, the third stood at 643 markers (226 M1 and 374 M2 metal spacing, 40 M2 shorts) from its fifth pass on and was stopped after 78 min"
+# clock-tree non-default rule (353 nets, clean after the full route).
+#   reroute_rule_nets   1: those nets are routed again under their rule
 set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
-  apply_edits         0 \
-  apply_reason        $eco_cells_apply_reason \
+  apply_edits         1 \
   source_db           $build_dir/route.odb \
   output_db           $build_dir/eco.odb \
   work_dir            $build_dir/eco_cells \
@@ -122,15 +114,15 @@ set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
                             capture constraints/hpf_lane.capture.sdc] \
   edit_sdc            constraints/hpf_lane.func.sdc \
   reroute_insts       [list {u_segbuf.in_data\[225\]$_DFF_P_} {u_segbuf.buf_tail\[33\]$_DFF_P_}] \
-  setup_order         {launch resize} \
-  measure_edited      1]]
+  reroute_rule_nets   1 \
+  setup_order         {launch resize}]]
 
 # Rounds
-# The stage can run in rounds (flow/common/eco_stage.tcl), each from the
-# last round's routed database. Once the edits route, the lane is to run
-# two: round 1 the hold, transition and clock edits, round 2 the setup edits
-# on round 1's extraction (setup_order {} in round 1). In one round the hold
-# step read the setup edits' nets and its own new cells on estimates and
-# old extraction, and the edit database's timing disagreed with it (37
-# endpoints under 0 at FF after 629 were mended; runs/hpf_lane/lane-07.rst,
-# section 10). With the edits off, one round lists every edit.
+# Two rounds, each from the last round's routed database: round 1 the hold,
+# transition and clock edits, round 2 the setup edits on round 1's
+# extraction, whose hold step mends what the setup edits take. In one round
+# the hold step read the setup edits' nets and its own new cells on
+# estimates and old extraction, and the edit database's timing disagreed
+# with it (37 endpoints under 0 at FF after 629 were mended;
+# runs/hpf_lane/lane-07.rst, section 10).
+set eco_cells_rounds [list [dict create setup_order {}] [dict create]]
