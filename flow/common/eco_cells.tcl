@@ -1554,6 +1554,84 @@ proc eco_cells::neighbour_nets {new_insts reach_um touched} {
   return [lsort [dict keys $found]]
 }
 
+# Signal nets, none of known_names, whose wires cross one of the given
+# cells on the given layers: a wire shape on one of the layers, or a via
+# whose lower layer is one of them, that overlaps or abuts the cell's box.
+# The cells' boxes go into square buckets bucket_um wide, so that each
+# shape is compared with the boxes near it only.
+proc eco_cells::covering_nets {insts layers known_names {bucket_um 2.0}} {
+  set block [ord::get_db_block]
+  set bucket [ord::microns_to_dbu $bucket_um]
+  set known [dict create]
+  foreach name $known_names {
+    dict set known $name 1
+  }
+  set buckets [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+      for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+        dict lappend buckets "$bx $by" $entry
+      }
+    }
+  }
+  set found {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set itr [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire == "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $known [$net getName]]} {
+      continue
+    }
+    $itr begin $wire
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via == "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $layers} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set bx [expr {$x0 / $bucket}]} {!$hit && $bx <= $x1 / $bucket} {incr bx} {
+          for {set by [expr {$y0 / $bucket}]} {!$hit && $by <= $y1 / $bucket} {incr by} {
+            if {![dict exists $buckets "$bx $by"]} {
+              continue
+            }
+            foreach entry [dict get $buckets "$bx $by"] {
+              lassign $entry cx0 cy0 cx1 cy1
+              if {$x0 <= $cx1 && $x1 >= $cx0 && $y0 <= $cy1 && $y1 >= $cy0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return [lsort $found]
+}
+
 # ----------------------------------------------------------------------------
 # Session 3
 # ----------------------------------------------------------------------------
@@ -1652,6 +1730,21 @@ proc eco_cells::edit_session {settings} {
     }
   }
   lappend lines "reroute_insts: $extra more nets of [llength [dict get $settings reroute_insts]] named cells lose their wires and keep their guides"
+  # Nets whose wires cross the new and resized cells
+  # Why: in the fourth route of lane-07's edits 90 of the first pass's M2
+  # shorts lay between a touched net and an untouched one, many at a new
+  # cell, and the first route of round 1 (2,956 nets, the clock tree's rule
+  # nets among them) stood at 40 M2 shorts, 29 spacing and 6 end-of-line
+  # markers from its sixth pass on. An untouched net keeps its wires, so
+  # where one crosses a new cell on the pin layers the router can reach the
+  # new cell's pins only through it. With reroute_over_layers set, such
+  # nets lose their wires and keep their guides.
+  set over_layers [dict get $settings reroute_over_layers]
+  if {[llength $over_layers] && [llength $movable]} {
+    set over [covering_nets $movable $over_layers [concat $touched $neighbours]]
+    lappend neighbours {*}$over
+    lappend lines "reroute_over_layers: [llength $over] more nets with wires on [join $over_layers {, }] across the new and resized cells lose their wires and keep their guides"
+  }
   # Nets with a non-default rule (the clock tree's)
   # Why: in four routes of lane-07's edits every M1 marker and 376 of 387
   # M2 ones that stood from the fifth pass on lay between a supply rail and
@@ -1749,7 +1842,14 @@ proc eco_cells::route_session {settings} {
   set before [wire_record]
   wait_for_memory [dict get $settings route_min_free_gb] [dict get $settings route_max_wait_s]
   set start [clock seconds]
-  detailed_route -output_drc $work/eco_route_drc.rpt -droute_end_iter [dict get $settings route_end_iteration] -verbose 1
+  set report_args {}
+  if {[dict get $settings route_report_step] > 0} {
+    # A marker report after every few passes shows what stands while the
+    # route runs (eco_route_drc.rpt-N.rpt).
+    set report_args [list -drc_report_iter_step [dict get $settings route_report_step]]
+  }
+  detailed_route -output_drc $work/eco_route_drc.rpt -droute_end_iter [dict get $settings route_end_iteration] \
+    {*}$report_args -verbose 1
   set markers [detailed_route_num_drvs]
   set out [open $work/route.txt w]
   puts $out [list route_seconds [expr {[clock seconds] - $start}]]
@@ -1858,6 +1958,8 @@ proc eco_cells::defaults {} {
     neighbour_reach_um  0.054 \
     reroute_insts       {} \
     reroute_rule_nets   0 \
+    reroute_over_layers {} \
+    route_report_step   0 \
     route_min_free_gb   30.0 \
     route_max_wait_s    7200 \
     route_end_iteration 24 \
@@ -1910,6 +2012,10 @@ proc eco_cells::defaults {} {
 #                          are routed again; a negative value leaves them
 #   reroute_insts          cells whose signal nets are routed again too
 #   reroute_rule_nets      1 routes again every net with a non-default rule
+#   reroute_over_layers    layers on which an untouched net's wire across a
+#                          new or resized cell has it routed again
+#   route_report_step      the router writes its markers every this many
+#                          passes (0: at the end only)
 #   route_min_free_gb, route_max_wait_s, route_end_iteration
 #                          the router's memory wait and last pass
 #   setup_corner           the corner of the setup edits

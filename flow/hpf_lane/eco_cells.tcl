@@ -103,6 +103,17 @@
 # the 387 M2 ones between a supply rail and the untouched clock nets with a
 # clock-tree non-default rule (353 nets, clean after the full route).
 #   reroute_rule_nets   1: those nets are routed again under their rule
+# The first route of round 1 with them (2,956 nets, 06:52 UTC) fell to 84
+# markers by its sixth pass, 40 M2 shorts, 29 metal spacing and 6
+# end-of-line markers on M2 to M5, and stood there into the stubborn-tile
+# passes; it was stopped after 70 min. The fourth route's first-pass report
+# had put 90 M2 shorts between a touched and an untouched net, many at a new
+# cell.
+#   reroute_over_layers M1 and M2, the cells' pin layer and the first
+#                       routing layer: the untouched nets whose wires cross
+#                       a new or resized cell there are routed again too
+#                       (732 nets on round 1's edit database)
+#   route_report_step   1: a marker report after every pass
 set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
   apply_edits         1 \
   source_db           $build_dir/route.odb \
@@ -115,6 +126,8 @@ set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
   edit_sdc            constraints/hpf_lane.func.sdc \
   reroute_insts       [list {u_segbuf.in_data\[225\]$_DFF_P_} {u_segbuf.buf_tail\[33\]$_DFF_P_}] \
   reroute_rule_nets   1 \
+  reroute_over_layers {M1 M2} \
+  route_report_step   1 \
   setup_order         {launch resize}]]
 
 # Rounds
