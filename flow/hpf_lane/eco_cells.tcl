@@ -114,8 +114,14 @@
 #                       a new or resized cell there are routed again too
 #                       (732 nets on round 1's edit database)
 #   route_report_step   1: a marker report after every pass
+# Edits not applied. Round 1's route with these settings (3,688 nets,
+# 08:10 UTC) ended its 24th pass with 5 markers and one new hold cell's net
+# without a wire (runs/hpf_lane/lane-07.rst, section 12), so the stage
+# lists the edits and passes route.odb on until a round ends clean.
+set eco_cells_apply_reason "round 1's route of the edits on run lane-07's route.odb ended with 5 markers and one touched net without a wire (runs/hpf_lane/lane-07.rst, section 12)"
 set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
-  apply_edits         1 \
+  apply_edits         0 \
+  apply_reason        $eco_cells_apply_reason \
   source_db           $build_dir/route.odb \
   output_db           $build_dir/eco.odb \
   work_dir            $build_dir/eco_cells \

@@ -461,3 +461,62 @@ The stage's edits stay off (``apply_edits 0``); it lists them and passes
 with a non-default rule again as well (they keep their guides), as the
 full route did, or take the rule off the untouched ones for the route
 session, and show that the markers of the clock nets are gone.
+
+12. Round 1 of the cell-adding ECO, with the rule nets and the covering nets
+============================================================================
+
+The stage now runs in two rounds (``flow/hpf_lane/eco_cells.tcl``): round 1
+the hold, transition and clock edits, round 2 the setup edits on round 1's
+extraction. Round 1 ran twice on this run's ``route.odb`` (branch
+``wt-laneeco``, 8 threads, the lane's stages marked current as before).
+Its edit session made the same edits as the routes of section 11 without
+the setup edits: 8 lockup-latch clock pins moved, 2 repeaters, 2 clock
+buffers swapped to SL and 699 hold cells on 629 endpoints, 701 new cells
+legalized with 65,122 instances held FIRM (``reports/eco_cells_round1.txt``).
+
+=====  ==================================  ===============================  ==============================
+Route  Nets routed again                   Markers after each pass          End
+=====  ==================================  ===============================  ==============================
+5      2,956: as route 3 and the 351 nets  12,641; 996; 535; ...; 86; 84;   stopped after 70 min in the
+       with a non-default rule             84 (stubborn-tile passes from    ninth pass
+       (``reroute_rule_nets``, 06:52 UTC)  the eighth)
+6      3,688: as route 5 and the 733       18,618; 1,357; 659; 102; 36;     the last pass (24): 5 markers
+       untouched nets whose wires cross a  29; 29; 4; 4; 3; 3; 3; 3; 3;     and 1 touched net without a
+       new cell on M1 or M2                5; 5; 5; 5; 5; 5; 5              wire, after 5,125 s
+       (``reroute_over_layers``,
+       08:10 UTC)
+=====  ==================================  ===============================  ==============================
+
+With the rule nets routed again, the M1 markers of section 11 are gone:
+route 5's 84 markers were 40 M2 shorts, 29 metal spacing and 6 end-of-line
+markers on M2 to M5 and no M1 marker. The marker report after route 4's
+first pass had put 90 M2 shorts between a touched and an untouched net, so
+route 6 also took the untouched nets whose wires cross a new cell on M1 or
+M2 (``covering_nets``, by a query of every wire's shapes in 2 um buckets,
+6.5 s). Route 6's marker report after every pass (``route_report_step``
+1) shows every marker from the second pass on between a touched net and an
+untouched net, a supply rail or another touched net; the passes took 17 min, 20
+min, 9 min, 5 min, then 2 to 3 min each, at 23.2 to 26.5 GB.
+
+Route 6 ended with these markers (``eco_cells/round1/eco_route_drc.rpt``):
+
+* M5 metal spacing between the clock net
+  ``clknet_0_u_segbuf.gen_desc[1].u_first_gate.gclk`` (routed again) and
+  ``net10931`` at x 38.52 um, y 82.10 um;
+* three M2 end-of-line markers between ``net10637`` and ``net10636`` at x
+  176.03 um, y 130.25 um;
+* an M2 short between ``seg_data[35]`` and ``u_segbuf.in_data[82]`` at x
+  3.48 um, y 40.03 um, beside the lane's west pins;
+
+and the new hold cell's net ``eco_hold_674_net22404`` without a wire. The
+stage stops on markers or an unrouted touched net, so round 2 did not run.
+The router also changed the wires of 66 of the 64,132 nets that were not to
+be routed (their wire length or entry count differs), which the stage
+reports and does not stop on.
+
+So the route of the edits came from 643 markers (section 11) to 5 and one
+open net. The next step is a short route on round 1's routed database
+(``eco_round1.odb``) of the nets in these markers and the open net, the
+untouched ones with guides again, then round 2. Until a round ends clean
+the stage's edits stay off (``apply_edits 0``) and ``route.odb`` goes on,
+so the lane's sign-off figures are still those of section 7.
