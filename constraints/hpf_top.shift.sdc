@@ -36,9 +36,7 @@ source /opt/signoff/sdc.tcl
 # The tester places each input edge and output strobe within 1 ns of the
 # phase that launches or captures it. scan_in feeds lane 0 on shift_clk0.
 # Every other port meets a top register on shift_clk4, and rst_n also feeds
-# the lanes' reset registers on phases 0 to 3. Lane 0's takes it 2 ns after
-# shift_clk4 rises, which leaves 0.7 ns after the 1 ns budget and the 0.3 ns
-# uncertainty.
+# the lanes' reset registers on phases 0 to 3 (the multicycle path below).
 set lane0_clock  [at_mean_arrival shift_clk0]
 set top_clock    [at_mean_arrival shift_clk4]
 set test_inputs  [get_ports -filter "direction == input"  {in_* cand_* ahb_* rst_n hresetn}]
@@ -59,5 +57,22 @@ set_input_delay  {*}$top_clock -max 1000 $test_inputs
 # least delay timed hold from hresetn to its synchronizer against an
 # edge that the tester never drives it at (run top-08: -301.0 ps at SS).
 set_input_delay  {*}$top_clock -min 1000 $test_inputs
+
+# rst_n to the top's lane reset registers on phases 0 to 3: one shift
+# period more for setup, hold at the first edge.
+# Why: in step 5 the tester sets the inputs at the fall of test_clk after
+# the rise of shift_clk4 and holds test_clk low until at least 12 ns after
+# that rise, so the capture's first rise, of shift_clk0, comes 12 ns or more
+# after it, not 2 ns ("Barramundi-HPF specification", section 5.1); each
+# later phase follows it by 2 ns as in the waveform. These registers take
+# rst_n only at a capture edge: with scan_en at 1 their scan input is their
+# own inverted output. Lane 0's register is clocked with lane 0's inner
+# registers, 455 ps ahead of the phase-4 registers' mean that the input
+# delay counts from, and missed setup by 422.3 ps in one waveform period
+# (run top-12, global route). The hold edge stays where it was: the
+# previous rise of each phase, 8 ns or more before the change.
+set lane_reset_clocks [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+set_multicycle_path -setup 2 -from [get_ports rst_n] -to $lane_reset_clocks
+set_multicycle_path -hold 1  -from [get_ports rst_n] -to $lane_reset_clocks
 set_output_delay {*}$top_clock -max 1000 $test_outputs
 set_output_delay {*}$top_clock -min 0    $test_outputs

@@ -310,11 +310,13 @@ the block for its own path, after the setup uncertainty (Spec 6.2).
    * - ``in_*``, ``cand_*``, ``ahb_*``, ``rst_n``, ``hresetn``
      - shift, capture
      - ``shift_clk4``
-     - 1,000 / 0 ps
+     - 1,000 / 1,000 ps
      - 1,000 / 0 ps
      - 10,000 - 1,000 - 300 = 8,700 ps to the next rise of
-       ``shift_clk4``; ``rst_n`` to lane 0's reset register, 2,000 - 1,000
-       - 300 = 700 ps (Spec 6.2)
+       ``shift_clk4``; ``rst_n`` to the lane reset registers, at least
+       12,000 - 1,000 - 300 = 10,700 ps to the capture's rise of
+       ``shift_clk0``, since the tester holds ``test_clk`` low until 12 ns
+       after the rise of ``shift_clk4`` (Spec 5.1, 6.2)
    * - ``scan_in``
      - shift, capture
      - ``shift_clk0``

@@ -903,7 +903,8 @@ are given in the table below. Steps 5 to 8 repeat for every pattern.
      - 1
      - 1 to 0
      - held low after the last load period's rise of ``shift_clk4``
-     - until ``scan_en`` has settled
+     - until ``scan_en`` has settled, and at least until 12 ns after that
+       rise
    * - 6 capture
      - 1
      - 0
@@ -1046,8 +1047,19 @@ The tester sets the functional inputs, ``rst_n`` and ``hresetn`` for a
 capture while ``test_clk`` is held in step 5, after the last load period's
 rise of ``shift_clk4`` and the fall of ``test_clk`` 1 ns after it. Their
 input delays on ``shift_clk4`` in shift and capture mode are therefore
-1,000 ps both least and most: no change comes earlier than that fall, and
-the most delay takes the case that ``test_clk`` runs again at once. Every output comes from registers on ``shift_clk4``
+1,000 ps both least and most: the tester changes them at that fall. It
+then holds ``test_clk`` low until at least 12 ns after the rise of
+``shift_clk4``, so the capture's rise of ``shift_clk0`` comes 12 ns or more
+after that rise, not 2 ns, and each later phase 2 ns after the one before.
+The hold serves ``rst_n`` into the top's lane reset registers, which the
+constraints time with one shift period more for setup (a multicycle path of
+2 from ``rst_n`` to phases 0 to 3, hold at the first edge). Lane 0's
+register is clocked with lane 0's inner registers, 706.8 ps after phase 0's
+edge at SS, while the input delay counts from the top's phase-4 registers,
+1,161.7 ps after theirs (run top-12, global route). With 2 ns the path from
+the port would have had 2,000 - 1,000 - 455 - 300 = 245 ps, less the
+register's setup time, against the 642 ps that the input buffer, the reset
+selection and the core reset's buffers take (run top-12: -422.3 ps). Every output comes from registers on ``shift_clk4``
 (the top's ``clk`` and ``hclk`` registers), and ``ahb_hreadyout`` and
 ``ahb_hresp`` also follow the AHB reset through logic in ``hpf_ahb``, which in
 test mode is ``hresetn`` itself. So the outputs show the state that the load
