@@ -213,9 +213,18 @@ clock-top: stitch-top
 	$(call stage,clock-top,$(TOP)/clock.odb,$(TOP)/stitch.odb.inputs flow/common/clock.tcl flow/common/clock_balance.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/clock.tcl))
 
+# After the functional repair the global route database is repaired for
+# hold again in the functional constraints and then in the shift and
+# capture ones, each in its own session, and its functional timing is
+# reported (flow/common/mode_hold.tcl says why).
+TOP_HOLD_MODES := func shift capture
+mode_hold = HOLD_MODE=$(1) $(call openroad,hpf_top,constraints/hpf_top.$(1).sdc,flow/common/mode_hold.tcl)
+route_case = CASE_DB=$(TOP)/global_route.odb CASE_GRT=1 CASE_OUT=$(TOP)/reports/route_case \
+  $(call openroad,hpf_top,$(TOP_SDC),flow/common/case_timing.tcl)
+
 groute-top: clock-top
-	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
-	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/global_route.tcl))
+	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl flow/common/mode_hold.tcl flow/common/case_timing.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),$(TOP_HOLD_MODES),\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/global_route.tcl) $(foreach mode,$(TOP_HOLD_MODES),&& $(call mode_hold,$(mode))) && $(route_case))
 
 route-top: groute-top
 	$(call stage,route-top,$(TOP)/route.odb,$(TOP)/global_route.odb.inputs flow/common/detail_route.tcl $(ROUTE_ECO_TCL) flow/hpf_top/route_eco.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
