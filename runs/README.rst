@@ -94,6 +94,10 @@ top-12   top    570c58e +  clock      -119.8    -29,183.4    +6.0     not run   
                 38769d6    tree
 top-12   top    570c58e +  global     -180.2    -39,272.2    -19.5    0         as top-10d
                 38769d6    route
+top-13   top    c7c7bb2 +  clock      -119.8    -29,183.4    +6.0     not run   as top-10d, M5 pairs at
+                435e027    tree                                                 the pin-edge clearances
+top-13   top    c7c7bb2 +  global     -192.9    -41,204.9    +5.1     0         as top-13 clock tree
+                435e027    route
 rtl8     lane   be08793..  global     -38.0     -1,465.7     -2.1     0         as lane-06
 trial           e1c834c    route
 leaf     lane   bc2fbe3    clock      -59.4     -808.7       +6.0     not run   as lane-06
@@ -125,7 +129,12 @@ top-12 is main at ``570c58e`` with the test-mode clock balance of commits
 ``468b2c5`` to ``38769d6``, taken to the global route only (record
 ``hpf_top/top-12.rst``; the balance's trials on top-11's stitch database
 are in ``hpf_top/topbal-trials.rst``). The causes of the top's static IR
-drop are in ``hpf_top/ir-causes.rst``.
+drop are in ``hpf_top/ir-causes.rst``. top-13 is main at ``c7c7bb2``
+with the test-mode multicycle path from ``rst_n`` and the hold passes of
+every mode at the global route (commits ``1f1024f`` and ``435e027``), taken
+to the global route only; its global route figures are after the hold
+passes (record ``hpf_top/top-13.rst``; the passes' trial on top-12's global
+route database is ``hpf_top/topcdc-trial.rst``).
 The rtl8 and leaf trials tried smaller or tree-less clock gates in the lane
 and were not adopted (record ``hpf_lane/gate-trials.rst``). The three
 routes of the lane's cell-adding ECO on lane-07's routed database are in
