@@ -1,7 +1,6 @@
-===========================================================================
-top-13, the top's grid pairs, test-mode constraints and hold passes, to the
-global route
-===========================================================================
+===========================================================================================
+top-13, the top's grid pairs, test-mode constraints and hold passes, to the global route
+===========================================================================================
 
 Run top-13 took the top from synthesis to its global route on run lane-07's
 routed lane (the lane views of run top-12, with the M6 supply pins in
