@@ -142,7 +142,11 @@ routes of the lane's cell-adding ECO on lane-07's routed database are in
 lane-07's routed figures are after the final stage's flavour-swap ECO; its
 final stage was run twice, and the figures are those of the second run
 (commit ``c09625d``). The lane's cell count at each queue depth is in
-``hpf_lane/depth.rst``.
+``hpf_lane/depth.rst``. The cause of top-10's router markers at the lanes'
+west edges (the route stage's guides lay 1.05 um east of the global route)
+and the top's route-stage change made for it are in the record "Router
+markers at the lanes' west edges: cause and route fix"; no run has used
+the change yet.
 
 2. Run times
 ============

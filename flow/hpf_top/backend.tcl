@@ -228,8 +228,25 @@ set sram_pin_keepout_um  2.5
 # area, as in the lane.
 set hold_budget          0.10
 
-# Origin of the routing grid for detailed routing, as in the lane.
-set route_grid_origin_um {1.05 0.0}
+# Origin of the global route's grid at the route stage: the die's origin
+# The global router's -grid_origin does not move its gcell grid, its
+# capacities or the gcell grid that it saves for the detailed router (still
+# at x 0 and 0.57 um a gcell); it only adds the offset to every guide box
+# that it saves. With {1.05 0.0}, as in the lane, each guide lay 1.05 um
+# east of the gcells that the global router had routed through. A vertical
+# run in the last channel gcell west of a lane's edge (x 67.26 to 67.83 um,
+# 0.054 um of it over the lane) was then saved over the lane (x 68.31 to
+# 68.88 um), where the lane obstructs M1 to M6, and the detailed router ran
+# it on M7 beside the first supply strap over the lane and reached the
+# channel by via stacks through the lane's obstruction: 13 of the 14 nets
+# with a lane west-edge pin among run top-10's 53 router markers had a
+# vertical guide at x 67.74 to 68.88 um, over the lane but for its first
+# 0.036 um. On a copy of run top-13's global_route.odb, the route stage's
+# global route gave 448 guide boxes wholly inside the lanes on M1 to M6
+# with the offset and 13 without it, identical routes otherwise (record
+# "Router markers at the lanes' west edges: cause and route fix", sections
+# 2 to 4). The lane keeps its own setting.
+set route_grid_origin_um {0.0 0.0}
 
 # The lanes' fast and typical timing views
 # The stages after placement load SS and FF. Without the lanes' FF view the
