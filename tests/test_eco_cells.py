@@ -13,6 +13,12 @@
 # the size ladder and its pin check, the keep rule, the displacement check
 # of a resized cell, and the SPEF filter of the edit database's timing.
 # Each check is shown refusing a bad input.
+#
+# Runs tests/cases/eco_cells_markers.tcl for the mend's reader of the
+# router's marker report: a hand-written report of two markers is read, and
+# the reader must refuse an unread line, a report without a marker block
+# where markers were counted, a count other than the router's and a
+# missing report.
 
 import re
 import shutil
@@ -24,6 +30,7 @@ import pytest
 ROOT   = Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "tests" / "cases" / "eco_cells_place.tcl"
 SETUP  = ROOT / "tests" / "cases" / "eco_cells_setup.tcl"
+MARKERS = ROOT / "tests" / "cases" / "eco_cells_markers.tcl"
 CASE   = re.compile(r"^case (\w+): (ok|error) ?(.*)$")
 
 
@@ -50,6 +57,11 @@ def cases():
 @pytest.fixture(scope="module")
 def setup_cases():
     return run_cases(SETUP)
+
+
+@pytest.fixture(scope="module")
+def marker_cases():
+    return run_cases(MARKERS)
 
 
 def test_every_case_ran(cases):
@@ -156,3 +168,32 @@ def test_spef_filter(setup_cases):
     verdict, text = setup_cases["spef_truncated"]
     assert verdict == "error"
     assert "ends inside a D_NET section" in text
+
+
+def test_every_marker_case_ran(marker_cases):
+    assert set(marker_cases) == {"markers_good", "markers_count", "markers_unread",
+                                 "markers_empty", "markers_none", "markers_missing"}
+
+
+def test_marker_report_read(marker_cases):
+    # Names keep the report's escapes, as the database spells them
+    verdict, text = marker_cases["markers_good"]
+    assert verdict == "ok", text
+    assert text == ("{Short M2 {{net n_a} {net {u_x.bus\\[3\\]}}}} "
+                    "{{Metal Spacing} M1 {{net n_a} {net VDD}}}")
+    assert marker_cases["markers_none"] == ("ok", "0")
+
+
+def test_marker_report_refused(marker_cases):
+    verdict, text = marker_cases["markers_unread"]
+    assert verdict == "error"
+    assert "line 3: unread line of the marker report" in text
+    verdict, text = marker_cases["markers_empty"]
+    assert verdict == "error"
+    assert "has no marker block, and the router counted 5 markers" in text
+    verdict, text = marker_cases["markers_count"]
+    assert verdict == "error"
+    assert "holds 2 markers, and the router counted 3" in text
+    verdict, text = marker_cases["markers_missing"]
+    assert verdict == "error"
+    assert "no marker report" in text

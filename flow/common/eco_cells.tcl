@@ -46,6 +46,13 @@
 #      then skips such nets' guides). The session waits for free memory
 #      before the router starts, compares every untouched net's wire with
 #      its wire before, and saves eco.odb.
+#   4b. the mend (mend_session, then route_session on its database), up
+#      to mend_rounds times while the last route leaves markers or touched
+#      nets without a wire: on the last route's database, the signal nets
+#      of its final marker report and the touched nets without a wire lose
+#      their wires and keep or get guides, every other net loses its
+#      guides, and the router takes those nets alone. Its output is copied
+#      to eco.odb.
 #   5. extraction of eco.odb and 6. timing of every mode on it, as 1 and 2.
 # The report lists the edits, the sessions and the figures before and after.
 #
@@ -1856,13 +1863,20 @@ proc eco_cells::route_session {settings} {
   puts $out [list markers $markers]
   set block [ord::get_db_block]
   set unrouted {}
+  set absent {}
   foreach name $touched {
     set net [$block findNet $name]
-    if {$net == "NULL" || [$net getWire] == "NULL"} {
+    if {$net == "NULL"} {
+      # A net of a new cell that the edits removed again: the edit
+      # session's list keeps its name (round 1's eco_hold_674_net22404 of
+      # runs/hpf_lane/lane-07.rst, section 12, counted as unrouted before).
+      lappend absent $name
+    } elseif {[$net getWire] == "NULL"} {
       lappend unrouted $name
     }
   }
   puts $out [list unrouted [llength $unrouted] [lrange $unrouted 0 19]]
+  puts $out [list absent [llength $absent] [lrange $absent 0 19]]
   set after [wire_record]
   set changed {}
   set rerouted [dict create]
@@ -1882,6 +1896,308 @@ proc eco_cells::route_session {settings} {
   close $out
   global_connect
   save_stage_database [dict get $settings output_db]
+}
+
+# ----------------------------------------------------------------------------
+# Session 4b: the mend of a routed round
+# ----------------------------------------------------------------------------
+
+# The markers of the detailed router's final report (detailed_route
+# -output_drc), as a list of {type layer sources}, each source {kind name}.
+# Each marker is three lines:
+#   violation type: TYPE
+#   <tab>srcs: KIND:NAME KIND:NAME ...
+#   <tab>bbox = (X, Y) - (X, Y) on Layer LAYER
+# counted is the router's own count (detailed_route_num_drvs, route.txt).
+# A line that is none of these, a marker without its srcs or bbox line, a
+# report without a marker block where markers were counted, and a count
+# other than the router's stop with an error.
+proc eco_cells::read_markers {file counted} {
+  if {![file exists $file]} {
+    error "eco_cells: no marker report $file"
+  }
+  set markers {}
+  set type ""
+  set sources ""
+  set have_sources 0
+  set number 0
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^violation type: (.+)$} $line -> next_type]} {
+      if {$type ne ""} {
+        close $channel
+        error "eco_cells: $file line $number: a marker before the bbox line of the one before"
+      }
+      set type [string trim $next_type]
+      set sources {}
+      set have_sources 0
+    } elseif {[regexp {^\s+srcs:(.*)$} $line -> text]} {
+      if {$type eq "" || $have_sources} {
+        close $channel
+        error "eco_cells: $file line $number: a srcs line outside a marker: $line"
+      }
+      foreach word [regexp -all -inline {\S+} $text] {
+        if {![regexp {^(net|iterm|bterm|inst|obs|blockage):(.+)$} $word -> kind name]} {
+          close $channel
+          error "eco_cells: $file line $number: unread marker source $word"
+        }
+        lappend sources [list $kind $name]
+      }
+      set have_sources 1
+    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)\s*$} $line -> x0 y0 x1 y1 layer]} {
+      if {$type eq "" || !$have_sources} {
+        close $channel
+        error "eco_cells: $file line $number: a bbox line outside a marker: $line"
+      }
+      lappend markers [list $type $layer $sources]
+      set type ""
+    } elseif {[string trim $line] ne ""} {
+      close $channel
+      error "eco_cells: $file line $number: unread line of the marker report: $line"
+    }
+  }
+  close $channel
+  if {$type ne ""} {
+    error "eco_cells: $file ends inside a marker"
+  }
+  if {$counted > 0 && ![llength $markers]} {
+    error "eco_cells: $file has no marker block, and the router counted $counted markers"
+  }
+  if {[llength $markers] != $counted} {
+    error "eco_cells: $file holds [llength $markers] markers, and the router counted $counted"
+  }
+  return $markers
+}
+
+# The names of the nets of the markers' sources, in their order, once
+# each: a net source by its name, a pin source (iterm, bterm) by its net.
+# Instance and obstruction sources name no net.
+proc eco_cells::marker_nets {markers} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach marker $markers {
+    foreach source [lindex $marker 2] {
+      lassign $source kind name
+      switch $kind {
+        net {
+          set net [$block findNet $name]
+        }
+        iterm {
+          set iterm [$block findITerm $name]
+          set net [expr {$iterm == "NULL" ? "NULL" : [$iterm getNet]}]
+        }
+        bterm {
+          set bterm [$block findBTerm $name]
+          set net [expr {$bterm == "NULL" ? "NULL" : [$bterm getNet]}]
+        }
+        default {
+          continue
+        }
+      }
+      if {$net == "NULL"} {
+        error "eco_cells: the marker source $kind:$name names no net of the database"
+      }
+      if {[$net getName] ni $names} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return $names
+}
+
+# The mend of a routed round: the signal nets of the router's final markers
+# and the touched nets without a wire lose their wires and keep or get
+# guides; every other net keeps its wires and loses its guides, so that a
+# route session takes only those nets (as the edit session's nets).
+#   source_db     the round's routed database
+#   report        the round's marker report, counted its marker count
+#   touched_files the lists of the nets that the stage's routes took (one
+#                 database name a line)
+#   work          the mend's folder: eco_mend.odb, touched_nets.txt (the
+#                 mend's nets, read by route_session) and mend.txt (report
+#                 lines)
+# A net that has guides keeps them. A net without guides (its guides were
+# cleared in the session that made the round's database, and the round did
+# not route it) is given guides by the incremental global router: one of
+# its pins is disconnected in one pair of global_route -start_incremental
+# and -end_incremental and connected again in a second pair; the router's
+# database callbacks (pin pre-disconnect and post-connect) mark its net as
+# changed, and -end_incremental routes it and saves its guides (the global
+# router's incremental mode, as the OpenROAD global routing module's
+# documentation gives -start_incremental and -end_incremental).
+proc eco_cells::mend_session {source_db report counted touched_files work} {
+  global top_routing_layer clock_bottom_layer
+  set start [clock seconds]
+  open_stage_database $source_db
+  set block [ord::get_db_block]
+  set lines {}
+  set markers [read_markers $report $counted]
+  set named [marker_nets $markers]
+  set supply 0
+  set wanted {}
+  foreach name $named {
+    set net [$block findNet $name]
+    if {[$net getSigType] in {POWER GROUND}} {
+      incr supply
+      continue
+    }
+    lappend wanted $name
+  }
+  lappend lines "mend markers: [llength $markers] markers in $report name [llength $named] nets, $supply of them supply nets, which are not routed again"
+  set open {}
+  set absent {}
+  set listed 0
+  foreach file $touched_files {
+    set channel [open $file r]
+    while {[gets $channel name] >= 0} {
+      if {$name eq ""} {
+        continue
+      }
+      incr listed
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        # A net of a new cell that the edits removed again (a hold cell
+        # that broke its endpoint's setup keep figure): its name stays in
+        # the edit session's list, and the net is gone.
+        if {$name ni $absent} {
+          lappend absent $name
+        }
+        continue
+      }
+      if {[$net getWire] == "NULL" && $name ni $open} {
+        lappend open $name
+      }
+    }
+    close $channel
+  }
+  lappend lines "mend open nets: [llength $open] of $listed routed nets without a wire[expr {[llength $open] ? ": [join $open { }]" : ""}]"
+  lappend lines "mend absent nets: [llength $absent] listed nets not in the database, removed by the edits[expr {[llength $absent] ? ": [join $absent { }]" : ""}]"
+  foreach name $open {
+    if {$name ni $wanted} {
+      lappend wanted $name
+    }
+  }
+  if {![llength $wanted]} {
+    error "eco_cells: the mend of $source_db finds no net to route again"
+  }
+
+  # Nets with wires before the incremental global route: its congestion
+  # step may take the wires of nets in an overflowed gcell (read in the
+  # global router's sources, GlobalRouter::updateDirtyRoutes), and such a
+  # net must then be routed again too.
+  set wired [dict create]
+  foreach net [$block getNets] {
+    if {[$net getWire] != "NULL"} {
+      dict set wired [$net getName] 1
+    }
+  }
+  set guided {}
+  set unguided {}
+  foreach name $wanted {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]]} {
+      lappend guided $name
+    } else {
+      lappend unguided $name
+    }
+    # The old wire goes first, so that the global router counts no usage
+    # for it around the net's new route.
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set guide_counts [dict create]
+  foreach name $guided {
+    dict set guide_counts $name [llength [[$block findNet $name] getGuides]]
+  }
+  if {[llength $unguided]} {
+    # Two incremental global routes: the first with one pin of each net
+    # disconnected, the second with it connected again. The global router
+    # routes a changed net again only when its pins' positions differ from
+    # those of its last route (trial on round 1 of run lane-07: a pin
+    # disconnected and connected again inside one incremental route left
+    # net10931 without guides, in 6.6 s).
+    set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+    set pins {}
+    global_route -start_incremental
+    foreach name $unguided {
+      set net [$block findNet $name]
+      set iterms [$net getITerms]
+      if {[llength $iterms]} {
+        set pin [lindex $iterms end]
+      } else {
+        set bterms [$net getBTerms]
+        if {![llength $bterms]} {
+          error "eco_cells: the net $name has no pin to connect again"
+        }
+        set pin [lindex $bterms end]
+      }
+      $pin disconnect
+      lappend pins [list $pin $net]
+    }
+    global_route -end_incremental
+    global_route -start_incremental
+    foreach entry $pins {
+      lassign $entry pin net
+      $pin connect $net
+    }
+    global_route -end_incremental
+  }
+  foreach name $unguided {
+    if {![llength [[$block findNet $name] getGuides]]} {
+      error "eco_cells: the net $name has no guides after the incremental global route"
+    }
+  }
+  foreach name $guided {
+    set count [llength [[$block findNet $name] getGuides]]
+    if {!$count} {
+      error "eco_cells: the net $name lost its guides in the incremental global route"
+    }
+    if {$count != [dict get $guide_counts $name]} {
+      lappend lines "mend: $name has $count guides after the incremental global route, [dict get $guide_counts $name] before"
+    }
+  }
+  set lost {}
+  dict for {name ignored} $wired {
+    if {$name ni $wanted && [[$block findNet $name] getWire] == "NULL"} {
+      if {![llength [[$block findNet $name] getGuides]]} {
+        error "eco_cells: the global router took the wire of $name and gave it no guides"
+      }
+      lappend lost $name
+    }
+  }
+  if {[llength $lost]} {
+    lappend lines "mend: the incremental global route took the wires of [llength $lost] more nets, routed again too: [join [lrange $lost 0 19] { }]"
+    lappend wanted {*}$lost
+  }
+
+  # The mend's nets keep their guides and have no wire; every other net
+  # keeps its wire and loses its guides.
+  set rerouted [dict create]
+  foreach name $wanted {
+    dict set rerouted $name 1
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $rerouted [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  lappend lines "mend: [llength $wanted] nets lose their wires and keep guides ([llength $guided] with their round's guides, [llength $unguided] given guides by the incremental global route, [llength $lost] whose wires it took); the other nets keep their wires and lose their guides"
+  lappend lines "mend nets: [join [lrange $wanted 0 19] { }]"
+  save_stage_database $work/eco_mend.odb
+  set channel [open $work/touched_nets.txt w]
+  foreach name $wanted {
+    puts $channel $name
+  }
+  close $channel
+  lappend lines "mend session: [expr {[clock seconds] - $start}] s"
+  set channel [open $work/mend.txt w]
+  foreach line $lines {
+    puts $channel $line
+  }
+  puts $channel end
+  close $channel
 }
 
 # ----------------------------------------------------------------------------
@@ -1963,6 +2279,7 @@ proc eco_cells::defaults {} {
     route_min_free_gb   30.0 \
     route_max_wait_s    7200 \
     route_end_iteration 24 \
+    mend_rounds         0 \
     setup_corner        SS \
     setup_order         {} \
     launch_late_ps      15.0 \
@@ -2018,6 +2335,14 @@ proc eco_cells::defaults {} {
 #                          passes (0: at the end only)
 #   route_min_free_gb, route_max_wait_s, route_end_iteration
 #                          the router's memory wait and last pass
+#   mend_rounds            after a route that leaves markers or touched
+#                          nets without a wire, up to this many mends
+#                          (mend_session, then route_session on its
+#                          database); 0, the default, runs none, since a
+#                          mend takes a detailed route session of its own
+#                          (the router's memory wait and its work boxes)
+#                          and a level names it only once its round's
+#                          markers are few
 #   setup_corner           the corner of the setup edits
 #   setup_order            the setup steps in order: launch, resize
 #   launch_late_ps         a launching register this far after its clock's
@@ -2063,6 +2388,7 @@ proc eco_cells::run {settings} {
   close $channel
 
   set route {}
+  set mends {}
   set apply [dict get $settings apply_edits]
   if {!$apply} {
     # The edits are listed, placed and guided in the edit session, but its
@@ -2082,8 +2408,33 @@ proc eco_cells::run {settings} {
   } elseif {$touched} {
     progress "detailed route of $touched touched nets"
     session $work route [dict get $settings route_threads] [list eco_cells::route_session $settings]
-    foreach line [read_lines $work/route.txt] {
-      dict set route [lindex $line 0] [lrange $line 1 end]
+    set route [read_route $work/route.txt]
+    set first_route $route
+    # Mends: each routes again, on the last route's database, the nets of
+    # its final markers and the touched nets it left without a wire.
+    set last_work $work
+    set last_db $output
+    set mend_files [list $work/touched_nets.txt]
+    for {set round 1} {$round <= [dict get $settings mend_rounds]} {incr round} {
+      set markers [lindex [dict get $route markers] 0]
+      set unrouted [lindex [dict get $route unrouted] 0]
+      if {$markers == 0 && $unrouted == 0} {
+        break
+      }
+      set mend_work $work/mend$round
+      file mkdir $mend_work
+      progress "mend $round of $markers markers and $unrouted unrouted nets, on $last_db"
+      session $work mend$round [dict get $settings edit_threads] \
+        [list eco_cells::mend_session $last_db $last_work/eco_route_drc.rpt $markers $mend_files $mend_work]
+      set mend_settings [dict merge $settings [dict create work_dir $mend_work \
+        edit_db $mend_work/eco_mend.odb output_db $mend_work/eco_routed.odb]]
+      session $work mend_route$round [dict get $settings route_threads] [list eco_cells::route_session $mend_settings]
+      set route [read_route $mend_work/route.txt]
+      lappend mends [list $round [read_lines $mend_work/mend.txt] $route [router_lines $work/mend_route$round.log]]
+      file copy -force $mend_work/eco_routed.odb $output
+      set last_work $mend_work
+      set last_db $mend_work/eco_routed.odb
+      lappend mend_files $mend_work/touched_nets.txt
     }
   } else {
     # No edit: the database is the source's.
@@ -2112,12 +2463,21 @@ proc eco_cells::run {settings} {
   lappend report {*}$edits
   lappend report "touched nets routed: $touched"
   if {$touched} {
-    lappend report "router: [lindex [dict get $route markers] 0] markers at the end, [lindex [dict get $route route_seconds] 0] s in detailed_route"
-    lassign [dict get $route unrouted] count names
-    lappend report "router: $count touched nets without a wire[expr {$count ? ": $names" : ""}]"
-    lassign [dict get $route untouched_changed] count total names
-    lappend report "router: $count of $total nets that kept their wires have another wire length or entry count after the route[expr {$count ? ": $names" : ""}]"
+    lappend report {*}[route_lines router $first_route]
     lappend report {*}[router_lines $work/route.log]
+    foreach mend $mends {
+      lassign $mend round mend_lines mend_route mend_router
+      foreach line $mend_lines {
+        lappend report "mend $round: $line"
+      }
+      lappend report {*}[route_lines "mend $round router" $mend_route]
+      foreach line $mend_router {
+        lappend report "mend $round $line"
+      }
+    }
+    if {[dict get $settings mend_rounds] == 0} {
+      lappend report "mend: off (mend_rounds 0)"
+    }
   }
   lappend report {*}[figure_lines before $before $settings]
   if {[info exists edited]} {
@@ -2145,6 +2505,33 @@ proc eco_cells::run {settings} {
       error "eco_cells: the route left $markers markers and $unrouted unrouted touched nets (report [dict get $settings report])"
     }
   }
+}
+
+# The figures of a route session (route.txt) as a dict by key.
+proc eco_cells::read_route {file} {
+  set route [dict create]
+  foreach line [read_lines $file] {
+    dict set route [lindex $line 0] [lrange $line 1 end]
+  }
+  foreach key {route_seconds markers unrouted absent untouched_changed} {
+    if {![dict exists $route $key]} {
+      error "eco_cells: $file has no $key line"
+    }
+  }
+  return $route
+}
+
+# Report lines of a route session's figures.
+proc eco_cells::route_lines {prefix route} {
+  set out {}
+  lappend out "$prefix: [lindex [dict get $route markers] 0] markers at the end, [lindex [dict get $route route_seconds] 0] s in detailed_route"
+  lassign [dict get $route unrouted] count names
+  lappend out "$prefix: $count touched nets without a wire[expr {$count ? ": $names" : ""}]"
+  lassign [dict get $route absent] count names
+  lappend out "$prefix: $count listed nets not in the database, removed by the edits[expr {$count ? ": $names" : ""}]"
+  lassign [dict get $route untouched_changed] count total names
+  lappend out "$prefix: $count of $total nets that kept their wires have another wire length or entry count after the route[expr {$count ? ": $names" : ""}]"
+  return $out
 }
 
 # The router's own lines of the route session's log: guides, track
