@@ -115,8 +115,7 @@
 #                       (732 nets on round 1's edit database)
 #   route_report_step   1: a marker report after every pass
 # Edits not applied. Round 1's route with these settings (3,688 nets,
-# 08:10 UTC) ended its 24th pass with 5 markers and one new hold cell's net
-# without a wire (runs/hpf_lane/lane-07.rst, section 12), so the stage
+# 08:10 UTC) ended its 24th pass with 5 markers (runs/hpf_lane/lane-07.rst, section 12), so the stage
 # lists the edits and passes route.odb on until a round ends clean. That
 # net is not in the routed database: its hold cell was removed again by the
 # hold step, and the route session now lists such names apart.
@@ -125,7 +124,7 @@
 #                       nets guides and took their wires (10.6 s, 0.83 GB;
 #                       its trial stopped before the detailed route); a
 #                       second mend takes what the first route leaves
-set eco_cells_apply_reason "round 1's route of the edits on run lane-07's route.odb ended with 5 markers and one touched net without a wire (runs/hpf_lane/lane-07.rst, section 12)"
+set eco_cells_apply_reason "round 1's route of the edits on run lane-07's route.odb ended with 5 markers (runs/hpf_lane/lane-07.rst, section 12)"
 set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
   apply_edits         0 \
   apply_reason        $eco_cells_apply_reason \

@@ -481,8 +481,8 @@ Route  Nets routed again                   Markers after each pass          End
        with a non-default rule             84 (stubborn-tile passes from    ninth pass
        (``reroute_rule_nets``, 06:52 UTC)  the eighth)
 6      3,688: as route 5 and the 733       18,618; 1,357; 659; 102; 36;     the last pass (24): 5 markers
-       untouched nets whose wires cross a  29; 29; 4; 4; 3; 3; 3; 3; 3;     and 1 touched net without a
-       new cell on M1 or M2                5; 5; 5; 5; 5; 5; 5              wire, after 5,125 s
+       untouched nets whose wires cross a  29; 29; 4; 4; 3; 3; 3; 3; 3;     after 5,125 s
+       new cell on M1 or M2                5; 5; 5; 5; 5; 5; 5
        (``reroute_over_layers``,
        08:10 UTC)
 =====  ==================================  ===============================  ==============================
@@ -508,15 +508,22 @@ Route 6 ended with these markers (``eco_cells/round1/eco_route_drc.rpt``):
 * an M2 short between ``seg_data[35]`` and ``u_segbuf.in_data[82]`` at x
   3.48 um, y 40.03 um, beside the lane's west pins;
 
-and the new hold cell's net ``eco_hold_674_net22404`` without a wire. The
-stage stops on markers or an unrouted touched net, so round 2 did not run.
+and one touched net without a wire, ``eco_hold_674_net22404``. That net
+and its cell ``eco_hold_674`` are not in ``eco_round1.odb``: the hold step
+made the cell and removed it again, and its net's name stayed in the list
+of touched nets, so the route left 5 markers and no open net. The route
+session now lists such names apart from unrouted nets. The stage stops on
+markers, so round 2 did not run.
 The router also changed the wires of 66 of the 64,132 nets that were not to
 be routed (their wire length or entry count differs), which the stage
 reports and does not stop on.
 
-So the route of the edits came from 643 markers (section 11) to 5 and one
-open net. The next step is a short route on round 1's routed database
-(``eco_round1.odb``) of the nets in these markers and the open net, the
-untouched ones with guides again, then round 2. Until a round ends clean
+So the route of the edits came from 643 markers (section 11) to 5. The
+next step is a short route on round 1's routed database
+(``eco_round1.odb``) of the 6 nets in these markers, the untouched ones
+with guides again: the stage's mend step (``mend_rounds``, 2 for the lane)
+does this, and a trial of its edit part on ``eco_round1.odb`` (10.6 s,
+0.83 GB) left those 6 nets with guides and no wire and every other net
+with its wire and no guide; its route has not run yet. Then round 2. Until a round ends clean
 the stage's edits stay off (``apply_edits 0``) and ``route.odb`` goes on,
 so the lane's sign-off figures are still those of section 7.
