@@ -98,6 +98,8 @@ top-13   top    c7c7bb2 +  clock      -119.8    -29,183.4    +6.0     not run   
                 435e027    tree                                                 the pin-edge clearances
 top-13   top    c7c7bb2 +  global     -192.9    -41,204.9    +5.1     0         as top-13 clock tree
                 435e027    route
+top-13   top    c7c7bb2 +  routed     not run   not read     not run  0         no router marker
+                409fc05
 rtl8     lane   be08793..  global     -38.0     -1,465.7     -2.1     0         as lane-06
 trial           e1c834c    route
 leaf     lane   bc2fbe3    clock      -59.4     -808.7       +6.0     not run   as lane-06
@@ -132,8 +134,9 @@ are in ``hpf_top/topbal-trials.rst``). The causes of the top's static IR
 drop are in ``hpf_top/ir-causes.rst``. top-13 is main at ``c7c7bb2``
 with the test-mode multicycle path from ``rst_n`` and the hold passes of
 every mode at the global route (commits ``1f1024f`` and ``435e027``), taken
-to the global route only; its global route figures are after the hold
-passes (record ``hpf_top/top-13.rst``; the passes' trial on top-12's global
+to the global route, then routed with the route stage's grid origin at
+the die's origin (commit ``409fc05``) and no marker left; its global route
+figures are after the hold passes (record ``hpf_top/top-13.rst``; the passes' trial on top-12's global
 route database is ``hpf_top/topcdc-trial.rst``).
 The rtl8 and leaf trials tried smaller or tree-less clock gates in the lane
 and were not adopted (record ``hpf_lane/gate-trials.rst``). The three

@@ -1,6 +1,6 @@
-===========================================================================================
-top-13, the top's grid pairs, test-mode constraints and hold passes, to the global route
-===========================================================================================
+================================================================================
+top-13, the top's grid pairs, test-mode constraints, hold passes and grid origin
+================================================================================
 
 Run top-13 took the top from synthesis to its global route on run lane-07's
 routed lane (the lane views of run top-12, with the M6 supply pins in
@@ -20,10 +20,13 @@ pieces), on main at ``c7c7bb2`` with branch ``wt-top13``:
 
 The lane's stages were marked current in the run's build folder (``make
 final-lane OPENROAD=true``), as in run top-12. Stages ran at 6 threads,
-beside a lane ECO route at 8 threads. The run was not taken past the global
-route: the lane's ECO rounds (``runs/hpf_lane/lane-07.rst``, section 12)
-needed the machine's memory for their routes, and the top's final route is
-to run on the lane's new views.
+beside a lane ECO route at 8 threads. The global route ran while the lane's
+ECO round 1 routed (``runs/hpf_lane/lane-07.rst``, section 12); the detailed
+route followed at 12 threads once the lane's route had ended, with the
+route stage's grid origin at the die's origin (commit ``409fc05``,
+``edge-markers.rst``). The earlier stages were marked current for that
+commit (``make groute-top OPENROAD=true``), since the setting is read by the
+route stage alone.
 
 1. Grid
 =======
@@ -117,11 +120,34 @@ The hold buffers are over the limit. The clock stage bought 4,995 of them,
 2,689 on the ``in_*`` paths alone: the hold delay that the input window
 needs at FF, the cause recorded in ``top-12.rst``, section 3.
 
-4. What follows
+4. Detailed route
+=================
+
+The route stage (2,626 s at 12 threads, peak 21.8 GB) removed 19,079 power
+vias and pads in front of the 8 macro pin edges, as before, and the router's
+passes left 9,930, 2,412, 1,909, 106, 4, 4 and 0 markers: no marker after
+the seventh pass (``reports/route_drc.rpt`` is empty; 666,718 um of wire,
+272,299 vias). Runs top-10 and top-11 ended with 53 and 166 markers at the
+lanes' west edges. So the grid origin at the die's origin removed the edge
+markers, as ``edge-markers.rst`` predicted; the traced layout's shorts
+(lvs) are to be read by sign-off on the final database.
+
+Not measured in this run: the drop on the routed grid, and sign-off. The
+project's IR script (``make ir-top-func`` with lane-07's functional loads,
+``make ir-lane-func`` first) stopped on its own input check: "load piece
+VDD (1.0800, 1.8330) - (11.8150, 2.1210) lies on no M6 pin of hpf_lane; the
+lane's loads are of another layout". The lane views of this run write the
+M6 supply pins in pieces (commit ``7af132e``), and the lane's load pieces
+are not matched to them; the script needs that match before it reads the
+top. The final stage and sign-off of this run were not reached in the
+session.
+
+5. What follows
 ===============
 
-* The top's route, final stage and sign-off on the lane's views after its
-  ECO rounds, with the grid pairs laid out: the drop, the router's markers
-  at the lanes' west edges and the routed test-mode hold.
+* The IR script's match of the lane's load pieces to the pieced M6 pins,
+  then the drop on this routed grid.
+* The top's final stage and sign-off on the lane's views after its ECO
+  rounds: the drop, the traced layout and the routed test-mode hold.
 * The hold-buffer share follows the input window: both wait for less clock
   latency at the top.
