@@ -139,8 +139,11 @@ VDD (1.0800, 1.8330) - (11.8150, 2.1210) lies on no M6 pin of hpf_lane; the
 lane's loads are of another layout". The lane views of this run write the
 M6 supply pins in pieces (commit ``7af132e``), and the lane's load pieces
 are not matched to them; the script needs that match before it reads the
-top. The final stage and sign-off of this run were not reached in the
-session.
+top. The cell-adding ECO stage (``eco-top``, its edits off at the top) stopped
+in its edit session: "eco_cells: no clock arrival at
+u_clkmux_lane3.u_mux/B2 at SS" (``eco_cells/edit.log``), so the final
+stage and sign-off of this run were not reached. The cause is not found
+yet.
 
 5. What follows
 ===============
