@@ -184,16 +184,17 @@ def test_marker_report_read(marker_cases):
     assert marker_cases["markers_none"] == ("ok", "0")
 
 
-def test_marker_report_refused(marker_cases):
-    verdict, text = marker_cases["markers_unread"]
-    assert verdict == "error"
-    assert "line 3: unread line of the marker report" in text
-    verdict, text = marker_cases["markers_empty"]
-    assert verdict == "error"
-    assert "has no marker block, and the router counted 5 markers" in text
-    verdict, text = marker_cases["markers_count"]
-    assert verdict == "error"
-    assert "holds 2 markers, and the router counted 3" in text
-    verdict, text = marker_cases["markers_missing"]
-    assert verdict == "error"
-    assert "no marker report" in text
+# Each bad report and the words of its refusal
+REFUSED = {
+    "markers_unread": "line 3: unread line of the marker report",
+    "markers_empty": "has no marker block, and the router counted 5 markers",
+    "markers_count": "holds 2 markers, and the router counted 3",
+    "markers_missing": "no marker report",
+}
+
+
+@pytest.mark.parametrize("name", sorted(REFUSED))
+def test_marker_report_refused(marker_cases, name):
+    verdict, text = marker_cases[name]
+    assert verdict == "error", text
+    assert REFUSED[name] in text

@@ -9,10 +9,4 @@ source flow/common/corners.tcl
 read_physical_views
 source flow/common/eco_cells.tcl
 
-proc case {name script} {
-  if {[catch {uplevel 1 $script} result]} {
-    puts "case $name: error $result"
-  } else {
-    puts "case $name: ok $result"
-  }
-}
+source tests/cases/case_proc.tcl

@@ -9,13 +9,7 @@
 #   case NAME: error TEXT    the call raised TEXT
 source flow/common/eco_cells.tcl
 
-proc case {name script} {
-  if {[catch {uplevel 1 $script} result]} {
-    puts "case $name: error $result"
-  } else {
-    puts "case $name: ok $result"
-  }
-}
+source tests/cases/case_proc.tcl
 
 # Two markers, the router's count 2
 case markers_good {

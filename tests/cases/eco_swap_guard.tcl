@@ -12,13 +12,7 @@ read_physical_views
 read_def tests/cases/eco_swap_small.def
 source flow/common/eco_swap.tcl
 
-proc case {name script} {
-  if {[catch {uplevel 1 $script} result]} {
-    puts "case $name: error $result"
-  } else {
-    puts "case $name: ok $result"
-  }
-}
+source tests/cases/case_proc.tcl
 
 set block [ord::get_db_block]
 set guard [$block findInst u_guard]
