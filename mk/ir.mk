@@ -15,7 +15,8 @@
 #                   lane at the load of ir-lane-shift and the others idle
 #   ir-sum          the split of "Barramundi-HPF specification", section
 #                   8.2, for both loads, from the results above
-#   test-ir         the IR sum's own tests
+#   test-ir         the IR sum's own tests, and those of the lane's load
+#                   pieces laid on its pin shapes (flow/common/ir_loads.tcl)
 #
 # Without a simulation the functional load takes the functional constraints'
 # default activity, and the shift slot a stand-in (flow/common/ir.tcl); each
@@ -113,4 +114,4 @@ ir-sum:
 	  --load shift $(IR_SUM_LANE_SHIFT) $(IR_SUM_TOP_SHIFT)
 
 test-ir:
-	python3 -m pytest -q tests/test_ir_sum.py
+	python3 -m pytest -q tests/test_ir_sum.py tests/test_ir_loads.py

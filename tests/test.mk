@@ -29,7 +29,8 @@ test-model:
 	python3 -m pytest -q tests/test_model.py
 
 test-scripts:
-	python3 -m pytest -q tests/test_scripts.py tests/test_ir_sum.py tests/test_flat_summary.py tests/test_gds.py tests/test_lef_pieces.py
+	python3 -m pytest -q tests/test_scripts.py tests/test_ir_sum.py tests/test_flat_summary.py tests/test_gds.py tests/test_lef_pieces.py \
+	  tests/test_ir_loads.py
 	python3 -m pytest -q tests/test_scan_flush.py
 	python3 -m pytest -q tests/test_scan_enable.py tests/test_scan_chains.py
 	python3 -m pytest -q tests/test_reset_sim.py tests/test_handoff.py

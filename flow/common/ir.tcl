@@ -62,6 +62,7 @@ if {![file exists $db_file]} {
 
 source flow/$level/setup.tcl
 source flow/common/corners.tcl
+source flow/common/ir_loads.tcl
 set_thread_count 4
 file mkdir $out_dir
 
@@ -92,7 +93,8 @@ set map_bar_pct [expr {$level == "hpf_lane" ? 1.4 : 1.0}]
 
 # The lane's current enters the top's grid at pieces of its M6 pins about
 # one M7 strap pitch long, so that each crossing of a top strap carries the
-# current of the lane area beneath it.
+# current of the lane area beneath it. The top's run lays these pieces on
+# the pin shapes of the lane's abstract, which may be shorter.
 set load_piece_um 10.8
 
 # M8 and M9 have no resistance in the platform's values, which stops the
@@ -383,45 +385,6 @@ proc read_lane_power {path} {
   return $found
 }
 
-proc read_lane_loads {path} {
-  set loads {}
-  set header_seen 0
-  foreach line [split [read_text $path] "\n"] {
-    if {[regexp {^\s*(#.*)?$} $line]} {
-      continue
-    }
-    if {!$header_seen} {
-      if {$line != "net,x0,y0,x1,y1,region,share"} {
-        error "ir: $path does not start with the loads header"
-      }
-      set header_seen 1
-      continue
-    }
-    set fields [split $line ,]
-    if {[llength $fields] != 7 || [lindex $fields 0] ni {VDD VSS} || [lindex $fields 5] ni {south band north}} {
-      error "ir: unparsed line in $path: '$line'"
-    }
-    foreach value [concat [lrange $fields 1 4] [list [lindex $fields 6]]] {
-      if {![string is double -strict $value]} {
-        error "ir: unparsed line in $path: '$line'"
-      }
-    }
-    lappend loads $fields
-  }
-  foreach net_name {VDD VSS} {
-    set sum 0.0
-    foreach load $loads {
-      if {[lindex $load 0] == $net_name} {
-        set sum [expr {$sum + [lindex $load 6]}]
-      }
-    }
-    if {abs($sum - 1.0) > 1e-4} {
-      error "ir: the $net_name shares of $path add up to $sum, not 1"
-    }
-  }
-  return $loads
-}
-
 proc load_master {width height net_name} {
   global load_masters db tech
   set key "${width}x${height}_$net_name"
@@ -443,17 +406,13 @@ proc load_master {width height net_name} {
   return $master
 }
 
-# Lane coordinates to the top's, for the orientations a column may use.
-proc lane_to_top {inst x0 y0 x1 y1} {
-  global dbu
+# Lane coordinates to the top's, both in database units, for the
+# orientations a column may use.
+proc lane_to_top {inst a b c d} {
   set master [$inst getMaster]
   set w [$master getWidth]
   set h [$master getHeight]
   lassign [$inst getLocation] ox oy
-  set a [expr {round($x0 * $dbu)}]
-  set b [expr {round($y0 * $dbu)}]
-  set c [expr {round($x1 * $dbu)}]
-  set d [expr {round($y1 * $dbu)}]
   switch [$inst getOrient] {
     R0   { return [list [expr {$ox + $a}] [expr {$oy + $b}] [expr {$ox + $c}] [expr {$oy + $d}]] }
     MY   { return [list [expr {$ox + $w - $c}] [expr {$oy + $b}] [expr {$ox + $w - $a}] [expr {$oy + $d}]] }
@@ -463,48 +422,20 @@ proc lane_to_top {inst x0 y0 x1 y1} {
   }
 }
 
-# The pieces must rebuild the lane's pins exactly: each lies on a pin box of
-# its rail in the lane's LEF, and together they are as long as those boxes.
-proc check_loads_against_pins {master loads} {
-  global dbu
-  foreach net_name {VDD VSS} {
-    set boxes {}
-    set pin_length 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getName] != $net_name} { continue }
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[[$box getTechLayer] getName] != "M6"} { continue }
-          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          incr pin_length [expr {[$box xMax] - [$box xMin]}]
-        }
+# The M6 shapes of the master's supply pins, as {net x0 y0 x1 y1} lists in
+# database units, for ir_loads::on_pins.
+proc supply_pin_boxes {master} {
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] ni {VDD VSS}} { continue }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] != "M6"} { continue }
+        lappend boxes [list [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
-    }
-    set piece_length 0
-    foreach load $loads {
-      lassign $load net x0 y0 x1 y1
-      if {$net != $net_name} { continue }
-      set a [expr {round($x0 * $dbu)}]
-      set b [expr {round($y0 * $dbu)}]
-      set c [expr {round($x1 * $dbu)}]
-      set d [expr {round($y1 * $dbu)}]
-      set inside 0
-      foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$a >= $bx0 && $c <= $bx1 && $b == $by0 && $d == $by1} {
-          set inside 1
-          break
-        }
-      }
-      if {!$inside} {
-        error "ir: load piece $net ($x0, $y0) - ($x1, $y1) lies on no M6 pin of [$master getName]; the lane's loads are of another layout"
-      }
-      incr piece_length [expr {$c - $a}]
-    }
-    if {$piece_length != $pin_length} {
-      error "ir: the $net_name load pieces cover [expr {$piece_length / double($dbu)}] um of [expr {$pin_length / double($dbu)}] um of M6 pins"
     }
   }
+  return $boxes
 }
 
 # Sources: the lane is fed over its M6 pins, the analysis' default for a
@@ -665,10 +596,11 @@ if {[$block getName] != $design} {
 }
 
 # The analysis draws a hardened block's whole current through one node tied
-# to the centre of each of its pin shapes, which for the lane is the middle
-# of each M6 strap. Each lane's supply pins are therefore rebuilt as pieces
-# that each carry their share of the lane's current from the lane's own
-# run, and the lane itself is taken off the supply nets. The timer takes in
+# to the centre of each of its pin shapes, in even parts. Each lane's supply
+# pins are therefore rebuilt as load pieces, one on each M6 pin shape of the
+# lane's abstract, that each carry their share of the lane's current from
+# the lane's own run (ir_loads.tcl lays the lane's load pieces on the pin
+# shapes), and the lane itself is taken off the supply nets. The timer takes in
 # only masters that were in the database when it was read, so the pieces
 # are made in a copy of the database (IR_OUT/loads.odb), which a second
 # session of this script then analyses.
@@ -682,7 +614,7 @@ if {$level == "hpf_top"} {
     error "ir: IR_LANE is not set; the top needs the lane's result folder"
   }
   set lane_power [read_lane_power $lane_dir/power.txt]
-  set lane_loads [read_lane_loads $lane_dir/loads.csv]
+  set lane_loads [ir_loads::read $lane_dir/loads.csv]
   set copies {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] == "hpf_lane"} {
@@ -692,7 +624,8 @@ if {$level == "hpf_top"} {
   if {[llength $copies] != 4} {
     error "ir: expected 4 lane copies, found [llength $copies]"
   }
-  check_loads_against_pins [[lindex $copies 0] getMaster] $lane_loads
+  set lane_master [[lindex $copies 0] getMaster]
+  set pin_loads [ir_loads::on_pins $lane_loads [supply_pin_boxes $lane_master] $dbu [$lane_master getName]]
   set make_pieces [expr {[$db findLib ir_loads] == "NULL"}]
   if {!$make_pieces && $source_db == $db_file} {
     error "ir: $db_file already holds load pieces; give the database that the flow wrote"
@@ -717,7 +650,7 @@ if {$level == "hpf_top"} {
       }
     }
     set index 0
-    foreach load $lane_loads {
+    foreach load $pin_loads {
       lassign $load net_name x0 y0 x1 y1 region share
       lassign [lane_to_top $inst $x0 $y0 $x1 $y1] a b c d
       set name [format "ir_load_%s_%s_%04d" $copy $net_name $index]
