@@ -840,20 +840,30 @@ proc eco_cells::port_clocks {settings} {
     }
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     set leaf [[$iterm getNet] getFirstDriverInst]
-    set input ""
+    set inputs {}
     if {$leaf != "NULL"} {
       foreach candidate [$leaf getITerms] {
         if {[$candidate getIoType] eq "INPUT" && [$candidate getNet] != "NULL"
             && [[$candidate getNet] getSigType] ni {POWER GROUND}} {
-          set input "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"
+          lappend inputs "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"
         }
       }
     }
-    if {$input eq ""} {
+    if {![llength $inputs]} {
       lappend lines [format "port register left: %s at %.1f ps, %.1f ps after the mean, has no leaf buffer" \
         $pin $ps $offset]
       continue
     }
+    # Only a buffer's input carries the same clock: a clock pin moved past
+    # a multiplexer or a gate would leave its select or enable behind (the
+    # lanes' clock pins at the top are driven by the clock multiplexers'
+    # AO22 cells, whose last input is a select with no clock arrival).
+    if {[llength $inputs] != 1} {
+      lappend lines [format "port register left: %s at %.1f ps, %.1f ps after the mean, is driven by %s (%s), not a buffer" \
+        $pin $ps $offset [$leaf getName] [[$leaf getMaster] getName]]
+      continue
+    }
+    set input [lindex $inputs 0]
     # The register's own edge at the leaf buffer's input (the tree's
     # buffers do not invert); the short wire to it is timed after the move.
     set upstream [clock_arrival_ps $input $corner [sampling_edge $pin]]
