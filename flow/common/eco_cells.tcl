@@ -405,6 +405,14 @@ proc eco_cells::port_register_clock_pins {skip} {
   }
   set pins {}
   foreach cell $cells {
+    # A macro's clock pin is no register's: a hardened lane's registers
+    # stand behind its own tree (its clock pin at the top reads 445.5 ps
+    # against the top's mean of 877.4 ps at SS on run top-13's route.odb,
+    # the lane's inner latency), and the SRAMs are clocked ahead of their
+    # registers on purpose (DR-10). Their clock pins still count in the mean.
+    if {[[[sta::sta_to_db_inst $cell] getMaster] getType] eq "BLOCK"} {
+      continue
+    }
     foreach pin [get_pins -of_objects $cell] {
       if {[get_property $pin is_register_clock]} {
         lappend pins [get_full_name $pin]
