@@ -410,7 +410,10 @@ proc eco_cells::port_register_clock_pins {skip} {
     # against the top's mean of 877.4 ps at SS on run top-13's route.odb,
     # the lane's inner latency), and the SRAMs are clocked ahead of their
     # registers on purpose (DR-10). Their clock pins still count in the mean.
-    if {[[[sta::sta_to_db_inst $cell] getMaster] getType] eq "BLOCK"} {
+    # The fan-in of an output from an input port lists the top instance,
+    # which has no database instance and no register clock pin.
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst == "NULL" || [[$inst getMaster] getType] eq "BLOCK"} {
       continue
     }
     foreach pin [get_pins -of_objects $cell] {
