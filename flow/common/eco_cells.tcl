@@ -1804,6 +1804,7 @@ proc eco_cells::edit_session {settings} {
     dict set rerouted $name 1
   }
   set guided 0
+  set unguided {}
   foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $rerouted $name]} {
@@ -1811,12 +1812,24 @@ proc eco_cells::edit_session {settings} {
         odb::dbWire_destroy [$net getWire]
       }
       if {![llength [$net getGuides]]} {
-        error "eco_cells: the touched net $name has no guides after the incremental global route"
+        lappend unguided $name
+        continue
       }
       incr guided
     } else {
       $net clearGuides
     }
+  }
+  # A touched net without guides cannot be routed, so a stage that applies
+  # its edits stops. A stage that lists its edits and passes its source on
+  # routes nothing; it names such nets. (Run top-13: the incremental global
+  # route left the lane-0 leaf clock net clknet_1_1__leaf_lane0_clk without
+  # guides after the lane0_rst_n register's clock pin left it.)
+  if {[llength $unguided]} {
+    if {[dict get $settings apply_edits]} {
+      error "eco_cells: the touched net [lindex $unguided 0] has no guides after the incremental global route ([llength $unguided] such nets)"
+    }
+    lappend lines "route: [llength $unguided] touched nets have no guides after the incremental global route, which no route reads since the edits are not applied: [join [lrange $unguided 0 19] { }]"
   }
   set touched [lsort -unique [concat $touched $neighbours]]
   lappend lines "route: $guided touched nets keep guides and lose their wires; the other nets keep their wires and lose their guides"
