@@ -405,6 +405,17 @@ proc eco_cells::port_register_clock_pins {skip} {
   }
   set pins {}
   foreach cell $cells {
+    # A macro's clock pin is no register's: a hardened lane's registers
+    # stand behind its own tree (its clock pin at the top reads 445.5 ps
+    # against the top's mean of 877.4 ps at SS on run top-13's route.odb,
+    # the lane's inner latency), and the SRAMs are clocked ahead of their
+    # registers on purpose (DR-10). Their clock pins still count in the mean.
+    # The fan-in of an output from an input port lists the top instance,
+    # which has no database instance and no register clock pin.
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst == "NULL" || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
     foreach pin [get_pins -of_objects $cell] {
       if {[get_property $pin is_register_clock]} {
         lappend pins [get_full_name $pin]
@@ -840,20 +851,30 @@ proc eco_cells::port_clocks {settings} {
     }
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     set leaf [[$iterm getNet] getFirstDriverInst]
-    set input ""
+    set inputs {}
     if {$leaf != "NULL"} {
       foreach candidate [$leaf getITerms] {
         if {[$candidate getIoType] eq "INPUT" && [$candidate getNet] != "NULL"
             && [[$candidate getNet] getSigType] ni {POWER GROUND}} {
-          set input "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"
+          lappend inputs "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"
         }
       }
     }
-    if {$input eq ""} {
+    if {![llength $inputs]} {
       lappend lines [format "port register left: %s at %.1f ps, %.1f ps after the mean, has no leaf buffer" \
         $pin $ps $offset]
       continue
     }
+    # Only a buffer's input carries the same clock: a clock pin moved past
+    # a multiplexer or a gate would leave its select or enable behind (the
+    # lanes' clock pins at the top are driven by the clock multiplexers'
+    # AO22 cells, whose last input is a select with no clock arrival).
+    if {[llength $inputs] != 1} {
+      lappend lines [format "port register left: %s at %.1f ps, %.1f ps after the mean, is driven by %s (%s), not a buffer" \
+        $pin $ps $offset [$leaf getName] [[$leaf getMaster] getName]]
+      continue
+    }
+    set input [lindex $inputs 0]
     # The register's own edge at the leaf buffer's input (the tree's
     # buffers do not invert); the short wire to it is timed after the move.
     set upstream [clock_arrival_ps $input $corner [sampling_edge $pin]]
@@ -1783,6 +1804,7 @@ proc eco_cells::edit_session {settings} {
     dict set rerouted $name 1
   }
   set guided 0
+  set unguided {}
   foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $rerouted $name]} {
@@ -1790,12 +1812,24 @@ proc eco_cells::edit_session {settings} {
         odb::dbWire_destroy [$net getWire]
       }
       if {![llength [$net getGuides]]} {
-        error "eco_cells: the touched net $name has no guides after the incremental global route"
+        lappend unguided $name
+        continue
       }
       incr guided
     } else {
       $net clearGuides
     }
+  }
+  # A touched net without guides cannot be routed, so a stage that applies
+  # its edits stops. A stage that lists its edits and passes its source on
+  # routes nothing; it names such nets. (Run top-13: the incremental global
+  # route left the lane-0 leaf clock net clknet_1_1__leaf_lane0_clk without
+  # guides after the lane0_rst_n register's clock pin left it.)
+  if {[llength $unguided]} {
+    if {[dict get $settings apply_edits]} {
+      error "eco_cells: the touched net [lindex $unguided 0] has no guides after the incremental global route ([llength $unguided] such nets)"
+    }
+    lappend lines "route: [llength $unguided] touched nets have no guides after the incremental global route, which no route reads since the edits are not applied: [join [lrange $unguided 0 19] { }]"
   }
   set touched [lsort -unique [concat $touched $neighbours]]
   lappend lines "route: $guided touched nets keep guides and lose their wires; the other nets keep their wires and lose their guides"
