@@ -132,25 +132,120 @@ lanes' west edges. So the grid origin at the die's origin removed the edge
 markers, as ``edge-markers.rst`` predicted; the traced layout's shorts
 (lvs) are to be read by sign-off on the final database.
 
-Not measured in this run: the drop on the routed grid, and sign-off. The
-project's IR script (``make ir-top-func`` with lane-07's functional loads,
-``make ir-lane-func`` first) stopped on its own input check: "load piece
-VDD (1.0800, 1.8330) - (11.8150, 2.1210) lies on no M6 pin of hpf_lane; the
-lane's loads are of another layout". The lane views of this run write the
-M6 supply pins in pieces (commit ``7af132e``), and the lane's load pieces
-are not matched to them; the script needs that match before it reads the
-top. The cell-adding ECO stage (``eco-top``, its edits off at the top) stopped
-in its edit session: "eco_cells: no clock arrival at
-u_clkmux_lane3.u_mux/B2 at SS" (``eco_cells/edit.log``), so the final
-stage and sign-off of this run were not reached. The cause is not found
-yet.
+The project's IR script and the ECO stage stopped on this routed database
+at first; both are mended in section 5 and section 6, and the run went on
+to its final stage and a partial sign-off (section 7).
 
-5. What follows
+5. IR on the routed grid
+========================
+
+The project's IR script stopped on its own input check, since the lane's
+load pieces were written on the lane's whole M6 straps and the lane's
+abstract gives each strap as 1.8 um pieces. The script now lays each load
+piece on the pin pieces it overlaps (``flow/common/ir_loads.tcl``, commit
+``e77257e``). The runs of ``ir-top-13.rst`` on this route database, with run
+lane-07's loads: the top's share at the lanes' pins is 0.641% to 0.849% on
+VDD and 1.139% to 2.125% on VSS (functional load; the shift slots read
+alike), against the specification's 1.0%; ``make ir-sum`` fails every VSS
+row, and six of the eight VSS sums are over 2.4%. The worst VSS point lies
+where lane-07's load is densest (lane x 76 to 108 um, y 50 to 88 um), under
+the VDD bump straps and between the VSS strap groups on M8 and M9. The grid
+change for it is studied on this database (``ir-grid-vss.rst``, when
+written); it is not laid out in this run.
+
+6. Cell-adding ECO stage
+========================
+
+The stage's edit session stopped three times on this database, each on a
+case that the lane's database does not have:
+
+* "no clock arrival at u_clkmux_lane3.u_mux/B2 at SS": the port-register
+  step moves a late register's clock pin up to the input of its leaf
+  buffer, and ``lane3_rst_n`` is driven by lane 3's clock multiplexer
+  (an AO22), whose last input is a select. A clock pin now moves only past
+  a one-input cell; the register is listed as left.
+* The port-register step counted the lanes' clock pins as port registers
+  (``u_lane0/clk`` at 445.5 ps against the top's mean of 877.4 ps at SS,
+  the lane's inner latency) and put a delay cell ahead of it. Macros are
+  no longer port registers; their clock pins still count in the mean. The
+  fan-in of an output from an input port (shift mode's feed-through) lists
+  the top instance, which has no database instance; it is skipped.
+* Two leaf clock nets had no guides after the incremental global route,
+  once the ``lane0_rst_n`` and ``lane1_rst_n`` clock pins had moved off
+  them (``clknet_1_1__leaf_lane0_clk``, ``clknet_1_0__leaf_lane1_clk``).
+  Such a net stops a stage that applies its edits; the top does not apply
+  them (``apply_edits 0``), so it is listed.
+
+The stage then ran (590 s) and listed 2 port-register clock moves, 107
+repeaters, 2 clock-buffer swaps to SL and 214 hold cells on 202 endpoints
+(75 left), not routed; ``eco.odb`` is ``route.odb``. Its extracted timing
+of ``route.odb`` (``reports/eco_cells.txt``):
+
+=========  =========================  =========================  ===================
+Mode       Setup SS / FF              Hold SS / FF               Transition pins SS
+=========  =========================  =========================  ===================
+func       -218.2 ps / +40.5 ps       -13.6 ps / -18.6 ps        138
+shift      +584.2 ps / +908.0 ps      -13.6 ps / -64.4 ps        138
+capture    +584.2 ps / +908.0 ps      -13.6 ps / -64.4 ps        138
+=========  =========================  =========================  ===================
+
+So the route took back part of what the hold passes had met on the global
+route database (no hold miss in any mode there, section 3).
+
+7. Final stage and sign-off
+===========================
+
+The final stage (349 s) swapped 925 cells between flavours: functional
+setup at SS from -218.2 to -183.2 ps in its own session, hold at SS from
+-13.6 to -4.1 ps, 101 pins over the transition limit (139 before), SLVT
+7.72% of standard cells. ``make gds-top`` wrote the GDS. The picture
+``runs/hpf_top/final.png`` is this run's final database.
+
+``signoff run signoff/hpf_top.toml --only timing -j 2`` (its own ``--out``,
+481 to 743 s a check) on the final database:
+
+* corners, constrained, exceptions, sdc: pass.
+* clocks: passes every item; the check then fails only on the pending row
+  ``hpf_top:clocks``, under which nothing fails any more, so the row is
+  removed. The port registers' spread is 63.1 ps by sign-off's figure
+  ``port_skew_ns``, within its bound, and the clock-pin slew 57.2 ps at TT.
+* slack: setup -219.4 ps in func at SS (``in_data[94]`` to
+  ``u_ingress.port_beat[94]``, 311 of 5,890 endpoints), -55.5 ps at TT; hold
+  -4.1 ps at SS (7 endpoints) and -18.6 ps at FF (7) in func; in shift and
+  capture -64.4 ps at FF on 10 endpoints.
+* electrical: 52 to 97 pins over the 320 ps transition limit a mode and
+  corner, worst ``place13776/A`` 431.4 ps at SS.
+
+The shift-mode hold misses at FF (``runs/hpf_top/top-13-excerpts.txt``):
+two clock-domain crossings into synchronizer first stages
+(``u_cdc.request`` to ``u_cdc.u_sync_request.stage1``/D, -64.4 ps;
+``u_cdc.ahb_reset_q`` to ``u_sync_ahb_reset.stage1``/D, -61.6 ps), which are
+no scan flops, so their D is sampled in shift; the chain link
+``u_ahb.wdata_q[3]`` to ``u_cdc.ahb_reset_c``/SI, -60.0 ps, from the AHB
+clock multiplexer's tree to the core's; and five SI pins between -6.4 and
+-1.3 ps. In shift both domains take ``shift_clk4``: the AHB path's clock
+runs through 11 balance buffers and the AHB multiplexer, the core path's
+through three long-wire buffers and the core multiplexer, 188 ps later at
+the capture register. These need hold cells in the test modes on the routed
+database; the ECO stage's hold step works in the functional constraints
+alone.
+
+The project's own checks on the final database (``make -k check-slvt-top
+check-hold-top check-util-top check-sram-advance-top check-scan-enable-top
+check-chains-top``): SLVT 7.72% (pass), hold buffers 16.76% of cell area
+(fail, under 10% wanted), the four tail-store SRAMs at least 72.9 ps ahead
+of their registers at FF (pass), every scan flop's SE from ``scan_en``
+(pass), the eight chains walked on the routed database equal to the
+stitch's (pass). The other checks of sign-off (function, logic, layout,
+decks, project) were not run on this database: its lane views are run
+lane-07's, which the lane's ECO rounds replace.
+
+8. What follows
 ===============
 
-* The IR script's match of the lane's load pieces to the pieced M6 pins,
-  then the drop on this routed grid.
-* The top's final stage and sign-off on the lane's views after its ECO
-  rounds: the drop, the traced layout and the routed test-mode hold.
+* A hold step in the test modes in the ECO stage, and the top's edits
+  applied and routed, for the shift-mode misses above.
+* The grid change for the VSS drop, laid out in the next top run.
+* The next top run on the lane's views after its ECO rounds.
 * The hold-buffer share follows the input window: both wait for less clock
   latency at the top.
