@@ -126,11 +126,14 @@ The state of each fault is given in the table below.
        after its clock stage and at least 43.3 ps on its final database
        (``make check-sram-advance-lane``); its hold-buffer share is 8.15%.
        The routed top's hold-buffer share is 11.71% (run top-08), over the
-       cap
+       cap. On run top-13's final database the four tail-store SRAMs are at
+       least 72.9 ps ahead at FF (``make check-sram-advance-top``), and the
+       top's hold-buffer share is 16.76% (``make check-hold-top``), set by
+       the input ports' hold delay (``runs/hpf_top/top-13.rst``, section 7)
      - Spec 6.3, 6.4
-     - shown by run in the lane (lane-06, lane-07); open at the top: one
-       SRAM 0.9 ps short and the hold-buffer share over the cap in run
-       top-08
+     - shown by run in the lane (lane-06, lane-07) and for the top's SRAM
+       advance (top-13); open at the top: the hold-buffer share over the
+       cap in run top-13
    * - DR-11
      - static IR failed at the ends of the lane column
      - top floorplan and power grid, die height and width
@@ -166,7 +169,13 @@ The state of each fault is given in the table below.
        pair outside each clearance (``flow/hpf_top/pdn_pairs.tcl``, not yet
        laid out in a flow run) read 3.96 mV VDD and 4.94 mV VSS in the strip
        on top-10's rebuilt grid, against 7.16 and 7.89 mV
-       (``runs/hpf_top/ir-causes.rst``)
+       (``runs/hpf_top/ir-causes.rst``). Run top-13 laid those pairs out;
+       on its routed database, with the lanes' loads laid on their pieced
+       M6 pins, the project's IR script reads 0.641% to 0.849% on VDD and
+       1.139% to 2.125% on VSS at the lanes' pins, every VSS pair over 1.0%:
+       the worst point lies over lane 1's densest load, between the VSS bump
+       straps on M8 and M9, not at a column end
+       (``runs/hpf_top/ir-top-13.rst``)
    * - DR-12
      - lane latency from the input port cannot hold for buffered bytes
      - latency counted from window issue in ``hpf_lane``, residency bound
@@ -206,9 +215,11 @@ The state of each fault is given in the table below.
        script checks the sum for every lane copy and rail
      - the lane's sign-off ir check at 1.4% passes on runs lane-06 and
        lane-07 (the project's IR script on lane-07: 1.227% VDD and 1.046%
-       VSS functional, 0.593% and 0.565% in the shift slot); the top's at 1.0% and the IR sum wait for
-       the next top run (run top-08: the top's share over 1.0% on three of
-       eight rail and lane pairs)
+       VSS functional, 0.593% and 0.565% in the shift slot). At the top
+       the project's IR script on run top-13's routed database reads the
+       top's share at 0.641% to 0.849% on VDD and 1.139% to 2.125% on VSS,
+       and ``make ir-sum`` fails every VSS row (``runs/hpf_top/ir-top-13.rst``);
+       sign-off's ir check was not run on it
      - Spec 8.2
      - shown by run in the lane (lane-06, lane-07); open at the top
 
