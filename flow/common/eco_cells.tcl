@@ -2060,7 +2060,7 @@ proc eco_cells::marker_nets {markers} {
 # changed, and -end_incremental routes it and saves its guides (the global
 # router's incremental mode, as the OpenROAD global routing module's
 # documentation gives -start_incremental and -end_incremental).
-proc eco_cells::mend_session {source_db report counted touched_files work} {
+proc eco_cells::mend_session {source_db report counted touched_files work {rule_nets 0}} {
   global top_routing_layer clock_bottom_layer
   set start [clock seconds]
   open_stage_database $source_db
@@ -2114,6 +2114,27 @@ proc eco_cells::mend_session {source_db report counted touched_files work} {
   }
   if {![llength $wanted]} {
     error "eco_cells: the mend of $source_db finds no net to route again"
+  }
+  # Nets with a non-default rule (the clock tree's), with rule_nets 1
+  # Why: the first mend of round 1 on run lane-07's route.odb (6 nets, 15:00
+  # UTC) stood at 709, 676 and 637 markers after its first three passes,
+  # 620 of them metal spacing on M1 and M2 between a supply rail and an
+  # untouched clock net with the clock tree's rule: the markers that
+  # reroute_rule_nets removed in the round's own route (section 11 of
+  # runs/hpf_lane/lane-07.rst). A mend under that setting routes those nets
+  # again too.
+  if {$rule_nets} {
+    set added 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] == "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getName] ni $wanted} {
+        lappend wanted [$net getName]
+        incr added
+      }
+    }
+    lappend lines "mend rule nets: $added more nets with a non-default rule are routed again"
   }
 
   # Nets with wires before the incremental global route: its congestion
@@ -2459,7 +2480,8 @@ proc eco_cells::run {settings} {
       file mkdir $mend_work
       progress "mend $round of $markers markers and $unrouted unrouted nets, on $last_db"
       session $work mend$round [dict get $settings edit_threads] \
-        [list eco_cells::mend_session $last_db $last_work/eco_route_drc.rpt $markers $mend_files $mend_work]
+        [list eco_cells::mend_session $last_db $last_work/eco_route_drc.rpt $markers $mend_files $mend_work \
+          [dict get $settings reroute_rule_nets]]
       set mend_settings [dict merge $settings [dict create work_dir $mend_work \
         edit_db $mend_work/eco_mend.odb output_db $mend_work/eco_routed.odb]]
       session $work mend_route$round [dict get $settings route_threads] [list eco_cells::route_session $mend_settings]
