@@ -2335,6 +2335,7 @@ proc eco_cells::defaults {} {
     route_max_wait_s    7200 \
     route_end_iteration 24 \
     mend_rounds         0 \
+    resume_route        0 \
     setup_corner        SS \
     setup_order         {} \
     launch_late_ps      15.0 \
@@ -2398,6 +2399,14 @@ proc eco_cells::defaults {} {
 #                          (the router's memory wait and its work boxes)
 #                          and a level names it only once its round's
 #                          markers are few
+#   resume_route           1 takes the edit and route sessions of this
+#                          round from the last run of the stage (its
+#                          edits.txt, touched_nets.txt, route.txt, route.log,
+#                          marker report and routed database) and goes on
+#                          from the mends; the extraction and timing before
+#                          the edits run again. A restart after a change to
+#                          the mend alone (eco_stage.tcl sets it from
+#                          FLOW_ECO_RESUME_ROUTE for the first round it runs)
 #   setup_corner           the corner of the setup edits
 #   setup_order            the setup steps in order: launch, resize
 #   launch_late_ps         a launching register this far after its clock's
@@ -2426,14 +2435,31 @@ proc eco_cells::run {settings} {
   dict set settings source_spef $work/source.spef
   set source [dict get $settings source_db]
   set output [dict get $settings output_db]
-  file delete $output
+  set resume [dict get $settings resume_route]
+  if {$resume} {
+    if {![dict get $settings apply_edits]} {
+      error "eco_cells: resume_route takes a routed round, and the edits are not applied"
+    }
+    foreach file [list $work/edits.txt $work/touched_nets.txt [dict get $settings edit_db] \
+                    $work/route.txt $work/route.log $work/eco_route_drc.rpt $output] {
+      if {![file exists $file]} {
+        error "eco_cells: resume_route needs the last run's $file"
+      }
+    }
+  } else {
+    file delete $output
+  }
 
   progress "extraction of $source"
   session $work extract_source 1 [list eco_cells::extract_session $source $work/source.spef]
   progress "timing of every mode before the edits"
   set before [measure_modes $settings $source $work/source.spef before]
   progress "edits"
-  session $work edit [dict get $settings edit_threads] [list eco_cells::edit_session $settings]
+  if {$resume} {
+    progress "edits taken from the last run: $work/edits.txt"
+  } else {
+    session $work edit [dict get $settings edit_threads] [list eco_cells::edit_session $settings]
+  }
   set edits [read_lines $work/edits.txt]
   set touched 0
   set channel [open $work/touched_nets.txt r]
@@ -2461,8 +2487,12 @@ proc eco_cells::run {settings} {
       set edited [measure_modes $settings [dict get $settings edit_db] $work/edited.spef edited 1]
     }
   } elseif {$touched} {
-    progress "detailed route of $touched touched nets"
-    session $work route [dict get $settings route_threads] [list eco_cells::route_session $settings]
+    if {$resume} {
+      progress "route of $touched touched nets taken from the last run: $work/route.txt, $output"
+    } else {
+      progress "detailed route of $touched touched nets"
+      session $work route [dict get $settings route_threads] [list eco_cells::route_session $settings]
+    }
     set route [read_route $work/route.txt]
     set first_route $route
     # Mends: each routes again, on the last route's database, the nets of
@@ -2477,6 +2507,9 @@ proc eco_cells::run {settings} {
         break
       }
       set mend_work $work/mend$round
+      # A folder of an earlier run (a stopped mend) goes first, so that no
+      # marker report of its passes stays beside this mend's.
+      file delete -force $mend_work
       file mkdir $mend_work
       progress "mend $round of $markers markers and $unrouted unrouted nets, on $last_db"
       session $work mend$round [dict get $settings edit_threads] \
@@ -2515,6 +2548,9 @@ proc eco_cells::run {settings} {
   if {!$apply} {
     lappend report "edits not applied, $output is $source: [dict get $settings apply_reason]"
     lappend report "the edits below were made, legalized and guided in the edit session ([dict get $settings edit_db]), and not routed"
+  }
+  if {$resume} {
+    lappend report "resumed: the edit and route sessions of this round are the last run's (route.txt of [clock format [file mtime $work/route.txt] -gmt 1 -format {%Y-%m-%d %H:%M UTC}])"
   }
   lappend report {*}$edits
   lappend report "touched nets routed: $touched"

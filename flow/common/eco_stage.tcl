@@ -27,6 +27,9 @@ if {![info exists eco_cells_rounds]} {
 }
 set count [llength $eco_cells_rounds]
 set first_round [expr {[info exists ::env(FLOW_ECO_FIRST_ROUND)] ? $::env(FLOW_ECO_FIRST_ROUND) : 1}]
+# FLOW_ECO_RESUME_ROUTE 1 takes that first round's edit and route sessions
+# from the last run and starts it at its mends (eco_cells.tcl, resume_route).
+set resume_route [expr {[info exists ::env(FLOW_ECO_RESUME_ROUTE)] ? $::env(FLOW_ECO_RESUME_ROUTE) : 0}]
 set base_output [dict get $eco_cells_settings output_db]
 set source [dict get $eco_cells_settings source_db]
 set index 0
@@ -48,6 +51,9 @@ foreach overrides $eco_cells_rounds {
     }
     puts "FLOW ECO-CELLS round $index of $count taken as done: $source"
     continue
+  }
+  if {$index == $first_round && $resume_route} {
+    dict set settings resume_route 1
   }
   puts "FLOW ECO-CELLS round $index of $count from [dict get $settings source_db]"
   eco_cells::run $settings
