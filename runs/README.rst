@@ -100,6 +100,9 @@ top-13   top    c7c7bb2 +  global     -192.9    -41,204.9    +5.1     0         
                 435e027    route
 top-13   top    c7c7bb2 +  routed     not run   not read     not run  0         no router marker
                 409fc05
+top-13   top    c7c7bb2 +  final,     -219.4    not read     -64.4    0         as top-13 routed
+                409fc05    sign-off
+                           timing
 rtl8     lane   be08793..  global     -38.0     -1,465.7     -2.1     0         as lane-06
 trial           e1c834c    route
 leaf     lane   bc2fbe3    clock      -59.4     -808.7       +6.0     not run   as lane-06
@@ -135,21 +138,25 @@ drop are in ``hpf_top/ir-causes.rst``. top-13 is main at ``c7c7bb2``
 with the test-mode multicycle path from ``rst_n`` and the hold passes of
 every mode at the global route (commits ``1f1024f`` and ``435e027``), taken
 to the global route, then routed with the route stage's grid origin at
-the die's origin (commit ``409fc05``) and no marker left; its global route
-figures are after the hold passes (record ``hpf_top/top-13.rst``; the passes' trial on top-12's global
+the die's origin (commit ``409fc05``) and no marker left, then taken
+through its ECO stage (edits listed, not applied), its final stage and
+``signoff run --only timing`` on the final database; its global route
+figures are after the hold passes, and its final figures are sign-off's:
+setup in func at SS, hold in shift and capture at FF (record ``hpf_top/top-13.rst``; the passes' trial on top-12's global
 route database is ``hpf_top/topcdc-trial.rst``).
 The rtl8 and leaf trials tried smaller or tree-less clock gates in the lane
-and were not adopted (record ``hpf_lane/gate-trials.rst``). The three
-routes of the lane's cell-adding ECO on lane-07's routed database are in
-``hpf_lane/lane-07.rst``, section 11; none ended clean.
+and were not adopted (record ``hpf_lane/gate-trials.rst``). The routes of
+the lane's cell-adding ECO on lane-07's routed database are in
+``hpf_lane/lane-07.rst``, sections 11 (routes 1 to 4) and 12 (round 1's
+routes 5 and 6); none ended clean.
 lane-07's routed figures are after the final stage's flavour-swap ECO; its
 final stage was run twice, and the figures are those of the second run
 (commit ``c09625d``). The lane's cell count at each queue depth is in
 ``hpf_lane/depth.rst``. The cause of top-10's router markers at the lanes'
 west edges (the route stage's guides lay 1.05 um east of the global route)
 and the top's route-stage change made for it are in the record "Router
-markers at the lanes' west edges: cause and route fix"; no run has used
-the change yet.
+markers at the lanes' west edges: cause and route fix"; run top-13 is the
+first to use the change.
 
 2. Run times
 ============
