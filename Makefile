@@ -196,7 +196,7 @@ floorplan-top: scan-top
 TOP_PDN_ZONES = $(shell grep -E '^set (sram_pin_via_clear_um|sram_route_moves_um|pin_edge_blocks) ' flow/hpf_top/backend.tcl)
 
 pdn-top: floorplan-top
-	$(call stage,pdn-top,$(TOP)/pdn.odb,$(TOP)/floorplan.odb.inputs flow/hpf_top/pdn.tcl flow/hpf_top/pdn_pairs.tcl $(TOP_SETUP),$(TOP_PDN_ZONES),\
+	$(call stage,pdn-top,$(TOP)/pdn.odb,$(TOP)/floorplan.odb.inputs flow/hpf_top/pdn.tcl flow/hpf_top/pdn_pairs.tcl flow/hpf_top/pdn_m7.tcl $(TOP_SETUP),$(TOP_PDN_ZONES),\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/hpf_top/pdn.tcl))
 
 place-top: pdn-top

@@ -30,7 +30,7 @@ test-model:
 
 test-scripts:
 	python3 -m pytest -q tests/test_scripts.py tests/test_ir_sum.py tests/test_flat_summary.py tests/test_gds.py tests/test_lef_pieces.py \
-	  tests/test_ir_loads.py
+	  tests/test_ir_loads.py tests/test_pdn_m7.py
 	python3 -m pytest -q tests/test_scan_flush.py
 	python3 -m pytest -q tests/test_scan_enable.py tests/test_scan_chains.py
 	python3 -m pytest -q tests/test_reset_sim.py tests/test_handoff.py

@@ -24,6 +24,13 @@
 #                 VSS strap 0.192 um west of it, as in the stock pairs
 #   IRC_PIN_CLEAR optional: the route stage's power-via clearance in front
 #                 of each pin edge, in um (4.5 at the top)
+#   IRC_M7_OFFSET offset of the first M7 strap's centre from the core's
+#                 west edge in um, or "lanes" (default) for the offset that
+#                 flow/hpf_top/pdn.tcl takes from the lanes' M6 pin breaks
+#                 (pdn_m7.tcl); 1.0 is the grid of runs top-10 to top-13
+#   IRC_M8_SHIFTS offsets in um of the M8 straps of each bump row from the
+#                 row's centre line (default that of flow/hpf_top/pdn.tcl)
+#   IRC_M9_SHIFTS the same for the M9 straps of each bump column
 
 foreach name {IRC_DB IRC_OUT_DB} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
@@ -40,6 +47,17 @@ set m5_pitch  [env_or IRC_M5_PITCH 5.4]
 set m6_pitch  [env_or IRC_M6_PITCH 5.4]
 set m5_pairs  [env_or IRC_M5_PAIRS {}]
 set pin_clear [env_or IRC_PIN_CLEAR ""]
+set m7_offset [env_or IRC_M7_OFFSET lanes]
+set m8_shifts [env_or IRC_M8_SHIFTS {-6.0 -3.0 0.0 3.0 6.0}]
+set m9_shifts [env_or IRC_M9_SHIFTS {-6.0 -3.0 0.0 3.0 6.0}]
+foreach shift [concat $m8_shifts $m9_shifts] {
+  if {![string is double -strict $shift]} {
+    error "ir_grid_trial: IRC_M8_SHIFTS or IRC_M9_SHIFTS holds '$shift', not an offset in um"
+  }
+}
+if {$m7_offset ne "lanes" && (![string is double -strict $m7_offset] || $m7_offset < 0)} {
+  error "ir_grid_trial: IRC_M7_OFFSET is '$m7_offset', not an offset in um or 'lanes'"
+}
 foreach x $m5_pairs {
   if {![string is double -strict $x]} {
     error "ir_grid_trial: IRC_M5_PAIRS holds '$x', not an x in um"
@@ -55,6 +73,8 @@ foreach {name pitch} [list IRC_M5_PITCH $m5_pitch IRC_M6_PITCH $m6_pitch] {
 }
 
 source flow/hpf_top/setup.tcl
+source flow/hpf_top/backend.tcl
+source flow/hpf_top/pdn_m7.tcl
 set_thread_count 1
 read_db $::env(IRC_DB)
 set block [ord::get_db_block]
@@ -77,6 +97,20 @@ foreach net [$block getNets] {
 }
 puts "ir_grid_trial: removed $removed_special special wires and $removed_signal signal wires"
 
+# The supply ports' M9 pins, which pdngen made with the old grid (-pins), go
+# too: pdngen takes them as obstructions and left out 17 of the 21 VDD and
+# 10 of the 18 VSS M9 straps of run top-13's grid when they stayed.
+set removed_pins 0
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+      incr removed_pins
+    }
+  }
+}
+puts "ir_grid_trial: removed $removed_pins supply port pins"
+
 # The grid of flow/hpf_top/pdn.tcl, with the trial's settings.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -96,16 +130,23 @@ foreach x $m5_pairs {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_width \
     -offset [expr {$x - 1.272}]
 }
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset 1.0
+set m7_breaks [lane_pin_breaks]
+if {$m7_offset eq "lanes"} {
+  set m7_offset [m7_strap_offset $m7_breaks [$block getDbUnitsPerMicron] $core_x0 1.8 0.544 0.356 1.0]
+}
+puts "ir_grid_trial: M7 offset $m7_offset um, [llength $m7_breaks] breaks in the lanes' M6 pins"
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset $m7_offset
 
 set strap_width  2.0
 set strap_pitch  3.0
 set rail_spacing [expr {$vss_bump_offset - $vdd_bump_offset - $strap_width}]
-foreach shift {-6.0 -3.0 0.0 3.0 6.0} {
-  set offset_x [expr {$vdd_bump_offset - $core_x0 + $shift}]
+foreach shift $m8_shifts {
   set offset_y [expr {$vdd_bump_offset - $core_y0 + $shift}]
   add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $rail_spacing \
     -pitch $bump_pitch -offset $offset_y -starts_with POWER
+}
+foreach shift $m9_shifts {
+  set offset_x [expr {$vdd_bump_offset - $core_x0 + $shift}]
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $rail_spacing \
     -pitch $bump_pitch -offset $offset_x -starts_with POWER
 }
@@ -244,4 +285,5 @@ if {$pin_clear != ""} {
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+check_m7_breaks $m7_breaks 0
 write_db $::env(IRC_OUT_DB)

@@ -65,7 +65,22 @@ foreach pair $pin_edge_pairs {
 # can take it: the global route of its clock-tree database ended without
 # overflow with M7's resources halved (1,369,772 to 694,057). Record of run
 # top-09, section 5.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset 1.0
+# The offset puts every break between two of the lanes' 1.8 um M6 pin shapes
+# in the middle of a gap between two M7 straps (pdn_m7.tcl), instead of the
+# stock 1.0 um. At 1.0 um each VSS strap lay across a break, so pdngen made
+# each VSS M6-M7 via 0.448 um wide (6 cut columns, against 7 on VDD) and
+# 0.048 um off the strap's centre line. OpenROAD's analysis then joined those
+# via nodes to the strap in one chain that reached the VSS M8 rows on one
+# side only, and the lanes' VSS current of the band ran up to 29 um on M7 to
+# the far row: the top's VSS share read 1.139% to 2.125% at the lanes' pins
+# (run top-13's route.odb). With the straps off the breaks, on a copy of
+# that database with the grid rebuilt, it read the figures of record "The
+# top's VSS share of the static drop: cause and grid change", section 4.
+source flow/hpf_top/pdn_m7.tcl
+set m7_breaks [lane_pin_breaks]
+set m7_offset [m7_strap_offset $m7_breaks [$block getDbUnitsPerMicron] $core_x0 1.8 0.544 0.356 1.0]
+puts "FLOW M7 strap offset $m7_offset um, [llength $m7_breaks] breaks in the lanes' M6 pins"
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset $m7_offset
 
 # Bump straps
 # M8 rows and M9 columns run under the bump rows and columns of each rail,
@@ -118,6 +133,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 check_pin_edge_pairs $pin_edge_pairs $pin_edge_zones
+check_m7_breaks $m7_breaks
 
 save_stage_database $build_dir/pdn.odb
 stage_end
