@@ -48,8 +48,8 @@ set m6_pitch  [env_or IRC_M6_PITCH 5.4]
 set m5_pairs  [env_or IRC_M5_PAIRS {}]
 set pin_clear [env_or IRC_PIN_CLEAR ""]
 set m7_offset [env_or IRC_M7_OFFSET lanes]
-set m8_shifts [env_or IRC_M8_SHIFTS {-6.0 -3.0 0.0 3.0 6.0}]
-set m9_shifts [env_or IRC_M9_SHIFTS {-6.0 -3.0 0.0 3.0 6.0}]
+set m8_shifts [env_or IRC_M8_SHIFTS {-6.0 0.0 6.0 12.5}]
+set m9_shifts [env_or IRC_M9_SHIFTS {-6.0 0.0 6.0 12.5}]
 foreach shift [concat $m8_shifts $m9_shifts] {
   if {![string is double -strict $shift]} {
     error "ir_grid_trial: IRC_M8_SHIFTS or IRC_M9_SHIFTS holds '$shift', not an offset in um"
@@ -138,7 +138,6 @@ puts "ir_grid_trial: M7 offset $m7_offset um, [llength $m7_breaks] breaks in the
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset $m7_offset
 
 set strap_width  2.0
-set strap_pitch  3.0
 set rail_spacing [expr {$vss_bump_offset - $vdd_bump_offset - $strap_width}]
 foreach shift $m8_shifts {
   set offset_y [expr {$vdd_bump_offset - $core_y0 + $shift}]

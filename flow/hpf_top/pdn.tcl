@@ -85,14 +85,26 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offs
 # Bump straps
 # M8 rows and M9 columns run under the bump rows and columns of each rail,
 # so that every 16 um pad covers only its own rail's straps. Each pad has a
-# bundle of five straps, 2.0 um wide (the layers' widest) on a 3.0 um
+# bundle of three straps, 2.0 um wide (the layers' widest) on a 6.0 um
 # pitch, 14 um across. One 1.6 um strap a pad dropped about 11 mV on each of
 # M8 and M9 to the inner lanes (IR run on the placed top of run top-04).
+# The former list asked for five straps on a 3.0 um pitch, but pdngen left
+# out the two with 1 um gaps (runs top-10 to top-13 have three a bundle), as
+# it left out those with 2 um gaps in a trial.
+# A fourth strap of each rail stands 12.5 um past each bundle, in the middle
+# of the 11 um between the bundles of the two rails and off every pad. A
+# rail's M8 rows and M9 columns met only under its pads, so the lanes'
+# current ran on M7 to the nearest row of its rail and on that row to a pad;
+# a lane's densest current lies midway between its rail's rows and columns
+# (lane x 76 to 108 um, y 50 to 88 um; on VSS under a VDD pad). With the M7
+# offset above, the straps took the top's VSS share at the lanes' pins from
+# 0.867-1.112% to 0.757-0.939% and VDD from 0.647-0.853% to 0.531-0.716%
+# (record "The top's VSS share of the static drop: cause and grid change",
+# section 4). M8 and M9 carry no top signal (top_routing_layer is M7).
 # Offsets count from the core edge to the strap's centre.
 set strap_width  2.0
-set strap_pitch  3.0
 set rail_spacing [expr {$vss_bump_offset - $vdd_bump_offset - $strap_width}]
-foreach shift {-6.0 -3.0 0.0 3.0 6.0} {
+foreach shift {-6.0 0.0 6.0 12.5} {
   set offset_x [expr {$vdd_bump_offset - $core_x0 + $shift}]
   set offset_y [expr {$vdd_bump_offset - $core_y0 + $shift}]
   add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $rail_spacing \
