@@ -28,9 +28,14 @@
 #   2. timing of every mode on route.odb and its SPEF (measure_session, one
 #      session a mode, side by side): setup, hold and transition at each
 #      corner, the port registers' spread and the clock pins' slew.
+#   2b. the hold plans of the test modes that hold_modes names
+#      (hold_plan_session, one session a mode): the hold step in the mode's
+#      own constraints on route.odb and its SPEF, saving nothing but the
+#      endpoints and their cell counts ("Hold in the test modes" below).
 #   3. the edits (edit_session), on route.odb with the extracted
 #      parasitics, in the functional constraints with the test ports free,
-#      so that shift paths behind SI are timed too. New cells are placed
+#      so that shift paths behind SI are timed too; the test modes' planned
+#      hold cells go in before the edit mode's hold step. New cells are placed
 #      alone: fill is removed, every other instance is set FIRM, the
 #      legalizer runs, every other instance's place is compared with its
 #      place before (require_unmoved), statuses and fill are put back. The
@@ -74,6 +79,9 @@ namespace eval eco_cells {
   # Sampling edge by master and clock pin
   variable edges
   variable count 0
+  # Endpoints given hold cells by the last hold_cells call: pin -> {cells
+  # gain_per_cell slack_before}
+  variable hold_given {}
 }
 
 proc eco_cells::progress {text} {
@@ -682,6 +690,7 @@ proc eco_cells::pin_location {pin_name} {
 # figure is removed again.
 proc eco_cells::hold_cells {settings} {
   variable lines
+  variable hold_given
   global flow_corners
   set margin [dict get $settings hold_margin_ps]
   set keep [dict get $settings setup_keep_ps]
@@ -689,6 +698,8 @@ proc eco_cells::hold_cells {settings} {
   set max_cells [dict get $settings hold_max_cells]
   # endpoint -> {cells gain_per_cell}
   set given [dict create]
+  # endpoint -> its worst slack when first found
+  set first [dict create]
   set left [dict create]
   for {set round 1} {$round <= [dict get $settings hold_rounds]} {incr round} {
     set short [dict create]
@@ -701,6 +712,11 @@ proc eco_cells::hold_cells {settings} {
         if {![dict exists $short $pin] || $slack < [dict get $short $pin]} {
           dict set short $pin $slack
         }
+      }
+    }
+    dict for {pin slack} $short {
+      if {![dict exists $first $pin]} {
+        dict set first $pin $slack
       }
     }
     set inserted 0
@@ -765,8 +781,10 @@ proc eco_cells::hold_cells {settings} {
     lappend lines "hold left: $pin $why"
   }
   set total 0
+  set hold_given [dict create]
   dict for {pin record} $given {
     incr total [lindex $record 0]
+    dict set hold_given $pin [concat $record [list [dict get $first $pin]]]
   }
   return [list [dict size $given] $total [dict size $left]]
 }
@@ -781,6 +799,263 @@ proc eco_cells::remove_new {insts} {
     set new_insts [lreplace $new_insts $index $index]
   }
   remove_buffers $cells
+}
+
+# ----------------------------------------------------------------------------
+# Hold in the test modes
+# ----------------------------------------------------------------------------
+# The edit session times the edit mode alone (edit_sdc, the functional
+# constraints with the test ports free). The test modes time paths that it
+# does not: in shift and capture the core and AHB registers take one clock,
+# shift_clk4, through two clock multiplexers and trees, and the crossings
+# between them, false in the functional mode, are paths of one clock there
+# (flow/common/mode_hold.tcl says why). Run top-13's sign-off missed hold
+# by up to 64.4 ps at FF on 10 such endpoints in shift and capture
+# (runs/hpf_top/top-13.rst, section 7).
+#
+# One set of constraints a session. OpenSTA in this OpenROAD (26Q2) has
+# modes (read_sdc -mode, set_mode, define_scene), but they do not serve a
+# second mode beside the first in one session. On run top-13's route.odb
+# with its extraction (trials of 23 December, 15:10 to 15:25 UTC):
+# the functional constraints read with read_sdc -mode func took the
+# session's one mode and its scenes SS and FF, and the timer then found no
+# path at all (worst hold slack INF, against -19.4 ps with plain
+# read_sdc); set_mode shift after a plain read_sdc renamed the one mode to
+# shift, and the shift constraints went on top of the functional ones and
+# stopped at an input delay with a reference pin, as in the trial of
+# mode_hold.tcl. So each test mode is timed in a session of its own.
+#
+# How. hold_modes names the modes whose hold the stage mends; the edit
+# mode (the mode whose constraints are edit_sdc) is always among them, and
+# {} means that mode alone. For each other mode of hold_modes a plan
+# session (hold_plan_session) opens the source database with its
+# extraction and the mode's constraints, as sign-off reads them, and runs
+# the hold step (hold_cells) in that mode at every edit corner: its cells
+# are checked against the mode's own setup keep figure, and its gain per
+# cell is the mode's. The session saves nothing; it writes its plan, the
+# endpoints and their cell counts. The edit session then inserts the
+# planned cells (apply_hold_plans), the largest count of any mode for an
+# endpoint, after the setup edits and before its own hold step, and checks
+# each endpoint's setup slack in the edit mode against the keep figure
+# before it keeps the cells. Its own hold step then mends the edit mode on
+# top of them. So the new cells of every mode are in the one edit session,
+# and its one legalization, incremental global route and touched-net list
+# cover them.
+#
+# Checks made before a cell is kept: the endpoint's setup slack in the mode
+# that planned it (the plan session) and in the edit mode (the edit
+# session), each the worst over the edit corners. Not checked before: the
+# endpoint's setup in another test mode when that mode planned fewer cells
+# or none for it (shift and capture have the same clocks and delays and
+# differ in scan_en alone), and the hold of other endpoints of the driver's
+# net, whose load changes by the cell's input pin against the endpoint's.
+# A cell ahead of one pin delays only the paths to that pin, so it adds
+# hold slack there in every mode. The stage's timing of every mode on the
+# edit database (measure_edited) reads all modes after the edits.
+
+# The modes of hold_modes other than the edit mode, as a dict mode ->
+# constraints. An error for a mode that modes does not list, for a mode
+# named twice, and for a list without the edit mode.
+proc eco_cells::hold_test_modes {settings} {
+  set wanted [dict get $settings hold_modes]
+  if {![llength $wanted]} {
+    return {}
+  }
+  set modes [dict get $settings modes]
+  set edit_mode ""
+  dict for {mode sdc} $modes {
+    if {$sdc eq [dict get $settings edit_sdc]} {
+      set edit_mode $mode
+    }
+  }
+  if {$edit_mode eq ""} {
+    error "eco_cells: no mode of modes has the edit session's constraints [dict get $settings edit_sdc]"
+  }
+  if {$edit_mode ni $wanted} {
+    error "eco_cells: hold_modes ($wanted) leaves out the edit mode $edit_mode, whose hold the edit session always mends"
+  }
+  set out [dict create]
+  set seen {}
+  foreach mode $wanted {
+    if {![dict exists $modes $mode]} {
+      error "eco_cells: hold_modes names $mode, which modes does not list"
+    }
+    if {$mode in $seen} {
+      error "eco_cells: hold_modes names $mode twice"
+    }
+    lappend seen $mode
+    if {$mode ne $edit_mode} {
+      dict set out $mode [dict get $modes $mode]
+    }
+  }
+  return $out
+}
+
+# D pins of the scan flops whose SE the timer holds at 1 in the session's
+# constraints, and the count of scan flops whose SE it does not hold at 1:
+# {pins free}. With SE at 1 a scan flop takes SI alone, so its D is not
+# sampled (tests/formal/scan_si.sby proves it; flow/common/mode_hold.tcl
+# says why the kit's unconditioned hold arc on D stays in the timer). The
+# values are the timer's own after the constraints are read, as in
+# mode_hold.tcl.
+proc eco_cells::unsampled_scan_d_pins {} {
+  set pins {}
+  set free 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*" *] {
+    set name [get_full_name $cell]
+    if {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"} {
+      lappend pins [get_pins $name/D]
+    } else {
+      incr free
+    }
+  }
+  return [list $pins $free]
+}
+
+# A number of ps as report text: "untimed" for the timer's 1e30.
+proc eco_cells::ps_text {value} {
+  if {abs($value) > 1e20} {
+    return untimed
+  }
+  return [format "%.1f ps" $value]
+}
+
+# The plan session of one test mode: source_db with its extraction, the
+# mode's constraints as sign-off reads them, hold to the D pins of scan
+# flops whose SE is held at 1 made false (as mode_hold.tcl does in shift
+# mode; in capture SE is held at 0 and SI stays timed, as mode_hold.tcl
+# explains), and the hold step at every edit corner. Writes out_file, one
+# Tcl list a line:
+#   cells PIN COUNT SLACK_BEFORE SLACK_AFTER SETUP_AFTER
+#                   an endpoint, its cells, its worst hold slack before and
+#                   after them and its worst setup slack after them, in ps
+#   line TEXT       a report line of the hold step
+#   end
+proc eco_cells::hold_plan_session {settings mode sdc out_file} {
+  variable lines
+  variable hold_given
+  global extra_libs
+  set corners [dict get $settings edit_corners]
+  open_stage_database [dict get $settings source_db]
+  load_corners $corners $extra_libs
+  set ::clock_tree_built 1
+  read_flow_constraints $sdc
+  lassign [unsampled_scan_d_pins] unsampled free
+  if {[llength $unsampled]} {
+    set_false_path -hold -to $unsampled
+  }
+  set_propagated_clock [all_clocks]
+  set_flow_rc
+  foreach corner $corners {
+    read_spef -corner $corner [dict get $settings source_spef]
+  }
+  set_dont_use [dict get $settings dont_use]
+  lappend lines [format "%d scan flops with SE held at 1, whose D pins are not sampled and take no hold cell; %d scan flops whose SE is not held at 1" \
+    [llength $unsampled] $free]
+  hold_cells $settings
+  set out [open $out_file.partial w]
+  dict for {pin record} $hold_given {
+    lassign $record count gain before
+    set gpin [get_pins $pin]
+    puts $out [list cells $pin $count $before [get_property $gpin slack_min] [get_property $gpin slack_max]]
+  }
+  foreach line $lines {
+    puts $out [list line $line]
+  }
+  puts $out end
+  close $out
+  file rename -force $out_file.partial $out_file
+}
+
+# The plans of the test modes, plans a list mode file ...: {cells why
+# lines}, cells a dict endpoint -> the largest count of any mode, why a
+# dict endpoint -> one text a mode that planned it, lines the plans' report
+# lines with their mode. An error for a plan without its end line, an
+# unread line, or a count that is not a positive integer.
+proc eco_cells::read_hold_plans {plans} {
+  set cells [dict create]
+  set why [dict create]
+  set lines {}
+  foreach {mode file} $plans {
+    foreach line [read_lines $file] {
+      if {[catch {lindex $line 0} kind]} {
+        error "eco_cells: unread line in $file: $line"
+      }
+      if {$kind eq "cells" && [llength $line] == 6} {
+        lassign $line kind pin count before after setup
+        if {![string is integer -strict $count] || $count < 1} {
+          error "eco_cells: $file gives $pin $count cells"
+        }
+        foreach value [list $before $after $setup] {
+          if {![string is double -strict $value]} {
+            error "eco_cells: unread line in $file: $line"
+          }
+        }
+        if {![dict exists $cells $pin] || $count > [dict get $cells $pin]} {
+          dict set cells $pin $count
+        }
+        dict lappend why $pin [format "%s %s, %d cells, %s after (setup %s)" \
+          $mode [ps_text $before] $count [ps_text $after] [ps_text $setup]]
+      } elseif {$kind eq "line" && [llength $line] == 2} {
+        lappend lines "hold plan $mode: [lindex $line 1]"
+      } else {
+        error "eco_cells: unread line in $file: $line"
+      }
+    }
+  }
+  return [list $cells $why $lines]
+}
+
+# The test modes' planned cells in the edit session: each endpoint gets the
+# largest count of any mode, unless its setup slack in the edit mode is
+# under setup_keep_ps before or after them (then the cells go again and the
+# endpoint is listed). Returns {endpoints cells left}.
+proc eco_cells::apply_hold_plans {settings plans} {
+  variable lines
+  set keep [dict get $settings setup_keep_ps]
+  set master [dict get $settings hold_cell]
+  lassign [read_hold_plans $plans] cells why plan_lines
+  lappend lines {*}$plan_lines
+  set ends 0
+  set total 0
+  set left 0
+  foreach pin [lsort [dict keys $cells]] {
+    set count [dict get $cells $pin]
+    set planned [join [dict get $why $pin] "; "]
+    set gpin [get_pins -quiet $pin]
+    if {$gpin eq ""} {
+      error "eco_cells: a hold plan names $pin, which the edit session's database does not hold"
+    }
+    set setup_before [get_property $gpin slack_max]
+    set hold_before [get_property $gpin slack_min]
+    if {$setup_before < $keep} {
+      lappend lines [format "mode hold left: %s (%s); edit-mode setup slack %s, under the keep figure" \
+        $pin $planned [ps_text $setup_before]]
+      incr left
+      continue
+    }
+    set made {}
+    for {set i 0} {$i < $count} {incr i} {
+      lappend made [insert [list $pin] $master [pin_location $pin] hold]
+    }
+    set setup_after [get_property $gpin slack_max]
+    set hold_after [get_property $gpin slack_min]
+    if {$setup_after < $keep} {
+      remove_new $made
+      lappend lines [format "mode hold left: %s (%s); with %d cells edit-mode setup slack %s, under the keep figure" \
+        $pin $planned $count [ps_text $setup_after]]
+      incr left
+      continue
+    }
+    lappend lines [format "mode hold: %s %d x %s (%s); edit mode: setup %s to %s, hold %s to %s" \
+      $pin $count $master $planned [ps_text $setup_before] [ps_text $setup_after] \
+      [ps_text $hold_before] [ps_text $hold_after]]
+    incr ends
+    incr total $count
+  }
+  lappend lines [format "mode hold: %d endpoints planned by the test modes, %d cells on %d endpoints, %d left for their edit-mode setup slack" \
+    [dict size $cells] $total $ends $left]
+  return [list $ends $total $left]
 }
 
 # Transition: at each corner, the load pins over the limit, grouped by
@@ -1699,10 +1974,21 @@ proc eco_cells::edit_session {settings} {
   # Setup before hold, so that the hold step sees and mends the hold that
   # the setup edits take.
   lassign [setup_edits $settings] launch_moved resized
+  # The test modes' planned hold cells before the edit mode's hold step, so
+  # that the step sees them and mends the edit mode on top of them.
+  set plans [dict get $settings hold_plans]
+  if {[llength $plans]} {
+    progress "hold cells of the test modes' plans"
+    lassign [apply_hold_plans $settings $plans] mode_ends mode_cells mode_left
+  }
   progress "hold"
   lassign [hold_cells $settings] hold_ends hold_cells hold_left
   lappend lines [format "edits: %d port-register delay cells, %d port-register clock pins moved, %d repeaters, %d clock buffers swapped to SL, %d launch clock pins moved, %d cells resized, %d hold cells on %d endpoints (%d left)" \
     $delayed $moved $repeaters $swaps $launch_moved [llength $resized] $hold_cells $hold_ends $hold_left]
+  if {[llength $plans]} {
+    lappend lines [format "edits of the test modes (%s): %d hold cells on %d endpoints (%d left)" \
+      [join [dict keys $plans] ", "] $mode_cells $mode_ends $mode_left]
+  }
 
   set touched [lsort -unique $touched]
   set block [ord::get_db_block]
@@ -2325,6 +2611,7 @@ proc eco_cells::defaults {} {
     resize_target_ps    10.0 \
     resize_hold_keep_ps 0.0 \
     resize_tolerance_ps 0.5 \
+    hold_modes          {} \
     measure_edited      0 \
     measure_parallel    3 \
     edit_threads        8 \
@@ -2346,6 +2633,10 @@ proc eco_cells::defaults {} {
 #   hold_cell              the delay cell
 #   hold_max_cells         most cells ahead of one endpoint
 #   hold_rounds            rounds of the hold edits
+#   hold_modes             the modes of modes whose hold misses the hold
+#                          step mends at every edit corner; the edit mode
+#                          is always one, and {} means it alone (see "Hold
+#                          in the test modes")
 #   setup_keep_ps          setup slack an endpoint keeps after its cells
 #   repeater_cell          the cell ahead of load pins over the
 #                          transition limit
@@ -2405,12 +2696,36 @@ proc eco_cells::run {settings} {
   dict set settings source_spef $work/source.spef
   set source [dict get $settings source_db]
   set output [dict get $settings output_db]
+  # hold_modes is checked before any session starts.
+  set test_modes [hold_test_modes $settings]
   file delete $output
 
   progress "extraction of $source"
   session $work extract_source 1 [list eco_cells::extract_session $source $work/source.spef]
   progress "timing of every mode before the edits"
   set before [measure_modes $settings $source $work/source.spef before]
+  # The test modes' hold plans, each in a session of its own; up to
+  # measure_parallel side by side, as the mode sessions.
+  set plans {}
+  set handles {}
+  dict for {mode sdc} $test_modes {
+    set out $work/hold_plan_$mode.txt
+    file delete $out
+    progress "hold plan of mode $mode"
+    lappend handles [start_session $work hold_plan_$mode [dict get $settings measure_threads] \
+                       [list eco_cells::hold_plan_session $settings $mode $sdc $out]]
+    lappend plans $mode $out
+    if {[llength $handles] >= [dict get $settings measure_parallel]} {
+      foreach handle $handles {
+        finish_session $handle
+      }
+      set handles {}
+    }
+  }
+  foreach handle $handles {
+    finish_session $handle
+  }
+  dict set settings hold_plans $plans
   progress "edits"
   session $work edit [dict get $settings edit_threads] [list eco_cells::edit_session $settings]
   set edits [read_lines $work/edits.txt]
@@ -2486,7 +2801,7 @@ proc eco_cells::run {settings} {
 
   set report {}
   lappend report "eco_cells: cell-adding ECO on the routed database (flow/common/eco_cells.tcl)"
-  foreach key {source_db output_db hold_margin_ps hold_cell hold_max_cells setup_keep_ps repeater_cell
+  foreach key {source_db output_db hold_margin_ps hold_cell hold_max_cells hold_modes setup_keep_ps repeater_cell
                port_corner port_tolerance_ps port_delay_cell clock_slew_corner clock_slew_fix_ps max_displacement} {
     lappend report "setting $key: [dict get $settings $key]"
   }

@@ -15,6 +15,29 @@ stage_start eco_cells
 
 source flow/$level/eco_cells.tcl
 
+# Machine share
+# FLOW_ECO_THREADS sets the threads of every session the stage starts
+# (edit, route, mode timing, hold plans), and FLOW_ECO_PARALLEL the mode
+# sessions side by side (measure_parallel). Why: the share of the machine
+# that a run may take is set where the run is started, beside other jobs,
+# and not in the level's settings.
+if {[info exists ::env(FLOW_ECO_THREADS)] && $::env(FLOW_ECO_THREADS) ne ""} {
+  set threads $::env(FLOW_ECO_THREADS)
+  if {![string is integer -strict $threads] || $threads < 1} {
+    error "eco_stage: FLOW_ECO_THREADS is $threads, not a thread count"
+  }
+  foreach key {edit_threads route_threads measure_threads} {
+    dict set eco_cells_settings $key $threads
+  }
+}
+if {[info exists ::env(FLOW_ECO_PARALLEL)] && $::env(FLOW_ECO_PARALLEL) ne ""} {
+  set parallel $::env(FLOW_ECO_PARALLEL)
+  if {![string is integer -strict $parallel] || $parallel < 1} {
+    error "eco_stage: FLOW_ECO_PARALLEL is $parallel, not a session count"
+  }
+  dict set eco_cells_settings measure_parallel $parallel
+}
+
 # Rounds
 # eco_cells_rounds, if the level sets it, lists one dict of settings a
 # round over eco_cells_settings. Each round starts from the previous

@@ -7,10 +7,27 @@
 # modes and test ports and the setup edits off. Run top-08's
 # sign-off listed port registers clocked up to 53.6 ps before the mean in
 # func at SS (10 of 448 over 45.45 ps) and hold misses on scan inputs in
-# every mode, which this stage answers with delay cells. No run of this
-# stage on a routed top has been made.
+# every mode, which this stage answers with delay cells.
 # The edits are listed and not routed, as in the lane, whose trial route
 # is in flow/hpf_lane/eco_cells.tcl.
+#
+#   hold_modes          func, shift and capture: run top-13's sign-off
+#                       missed hold at FF in shift and capture by up to
+#                       64.4 ps on 10 endpoints, crossings from the AHB
+#                       clock multiplexer's tree to the core's into two
+#                       synchronizer first stages and SI pins of chain
+#                       links (runs/hpf_top/top-13.rst, section 7), which
+#                       the edit session's functional constraints do not
+#                       time
+#   hold_max_cells      8: the worst of those misses, -64.4 ps, asks for
+#                       70.4 ps with the 6 ps margin, and a BUFx2 of the R
+#                       flavour gave 11.9 to 16.9 ps at FF on that path
+#                       (sign-off's path, runs/hpf_top/top-13-excerpts.txt),
+#                       so 5 or 6 cells; 8 leaves the third round room
+#   measure_edited      1: the edits are not routed, so the edit database is
+#                       timed in every mode before its route; these figures
+#                       show whether the test modes' hold cells mend their
+#                       misses
 set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
   apply_edits         0 \
   apply_reason        "no route of the edits has been tried at the top; the lane's routes of its edits (runs/hpf_lane/lane-07.rst, section 11) did not end clean" \
@@ -22,4 +39,7 @@ set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
                             shift constraints/hpf_top.shift.sdc \
                             capture constraints/hpf_top.capture.sdc] \
   edit_sdc            constraints/hpf_top.func.sdc \
+  hold_modes          {func shift capture} \
+  hold_max_cells      8 \
+  measure_edited      1 \
   route_end_iteration 10]]
