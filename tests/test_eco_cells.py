@@ -19,6 +19,14 @@
 # the reader must refuse an unread line, a report without a marker block
 # where markers were counted, a count other than the router's and a
 # missing report.
+#
+# Runs tests/cases/eco_cells_modes.tcl for the hold in the test modes: the
+# hold_modes setting must give the test modes of the top's setting and
+# nothing by default, and refuse a mode that modes does not list, a list
+# without the edit mode and a mode named twice; the reader of the test
+# modes' hold plans must take the largest count of any mode for an
+# endpoint and refuse a plan without its end line, an unread line and a
+# count of 0 cells.
 
 import re
 import shutil
@@ -31,6 +39,7 @@ ROOT   = Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "tests" / "cases" / "eco_cells_place.tcl"
 SETUP  = ROOT / "tests" / "cases" / "eco_cells_setup.tcl"
 MARKERS = ROOT / "tests" / "cases" / "eco_cells_markers.tcl"
+MODES  = ROOT / "tests" / "cases" / "eco_cells_modes.tcl"
 CASE   = re.compile(r"^case (\w+): (ok|error) ?(.*)$")
 
 
@@ -62,6 +71,11 @@ def setup_cases():
 @pytest.fixture(scope="module")
 def marker_cases():
     return run_cases(MARKERS)
+
+
+@pytest.fixture(scope="module")
+def mode_cases():
+    return run_cases(MODES)
 
 
 def test_every_case_ran(cases):
@@ -198,3 +212,49 @@ def test_marker_report_refused(marker_cases, name):
     verdict, text = marker_cases[name]
     assert verdict == "error", text
     assert REFUSED[name] in text
+
+
+def test_every_mode_case_ran(mode_cases):
+    assert set(mode_cases) == {"modes_default", "modes_top", "modes_unknown", "modes_no_edit",
+                               "modes_twice", "modes_no_edit_sdc", "plans_merge",
+                               "plans_truncated", "plans_unread", "plans_zero"}
+
+
+def test_hold_modes(mode_cases):
+    # The default gives no test mode, so the edits are the edit mode's alone
+    assert mode_cases["modes_default"] == ("ok", "0")
+    assert mode_cases["modes_top"] == ("ok", "shift s.sdc capture c.sdc")
+
+
+def test_hold_plans_merged(mode_cases):
+    verdict, text = mode_cases["plans_merge"]
+    assert verdict == "ok", text
+    # The largest count of the two plans for each endpoint: the second plan
+    # gives the synchronizer 5 cells against the first's 7
+    assert text.startswith("{{{beat_data[85]$_DFF_P_/SI} 1} {{u_cdc.ahb_reset_c$_DFF_P_/SI} 8} "
+                           "{{u_cdc.core_busy_q$_DFF_P_/SI} 2} "
+                           "{{u_cdc.u_sync_request.stage1$_DFF_P_/D} 7}} ")
+    assert ("{shift -60.0 ps, 6 cells, 14.9 ps after (setup 9154.4 ps)} "
+            "{capture -60.0 ps, 8 cells, 24.9 ps after (setup untimed)}") in text
+    assert text.endswith("3 {hold plan shift: 3846 scan flops with SE held at 1, whose D pins "
+                         "are not sampled and take no hold cell; 0 scan flops whose SE is not "
+                         "held at 1}")
+
+
+# Each bad setting or plan and the words of its refusal
+MODES_REFUSED = {
+    "modes_unknown": "hold_modes names scan, which modes does not list",
+    "modes_no_edit": "hold_modes (shift capture) leaves out the edit mode func",
+    "modes_twice": "hold_modes names shift twice",
+    "modes_no_edit_sdc": "no mode of modes has the edit session's constraints f.sdc",
+    "plans_truncated": "eco_cells_plan_truncated.txt has no end line",
+    "plans_unread": "unread line in tests/cases/eco_cells_plan_unread.txt",
+    "plans_zero": "gives u_cdc.u_sync_request.stage1$_DFF_P_/D 0 cells",
+}
+
+
+@pytest.mark.parametrize("name", sorted(MODES_REFUSED))
+def test_hold_modes_refused(mode_cases, name):
+    verdict, text = mode_cases[name]
+    assert verdict == "error", text
+    assert MODES_REFUSED[name] in text
