@@ -194,8 +194,8 @@ proc eco_cells::extract_session {db spef} {
 }
 
 # The SPEF without the nets of names_file (one database net name a line):
-# the edited database's touched nets, whose extracted wires the edits
-# changed; measure_session estimates them. SPEF names are read through the
+# the edited database's nets whose pins the edits changed, so that their
+# extracted wires no longer fit; measure_session estimates them. SPEF names are read through the
 # name map with their escapes taken off, the file's names too. The nets of
 # keep_file stay: the clock nets that a moved clock pin leaves or joins,
 # whose long extracted trunk a placement estimate would replace for every
@@ -1991,6 +1991,9 @@ proc eco_cells::edit_session {settings} {
   }
 
   set touched [lsort -unique $touched]
+  # The nets whose pins the edits changed, before the nets routed again for
+  # access are added: the edit database's timing estimates these alone.
+  set edited_nets $touched
   set block [ord::get_db_block]
   set movable [concat $new_insts $resized]
   if {[llength $movable]} {
@@ -2122,6 +2125,11 @@ proc eco_cells::edit_session {settings} {
   save_stage_database [dict get $settings edit_db]
   set channel [open $work/touched_nets.txt w]
   foreach name $touched {
+    puts $channel $name
+  }
+  close $channel
+  set channel [open $work/edited_nets.txt w]
+  foreach name $edited_nets {
     puts $channel $name
   }
   close $channel
@@ -2524,6 +2532,19 @@ proc eco_cells::mend_session {source_db report counted touched_files work} {
 # The stage
 # ----------------------------------------------------------------------------
 
+# The names of a list file, one a line, without empty lines.
+proc eco_cells::read_names {file} {
+  set names {}
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  close $channel
+  return $names
+}
+
 proc eco_cells::read_lines {file} {
   set found {}
   set ended 0
@@ -2747,11 +2768,21 @@ proc eco_cells::run {settings} {
     set touched 0
     file copy -force $source $output
     if {[dict get $settings measure_edited]} {
-      # The edit database timed before any route: the untouched nets on the
-      # source's extraction, the touched and new ones estimated.
+      # The edit database timed before any route: the nets whose pins the
+      # edits changed, and the new ones, estimated; every other net on the
+      # source's extraction, the nets routed again for access too (the
+      # neighbours, reroute_insts, reroute_over_layers and
+      # reroute_rule_nets), whose pins the edits leave as they were.
+      # Why: with those nets estimated too, the 49 leaf clock nets beside
+      # new cells on run top-13's route.odb took their placement estimate,
+      # which moved their sinks' clock arrival, and every mode read hold
+      # misses that no edit made (func at SS -65.1 ps on 133 endpoints
+      # against -13.6 ps on 13 before the edits; stage run of 23 December,
+      # 15:29 UTC).
       progress "timing of every mode on the edit database, before its route"
-      lassign [filter_spef $work/source.spef $work/edited.spef $work/touched_nets.txt $work/clock_nets.txt] left_out absent
-      set edited_line "edited: [dict get $settings edit_db] timed before its route; $left_out of $touched_count touched nets taken out of the source's SPEF and estimated from the placement with the $absent new nets; every other net, the clock nets of moved clock pins too, on the source's extraction"
+      set edited_count [llength [read_names $work/edited_nets.txt]]
+      lassign [filter_spef $work/source.spef $work/edited.spef $work/edited_nets.txt $work/clock_nets.txt] left_out absent
+      set edited_line "edited: [dict get $settings edit_db] timed before its route; $left_out of the $edited_count nets whose pins the edits changed taken out of the source's SPEF and estimated from the placement with the $absent new nets; every other net, the clock nets of moved clock pins and the [expr {$touched_count - $edited_count}] nets routed again for access too, on the source's extraction"
       set edited [measure_modes $settings [dict get $settings edit_db] $work/edited.spef edited 1]
     }
   } elseif {$touched} {
