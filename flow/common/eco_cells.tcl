@@ -811,7 +811,8 @@ proc eco_cells::remove_new {insts} {
 # between them, false in the functional mode, are paths of one clock there
 # (flow/common/mode_hold.tcl says why). Run top-13's sign-off missed hold
 # by up to 64.4 ps at FF on 10 such endpoints in shift and capture
-# (runs/hpf_top/top-13.rst, section 7).
+# ("top-13, the top's grid pairs, test-mode constraints, hold passes and
+# grid origin", section 7).
 #
 # One set of constraints a session. OpenSTA in this OpenROAD (26Q2) has
 # modes (read_sdc -mode, set_mode, define_scene), but they do not serve a

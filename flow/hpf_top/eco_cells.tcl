@@ -16,18 +16,36 @@
 #                       64.4 ps on 10 endpoints, crossings from the AHB
 #                       clock multiplexer's tree to the core's into two
 #                       synchronizer first stages and SI pins of chain
-#                       links (runs/hpf_top/top-13.rst, section 7), which
-#                       the edit session's functional constraints do not
-#                       time
+#                       links ("top-13, the top's grid pairs, test-mode
+#                       constraints, hold passes and grid origin", section
+#                       7), which the edit session's functional constraints
+#                       do not time
 #   hold_max_cells      8: the worst of those misses, -64.4 ps, asks for
 #                       70.4 ps with the 6 ps margin, and a BUFx2 of the R
 #                       flavour gave 11.9 to 16.9 ps at FF on that path
-#                       (sign-off's path, runs/hpf_top/top-13-excerpts.txt),
+#                       (sign-off's worst shift hold path of run top-13),
 #                       so 5 or 6 cells; 8 leaves the third round room
 #   measure_edited      1: the edits are not routed, so the edit database is
 #                       timed in every mode before its route; these figures
 #                       show whether the test modes' hold cells mend their
 #                       misses
+#
+# Stage run on run top-13's route.odb (23 December, 16:23 UTC, commit
+# 9c865b6, 4 threads a session, one session at a time, 1,654 s): the plan
+# sessions gave 117 cells (shift) and 241 cells (capture); the edit session
+# kept 241 cells on 205 endpoints, none refused for its functional setup
+# slack, among them 7 cells ahead of each synchronizer first stage and 8
+# ahead of u_cdc.ahb_reset_c/SI. Its own hold step then found 74 endpoints
+# under the margin, all left for their setup slack (the in_* port
+# registers). On the edit database before its route (the nets whose pins
+# changed estimated, every other net extracted), hold at FF in shift and
+# capture went from -64.4 ps on 32 endpoints to -30.0 ps on 5. None of the 5
+# is an endpoint of sign-off's list: in shift they are D pins of scan flops
+# with SE held at 1, which sign-off times through the kit's unconditioned
+# arc, and the worst, beat_seq[3] to seg_seq[3]/D, -54.2 ps at SS in every
+# mode and -30.0 ps at FF, runs through the transition repeater
+# eco_slew_3322452 on an estimated net. A one-corner session at SS on the
+# same database read +12.4 ps on that path, so the cause is not yet known.
 set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
   apply_edits         0 \
   apply_reason        "no route of the edits has been tried at the top; the lane's routes of its edits (runs/hpf_lane/lane-07.rst, section 11) did not end clean" \
