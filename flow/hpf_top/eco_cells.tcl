@@ -39,13 +39,18 @@
 # under the margin, all left for their setup slack (the in_* port
 # registers). On the edit database before its route (the nets whose pins
 # changed estimated, every other net extracted), hold at FF in shift and
-# capture went from -64.4 ps on 32 endpoints to -30.0 ps on 5. None of the 5
-# is an endpoint of sign-off's list: in shift they are D pins of scan flops
-# with SE held at 1, which sign-off times through the kit's unconditioned
-# arc, and the worst, beat_seq[3] to seg_seq[3]/D, -54.2 ps at SS in every
-# mode and -30.0 ps at FF, runs through the transition repeater
-# eco_slew_3322452 on an estimated net. A one-corner session at SS on the
-# same database read +12.4 ps on that path, so the cause is not yet known.
+# capture went from -64.4 ps on 32 endpoints to -30.0 ps on 5, and none of
+# sign-off's 10 endpoints is among them. The 5 are D pins between core
+# registers, the same at FF in shift and capture: beat_seq[3] to
+# seg_seq[3]/D (-30.0 ps; -54.2 ps at SS in every mode), beat_seq[5] to
+# seg_seq[5]/D, seg_data[190]/D, seg_data[98]/D and
+# u_tailstore.wb_entry[54]/D. In capture their D is sampled, so they are
+# misses of this estimate. The edit session read them over the margin: it
+# times the source's extraction with the new nets unwired, where the
+# estimate times the changed nets from the placement (seg_data[190]/D
+# +14.0 ps after its cell there, -7.0 ps at FF here). seg_seq[3]'s path
+# runs through the transition repeater eco_slew_3322452, and a one-corner
+# session at SS read +12.4 ps on it; the cause is not yet known.
 set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
   apply_edits         0 \
   apply_reason        "no route of the edits has been tried at the top; the lane's routes of its edits (runs/hpf_lane/lane-07.rst, section 11) did not end clean" \
