@@ -527,3 +527,36 @@ does this, and a trial of its edit part on ``eco_round1.odb`` (10.6 s,
 with its wire and no guide; its route has not run yet. Then round 2. Until a round ends clean
 the stage's edits stay off (``apply_edits 0``) and ``route.odb`` goes on,
 so the lane's sign-off figures are still those of section 7.
+
+13. Round 1 again, with its edits applied, and its mends
+=========================================================
+
+The lane's settings now apply the edits (``apply_edits 1``, with
+``mend_rounds 2``). ``make eco-lane`` on run lane-07's ``route.odb`` (branch
+``wt-lane08eco``, 8 route threads) ran round 1 again: its edits were the
+same (701 new cells), and its route passes read 18,618, 1,357, 659, 102,
+36, 29, 29, 4, 4, 3 ... 5 markers, the figures of section 12 pass for pass
+(5,022 s in the router, peak 27.5 GB): at a fixed thread count the route
+repeats. The route left the same 5 markers on 6 nets.
+
+Mend 1, as first written, routed those 6 nets alone (their guides kept or
+given by the incremental global route), every other net fixed. Its passes
+read 709, 676 and 637 markers, about 16 min a pass over the whole lane, and
+it was stopped. Of the 637, 620 were metal spacing on M1 and M2 between a
+supply rail and an untouched clock net with the clock tree's non-default
+rule, the markers that the rule nets' route had removed in round 1 (section
+11): the router cannot mend them while those nets are fixed. Under
+``reroute_rule_nets`` the mend now routes the rule nets again too (352
+nets, 358 with the marker nets; ``mend.txt``). The stage was restarted at
+the mend with ``FLOW_ECO_RESUME_ROUTE=1`` (``resume_route``: the edit and
+route sessions taken from the run above, the extraction and timing before
+the edits run again).
+
+That mend's passes read 3,840, 304, 157, 92, 77, 76, 76 markers. The 76
+left after the sixth pass lie between the routed rule nets and untouched
+signal nets on M2 to M6 (M4 metal spacing 15, M3 12, M2 10; 5 M2 and M3
+spacing markers at supply rails), around the bank queues' slot gates of
+banks 5, 9 and 12 and the segment buffer's first descriptor gates
+(``mend1/eco_route_drc.rpt-6.rpt``). Mend 2 routes the nets of mend 1's
+final markers again, the untouched ones among them with guides.
+

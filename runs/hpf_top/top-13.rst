@@ -240,11 +240,24 @@ stitch's (pass). The other checks of sign-off (function, logic, layout,
 decks, project) were not run on this database: its lane views are run
 lane-07's, which the lane's ECO rounds replace.
 
+A trial of the stage with the hold step in the test modes as well
+(``hold_modes {func shift capture}``, one planning session a test mode,
+``flow/hpf_top/eco_cells.tcl``; commit ``9c865b6``, 16:23 UTC, 1,654 s) on
+the same ``route.odb``: the shift plan asked for 117 cells and the capture
+plan for 241; the edit session kept 241 cells on 205 endpoints, with 7 cells
+ahead of each synchronizer first stage and 8 ahead of
+``u_cdc.ahb_reset_c``/SI. On the edit database's estimated timing, before
+any route, hold at FF in shift and capture went from -64.4 ps (32
+endpoints) to -30.0 ps (5), and every mode at SS read -54.2 ps on 2
+endpoints (``beat_seq[3]`` to ``seg_seq[3]``/D, through the new repeater
+``eco_slew_3322452``; not explained yet). The edits were not applied.
+
 8. What follows
 ===============
 
-* A hold step in the test modes in the ECO stage, and the top's edits
-  applied and routed, for the shift-mode misses above.
+* The top's edits, with the test modes' hold cells, applied and routed,
+  for the shift-mode misses above; the five misses that the estimate
+  leaves explained first.
 * The grid change for the VSS drop, laid out in the next top run.
 * The next top run on the lane's views after its ECO rounds.
 * The hold-buffer share follows the input window: both wait for less clock
