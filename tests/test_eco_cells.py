@@ -186,7 +186,8 @@ def test_spef_filter(setup_cases):
 
 def test_every_marker_case_ran(marker_cases):
     assert set(marker_cases) == {"markers_good", "markers_count", "markers_unread",
-                                 "markers_empty", "markers_none", "markers_missing"}
+                                 "markers_empty", "markers_none", "markers_missing",
+                                 "wall_octal", "wall_short", "wall_bad"}
 
 
 def test_marker_report_read(marker_cases):
@@ -258,3 +259,13 @@ def test_hold_modes_refused(mode_cases, name):
     verdict, text = mode_cases[name]
     assert verdict == "error", text
     assert MODES_REFUSED[name] in text
+
+
+def test_wall_time_read(marker_cases):
+    # "08" is read as eight seconds, not as a bad octal number
+    assert marker_cases["wall_octal"] == ("ok", "5948.0")
+    assert marker_cases["wall_short"] == ("ok", "240.78")
+    verdict, text = marker_cases["wall_bad"]
+    assert verdict == "error"
+    assert "unread wall time '1:3x:08'" in text
+

@@ -117,6 +117,20 @@ proc eco_cells::start_session {work name threads call} {
   return [list $name [open |[concat $command [list >& $log]] w] $log]
 }
 
+# The seconds of /usr/bin/time's wall time, h:mm:ss or m:ss.ss. Each part
+# is read as a decimal number: Tcl's expr reads "08" as a bad octal
+# number, and the stage stopped so after a mend route of 1:39:08.
+proc eco_cells::wall_seconds {text} {
+  set seconds 0.0
+  foreach part [split $text :] {
+    if {![regexp {^[0-9]+(\.[0-9]+)?$} $part] || [scan $part %f value] != 1} {
+      error "eco_cells: unread wall time '$text'"
+    }
+    set seconds [expr {$seconds * 60 + $value}]
+  }
+  return $seconds
+}
+
 # Waits for a session, raises an error on its exit status, and keeps its
 # wall time and peak memory as /usr/bin/time gives them.
 proc eco_cells::finish_session {handle} {
@@ -130,11 +144,7 @@ proc eco_cells::finish_session {handle} {
   set channel [open $log r]
   while {[gets $channel line] >= 0} {
     if {[regexp {Elapsed \(wall clock\) time \(h:mm:ss or m:ss\): (\S+)} $line -> text]} {
-      set seconds 0
-      foreach part [split $text :] {
-        set seconds [expr {$seconds * 60 + $part}]
-      }
-      set wall $seconds
+      set wall [wall_seconds $text]
     } elseif {[regexp {Maximum resident set size \(kbytes\): (\d+)} $line -> kb]} {
       set peak $kb
     }

@@ -35,3 +35,15 @@ case markers_none {
 case markers_missing {
   eco_cells::read_markers tests/cases/eco_cells_markers_absent.rpt 0
 }
+
+# Wall times as /usr/bin/time writes them
+case wall_octal {
+  eco_cells::wall_seconds 1:39:08
+}
+case wall_short {
+  eco_cells::wall_seconds 4:00.78
+}
+case wall_bad {
+  eco_cells::wall_seconds 1:3x:08
+}
+
