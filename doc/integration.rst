@@ -9,16 +9,47 @@ and timing", "Spec" for "Barramundi-HPF specification", "Review" for "Design
 review" and "Status" for "Review status".
 
 Each measured figure names the run that gave it, as the run records under
-``runs/`` name them (run lane-05, run top-08). The final runs of the release
-will change many of them; each such figure is the current one, with its run.
-Where no file of the repository holds a figure, the table says "not measured
-yet". Figures that rest on the SRAMs' typical-only timing views or on their
-abstract layouts are estimates (section 8).
+``runs/`` name them. The newest runs are these:
 
-The block is not signed off at this writing. Sign-off of run lane-05 fails
-its slack, clocks and electrical checks, and sign-off of run top-08 fails
-electrical, slack, clocks, lvs, ir, routing, drc and levels. Section 10 lists
-what of that touches integration.
+* run lane-07: the lane routed, its final stage and a full sign-off (RTL and
+  flow at commit ``bc2fbe3``, final stage at ``c09625d``; the record of run
+  lane-07, sections 1 to 8);
+* run top-13: the top routed, its final stage and sign-off's timing checks
+  alone (``signoff run --only timing``; main at ``c7c7bb2`` with ``435e027``,
+  route stage at ``409fc05``; the record of run top-13);
+* run top-10: the last full sign-off of a routed top (commit ``1d6b86c``;
+  the record of run top-10), for the checks that run top-13 did not run;
+* the IR runs on run top-13's routed database (record "ir-top-13, the
+  project's IR runs on run top-13's routed top") and the grid trials on
+  copies of it (record "The top's VSS share of the static drop: cause and
+  grid change").
+
+Where the newest run did not measure a figure, the figure of an older run
+stands, and the text names that run and says why it is the newest. The pin
+positions of section 2 and the chain lengths of section 6 are no record's:
+they are read from two files of run top-13's build folder, the final
+database's DEF (``build/hpf_top/final.def``) and the chain description that
+the project's chain check wrote from the final database
+(``build/hpf_top/scan_chains.final.txt``). Where no run gives a figure, the
+text says "not measured yet". Figures that rest on the SRAMs' typical-only
+timing views or on their abstract layouts are estimates (section 8).
+
+The block is not signed off. Sign-off of run lane-07 fails its clocks check,
+and its slack and electrical checks stay open on their pending rows; 25
+checks pass, routing, drc, lvs and ir among them. On run top-13's final
+database sign-off's timing checks fail slack and electrical and pass
+corners, constrained, exceptions, sdc and clocks; its other checks were not
+run there, because run top-13's lane views are run lane-07's, which the
+lane's ECO rounds are to replace. The last full sign-off of the top, on run
+top-10, passed 18 checks and failed record, levels, slack, electrical,
+clocks, constrained, sdc, routing, lvs and ir; its constrained and sdc
+failures are mended (commit ``c1ab366``). Its drc deck, on 504 of the die's
+2,516 windows, found no marker outside the rules that stock blocks break
+too; the check failed only on a pending row with nothing under it, which is
+removed. Run top-10 is the newest top on which sign-off's layout checks
+(routing, drc, lvs, ir) ran. ``signoff/pending`` gives each
+failing check with its cause. Section 10 lists what of this touches
+integration.
 
 
 1. Block summary
@@ -35,19 +66,20 @@ The block's main figures are given in the table below.
      - Source
    * - Die
      - 333.02 x 733.05 um, 0.244 mm2
-     - Spec 9.3 (run top-03); the final database of run top-08
+     - Spec 9.3 (run top-03); the DEF of run top-13's final database
    * - Levels
      - four copies of the hardened lane ``hpf_lane`` (216.86 x 155.52 um
        each) in one column, and the top's own logic
-     - Spec 7.1, 7.2
+     - Spec 7.1, 7.2; run lane-07 (outline fixed in its settings)
    * - Macros
      - 76: 64 x fakeram7_128x64 and 8 x fakeram7_64x256 in the lanes,
        4 x fakeram7_2048x39 at the top
      - Spec 3
    * - Standard cells, routed
-     - 63,054 a lane, without taps and fill (run lane-05); 22,081 of the
-       top's own (run top-08)
-     - runs lane-05, top-08
+     - 65,122 a lane, without taps and fill (run lane-07); 25,389 of the
+       top's own (run top-10). The record of run top-13 gives no count
+     - run lane-07, the final stage's swap report; run top-10,
+       ``reports/final_cells.txt``
    * - Clocks
      - ``clk`` 909 ps (1.1 GHz), ``hclk`` 1,818 ps (550 MHz), asynchronous
        to ``clk``; ``test_clk`` 2,000 ps (500 MHz) in test only
@@ -57,11 +89,14 @@ The block's main figures are given in the table below.
        50 um array of each rail
      - Spec 6.1, 8.1
    * - Power, functional workload, typical corner
-     - 438.1 mW (estimate, section 8)
-     - run top-08, sign-off's power check
+     - 438.1 mW for the block (run top-08, each lane at run lane-05's
+       power); 100.61 mW a lane (run lane-07). Estimates (section 8)
+     - sign-off's power check, as recorded in ``runs/signoff.csv``;
+       section 5.4
    * - Signal routing layers
-     - M2 to M7; M7, M8 and M9 carry power
-     - Spec 7.3; run top-08
+     - M2 to M7; M7 carries power too, M8 and M9 power only
+     - Spec 7.3; run top-13 (record "The top's VSS share of the static
+       drop: cause and grid change", section 5)
 
 
 2. Pins and port timing
@@ -72,10 +107,15 @@ The block's main figures are given in the table below.
 
 Pins are placed by the floorplan stage from the pin groups of
 ``flow/hpf_top/setup.tcl``: each port on its edge of the core, at least two
-routing tracks from its neighbour, clear of the macros at that edge. West and
-east pins are on M4, south pins on M5. No signal pin lies on the north edge.
-The pins of each side are given in the table below. Positions are from the
-final database of run top-08 and will move in the final run.
+routing tracks from its neighbour, clear of the macros at that edge. Since
+commit ``5cf7285`` (after run top-08) the ingress ports lie on a span of the
+west edge that ends at the tail store's south edge, and the AHB ports on a
+span of the south edge centred under the lane column (``pin_spans`` in
+``flow/hpf_top/setup.tcl``). West and east pins are on M4, south pins on M5.
+No signal pin lies on the north edge. The pins of each side are given in the
+table below, read from the DEF of run top-13's final database. Run top-13 is
+the newest run with a floorplan; its positions replace run top-08's, which
+lay over the whole west and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -85,24 +125,24 @@ final database of run top-08 and will move in the final run.
      - Layer
      - Ports
      - Pins
-     - Span along the edge (run top-08)
+     - Span along the edge (run top-13)
    * - west
      - M4
      - ``clk``, ``rst_n``, ``in_valid``, ``in_ready``, ``in_data``,
        ``in_bytes``, ``in_last``, ``in_fin``, ``in_flow``, ``in_seq``
      - 312
-     - y = 183.132 to 550.140 um
+     - y = 171.324 to 201.180 um
    * - east
      - M4
      - ``cand_valid``, ``cand_ready``, ``cand_data``
      - 66
-     - y = 396.156 to 417.948 um
+     - y = 376.764 to 396.636 um
    * - south
      - M5
      - ``hclk``, ``hresetn``, ``ahb_*``, ``test_clk``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
      - 134
-     - x = 1.116 to 270.396 um
+     - x = 80.988 to 254.172 um
    * - die area
      - M9
      - ``VDD``, ``VSS``: the M9 straps under the bump columns (section 5.1)
@@ -115,7 +155,8 @@ final database of run top-08 and will move in the final run.
 Every port of ``hpf_top`` is given in the table below, with the clock that
 times it in each mode. The function of each port is given in Ports 1.
 "Held" means that the mode's constraints hold the port at a constant by case
-analysis, so that no path from it is timed.
+analysis, so that no path from it is timed. Positions are pin centres from
+the DEF of run top-13's final database.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +169,7 @@ analysis, so that no path from it is timed.
      - Layer
      - Timed on, func
      - Timed on, shift and capture
-     - Position (run top-08)
+     - Position (run top-13)
    * - ``clk``
      - in
      - 1
@@ -136,7 +177,7 @@ analysis, so that no path from it is timed.
      - M4
      - clock ``clk``
      - not used
-     - y = 375.612 um
+     - y = 201.084 um
    * - ``rst_n``
      - in
      - 1
@@ -144,7 +185,7 @@ analysis, so that no path from it is timed.
      - M4
      - asynchronous (section 2.3)
      - ``shift_clk4``
-     - y = 550.044 um
+     - y = 201.180 um
    * - ``in_valid``, ``in_bytes`` [5:0], ``in_last``, ``in_fin``,
        ``in_flow`` [11:0], ``in_seq`` [31:0], ``in_data`` [255:0]
      - in
@@ -153,7 +194,7 @@ analysis, so that no path from it is timed.
      - M4
      - ``clk``
      - ``shift_clk4``
-     - y = 183.132 to 550.140 um
+     - y = 171.324 to 200.988 um
    * - ``in_ready``
      - out
      - 1
@@ -161,7 +202,7 @@ analysis, so that no path from it is timed.
      - M4
      - ``clk``
      - ``shift_clk4``
-     - y = 546.780 um
+     - y = 179.772 um
    * - ``cand_valid``, ``cand_data`` [63:0]
      - out
      - 1, 64
@@ -169,7 +210,7 @@ analysis, so that no path from it is timed.
      - M4
      - ``clk``
      - ``shift_clk4``
-     - y = 396.156 to 417.948 um
+     - y = 376.764 to 396.636 um
    * - ``cand_ready``
      - in
      - 1
@@ -177,7 +218,7 @@ analysis, so that no path from it is timed.
      - M4
      - ``clk``
      - ``shift_clk4``
-     - y = 407.004 um
+     - y = 391.836 um
    * - ``hclk``
      - in
      - 1
@@ -185,7 +226,7 @@ analysis, so that no path from it is timed.
      - M5
      - clock ``hclk``
      - not used
-     - x = 134.844 um
+     - x = 138.108 um
    * - ``hresetn``
      - in
      - 1
@@ -193,7 +234,7 @@ analysis, so that no path from it is timed.
      - M5
      - asynchronous (section 2.3)
      - ``shift_clk4``
-     - x = 141.564 um
+     - x = 167.292 um
    * - ``ahb_hsel``, ``ahb_haddr`` [31:0], ``ahb_htrans`` [1:0],
        ``ahb_hwrite``, ``ahb_hsize`` [2:0], ``ahb_hburst`` [2:0],
        ``ahb_hprot`` [3:0], ``ahb_hwdata`` [31:0], ``ahb_hready``
@@ -203,7 +244,7 @@ analysis, so that no path from it is timed.
      - M5
      - ``hclk``
      - ``shift_clk4``
-     - x = 1.116 to 270.396 um
+     - x = 169.500 to 182.556 um
    * - ``ahb_hreadyout``, ``ahb_hrdata`` [31:0], ``ahb_hresp``
      - out
      - 1, 32, 1
@@ -211,7 +252,7 @@ analysis, so that no path from it is timed.
      - M5
      - ``hclk``
      - ``shift_clk4``
-     - x = 160.284 to 262.428 um
+     - x = 170.460 to 182.940 um
    * - ``test_clk``
      - in
      - 1
@@ -219,7 +260,7 @@ analysis, so that no path from it is timed.
      - M5
      - held at 0
      - clock ``test_clk``
-     - x = 69.084 um
+     - x = 80.988 um
    * - ``test_mode``
      - in
      - 1
@@ -227,7 +268,7 @@ analysis, so that no path from it is timed.
      - M5
      - held at 0
      - held at 1
-     - x = 141.084 um
+     - x = 156.540 um
    * - ``scan_en``
      - in
      - 1
@@ -235,7 +276,7 @@ analysis, so that no path from it is timed.
      - M5
      - held at 0
      - held at 1 (shift), 0 (capture)
-     - x = 68.412 um
+     - x = 95.292 um
    * - ``scan_in`` [7:0]
      - in
      - 8
@@ -243,15 +284,15 @@ analysis, so that no path from it is timed.
      - M5
      - ``clk``
      - ``shift_clk0``
-     - x = 86.172 to 87.420 um
+     - x = 86.172 to 87.516 um
    * - ``scan_out`` [7:0]
      - out
      - 8
      - S
      - M5
-     - ``clk``
+     - ``clk``, hold only (section 6.2)
      - ``shift_clk4``
-     - x = 208.284 to 209.340 um
+     - x = 252.828 to 254.172 um
 
 2.3 Port timing budgets
 -----------------------
@@ -297,7 +338,8 @@ the block for its own path, after the setup uncertainty (Spec 6.2).
      - func
      - ``clk``
      - 545 / 0 ps
-     - 545 / 0 ps
+     - 545 / 0 ps; no setup check to ``scan_out`` (a false path, section
+       6.2), hold only
      - the chains carry no data in this mode; 718 - 545 = 173 ps of route
        ahead of lane 0's own ``scan_in`` budget (Spec 6.2)
    * - ``rst_n``, ``hresetn``
@@ -313,7 +355,8 @@ the block for its own path, after the setup uncertainty (Spec 6.2).
      - 1,000 / 1,000 ps
      - 1,000 / 0 ps
      - 10,000 - 1,000 - 300 = 8,700 ps to the next rise of
-       ``shift_clk4``; ``rst_n`` to the lane reset registers, at least
+       ``shift_clk4``; ``rst_n`` to the lane reset registers on phases 0
+       to 3 has one shift period more for setup (a multicycle path of 2),
        12,000 - 1,000 - 300 = 10,700 ps to the capture's rise of
        ``shift_clk0``, since the tester holds ``test_clk`` low until 12 ns
        after the rise of ``shift_clk4`` (Spec 5.1, 6.2)
@@ -332,22 +375,55 @@ the block for its own path, after the setup uncertainty (Spec 6.2).
 
 In shift and capture the tester places each input edge and output strobe
 within 1 ns of its phase (Ports 1). The tester's sequence is given in Spec
-5.1. While ``test_mode`` is 1 the AHB reset is ``hresetn`` itself, so
+5.1. The least input delay of 1,000 ps on the functional inputs and the
+resets in shift and capture follows from step 5 of that sequence: the
+inputs change only after the fall of ``test_clk`` that follows the last
+load period's rise of ``shift_clk4`` (commit ``1d6b86c``, from run top-10
+on). While ``test_mode`` is 1 the AHB reset is ``hresetn`` itself, so
 ``ahb_hreadyout`` and ``ahb_hresp`` then follow ``hresetn`` through logic in
 ``hpf_ahb``; every other output comes from a register.
 
-Sign-off of run top-08 misses these budgets at SS in func: ``in_data`` into
-the ingress port registers by 180.9 ps (297 endpoints), ``ahb_hrdata`` by
-391.2 ps and ``scan_out[6]`` by 546.6 ps. In shift and capture at SS it
-misses setup from ``rst_n`` to lane 0's reset register by 289.0 ps and hold
-from ``hresetn`` into its synchronizer by 301.0 ps. The record of run top-08
-names no failing class at ``cand_*``.
+The block misses the ``in_*`` budget. Sign-off's timing checks on run
+top-13's final database read setup -219.4 ps in func at SS from
+``in_data[94]`` to ``u_ingress.port_beat[94]``, on 311 of 5,890 endpoints,
+and -55.5 ps at TT. On that database the worst ``in_*`` path would meet
+setup at SS with an input delay of 590 - 219.4 = 370.6 ps (arithmetic on
+the run's figure, not a budget). The cause is the clock latency: the input
+delays count from a register at the mean, and the 5% derates act on the
+whole latency of both clock paths, about 90 ps at SS with the mean at
+901.6 ps (run top-12, whose clock stage run top-13 repeated); the hold delay
+that the window then needs at FF costs about 2.1 times as much at SS (the
+record of run top-12, section 3). Three runs, top-10 to top-12, tried the
+window with different clock balances and missed it. A change of the clock
+architecture that takes several hundred picoseconds of latency away is the
+remaining lever; it is not tried.
+
+The other port budgets, as far as the records give them:
+
+* ``ahb_*``: ``ahb_hrdata`` has +373.2 ps of setup at SS in func (sign-off
+  of run top-10); the record of run top-13 names no ``ahb_*`` miss.
+  Run top-08 had -391.2 ps there.
+* ``cand_*``: sign-off of run top-10 read hold -99.2 ps at FF in func on
+  724 endpoints, worst from ``cand_ready`` to ``u_merge.ready_q``. Sign-off
+  of run top-13 reads hold -4.1 ps at SS and -18.6 ps at FF in func, on 7
+  endpoints each; its record does not name them, so whether ``cand_*``
+  paths are among them is not known.
+* ``scan_out`` in func: no setup check since commit ``1d6b86c``; run top-08
+  missed it by 546.6 ps.
+* ``rst_n`` to lane 0's reset register in shift and capture, setup:
+  +9,623.7 ps with the multicycle path, on run top-13's global route
+  database (record of run top-13, section 3). Sign-off of run top-13
+  names no setup miss in shift or capture.
+* ``hresetn`` to its synchronizer in shift, hold: not among the misses
+  since the 1,000 ps least input delay (sign-off of run top-10); run top-08
+  missed it by 301.0 ps.
 
 2.4 Drivers, loads and limits
 -----------------------------
 
 The drivers and loads that the constraints assume are given in the table
-below. They hold in every mode.
+below. They hold in every mode (``constraints/hpf_top.common.sdc`` and each
+mode's file).
 
 ==========================  ==================================================
 Item                        Value
@@ -362,10 +438,12 @@ Derates                     5% early and late on cells and nets, 10% on the
 Hold uncertainty            8 ps on every clock
 ==========================  ==================================================
 
-In run top-08 the ports ``scan_out[5]`` and ``scan_out[0]`` had 716.7 ps and
-597.1 ps of transition at SS against the 320 ps limit, because their drivers
-stood 208 um from the ports; the stitch now sets each driver at its port
-(commit ``40a7bae``, not in run top-08).
+Sign-off of run top-13 reads 52 to 97 pins over the 320 ps transition limit
+in a mode and corner, worst ``place13776/A`` at 431.4 ps at SS, a pin inside
+the block; the record names only the worst pin. The
+``scan_out`` ports, which had 716.7 ps and 597.1 ps in run top-08, were not
+among them in sign-off of run top-10, whose stitch sets each port's driver
+at its port (commit ``40a7bae``).
 
 
 3. Clocks and modes
@@ -400,7 +478,7 @@ The clocks are given in the table below (Spec 4.1, the constraints).
      - the clock mux of the top's ``hclk`` registers
    * - ``test_clk``
      - port, south edge
-     - 2,000 ps
+     - 2,000 ps (500 MHz)
      - 50% duty
      - 60 ps
      - the five flops of the ring counter only
@@ -441,43 +519,57 @@ AO22 with an inverter: its output is ``clk`` (``hclk`` for the AHB mux) while
 ``test_mode`` is 0 and its phase while ``test_mode`` is 1. ``scan_en`` selects
 no clock. The mux has no glitch protection, so a change of ``test_mode`` may
 give a clock edge; ``test_mode`` changes only as Spec 5.1 gives. The tree
-builder copies clock cells: the routed top of run top-08 holds
+builder copies clock cells (Spec 4.6): run top-08's routed top held
 ``clone_1_u_clkmux_core.u_mux``, ``clone_1_u_clkmux_ahb.u_mux``,
-``clone_1_u_clkmux_lane3.u_mux`` and one clock gate beside the originals
-(Spec 4.6). Case analysis on ``test_mode`` selects the copies' inputs as it
-does the originals'.
+``clone_1_u_clkmux_lane3.u_mux`` and one clock gate beside the originals,
+and sign-off's shift-mode path report of run top-13 shows
+``clone_1_u_clkmux_core.u_mux`` in a ``shift_clk4`` path
+(``runs/hpf_top/top-13-excerpts.txt``). No later record lists the copies.
+Case analysis on ``test_mode`` selects the copies' inputs as it does the
+originals'.
 
-Every clock gate is an integrated clock gate (``ICGx1_ASAP7_75t_R``) whose
-test enable is ``scan_en``, so every gated register is clocked in shift. A
-lane has 172 (run lane-05): 166 placed through ``hpf_clkgate`` and 6 that
-synthesis inferred. Synthesis inferred 16 at the top (runs top-01 to
-top-03).
+Every clock gate is an integrated clock gate whose test enable is
+``scan_en``, so every gated register is clocked in shift. The RTL wrapper
+``hpf_clkgate`` instantiates ``ICGx1_ASAP7_75t_R``, and the scan stage
+swaps every gate, the wrapper's and those that synthesis inferred, to
+``ICGx1_ASAP7_75t_SL`` for its shorter enable setup
+(``flow/common/library.tcl``). A lane has 173 (run lane-07, the scan swap);
+the routed top of run top-10 has 17 of its own (``reports/final_cells.txt``).
 
 3.4 Clock insertion delay
 -------------------------
 
 The latencies from the clock ports to the registers are given in the table
-below. They come from the clock stage's database of run top-08, with wires
-estimated; the final run's figures will replace them.
+below. The run top-13 clock stage gave run top-12's figures to the last
+digit (record of run top-13, section 2), so run top-12's report stands for
+both. Figures of the clock stage are on wires estimated from placement.
 
-==========================  ========================================  ===========================
-Clock                       Latency to the registers                  Source
-==========================  ========================================  ===========================
-``clk``, SS                 712.7 to 762.8 ps, mean 741.3 ps          run top-08, after the tree
-                            (the lanes counted with their inner       and balance
-                            latency of 323.8 ps)
-``clk``, FF                 420.0 to 513.3 ps, mean 466.2 ps          run top-08
-                            (lanes' inner latency 209.2 ps)
-``hclk``, SS                294.7 to 317.0 ps                         run top-08
-``shift_clk4``, SS          746.1 to 1,031.0 ps, by mux and copy      run top-08, shift
-                                                                      constraints, before the
-                                                                      test-input balance
-``shift_clk0`` to 3         not measured yet
-==========================  ========================================  ===========================
+=============================  ========================================  ===========================
+Clock                          Latency to the registers                  Source
+=============================  ========================================  ===========================
+``clk``, SS                    876.7 to 971.0 ps, mean 901.6 ps (the     runs top-12 and top-13,
+                               lanes counted with their inner latency)   clock stage
+``clk``, FF                    530.3 to 609.4 ps, mean 581.8 ps          runs top-12 and top-13,
+                                                                         clock stage
+``clk``, SS, extracted         top's mean 877.4 ps; the lanes' ``clk``   run top-13, ``route.odb``,
+                               pins at 445.5 ps (``u_lane0/clk``)        the ECO stage's timing
+lane inner latency, SS         mean 492.4 ps over the lane's 9,412       run lane-07, ``route.odb``,
+                               clock pins (sign-off's figure 492.6 ps)   extracted
+``in_*`` port registers        -9.8 to +20.7 ps from ``clk``'s mean at   run top-13, clock stage
+                               SS, -18.6 to +4.6 ps at FF
+port registers, spread         63.1 ps (sign-off's ``port_skew_ns``),    run top-13, sign-off
+                               within sign-off's bound
+``hclk``, SS                   294.7 to 317.0 ps                         run top-08; no later record
+                                                                         gives it
+``shift_clk4``, SS             phase 4's registers at a mean of          run top-12, global route
+                               1,161.7 ps after their edge
+``shift_clk0``, SS             lane 0's reset register 706.8 ps after    run top-12, global route
+                               its edge, with lane 0's inner registers
+``shift_clk1`` to 3            not measured yet; no record gives them
+=============================  ========================================  ===========================
 
-The balance of the muxes' test inputs (commit ``a29f01c``, not in run top-08)
-brought the four ``shift_clk4`` muxes' latest registers to 631.2 to 642.5 ps
-at SS in a trial on a copy of run top-08's clock database.
+The clock-pin slew at TT is 57.2 ps at worst, within the 60 ps that
+sign-off allows (run top-13, sign-off).
 
 3.5 Modes
 ---------
@@ -583,6 +675,13 @@ The two resets are given in the table below (Ports 4.1, Spec 4.4, and
 In func the core reset reaches a lane's logic two ``clk`` cycles after the
 top's own ``clk`` registers, through the two lane reset registers.
 
+The project's four-state reset simulation (``make reset-lane``, each reset
+alone) passed on run lane-07's final database: the lane's 3 control outputs
+are known after their reset. No run record gives a result of ``make
+reset-top``; the top's behaviour in the first cycles after each reset is
+therefore the RTL's as Ports 4.1 states it, and is not measured yet at
+gate level.
+
 
 5. Supply
 =========
@@ -591,7 +690,8 @@ top's own ``clk`` registers, through the two lane reset registers.
 -------------------------
 
 The block expects the chip's bumps over its die as given in the table below
-(Spec 8.1, ``flow/hpf_top/setup.tcl`` and ``pdn.tcl``).
+(Spec 8.1, ``flow/hpf_top/setup.tcl`` and ``pdn.tcl``). The straps are as
+laid out in runs top-10 to top-13.
 
 ==========================  ==================================================
 Item                        Value
@@ -603,18 +703,33 @@ Pitch                       50 um in x and y for each rail; each VSS bump
                             stands at the centre of four VDD bumps
 Pad                         16 um square, centre at least 8 um inside the die
 Block pins                  M9 straps, one bundle under each bump column of
-                            each rail: five straps 2.0 um wide on a 3.0 um
-                            pitch, 14 um across, over the core's height
-Below the pins              M8 straps under each bump row (five straps of
-                            2.0 um on 3.0 um), M7 straps of 0.544 um at a
-                            3.6 um pitch for each rail pair, landing on the
-                            lanes' M6 supply pins
+                            each rail: three straps 2.0 um wide at -6, 0 and
+                            6 um from the column's centre line, 14 um
+                            across, over the core's height
+Below the pins              M8 straps under each bump row, three of 2.0 um
+                            as on M9; M7 straps 0.544 um wide, a VDD and VSS
+                            pair every 1.8 um, landing on the lanes' M6
+                            supply pins; one M5 pair beside each via
+                            clearance in front of a macro pin edge (VDD at
+                            x = 26.270, 52.622 and 63.144 um, run top-13)
+Lane supply pins            the lane's M6 straps, which the lane's abstract
+                            gives as 1.8 um pieces (commit ``7af132e``, from
+                            the lane views of run top-12)
 ==========================  ==================================================
 
 A pad covers only its own rail's M9 straps. The block's layout ends at its
 M9 straps and holds no pad or bump cell, so the pads and their cuts to M9
-are the chip's. The IR runs of run top-08 take all 105 VDD and 84 VSS pad
-footprints as sources, where the M9 straps pass under each pad.
+are the chip's. The project's IR runs take the points where the M9 straps
+pass under each of the 105 VDD and 84 VSS pads as sources (Spec 8.1).
+
+The grid of the next top run differs, and no run has laid it out yet
+(``flow/hpf_top/pdn.tcl`` with ``pdn_m7.tcl``; record "The top's VSS share
+of the static drop: cause and grid change", section 3): the M7 straps move
+0.274 um west (offset 0.726 um for run top-13's floorplan), so that no M7
+strap lies across a break between two of the lane's M6 pin pieces, and each
+rail gets a fourth M8 and M9 strap 12.5 um from each of its bump bundles.
+The bump pattern stays, and each pad still covers only its own rail's
+straps (``scripts/bump_sources.py`` on the trial grid).
 
 5.2 Static IR budget
 --------------------
@@ -624,59 +739,88 @@ Static drop is linear in current, so the limit is 3% / 1.25 = 2.4% at 1.0
 times the load, 16.8 mV at the typical corner's 0.70 V (Spec 8.2). The
 budget counts from the bumps. It is split as given in the table below.
 
-====================================  ======  ========  ============================
+====================================  ======  ========  ==========================================
 Part                                  Share   0.70 V    Held by
-====================================  ======  ========  ============================
-top: bumps to the lanes' M6 pins      1.0%    7.0 mV    the project's IR sum script
-lane: its M6 pins to its cells        1.4%    9.8 mV    the project's IR sum script
-sum, for every lane copy and rail     2.4%    16.8 mV   the project's IR sum script
-====================================  ======  ========  ============================
+====================================  ======  ========  ==========================================
+lane: its M6 pins to its cells        1.4%    9.8 mV    the lane's sign-off ir check, ``make ir-sum``
+top: bumps to the lanes' M6 pins      1.0%    7.0 mV    the top's sign-off ir check, ``make ir-sum``
+sum, for every lane copy and rail     2.4%    16.8 mV   ``make ir-sum`` (``scripts/ir_sum.py``)
+====================================  ======  ========  ==========================================
 
 5.3 Measured drop
 -----------------
 
-The drops of the project's IR runs are given in the table below: the lane's
-on the final database of run lane-05, the top's on the final database of run
-top-08 with each lane at the loads of run lane-05 and the top's own cells at
-the timing tool's default activity, with no simulation. The functional load
-takes the SRAMs at the requirements' every-cycle figures (Spec 8.3).
+The drops of the project's IR runs are given in the table below, at the
+typical corner's 0.70 V. The lane's are on run lane-07's final database.
+The top's are on run top-13's routed database (``route.odb``, before the
+final stage's fill), with each lane copy at run lane-07's loads, the IR
+script at commit ``e77257e`` (record "ir-top-13, the project's IR runs on
+run top-13's routed top"). No simulation gave the activity: the functional
+load takes the functional constraints' default activity, with the SRAMs at
+the requirements' every-cycle figures (Spec 8.3); the shift slots take a
+stand-in, every register output and clock pin one transition in the 2 ns
+slot, since no shift simulation of the lane exists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 24 36 22
+   :widths: 16 26 34 24
 
    * - Load
-     - Lane, from its pins (run lane-05)
-     - Top, at the lanes' pins (run top-08)
-     - Sum (run top-08)
+     - Lane, from its pins
+     - Top, at the lanes' pins (run top-13)
+     - Sum, ``make ir-sum`` (run top-13)
    * - functional
-     - 1.064% VDD (7.45 mV), 0.989% VSS (6.93 mV)
-     - VDD 0.586% to 1.027%, VSS 0.856% to 1.199%; over 1.0% at lane 2's
-       VDD and at lanes 0 and 3's VSS
-     - 1.650% to 2.189%
+     - 1.227% VDD (8.59 mV), 1.046% VSS (7.32 mV) (run lane-07)
+     - VDD 0.641% to 0.849%; VSS 1.139% to 2.125%, over 1.0% at every lane
+       copy, worst at lane 1 (14.88 mV)
+     - VDD 1.868% to 2.076%, pass; VSS 2.185% to 3.171%, fail on all four
+       copies, three over 2.4%
    * - a lane's shift slot
-     - 0.416% VDD, 0.508% VSS
-     - 0.222% to 0.274% at the shifting lane's pins (the top's logic at
-       leakage, a stand-in with no simulation)
-     - 0.638% to 0.782%
+     - 1.099% VDD (7.69 mV), 1.219% VSS (8.53 mV), stand-in (record
+       "ir-top-13", section 4); run lane-07's record gives 0.593% VDD and
+       0.565% VSS and does not name its activity
+     - VDD 0.646% to 0.864%, VSS 1.096% to 2.107% at the shifting lane's
+       pins
+     - VDD 1.745% to 1.963%, pass; VSS 2.315% to 3.326%, fail on all four
+       copies, three over 2.4%
    * - the top's own shift slot
      - not applicable
-     - 1.216% VDD, 1.167% VSS, worst at the top's own cells (every register
-       output and clock pin one transition in the slot, a stand-in)
+     - 0.841% VDD, 0.844% VSS, worst at the top's own cells; no lane
+       copy's pins over 0.103%
      - not applicable
 
-So the sums hold the 2.4% under both loads, and the top's share is over its
-1.0% at three of the eight rail and lane pairs (run top-08). Sign-off's own
-ir check of run top-08 reads VDD 1.74% and VSS 4.60%; it draws each lane's
-whole current through the middle of each of its pin shapes, and the
-project's runs stand in for it (Spec 8.2; the record of run top-08, section
-10).
+So every VDD row meets its shares and the 2.4% sum, and every VSS row
+misses the top's 1.0%: ``make ir-sum`` fails 8 of its 16 rows, and six of
+the eight VSS sums are over 2.4%. The cause (record "The top's VSS share of
+the static drop: cause and grid change", section 2): every VSS M7 strap
+lies across a break between two of the lane's 1.8 um M6 pin pieces, so its
+M6 to M7 vias are narrower and off the strap's centre line, and the
+analysis joins their nodes to the strap in a chain that meets the VSS M8
+rows on one side only. The grid change of section 5.1 answers it. On
+copies of run top-13's routed database with that grid rebuilt (trial
+grid-m7-x89, not a layout: placement and routing on the new grid are not
+known), the top's share reads VSS 0.757% to 0.939% and VDD 0.531% to
+0.716% under the functional load, and every sum passes (VSS 1.802% to
+1.984%, VDD 1.758% to 1.943%); lane 1's shift slot, the worst lane, reads
+VSS 0.942% and VDD 0.536%, sums 2.161% and 1.635%. The other four shift
+slots were not run on the trial grid.
+
+Sign-off's own ir check on the top was last run on run top-10: VSS 4.07%
+and VDD 1.41%, with each lane's current fed in at the middle of each
+whole-strap supply pin. On run top-10's database rebuilt with the lane's
+M6 pins in 1.8 um pieces it read VSS 1.07% and VDD 1.38%, with the top's
+own current only, since that abstract's views carry no lane power
+(``signoff/pending``, row ``hpf_top:ir``). It was not run on run top-13.
+Sign-off's ir check of the lane passes at the lane's 1.4% (run lane-07).
 
 5.4 Current
 -----------
 
 The current at each load is given in the table below. Currents are the
-power at the typical corner over its 0.70 V.
+power at the typical corner over its 0.70 V. The newest sign-off power
+figure of the whole block is run top-08's: run top-10's sign-off passed
+its power check but was not made with ``--record``, and its record gives no
+figure; run top-13 did not run the check.
 
 .. list-table::
    :header-rows: 1
@@ -688,22 +832,34 @@ power at the typical corner over its 0.70 V.
    * - functional workload, whole block
      - 438.06 mW, 438.06 / 0.70 = 625.8 mA
      - run top-08, sign-off's power check (the top bench's workload
-       activity, each lane at the power of its own run), as recorded by
-       ``signoff run --record``
+       activity, each lane at run lane-05's 100.27 mW), as recorded in
+       ``runs/signoff.csv``
    * - functional workload, one lane
-     - 100.27 mW, 100.27 / 0.70 = 143.2 mA
-     - run lane-05, sign-off's power check, as recorded
+     - 100.61 mW, 100.61 / 0.70 = 143.7 mA
+     - run lane-07, sign-off's power check, as recorded in
+       ``runs/signoff.csv``
    * - functional workload, the top's own cells and tail store
      - 438.06 - 4 x 100.27 = 37.0 mW, 52.9 mA
-     - arithmetic on the two rows above
+     - arithmetic on run top-08's figures
+   * - functional workload, whole block with run lane-07's lanes
+     - 37.0 + 4 x 100.61 = 439.4 mW, 627.8 mA
+     - arithmetic across runs top-08 and lane-07, not a run
    * - 1.25 times the functional load
-     - 1.25 x 625.8 = 782.3 mA
+     - 1.25 x 627.8 = 784.8 mA
      - arithmetic; the load at which Spec 8.2 sets 3%
-   * - shift, any slot
+   * - default activity, the IR runs' functional load
+     - 333.10 mW (each lane 76.06 mW, the top's cells 16.87 mW, its SRAMs
+       12.00 mW), 475.9 mA
+     - record "ir-top-13", section 3; below the workload figures
+   * - a lane's shift slot
+     - 59.33 mW during the 2 ns slot, of it 0.90 mW SRAM (stand-in
+       activity), 84.8 mA
+     - record "ir-top-13", section 2; a stand-in, not a simulation
+   * - shift, from a simulation
      - not measured yet
-     - the shift-slot IR runs give drops only
+     - no shift simulation of the lane exists
    * - mean current a bump, functional
-     - 625.8 / 105 = 5.96 mA a VDD bump, 625.8 / 84 = 7.45 mA a VSS bump
+     - 627.8 / 105 = 5.98 mA a VDD bump, 627.8 / 84 = 7.47 mA a VSS bump
      - arithmetic; the current of each bump is not measured yet
 
 5.5 What the chip's grid must deliver
@@ -713,9 +869,12 @@ The chip delivers the supply at every one of the 105 VDD and 84 VSS bump
 positions of section 5.1, each a 16 um pad landing on the block's M9 straps.
 The block's 3% (2.4% at 1.0 times the load) counts from those pads, so the
 drop of the chip's grid, bumps and package up to them is the chip's own and
-is not part of this budget. The chip plans for 625.8 mA at the functional
-load and 782.3 mA at 1.25 times it (section 5.4). A missing bump raises the
-drop of the lanes near it by an amount that is not measured yet.
+is not part of this budget. The chip plans for about 628 mA at the
+functional load and 785 mA at 1.25 times it (section 5.4). The block's own
+share does not hold yet on VSS (section 5.3); the grid change that answers
+it keeps the bump pattern, so it asks nothing more of the chip. A missing
+bump raises the drop of the lanes near it by an amount that is not measured
+yet.
 
 
 6. Scan hook-up
@@ -727,35 +886,47 @@ drop of the lanes near it by an amount that is not measured yet.
 The block has eight chains. Chain i runs from ``scan_in[i]`` through chain i
 of lane 0, lane 1, lane 2 and lane 3, then through the top's own segment i,
 to ``scan_out[i]`` (Spec 5). Each lane chain ends in a lockup latch. The
-chains of the top are given in the table below, from the chain description
-that the stitch of run top-08 wrote; the lanes' chains are those of run
-lane-04, whose stitch the routed lane of run lane-05 keeps.
+chains are given in the table below, from the chain description that the
+project's chain check (``make check-chains-top``) wrote from run top-13's
+final database, ``build/hpf_top/scan_chains.final.txt``. The check found
+the eight chains walked on the routed database equal to the stitch's (record
+of run top-13, section 7). The lane chains are run lane-07's, whose stitch
+made 9,386 scan flops (record of run lane-07, section 1).
 
 =====  ================  =================  ================  ==========  ========  ========
 Chain  Input             Output             Each lane chain   Top's own   Length    Inverted
 =====  ================  =================  ================  ==========  ========  ========
-0      ``scan_in[0]``    ``scan_out[0]``    1,151             480         5,084     no
-1      ``scan_in[1]``    ``scan_out[1]``    1,151             480         5,084     no
-2      ``scan_in[2]``    ``scan_out[2]``    1,151             480         5,084     no
-3      ``scan_in[3]``    ``scan_out[3]``    1,151             480         5,084     no
-4      ``scan_in[4]``    ``scan_out[4]``    1,151             479         5,083     yes
-5      ``scan_in[5]``    ``scan_out[5]``    1,150             479         5,079     yes
-6      ``scan_in[6]``    ``scan_out[6]``    1,151             480         5,084     no
-7      ``scan_in[7]``    ``scan_out[7]``    1,150             480         5,080     no
+0      ``scan_in[0]``    ``scan_out[0]``    1,174             480         5,176     no
+1      ``scan_in[1]``    ``scan_out[1]``    1,173             480         5,172     no
+2      ``scan_in[2]``    ``scan_out[2]``    1,173             480         5,172     no
+3      ``scan_in[3]``    ``scan_out[3]``    1,173             480         5,172     no
+4      ``scan_in[4]``    ``scan_out[4]``    1,173             480         5,172     no
+5      ``scan_in[5]``    ``scan_out[5]``    1,173             481         5,173     yes
+6      ``scan_in[6]``    ``scan_out[6]``    1,173             481         5,173     yes
+7      ``scan_in[7]``    ``scan_out[7]``    1,174             480         5,176     no
 =====  ================  =================  ================  ==========  ========  ========
 
-Lengths count scan flops; the lockup latches add no shift cycle. "Inverted"
-means that a value shifted in leaves ``scan_out`` inverted, since every scan
-flop shifts through its QN output. The spread is 0.10%, within the 10% of
-Spec 5. The top's 3,838 scan flops fill the eight segments. A load of all
-eight chains takes 5,084 shift periods, the longest chain, which is 50.84 us
-at 10 ns. The gate-level flush of the routed netlist of run top-08 passed
-every chain's length and polarity, and saw no SRAM enabled while ``scan_en``
-was 1.
+Lengths count scan elements; the lockup latches add no shift cycle.
+"Inverted" means that a value shifted in leaves ``scan_out`` inverted, since
+every scan flop shifts through its QN output. The spread is
+(5,176 - 5,172) / 5,172 = 0.08%, within the 10% of Spec 5. The top's 3,842
+scan elements fill the eight segments. A load of all eight chains takes
+5,176 shift periods, the longest chain, which is 51.76 us at 10 ns. These
+lengths replace those of runs lane-04 and top-08 (5,079 to 5,084), which
+the lane's later RTL changed.
+
+The gate-level flush (``make flush-lane``, ``make flush-top``) checks every
+chain's length and polarity against the description. It passed on run
+lane-07's final database (8 chains). At the top it last ran on run top-08's
+routed netlist, where it passed every chain and saw no SRAM enabled while
+``scan_en`` was 1; it was not run on run top-13. The scan-enable check
+(every scan flop's SE from ``scan_en``) passed on runs lane-07 and top-13.
 
 Left out of every chain: the five ring-counter flops, the first stage of each
 of the seven synchronizers, and the four lane reset registers of the top,
-which run on the lanes' phases (Spec 5; run top-08).
+which run on the lanes' phases (Spec 5). The first stages are no scan flops,
+so their D pins are sampled in shift; sign-off of run top-13 reads hold
+misses into two of them in shift at FF (section 10).
 
 6.2 Phases and lockup latches
 -----------------------------
@@ -828,7 +999,8 @@ no bank conflict (Ports 6).
    * - lane latency LAT
      - 7 (limit 12)
      - a window's issue cycle to its record on the lane's ``cand_valid``;
-       measured 7 by both benches' latency runs
+       measured 7 by both benches' latency runs, as recorded by sign-off
+       of runs lane-07 and top-08 (``runs/signoff.csv``)
    * - block latency
      - LAT + B = 9
      - issue cycle to the record on the block's ``cand_valid``
@@ -899,11 +1071,19 @@ So one flow alone carries the line rate only in segments of 387 bytes or
 more (and in some lengths from 319 to 386 bytes); 128-byte segments of one
 flow reach 16.00 bytes a cycle. The block limits of Spec 9.1 apply besides.
 The line rate is measured on the top bench's workload run, 640 random
-128-byte segments of 512 flows: 28,261 bytes per 1,000 cycles (sign-off of
-run top-08). No recorded run measures traffic of fewer flows, so the flow
-mix that the line rate needs is not measured yet beyond this bound: the
-traffic must spread over enough flows that no flow takes more than its limit
-above. The requirements state no flow mix.
+128-byte segments of 512 flows: 28,261 bytes per 1,000 cycles, against the
+22,728 that the line rate needs (sign-off of run top-08, as recorded in
+``runs/signoff.csv``). Sign-off of run top-10 passed its bench check on
+later RTL; its record gives no throughput figure.
+
+What the line rate needs from the flow mix follows from the limit above:
+the traffic must spread over enough flows that no flow takes more than its
+limit. In 128-byte segments no flow carries more than 16.00 bytes a cycle,
+so the line rate needs at least two flows busy at every moment, since
+22.73 / 16.00 = 1.42 (arithmetic on the bound, not a measurement). That is
+a necessary condition, not a sufficient one: no recorded run measures
+traffic of fewer than 512 flows, so the throughput of a given small flow
+mix is not measured yet. The requirements state no flow mix.
 
 
 8. Figures that rest on the SRAM models
@@ -921,15 +1101,16 @@ these models are estimates. They are given in the table below.
    * - Figure
      - What it rests on
    * - Setup and hold slack of every path to or from an SRAM, in every mode
-       and corner (runs lane-05, top-08), and the SRAM arcs of the lane's
-       timing views
+       and corner (runs lane-07, top-10, top-13), among them the lane's hold
+       of -0.8 ps at SS on two SRAM read paths (run lane-07), and the SRAM
+       arcs of the lane's timing views
      - the typical view's 218 ps clock-to-output and 50 ps setup and hold,
        with a 10% derate at SS and FF
    * - SRAM read budget, about 600 ps at SS (Spec 9.4)
      - the typical clock-to-output
-   * - SRAM clock advance of 40 ps at FF and its figures: 39.1 to 67.5 ps at
-       the top (run top-08), 8.7 to 37.3 ps late in the lane (runs lane-04,
-       lane-05)
+   * - SRAM clock advance of at least 40 ps at FF and its figures: at least
+       43.3 ps in the lane, none of 18 short (run lane-07); at least
+       72.9 ps at the four tail-store SRAMs (run top-13)
      - the typical view's 50 ps input hold
    * - Power, current and static drop (sections 5.3, 5.4)
      - the requirements' SRAM power: 1.2, 1.5 and 3.0 mW per macro when
@@ -947,11 +1128,13 @@ these models are estimates. They are given in the table below.
 
 ``make handoff`` builds one folder for each level,
 ``build/handoff/hpf_lane/`` and ``build/handoff/hpf_top/``, from the level's
-final database (``mk/handoff.mk``), with the working views in
-``build/handoff/work/``. Each folder holds a manifest, ``<level>.manifest``,
-with each file's size, SHA-256, source database and how it was made. The
-files are given in the table below, with ``<level>`` for ``hpf_lane`` or
-``hpf_top``.
+final database and GDS (``build/<level>/final.odb`` and ``final.gds``;
+``mk/handoff.mk``), with the working views in ``build/handoff/work/``. It
+stops when an input is missing. ``make handoff-lane`` and ``make
+handoff-top`` build one folder each. Each folder holds a manifest,
+``<level>.manifest``, with each file's size, SHA-256, source database and
+how it was made (``scripts/handoff_manifest.py``). The files are given in the
+table below, with ``<level>`` for ``hpf_lane`` or ``hpf_top``.
 
 .. list-table::
    :header-rows: 1
@@ -978,22 +1161,39 @@ files are given in the table below, with ``<level>`` for ``hpf_lane`` or
      - final structural netlist, without taps, fill and decap cells. For
        gate-level simulation, equivalence and the chip's netlist
    * - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
-     - parasitics extracted from the routed layout, one file a corner. For
-       the level's own timing inside the chip's analysis
+     - parasitics extracted from the routed layout: one extraction under
+       each corner's name (section 10). For the level's own timing inside
+       the chip's analysis
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``, ``<level>.capture.sdc``
      - the constraints of each mode with the files that they source written
        in place, as the level was built and signed off. For the chip's
        constraints and the tester's timing
+   * - ``<level>.manifest``
+     - size, SHA-256, source database and origin of every file above. For
+       checking that the files are whole and of one database
 
 Spec 12 also names the chain descriptions and the IR maps of both loads as
-hand-off views; this list does not yet give their files.
+hand-off views. ``make handoff`` does not copy them. The chain descriptions
+are ``build/<level>/scan_chains.txt`` (the stitch's) and
+``build/<level>/scan_chains.final.txt`` (walked on the final database by
+``make check-chains-lane`` and ``check-chains-top``). The IR maps are written
+by ``make ir-lane-func``, ``ir-lane-shift``, ``ir-top-func`` and
+``ir-top-shift``. The maps committed are run top-13's top
+(``runs/hpf_top/ir-top-13/``) and run lane-06's lane (``runs/hpf_lane/ir/``,
+committed with the record of run lane-06); no map of run lane-07's lane is
+committed.
+
+No run record gives a run of ``make handoff``. The folders of the newest
+runs would carry run lane-07's lane and run top-13's top, whose lane views
+are run lane-07's; both levels are to be rebuilt (section 10).
 
 
-10. Open points at this writing
-===============================
+10. Open points
+===============
 
-The points that touch integration are given in the table below. Each will be
-renewed with the final runs.
+The points that touch integration are given in the table below, with the
+newest run that gives each. Each will be renewed with the next runs of both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -1001,15 +1201,41 @@ renewed with the final runs.
 
    * - Point
      - State
-   * - Port budgets
-     - missed at SS in run top-08 on ``in_data``, ``ahb_hrdata`` and
-       ``scan_out`` (section 2.3)
+   * - ``in_*`` port budget
+     - missed: setup -219.4 ps in func at SS on 311 endpoints (run top-13,
+       sign-off); the cause is the clock latency, and the remaining lever, a
+       clock architecture with less latency, is not tried (section 2.3).
+       The hold buffers that the window needs at FF are 16.76% of the top's
+       cell area, over the 10% of Spec 6.4 (run top-13)
+   * - Functional hold
+     - -4.1 ps at SS and -18.6 ps at FF on 7 endpoints each (run top-13,
+       sign-off); the endpoints are not named in its record
    * - Shift and capture hold
-     - -301.0 ps at SS and -224.7 ps at FF (run top-08); the flow repairs
-       hold in func only
+     - -64.4 ps at FF on 10 endpoints (run top-13, sign-off): two crossings
+       into synchronizer first stages (-64.4 and -61.6 ps), the chain link
+       ``u_ahb.wdata_q[3]`` to ``u_cdc.ahb_reset_c``/SI (-60.0 ps) and five
+       SI pins (-6.4 to -1.3 ps). The ECO stage's hold step in the test
+       modes took them to -30.0 ps on 5 endpoints on its edit database's
+       estimated timing, not routed and not applied
+   * - Transition
+     - 52 to 97 pins over 320 ps in a mode and corner, worst 431.4 ps at SS
+       (run top-13, sign-off); the ECO stage lists 107 repeaters, not
+       applied at the top
    * - Top's IR share
-     - over 1.0% at three of eight rail and lane pairs, the sums within 2.4%
-       (run top-08)
+     - VSS over 1.0% at every lane copy (1.139% to 2.125%), six of eight VSS
+       sums over 2.4%; VDD within its shares (record "ir-top-13"). The grid
+       change that reads VSS 0.757% to 0.939% on a trial grid is not laid
+       out (section 5.3)
+   * - Routing and LVS at the lanes' west edges
+     - run top-13's route left no router marker, with the route stage's
+       grid origin at the die's origin (commit ``409fc05``); sign-off's
+       routing and lvs checks have not read it. Sign-off of run top-10 read
+       53 markers and 8 shorts there
+   * - Lane
+     - run lane-07 fails setup by 23.0 ps in func at SS, hold by 14.1 ps at
+       FF, 26 pins over the transition limit at FF and its clocks check;
+       the lane's cell-adding ECO rounds are to mend them, and the top's
+       views then change
    * - SRAM layouts
      - not in the GDS (section 8)
    * - SPEF per corner
@@ -1020,6 +1246,12 @@ renewed with the final runs.
      - each of the lane's views is written from the functional constraints
        with the case analysis on ``scan_en`` unset, so no view is of shift
        or capture with their clocks
+   * - Hand-off views
+     - the chain descriptions and IR maps are not in the hand-off folder
+       (section 9); no run of ``make handoff`` is recorded
+   * - Gate-level checks of the newest top
+     - the scan flush and the four-state reset simulation were not run on
+       run top-13 (sections 4 and 6.1)
    * - ``scan_en`` settling
      - not timed in any mode; the time between its change and the next
        clock edge is not measured yet (Spec 5.1)
