@@ -114,17 +114,21 @@
 #                       a new or resized cell there are routed again too
 #                       (732 nets on round 1's edit database)
 #   route_report_step   1: a marker report after every pass
-# Edits not applied. Round 1's route with these settings (3,688 nets,
-# 08:10 UTC) ended its 24th pass with 5 markers (runs/hpf_lane/lane-07.rst, section 12), so the stage
-# lists the edits and passes route.odb on until a round ends clean. That
-# net is not in the routed database: its hold cell was removed again by the
-# hold step, and the route session now lists such names apart.
-#   mend_rounds         2: the 5 markers of round 1 name 6 nets, and a mend
-#                       session on round 1's routed database gave those
-#                       nets guides and took their wires (10.6 s, 0.83 GB;
-#                       its trial stopped before the detailed route); a
-#                       second mend takes what the first route leaves
-set eco_cells_apply_reason "round 1's route of the edits on run lane-07's route.odb ended with 5 markers (runs/hpf_lane/lane-07.rst, section 12)"
+# Edits not applied. Round 1's route with these settings (3,688 nets)
+# ended its 24th pass with 5 markers on 6 nets (runs/hpf_lane/lane-07.rst,
+# sections 12 and 13; the route repeats pass for pass at 8 threads).
+#   mend_rounds         2: the mend routes again, on the round's routed
+#                       database, the nets of the final markers and, under
+#                       reroute_rule_nets, the clock tree's rule nets: a
+#                       mend of the 6 marker nets alone stood at 637
+#                       markers after three passes, 620 of them between
+#                       supply rails and those untouched rule nets; with
+#                       the 352 rule nets the mend ended at 2 markers after
+#                       24 passes (5,943 s, peak 34.7 GB, section 13). A
+#                       second mend takes what the first leaves
+# The stage stopped after that mend on a time-reading fault (mended since),
+# so mend 2 and round 2 have not run, and the edits stay off until a run of
+# both rounds ends clean.
 set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
   apply_edits         0 \
   apply_reason        $eco_cells_apply_reason \

@@ -552,11 +552,32 @@ the mend with ``FLOW_ECO_RESUME_ROUTE=1`` (``resume_route``: the edit and
 route sessions taken from the run above, the extraction and timing before
 the edits run again).
 
-That mend's passes read 3,840, 304, 157, 92, 77, 76, 76 markers. The 76
-left after the sixth pass lie between the routed rule nets and untouched
-signal nets on M2 to M6 (M4 metal spacing 15, M3 12, M2 10; 5 M2 and M3
-spacing markers at supply rails), around the bank queues' slot gates of
-banks 5, 9 and 12 and the segment buffer's first descriptor gates
-(``mend1/eco_route_drc.rpt-6.rpt``). Mend 2 routes the nets of mend 1's
-final markers again, the untouched ones among them with guides.
+That mend's passes read 3,840, 304, 157, 92, 77, 76, 76, 27, 25, 25, 13,
+13, 4, 3, 3, 3 and then 2 markers to the 24th pass (5,943 s in the router,
+1:39:08 wall, peak 34.7 GB, more than round 1's 27.5 GB). The 76 left after
+the sixth pass lay between the routed rule nets and untouched signal nets on
+M2 to M6, around the bank queues' slot gates of banks 5, 9 and 12 and the
+segment buffer's first descriptor gates (``mend1/eco_route_drc.rpt-6.rpt``);
+the router mended them by moving the rule nets. No untouched net's wire
+changed (0 of 67,461). The 2 markers left (``mend1/eco_route_drc.rpt``):
+
+* an M2 short between ``u_segbuf.in_data[82]`` (a marker net of round 1)
+  and ``net16673`` at x 3.12 um, y 39.64 um, beside the lane's west pins,
+  where round 1 also left its M2 short;
+* M3 metal spacing between ``_12941_`` and the rule net
+  ``clknet_0_gen_bank[1].u_bankq.gen_slot[1].u_gate.gclk`` at x 125.19 um,
+  y 66.25 um.
+
+The stage then stopped before mend 2: its reader of ``/usr/bin/time``'s
+wall time took the "08" of 1:39:08 as a bad octal number ("can't use
+invalid octal number as operand of +"). The reader now takes each part as
+a decimal (``wall_seconds``, with tests). Mend 2 and round 2 did not run;
+the lane's edits stay off (``apply_edits 0``) and its sign-off figures
+remain those of section 7.
+
+Next: the mend with the rule nets costs a route of about 1.6 h on the lane
+(its first pass over the whole lane), so mend 2 on mend 1's database, then
+round 2, take about 5 h more. A restart that takes mend 1's routed database
+as well as round 1's route would save 1.6 h; ``resume_route`` takes round
+1's route only.
 
