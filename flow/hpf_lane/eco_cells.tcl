@@ -129,6 +129,7 @@
 # The stage stopped after that mend on a time-reading fault (mended since),
 # so mend 2 and round 2 have not run, and the edits stay off until a run of
 # both rounds ends clean.
+set eco_cells_apply_reason "round 1 of the edits on run lane-07's route.odb ended at 5 markers and its first mend at 2; mend 2 and round 2 have not run (runs/hpf_lane/lane-07.rst, section 13)"
 set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
   apply_edits         0 \
   apply_reason        $eco_cells_apply_reason \
