@@ -147,8 +147,11 @@ route database is ``hpf_top/topcdc-trial.rst``).
 The rtl8 and leaf trials tried smaller or tree-less clock gates in the lane
 and were not adopted (record ``hpf_lane/gate-trials.rst``). The routes of
 the lane's cell-adding ECO on lane-07's routed database are in
-``hpf_lane/lane-07.rst``, sections 11 (routes 1 to 4) and 12 (round 1's
-routes 5 and 6); none ended clean.
+``hpf_lane/lane-07.rst``, sections 11 (routes 1 to 4), 12 (round 1's
+routes 5 and 6) and 13 (round 1 with its edits applied and its mends: 2
+markers left after the mend with the rule nets); none ended clean. The IR
+runs of top-13's routed database and the grid change for its VSS drop are
+in ``hpf_top/ir-top-13.rst`` and ``hpf_top/ir-grid-vss.rst``.
 lane-07's routed figures are after the final stage's flavour-swap ECO; its
 final stage was run twice, and the figures are those of the second run
 (commit ``c09625d``). The lane's cell count at each queue depth is in
