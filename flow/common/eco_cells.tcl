@@ -2654,6 +2654,7 @@ proc eco_cells::defaults {} {
     route_end_iteration 24 \
     mend_rounds         0 \
     resume_route        0 \
+    resume_mends        0 \
     setup_corner        SS \
     setup_order         {} \
     launch_late_ps      15.0 \
@@ -2730,6 +2731,10 @@ proc eco_cells::defaults {} {
 #                          the edits run again. A restart after a change to
 #                          the mend alone (eco_stage.tcl sets it from
 #                          FLOW_ECO_RESUME_ROUTE for the first round it runs)
+#   resume_mends           with resume_route, the first this many mends are
+#                          taken from the last run too (their folders'
+#                          route.txt, marker report and routed database);
+#                          eco_stage.tcl sets it from FLOW_ECO_RESUME_MENDS
 #   setup_corner           the corner of the setup edits
 #   setup_order            the setup steps in order: launch, resize
 #   launch_late_ps         a launching register this far after its clock's
@@ -2761,6 +2766,9 @@ proc eco_cells::run {settings} {
   # hold_modes is checked before any session starts.
   set test_modes [hold_test_modes $settings]
   set resume [dict get $settings resume_route]
+  if {[dict get $settings resume_mends] && !$resume} {
+    error "eco_cells: resume_mends takes resume_route"
+  }
   if {$resume} {
     if {![dict get $settings apply_edits]} {
       error "eco_cells: resume_route takes a routed round, and the edits are not applied"
@@ -2864,17 +2872,28 @@ proc eco_cells::run {settings} {
         break
       }
       set mend_work $work/mend$round
-      # A folder of an earlier run (a stopped mend) goes first, so that no
-      # marker report of its passes stays beside this mend's.
-      file delete -force $mend_work
-      file mkdir $mend_work
-      progress "mend $round of $markers markers and $unrouted unrouted nets, on $last_db"
-      session $work mend$round [dict get $settings edit_threads] \
-        [list eco_cells::mend_session $last_db $last_work/eco_route_drc.rpt $markers $mend_files $mend_work \
-          [dict get $settings reroute_rule_nets]]
-      set mend_settings [dict merge $settings [dict create work_dir $mend_work \
-        edit_db $mend_work/eco_mend.odb output_db $mend_work/eco_routed.odb]]
-      session $work mend_route$round [dict get $settings route_threads] [list eco_cells::route_session $mend_settings]
+      if {$resume && $round <= [dict get $settings resume_mends]} {
+        # This mend is the last run's (resume_mends).
+        foreach file [list $mend_work/mend.txt $mend_work/touched_nets.txt $mend_work/route.txt \
+                        $mend_work/eco_route_drc.rpt $mend_work/eco_routed.odb $work/mend_route$round.log] {
+          if {![file exists $file]} {
+            error "eco_cells: resume_mends needs the last run's $file"
+          }
+        }
+        progress "mend $round taken from the last run: $mend_work/route.txt, $mend_work/eco_routed.odb"
+      } else {
+        # A folder of an earlier run (a stopped mend) goes first, so that no
+        # marker report of its passes stays beside this mend's.
+        file delete -force $mend_work
+        file mkdir $mend_work
+        progress "mend $round of $markers markers and $unrouted unrouted nets, on $last_db"
+        session $work mend$round [dict get $settings edit_threads] \
+          [list eco_cells::mend_session $last_db $last_work/eco_route_drc.rpt $markers $mend_files $mend_work \
+            [dict get $settings reroute_rule_nets]]
+        set mend_settings [dict merge $settings [dict create work_dir $mend_work \
+          edit_db $mend_work/eco_mend.odb output_db $mend_work/eco_routed.odb]]
+        session $work mend_route$round [dict get $settings route_threads] [list eco_cells::route_session $mend_settings]
+      }
       set route [read_route $mend_work/route.txt]
       lappend mends [list $round [read_lines $mend_work/mend.txt] $route [router_lines $work/mend_route$round.log]]
       file copy -force $mend_work/eco_routed.odb $output
@@ -2907,6 +2926,7 @@ proc eco_cells::run {settings} {
     lappend report "the edits below were made, legalized and guided in the edit session ([dict get $settings edit_db]), and not routed"
   }
   if {$resume} {
+    lappend report "resumed: [dict get $settings resume_mends] mends taken from the last run"
     lappend report "resumed: the edit and route sessions of this round are the last run's (route.txt of [clock format [file mtime $work/route.txt] -gmt 1 -format {%Y-%m-%d %H:%M UTC}])"
   }
   lappend report {*}$edits

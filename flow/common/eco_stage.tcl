@@ -53,6 +53,8 @@ set first_round [expr {[info exists ::env(FLOW_ECO_FIRST_ROUND)] ? $::env(FLOW_E
 # FLOW_ECO_RESUME_ROUTE 1 takes that first round's edit and route sessions
 # from the last run and starts it at its mends (eco_cells.tcl, resume_route).
 set resume_route [expr {[info exists ::env(FLOW_ECO_RESUME_ROUTE)] ? $::env(FLOW_ECO_RESUME_ROUTE) : 0}]
+# FLOW_ECO_RESUME_MENDS N takes that round's first N mends from the last run too.
+set resume_mends [expr {[info exists ::env(FLOW_ECO_RESUME_MENDS)] ? $::env(FLOW_ECO_RESUME_MENDS) : 0}]
 set base_output [dict get $eco_cells_settings output_db]
 set source [dict get $eco_cells_settings source_db]
 set index 0
@@ -77,6 +79,7 @@ foreach overrides $eco_cells_rounds {
   }
   if {$index == $first_round && $resume_route} {
     dict set settings resume_route 1
+    dict set settings resume_mends $resume_mends
   }
   puts "FLOW ECO-CELLS round $index of $count from [dict get $settings source_db]"
   eco_cells::run $settings
