@@ -46,7 +46,7 @@ REPORT_TCL    := flow/common/reports.tcl
 ROUTE_ECO_TCL := flow/common/route_eco.tcl flow/common/eco_timing.tcl flow/common/clock_balance.tcl
 # The cell-adding ECO stage between the route and the final stage; it
 # swaps clock buffers through eco_swap.tcl's footprint guard
-ECO_CELLS_TCL := flow/common/eco_stage.tcl flow/common/eco_cells.tcl flow/common/eco_swap.tcl
+ECO_CELLS_TCL := flow/common/eco_stage.tcl flow/common/eco_cells.tcl flow/common/eco_swap.tcl flow/common/scan_d_pins.tcl
 SYNTH_TCL     := flow/synth/synth.tcl flow/common/library.tcl
 LANE          := build/hpf_lane
 TOP           := build/hpf_top
@@ -223,7 +223,7 @@ route_case = CASE_DB=$(TOP)/global_route.odb CASE_GRT=1 CASE_OUT=$(TOP)/reports/
   $(call openroad,hpf_top,$(TOP_SDC),flow/common/case_timing.tcl)
 
 groute-top: clock-top
-	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl flow/common/mode_hold.tcl flow/common/case_timing.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),$(TOP_HOLD_MODES),\
+	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl flow/common/mode_hold.tcl flow/common/scan_d_pins.tcl flow/common/case_timing.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),$(TOP_HOLD_MODES),\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/global_route.tcl) $(foreach mode,$(TOP_HOLD_MODES),&& $(call mode_hold,$(mode))) && $(route_case))
 
 route-top: groute-top

@@ -199,22 +199,6 @@ def test_marker_report_read(marker_cases):
     assert marker_cases["markers_none"] == ("ok", "0")
 
 
-# Each bad report and the words of its refusal
-REFUSED = {
-    "markers_unread": "line 3: unread line of the marker report",
-    "markers_empty": "has no marker block, and the router counted 5 markers",
-    "markers_count": "holds 2 markers, and the router counted 3",
-    "markers_missing": "no marker report",
-}
-
-
-@pytest.mark.parametrize("name", sorted(REFUSED))
-def test_marker_report_refused(marker_cases, name):
-    verdict, text = marker_cases[name]
-    assert verdict == "error", text
-    assert REFUSED[name] in text
-
-
 def test_every_mode_case_ran(mode_cases):
     assert set(mode_cases) == {"modes_default", "modes_top", "modes_unknown", "modes_no_edit",
                                "modes_twice", "modes_no_edit_sdc", "plans_merge",
@@ -243,22 +227,29 @@ def test_hold_plans_merged(mode_cases):
 
 
 # Each bad setting or plan and the words of its refusal
-MODES_REFUSED = {
-    "modes_unknown": "hold_modes names scan, which modes does not list",
-    "modes_no_edit": "hold_modes (shift capture) leaves out the edit mode func",
-    "modes_twice": "hold_modes names shift twice",
-    "modes_no_edit_sdc": "no mode of modes has the edit session's constraints f.sdc",
-    "plans_truncated": "eco_cells_plan_truncated.txt has no end line",
-    "plans_unread": "unread line in tests/cases/eco_cells_plan_unread.txt",
-    "plans_zero": "gives u_cdc.u_sync_request.stage1$_DFF_P_/D 0 cells",
+# Each bad input, the script whose cases hold it, and the words of its
+# refusal
+REFUSED = {
+    "markers_unread": ("marker_cases", "line 3: unread line of the marker report"),
+    "markers_empty": ("marker_cases", "has no marker block, and the router counted 5 markers"),
+    "markers_count": ("marker_cases", "holds 2 markers, and the router counted 3"),
+    "markers_missing": ("marker_cases", "no marker report"),
+    "modes_unknown": ("mode_cases", "hold_modes names scan, which modes does not list"),
+    "modes_no_edit": ("mode_cases", "hold_modes (shift capture) leaves out the edit mode func"),
+    "modes_twice": ("mode_cases", "hold_modes names shift twice"),
+    "modes_no_edit_sdc": ("mode_cases", "no mode of modes has the edit session's constraints f.sdc"),
+    "plans_truncated": ("mode_cases", "eco_cells_plan_truncated.txt has no end line"),
+    "plans_unread": ("mode_cases", "unread line in tests/cases/eco_cells_plan_unread.txt"),
+    "plans_zero": ("mode_cases", "gives u_cdc.u_sync_request.stage1$_DFF_P_/D 0 cells"),
 }
 
 
-@pytest.mark.parametrize("name", sorted(MODES_REFUSED))
-def test_hold_modes_refused(mode_cases, name):
-    verdict, text = mode_cases[name]
+@pytest.mark.parametrize("name", sorted(REFUSED))
+def test_bad_input_refused(request, name):
+    fixture, words = REFUSED[name]
+    verdict, text = request.getfixturevalue(fixture)[name]
     assert verdict == "error", text
-    assert MODES_REFUSED[name] in text
+    assert words in text
 
 
 def test_wall_time_read(marker_cases):

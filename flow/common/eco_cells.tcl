@@ -63,6 +63,8 @@
 #
 # Settings (a dict, from flow/LEVEL/eco_cells.tcl): see eco_cells::run.
 
+source flow/common/scan_d_pins.tcl
+
 namespace eval eco_cells {
   # New instances (db) of this session's edits
   variable new_insts {}
@@ -902,25 +904,10 @@ proc eco_cells::hold_test_modes {settings} {
   return $out
 }
 
-# D pins of the scan flops whose SE the timer holds at 1 in the session's
-# constraints, and the count of scan flops whose SE it does not hold at 1:
-# {pins free}. With SE at 1 a scan flop takes SI alone, so its D is not
-# sampled (tests/formal/scan_si.sby proves it; flow/common/mode_hold.tcl
-# says why the kit's unconditioned hold arc on D stays in the timer). The
-# values are the timer's own after the constraints are read, as in
-# mode_hold.tcl.
+# D pins of the scan flops whose SE the timer holds at 1, and the count of
+# those it does not hold: flow/common/scan_d_pins.tcl.
 proc eco_cells::unsampled_scan_d_pins {} {
-  set pins {}
-  set free 0
-  foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*" *] {
-    set name [get_full_name $cell]
-    if {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"} {
-      lappend pins [get_pins $name/D]
-    } else {
-      incr free
-    }
-  }
-  return [list $pins $free]
+  return [::unsampled_scan_d_pins]
 }
 
 # A number of ps as report text: "untimed" for the timer's 1e30.

@@ -97,6 +97,7 @@ set level $::env(FLOW_LEVEL)
 source flow/$level/setup.tcl
 source flow/$level/backend.tcl
 source flow/common/stage.tcl
+source flow/common/scan_d_pins.tcl
 
 foreach name {HOLD_MODE FLOW_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -113,21 +114,10 @@ if {[info exists ::env(HOLD_DB)]} {
   set hold_report [file rootname $hold_db]_hold_$hold_mode.txt
 }
 
-# D pins of the scan flops whose SE the timer holds at 1. The values are
-# the timer's own after the constraints are read; sta::find_logic_constants
-# is not called, since on run top-12's global route database in shift mode
-# it left SE of command_enable unknown where the timer had 1.
+# D pins of the scan flops whose SE the timer holds at 1
+# (flow/common/scan_d_pins.tcl).
 proc mode_hold_unused_scan_pins {} {
-  set pins {}
-  set free 0
-  foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*" *] {
-    set name [get_full_name $cell]
-    if {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"} {
-      lappend pins [get_pins $name/D]
-    } else {
-      incr free
-    }
-  }
+  lassign [unsampled_scan_d_pins] pins free
   puts "FLOW mode hold: [llength $pins] scan flops with SE held at 1, $free not"
   # Shift mode holds scan_en at 1, so a design with scan flops and none
   # held has other constraints or a broken scan enable.
