@@ -71,6 +71,10 @@ set_input_delay  {*}$top_clock -min 1000 $test_inputs
 # delay counts from, and missed setup by 422.3 ps in one waveform period
 # (run top-12, global route). The hold edge stays where it was: the
 # previous rise of each phase, 8 ns or more before the change.
+# Proof: the assertions rst_n_step5_window and rst_n_lane_setup of the top
+# testbench's checker (tb/hpf_rstn_multicycle_check.sv) fail any change of
+# rst_n in test mode away from that test_clk fall, or less than 11 + 2k ns
+# before a rise of phase k.
 set lane_reset_clocks [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
 set_multicycle_path -setup 2 -from [get_ports rst_n] -to $lane_reset_clocks
 set_multicycle_path -hold 1  -from [get_ports rst_n] -to $lane_reset_clocks

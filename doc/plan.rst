@@ -929,8 +929,10 @@ are given in the table below. Steps 5 to 8 repeat for every pattern.
 The gate-level flush (section 13.4) drives steps 1 to 4 with its own timing.
 The top bench's ``scan`` and ``phase`` runs (section 13.1) load the ring and
 raise ``test_mode`` as in steps 1 and 2, but with ``scan_en`` at 0, and then
-run the design on the phases with ``scan_en`` at 0. No bench or run yet
-applies a load, a capture and an unload in sequence.
+run the design on the phases with ``scan_en`` at 0. They release ``rst_n``
+and ``hresetn`` as in step 5, at the fall of ``test_clk`` after a rise of
+``shift_clk4``, with ``test_clk`` held low until 12 ns after that rise. No
+bench or run yet applies a load, a capture and an unload in sequence.
 
 Divider start state and phase order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1317,6 +1319,21 @@ section 4.5 are bounded by maximum delay with no hold check, never by clock
 groups, so the bound stays timed. Case analysis holds ``test_mode`` and
 ``scan_en`` at their values from the mode table in each mode, and holds
 ``test_clk`` low in func.
+
+One multicycle path stands among the shift clocks, in shift and capture:
+``rst_n`` to the top's lane reset registers on phases 0 to 3 has one shift
+period more for setup, with hold at the first edge (section 5.1). Its proof
+is a testbench assertion. The top bench's checker,
+``hpf_rstn_multicycle_check``, follows the ring from ``test_clk`` and
+``test_mode`` at the ports. Its assertion ``rst_n_step5_window`` fails a
+change of ``rst_n`` in test mode anywhere but at the fall of ``test_clk``
+1 ns after a rise of ``shift_clk4``. Its assertion ``rst_n_lane_setup``
+fails a rise of phase k less than 11 + 2k ns after the last change of
+``rst_n``, the time from the change to the capture edge that the multicycle
+path times. The checker runs in every run of the sign-off bench. In the
+``scan`` and ``phase`` runs (Verilator 5.046) the release of ``rst_n`` is
+measured against 13,382 and 8,196 phase rises, and the first rise of
+``shift_clk0`` comes exactly 11 ns after it, a margin of 0 ps.
 
 
 7. Floorplan
@@ -1904,6 +1921,11 @@ The top bench's runs are given in the table below.
        ``shift_clk4``.
      -
 
+In every run of the top bench, ``hpf_rstn_multicycle_check`` holds ``rst_n``
+to the premise of its multicycle path in test mode (section 6.5). The
+``scan`` and ``phase`` runs release ``rst_n`` and ``hresetn`` as in step 5
+of the tester sequence (section 5.1).
+
 13.2 Coverage and mutants
 -------------------------
 
@@ -2227,6 +2249,15 @@ cases, and a check that cannot run fails.
        test-functions``), and fails on its kept case, a table that frees its
        entries one probe early. The sign-off bench may not reach inside the
        lane, so the checks run in a bench of their own around it
+   * - ``rst_n`` multicycle premise
+     - In test mode ``rst_n`` changes only at the fall of ``test_clk`` 1 ns
+       after a rise of ``shift_clk4``, and each rise of phase k comes at
+       least 11 + 2k ns after the change (section 6.5).
+     - passes in the top bench's ``scan`` and ``phase`` runs with a margin
+       of 0 ps (``tests/test_rstn_multicycle.py``, ``make test-functions``),
+       and fails on the bench's two bad releases, one with ``test_clk``
+       running on (``+bad_rstn_step=no_hold``, 1 ns against 11 ns) and one
+       at the rise of ``shift_clk4`` (``+bad_rstn_step=at_rise``)
    * - ring counter proof
      - From each of the 32 states, ``hpf_testclk``'s ring holds a rotation of
        11000 after one ``test_clk`` cycle.

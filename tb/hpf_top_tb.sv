@@ -19,6 +19,7 @@ module hpf_top_tb;
   localparam real HCLK_PERIOD     = 1.818;
   localparam real TEST_CLK_PERIOD = 2.0;
   localparam real SHIFT_PERIOD    = 10.0;
+  localparam real RESET_HOLD      = 12.0;
 
   // Last beat to the record of a window in group 0, less LAT
   localparam int  FIXED_DELAY     = INGRESS_DELAY + SPLICE_DELAY + 1 + MERGE_DELAY;
@@ -115,11 +116,17 @@ module hpf_top_tb;
     end
   end
 
+  // The tester holds test_clk low after a fall until test_clk_release
+  realtime test_clk_release = 0.0;
+
   initial begin : test_clock
     wait (test_clk_on);
     forever begin
       #(TEST_CLK_PERIOD / 2.0) test_clk = 1'b1;
       #(TEST_CLK_PERIOD / 2.0) test_clk = 1'b0;
+      if (test_clk_release > $realtime + TEST_CLK_PERIOD / 2.0) begin
+        #(test_clk_release - $realtime - TEST_CLK_PERIOD / 2.0);
+      end
     end
   end
 
@@ -217,6 +224,22 @@ module hpf_top_tb;
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
+  );
+
+  // rst_n against the multicycle path to the lane reset registers
+  int     rstn_changes;
+  int     rstn_rises;
+  int     rstn_measured;
+  longint rstn_least_margin_ps;
+
+  hpf_rstn_multicycle_check rstn_check (
+    .test_clk        (test_clk),
+    .test_mode       (test_mode),
+    .rst_n           (rst_n),
+    .changes         (rstn_changes),
+    .rises           (rstn_rises),
+    .measured        (rstn_measured),
+    .least_margin_ps (rstn_least_margin_ps)
   );
 
   // ==========================================================================
@@ -2572,6 +2595,7 @@ module hpf_top_tb;
       hpf_segment  segment;
       ahb_transfer transfer;
       int          waited;
+      string       bad_step;
 
       // test_clk in function mode loads the ring with 11000
       test_mode_set = 1'b0;
@@ -2590,11 +2614,29 @@ module hpf_top_tb;
       first_edge = $realtime;
 
       // Ten test_clk cycles before anything else, then resets from the ports
+      // as in step 5 of the tester's sequence: edge 24 is a rise of
+      // shift_clk4, the resets change at the fall of test_clk 1 ns after it,
+      // and test_clk is held low until 12 ns after that rise. The multicycle
+      // path from rst_n to the lane reset registers rests on that hold.
+      // +bad_rstn_step=no_hold leaves out the hold, and
+      // +bad_rstn_step=at_rise changes the resets at the rise itself.
+      bad_step = "";
+      void'($value$plusargs("bad_rstn_step=%s", bad_step));
+      if (bad_step != "" && bad_step != "no_hold" && bad_step != "at_rise") begin
+        fail({"unknown bad_rstn_step ", bad_step});
+        return;
+      end
       repeat (24) @(posedge test_clk);
+      if (bad_step != "no_hold") begin
+        test_clk_release = $realtime + RESET_HOLD;
+      end
+      if (bad_step != "at_rise") begin
+        @(negedge test_clk);
+      end
       ready_rise_seen = 1'b0;
       rst_n   = 1'b1;
       hresetn = 1'b1;
-      // The ports' reset has been low for 27 test_clk cycles here.
+      // The ports' reset has been low for at least 27 test_clk cycles here.
       reset_acted = 1'b1;
 
       // The first rise of in_ready is a shift_clk4 edge
@@ -2707,6 +2749,8 @@ module hpf_top_tb;
         fail("no record was taken in the run");
       end
       $display("records %0d, cycles %0d", records_taken, cycle);
+      $display("rst_n in test mode: %0d changes, %0d rises of shift_clk0 to shift_clk3, %0d after a change, least margin %0d ps",
+               rstn_changes, rstn_rises, rstn_measured, rstn_least_margin_ps);
       if (error_count == 0) begin
         $display("BENCH PASS");
       end else begin

@@ -70,9 +70,12 @@ test-formal:
 	cd tests/formal && sby -f -d ../../build/formal/hpf_xbar_done_broken hpf_xbar_done_broken.sby
 
 # The segment table's index checks on the lane bench, and the same checks
-# seen to fail on a table that frees its entries one probe early.
+# seen to fail on a table that frees its entries one probe early. The top
+# bench's rst_n check in test mode, and the same check seen to fail on a
+# release without the tester's hold and on one at the rise of shift_clk4.
 test-functions:
 	python3 -m pytest -q tests/test_lane_index.py
+	python3 -m pytest -q tests/test_rstn_multicycle.py
 	$(MAKE) --no-print-directory test-lane-function
 	$(MAKE) --no-print-directory test-top-function
 

@@ -1,0 +1,99 @@
+# ============================================================================
+# test_rstn_multicycle.py : the top bench's rst_n check in test mode
+# ============================================================================
+# The shift and capture constraints give rst_n to the lane reset registers a
+# multicycle path of 2 on phases 0 to 3. Its premise is step 5 of the tester
+# sequence ("Barramundi-HPF specification", section 5.1): rst_n changes at
+# the fall of test_clk 1 ns after a rise of shift_clk4, and test_clk stays
+# low until at least 12 ns after that rise. tb/hpf_rstn_multicycle_check.sv
+# asserts it in the top bench (rst_n_step5_window, rst_n_lane_setup). The
+# sign-off bench's scan and phase runs must pass with the check measuring
+# the release of rst_n, and the bench's two bad resets must fail it, each on
+# its own assertion. A missing tool, a failed build or a run without its
+# summary line fails these tests; none is skipped.
+
+import json
+import re
+import shutil
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT    = Path(__file__).resolve().parents[1]
+DESIGN  = json.loads((ROOT / "designs" / "hpf_top.json").read_text())
+CHECKER = "tb/hpf_rstn_multicycle_check.sv"
+MODELS  = ["sim/kit_cells.sv", "sim/fakeram7_2048x39.sv", "sim/fakeram7_128x64.sv", "sim/fakeram7_64x256.sv"]
+PERIOD  = DESIGN["clocks"][0]["period_ns"]
+RUNS    = ["+test=scan", "+test=phase"]
+SUMMARY = re.compile(r"^rst_n in test mode: (\d+) changes, (\d+) rises of shift_clk0 to shift_clk3, "
+                     r"(\d+) after a change, least margin (-?\d+) ps$", re.MULTILINE)
+
+# The warnings that sign-off's own bench build waives
+VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-j", "2"]
+
+
+def run(bench, plusargs):
+    command = [str(bench)] + plusargs.split() + [f"+period_ns={PERIOD}"]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    return result.returncode, result.stdout + result.stderr
+
+
+@pytest.fixture(scope="module")
+def bench(tmp_path_factory):
+    """Builds the sign-off bench of the top from its design description."""
+    assert shutil.which("verilator"), "verilator is not on PATH"
+    out = tmp_path_factory.mktemp("rstn_bench")
+    files = [str(ROOT / name) for name in DESIGN["files"] + DESIGN["bench"]["files"]]
+    command = (["verilator"] + VERILATOR_FLAGS
+               + ["--Mdir", str(out), "--top-module", DESIGN["bench"]["top"], "-o", "bench",
+                  "-I" + str(ROOT / "tb"), "-I" + str(ROOT / "rtl")]
+               + [str(ROOT / name) for name in MODELS] + files)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=1500)
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    return out / "bench"
+
+
+def test_checker_in_signoff_bench():
+    """The check is part of the bench that sign-off builds, and sign-off runs
+    the scan and phase runs."""
+    assert CHECKER in DESIGN["bench"]["files"]
+    for plusargs in RUNS:
+        assert plusargs in DESIGN["bench"]["plusargs"]
+
+
+@pytest.mark.parametrize("plusargs", RUNS)
+def test_release_meets_premise(bench, plusargs):
+    code, output = run(bench, plusargs)
+    assert code == 0, output[-3000:]
+    # Verilator's closing report lines begin with "- "
+    bench_lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
+    assert bench_lines[-1] == "BENCH PASS", output[-3000:]
+    assert "Assertion failed" not in output and "%Error" not in output, output[-3000:]
+    summary = SUMMARY.search(output)
+    assert summary, "no rst_n summary line:\n" + output[-3000:]
+    changes, rises, measured, margin_ps = (int(value) for value in summary.groups())
+
+    # One release of rst_n in test mode, then every phase rise measured from
+    # it; the first rise of shift_clk0 lies exactly at the premise's 11 ns
+    assert changes == 1
+    assert rises > measured > 4
+    assert margin_ps == 0
+
+
+@pytest.mark.parametrize("plusargs, assertion, message", [
+    ("+test=phase +bad_rstn_step=no_hold", "rst_n_lane_setup",
+     "shift_clk0 rose at {time} ns, 1.000 ns after rst_n changed; the multicycle path needs 11.000 ns"),
+    ("+test=scan +bad_rstn_step=no_hold", "rst_n_lane_setup",
+     "shift_clk0 rose at {time} ns, 1.000 ns after rst_n changed; the multicycle path needs 11.000 ns"),
+    ("+test=phase +bad_rstn_step=at_rise", "rst_n_step5_window",
+     "rst_n changed to 1 at {time} ns with test_clk at 1,"),
+])
+def test_bad_release_fails(bench, plusargs, assertion, message):
+    code, output = run(bench, plusargs)
+    assert code != 0, output[-3000:]
+    assert "BENCH PASS" not in output, output[-3000:]
+    assert re.search(r"Assertion failed in \S*\." + assertion + r"\b", output), output[-3000:]
+    pattern = re.escape(assertion + ": " + message).replace(re.escape("{time}"), r"\d+\.\d{3}")
+    assert re.search(pattern, output), output[-3000:]
