@@ -70,7 +70,8 @@ set_input_delay  {*}$top_clock -min 1000 $test_inputs
 # registers, 455 ps ahead of the phase-4 registers' mean that the input
 # delay counts from, and missed setup by 422.3 ps in one waveform period
 # (run top-12, global route). The hold edge stays where it was: the
-# previous rise of each phase, 8 ns or more before the change.
+# previous rise of each phase, 3 ns (phase 3) to 9 ns (phase 0) before the
+# change, which comes 1 ns after shift_clk4's rise.
 # Proof: the assertions rst_n_step5_window and rst_n_lane_setup of the top
 # testbench's checker (tb/hpf_rstn_multicycle_check.sv) fail any change of
 # rst_n in test mode away from that test_clk fall, or less than 11 + 2k ns
