@@ -125,8 +125,12 @@ clock-lane: stitch-lane
 	$(call stage,clock-lane,$(LANE)/clock.odb,$(LANE)/stitch.odb.inputs flow/common/clock.tcl flow/common/clock_balance.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/clock.tcl))
 
+# The global route stage makes the ECO stage's clock-pin edits for a level
+# that names them (flow/common/route_edits.tcl).
+ROUTE_EDITS_TCL := flow/common/route_edits.tcl flow/common/eco_cells.tcl flow/common/eco_swap.tcl flow/common/scan_d_pins.tcl
+
 groute-lane: clock-lane
-	$(call stage,groute-lane,$(LANE)/global_route.odb,$(LANE)/clock.odb.inputs flow/common/global_route.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
+	$(call stage,groute-lane,$(LANE)/global_route.odb,$(LANE)/clock.odb.inputs flow/common/global_route.tcl $(ROUTE_EDITS_TCL) $(LANE_SDC_ALL) $(LANE_BACKEND),,\
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/global_route.tcl))
 
 route-lane: groute-lane
@@ -223,7 +227,7 @@ route_case = CASE_DB=$(TOP)/global_route.odb CASE_GRT=1 CASE_OUT=$(TOP)/reports/
   $(call openroad,hpf_top,$(TOP_SDC),flow/common/case_timing.tcl)
 
 groute-top: clock-top
-	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl flow/common/mode_hold.tcl flow/common/scan_d_pins.tcl flow/common/case_timing.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),$(TOP_HOLD_MODES),\
+	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl $(ROUTE_EDITS_TCL) flow/common/mode_hold.tcl flow/common/scan_d_pins.tcl flow/common/case_timing.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),$(TOP_HOLD_MODES),\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/global_route.tcl) $(foreach mode,$(TOP_HOLD_MODES),&& $(call mode_hold,$(mode))) && $(route_case))
 
 route-top: groute-top

@@ -1298,7 +1298,13 @@ proc eco_cells::require_same_function {old new} {
 # point {pin_name is_output}. The timer deletes its path ends at its next
 # update, so the path is read out at once.
 proc eco_cells::worst_path {endpoint side corner} {
-  set path_end [lindex [find_timing_paths -path_delay $side -corner $corner -to [get_pins $endpoint] \
+  # An endpoint is a pin or an output port (a setup endpoint on the
+  # placement's estimate of the lane's clock stage was cand_data[63]).
+  set to [get_pins -quiet $endpoint]
+  if {$to eq ""} {
+    set to [get_ports $endpoint]
+  }
+  set path_end [lindex [find_timing_paths -path_delay $side -corner $corner -to $to \
                           -group_path_count 1 -endpoint_path_count 1] 0]
   if {$path_end eq ""} {
     error "eco_cells: no $side path to $endpoint at $corner"

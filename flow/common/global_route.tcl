@@ -9,8 +9,31 @@ source flow/$level/backend.tcl
 source flow/common/stage.tcl
 stage_start global_route
 
+# Settings that a level's backend.tcl may give, and their stock values:
+#   route_corners          corners loaded for the repairs
+#   route_slew_margin      percent in hand on transition and capacitance
+#   route_setup_margin_ps  setup slack that the setup repair works to
+#   route_hold_margin_ps   hold slack that the hold repair works to
+#   route_clock_edits      clock-pin edits before the hold repair
+#                          (flow/common/route_edits.tcl), none by default
+#   route_edit_settings    their settings over the ECO stage's defaults
+# Transition and capacitance are repaired with 10% in hand by default: on
+# the global route's parasitics run lane-05 met the 320 ps limit, and its
+# extracted routes left one pin at 322 ps.
+foreach {name value} [list \
+    route_corners         {SS FF} \
+    route_slew_margin     10 \
+    route_setup_margin_ps 0.0 \
+    route_hold_margin_ps  $hold_margin_ps \
+    route_clock_edits     {} \
+    route_edit_settings   {}] {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
 open_stage_database $build_dir/clock.odb
-load_corners {SS FF} $extra_libs
+load_corners $route_corners $extra_libs
 set ::clock_tree_built 1
 read_flow_constraints $sdc_file
 unset_case_analysis [get_ports $free_ports]
@@ -54,10 +77,7 @@ if {[llength $clock_balance_roots] && $clock_balance_at_global_route} {
   report_worst_slack -min >> $build_dir/reports/route_slack.txt
 }
 global_route -start_incremental
-# Transition and capacitance are repaired with 10% in hand: on the global
-# route's parasitics run lane-05 met the 320 ps limit, and its extracted
-# routes left one pin at 322 ps.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 # Ports named in setup_repair_case are held for the setup repair only, as
 # after the tree.
 dict for {port value} $setup_repair_case {
@@ -68,12 +88,25 @@ dict for {port value} $setup_repair_case {
 # cloned) took bank 9's write data from -103.6 to -663.1 ps, and the repair
 # ended at -472.4 ps against -63.4 ps after the clock stage. The moves that
 # size and buffer stay.
-repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations \
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns $repair_tns_percent \
+  -max_iterations $repair_max_iterations \
   -skip_buffer_removal -skip_gate_cloning {*}$repair_setup_args -verbose
 if {[dict size $setup_repair_case]} {
   unset_case_analysis [get_ports [dict keys $setup_repair_case]]
 }
+# Clock-pin edits after the setup repair, so that they work on what the
+# repair left, and before the hold repair, which then mends the hold that
+# they take.
+if {[llength $route_clock_edits]} {
+  source flow/common/route_edits.tcl
+  route_edits::run $route_clock_edits \
+    [dict merge [eco_cells::defaults] $route_edit_settings] \
+    $build_dir/reports/route_clock_edits.txt
+}
+set stage_hold_margin_ps $hold_margin_ps
+set hold_margin_ps $route_hold_margin_ps
 repair_hold_capped
+set hold_margin_ps $stage_hold_margin_ps
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repaired.rpt
 global_connect

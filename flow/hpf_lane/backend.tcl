@@ -132,3 +132,47 @@ set pin_edge_blocks {}
 
 # The router's own last pass (lane-05 had no marker left from pass 7 on).
 set route_end_iteration ""
+
+# Repair and clock edits at global route (flow/common/global_route.tcl)
+# The routed and extracted lane of run lane-07 read worse than its global
+# route on each count that sign-off failed (runs/hpf_lane/lane-07.rst,
+# sections 3 and 9): setup at SS -19.1 ps at the global route and -39.7 ps
+# extracted; hold at FF -5.3 ps and -14.7 ps, with 131 endpoints under 0 and
+# 585 under 6 ps extracted; transition 31 pins over the 320 ps limit, up to
+# 341.5 ps, on nets that the global route's 10% margin had held under
+# 288 ps. Its routed ECO of the misses took a route of 5,022 s and a mend
+# of 5,943 s and still left 2 router markers (section 13). The margins
+# below keep that difference in hand before the detailed route, where a
+# repair is routed with every other net.
+#   route_corners          TT too: sign-off's clock slew limit is at TT,
+#                          which the clock_slew edit reads, and hold at TT
+#                          missed by 3.3 ps in lane-07
+#   route_slew_margin      25%: 341.5 ps extracted over at most 288 ps
+#                          estimated is 19% more
+#   route_setup_margin_ps  20 ps, the difference of lane-07's worst setup
+#                          between its global route and its extraction
+#   route_hold_margin_ps   15 ps: the 6 ps of the level and 9 ps more, the
+#                          worst hold at FF going from -5.3 ps at the global
+#                          route to -14.7 ps extracted
+set route_corners         {SS TT FF}
+set route_slew_margin     25
+set route_setup_margin_ps 20.0
+set route_hold_margin_ps  15.0
+# Clock-pin edits of the ECO stage, made on the global route's parasitics
+# (flow/common/route_edits.tcl):
+#   port_clocks  lane-07's eight lockup latches, the port registers that
+#                drive scan_out, were clocked 57.1 to 57.6 ps after the mean
+#                extracted, against sign-off's 45.45 ps; the tolerance of
+#                35 ps keeps 10.45 ps in hand for the route
+#   clock_slew   three clock pins read 63.4 ps at TT extracted against
+#                sign-off's 60 ps; 52 ps keeps 8 ps in hand
+#   launch       the clock-gate enables that missed setup in lane-07 were
+#                launched by u_xbar.accepted_q, 20.2 ps after the mean at
+#                SS; a clock pin moved up one buffer gives back that
+#                buffer's delay and adds no cell (launch_late_ps 15 ps, half
+#                the clock stage's 30 ps balance tolerance)
+set route_clock_edits     {port_clocks clock_slew launch}
+set route_edit_settings   [dict create \
+  port_tolerance_ps 35.0 \
+  clock_slew_fix_ps 52.0 \
+  launch_late_ps    15.0]
