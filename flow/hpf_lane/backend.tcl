@@ -162,8 +162,13 @@ set route_hold_margin_ps  15.0
 # (flow/common/route_edits.tcl):
 #   port_clocks  lane-07's eight lockup latches, the port registers that
 #                drive scan_out, were clocked 57.1 to 57.6 ps after the mean
-#                extracted, against sign-off's 45.45 ps; the tolerance of
-#                35 ps keeps 10.45 ps in hand for the route
+#                extracted, against sign-off's 45.45 ps. The tolerance is
+#                44 ps: on this stage's parasitics the segment buffer's
+#                input registers stand 35 to 43 ps after the mean (37 ps
+#                extracted in lane-07, which passed), and a tolerance of
+#                35 ps moved 259 of them up a buffer, which put them about
+#                60 ps before the mean and took hold at their loads to
+#                -95 ps (first try of run lane-08's global route)
 #   clock_slew   three clock pins read 63.4 ps at TT extracted against
 #                sign-off's 60 ps; 52 ps keeps 8 ps in hand
 #   launch       the clock-gate enables that missed setup in lane-07 were
@@ -173,6 +178,6 @@ set route_hold_margin_ps  15.0
 #                the clock stage's 30 ps balance tolerance)
 set route_clock_edits     {port_clocks clock_slew launch}
 set route_edit_settings   [dict create \
-  port_tolerance_ps 35.0 \
+  port_tolerance_ps 44.0 \
   clock_slew_fix_ps 52.0 \
   launch_late_ps    15.0]
