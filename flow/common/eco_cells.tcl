@@ -1198,7 +1198,17 @@ proc eco_cells::clock_slew_swaps {settings} {
   variable lines
   set corner [dict get $settings clock_slew_corner]
   set limit [dict get $settings clock_slew_fix_ps]
+  # With clock_slew_keep_ports, a driver of a port register's clock pin
+  # stays: a faster driver clocks the port register earlier, and sign-off
+  # holds port registers to the mean and counts their input paths from it
+  # (run lane-08's global route: a BUFx16f to SL for 56.8 ps at TT took the
+  # segment buffer's in_data port registers to -33.1 ps of setup at SS).
+  set ports {}
+  if {[dict get $settings clock_slew_keep_ports]} {
+    set ports [port_register_clock_pins [dict get $settings port_skip]]
+  }
   set drivers [dict create]
+  set port_drivers [dict create]
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set slew [pin_slew_ps $name $corner]
@@ -1212,10 +1222,20 @@ proc eco_cells::clock_slew_swaps {settings} {
     }
     dict lappend drivers [$driver getName] [format "%s %.1f ps" $name $slew]
   }
+  foreach pin $ports {
+    set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstDriverInst]
+    if {$driver != "NULL"} {
+      dict set port_drivers [$driver getName] $pin
+    }
+  }
   set swapped 0
   dict for {name pins} $drivers {
     set inst [[ord::get_db_block] findInst $name]
     set master [[$inst getMaster] getName]
+    if {[dict exists $port_drivers $name]} {
+      lappend lines "clock slew left: $name ($master) also clocks the port register [dict get $port_drivers $name], its pins [join $pins {, }]"
+      continue
+    }
     if {[eco_swap::flavour $master] eq "SL"} {
       lappend lines "clock slew left: $name is $master already, its pins [join $pins {, }]"
       continue
@@ -2635,6 +2655,7 @@ proc eco_cells::defaults {} {
     clock_slew_corner   TT \
     clock_slew_fix_ps   57.0 \
     clock_slew_limit_ps 60.0 \
+    clock_slew_keep_ports 0 \
     dont_use            $dont_use_place \
     max_displacement    20 \
     neighbour_reach_um  0.054 \
@@ -2696,6 +2717,8 @@ proc eco_cells::defaults {} {
 #   clock_slew_corner, clock_slew_fix_ps, clock_slew_limit_ps
 #                          clock pins: the corner and slew that the swaps
 #                          mend, and sign-off's limit for the figures
+#   clock_slew_keep_ports  1 leaves the drivers of port registers' clock
+#                          pins as they are
 #   dont_use, max_displacement
 #                          masters barred, and the legalizer's reach
 #   neighbour_reach_um     the nets of cells this near a new cell in its row

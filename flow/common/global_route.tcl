@@ -17,6 +17,10 @@ stage_start global_route
 #   route_clock_edits      clock-pin edits before the hold repair
 #                          (flow/common/route_edits.tcl), none by default
 #   route_edit_settings    their settings over the ECO stage's defaults
+#   route_hold_extra       register instance pattern -> ps: hold margin
+#                          over route_hold_margin_ps at those registers,
+#                          as a hold uncertainty on their clock pins for
+#                          this stage's hold repair alone
 # Transition and capacitance are repaired with 10% in hand by default: on
 # the global route's parasitics run lane-05 met the 320 ps limit, and its
 # extracted routes left one pin at 322 ps.
@@ -26,7 +30,8 @@ foreach {name value} [list \
     route_setup_margin_ps 0.0 \
     route_hold_margin_ps  $hold_margin_ps \
     route_clock_edits     {} \
-    route_edit_settings   {}] {
+    route_edit_settings   {} \
+    route_hold_extra      {}] {
   if {![info exists $name]} {
     set $name $value
   }
@@ -103,10 +108,37 @@ if {[llength $route_clock_edits]} {
     [dict merge [eco_cells::defaults] $route_edit_settings] \
     $build_dir/reports/route_clock_edits.txt
 }
+# A clock uncertainty set on a pin replaces the clock's own for that pin
+# (OpenSTA; a trial on run lane-08's global route database: 17 ps on one
+# clock pin took 9 ps from its register's hold slack under the SDC's 8 ps),
+# so the extra margin is set over the hold uncertainty that the SDC gives,
+# read from its one set_clock_uncertainty -hold line.
+set extra_pins {}
+if {[llength $route_hold_extra]} {
+  set channel [open $sdc_file r]
+  set found [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} [read $channel]]
+  close $channel
+  if {[llength $found] != 2} {
+    error "route_hold_extra: $sdc_file has not one set_clock_uncertainty -hold line"
+  }
+  set base [lindex $found 1]
+}
+foreach {pattern ps} $route_hold_extra {
+  set pins [get_pins -quiet $pattern/CLK]
+  if {![llength $pins]} {
+    error "route_hold_extra: no register clock pin matches $pattern/CLK"
+  }
+  set_clock_uncertainty -hold [expr {$base + $ps}] $pins
+  lappend extra_pins {*}$pins
+  puts "FLOW hold margin $ps ps over the stage's at [llength $pins] clock pins of $pattern"
+}
 set stage_hold_margin_ps $hold_margin_ps
 set hold_margin_ps $route_hold_margin_ps
 repair_hold_capped
 set hold_margin_ps $stage_hold_margin_ps
+if {[llength $extra_pins]} {
+  unset_clock_uncertainty -hold $extra_pins
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repaired.rpt
 global_connect

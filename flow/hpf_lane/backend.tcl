@@ -151,13 +151,21 @@ set route_end_iteration ""
 #                          estimated is 19% more
 #   route_setup_margin_ps  20 ps, the difference of lane-07's worst setup
 #                          between its global route and its extraction
-#   route_hold_margin_ps   15 ps: the 6 ps of the level and 9 ps more, the
-#                          worst hold at FF going from -5.3 ps at the global
-#                          route to -14.7 ps extracted
+#   route_hold_extra       9 ps more at the segment buffer's buf_tail and
+#                          desc_head registers, the worst hold at FF going
+#                          from -5.3 ps at the global route to -14.7 ps
+#                          extracted, where every hold miss at FF of lane-07
+#                          lay (its D and SI pins); 6 ps more at the
+#                          bank_word registers, whose SRAM read paths missed
+#                          by 0.8 ps at SS and 3.3 ps at TT. A margin of
+#                          15 ps at every register (first tries of run
+#                          lane-08's global route) asked about 5,500 hold
+#                          buffers, which would take the hold-buffer share
+#                          over the specification's 10%
 set route_corners         {SS TT FF}
 set route_slew_margin     25
 set route_setup_margin_ps 20.0
-set route_hold_margin_ps  15.0
+set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0}
 # Clock-pin edits of the ECO stage, made on the global route's parasitics
 # (flow/common/route_edits.tcl):
 #   port_clocks  lane-07's eight lockup latches, the port registers that
@@ -170,7 +178,10 @@ set route_hold_margin_ps  15.0
 #                60 ps before the mean and took hold at their loads to
 #                -95 ps (first try of run lane-08's global route)
 #   clock_slew   three clock pins read 63.4 ps at TT extracted against
-#                sign-off's 60 ps; 52 ps keeps 8 ps in hand
+#                sign-off's 60 ps; 52 ps keeps 8 ps in hand. The drivers of
+#                port registers stay (clock_slew_keep_ports): one such swap
+#                took the in_data port registers to -33.1 ps of setup
+#                (second try of run lane-08's global route)
 #   launch       the clock-gate enables that missed setup in lane-07 were
 #                launched by u_xbar.accepted_q, 20.2 ps after the mean at
 #                SS; a clock pin moved up one buffer gives back that
@@ -179,5 +190,6 @@ set route_hold_margin_ps  15.0
 set route_clock_edits     {port_clocks clock_slew launch}
 set route_edit_settings   [dict create \
   port_tolerance_ps 44.0 \
+  clock_slew_keep_ports 1 \
   clock_slew_fix_ps 52.0 \
   launch_late_ps    15.0]
