@@ -1201,8 +1201,8 @@ proc eco_cells::clock_slew_swaps {settings} {
   # With clock_slew_keep_ports, a driver of a port register's clock pin
   # stays: a faster driver clocks the port register earlier, and sign-off
   # holds port registers to the mean and counts their input paths from it
-  # (run lane-08's global route: a BUFx16f to SL for 56.8 ps at TT took the
-  # segment buffer's in_data port registers to -33.1 ps of setup at SS).
+  # (the first try of run lane-08's global route swapped a BUFx16f that
+  # clocked 259 of the segment buffer's input registers).
   set ports {}
   if {[dict get $settings clock_slew_keep_ports]} {
     set ports [port_register_clock_pins [dict get $settings port_skip]]

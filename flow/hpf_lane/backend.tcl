@@ -179,9 +179,11 @@ set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0}
 #                -95 ps (first try of run lane-08's global route)
 #   clock_slew   three clock pins read 63.4 ps at TT extracted against
 #                sign-off's 60 ps; 52 ps keeps 8 ps in hand. The drivers of
-#                port registers stay (clock_slew_keep_ports): one such swap
-#                took the in_data port registers to -33.1 ps of setup
-#                (second try of run lane-08's global route)
+#                port registers stay (clock_slew_keep_ports), since a faster
+#                driver moves its port registers against the mean that
+#                sign-off holds them to (the first try swapped
+#                clkbuf_3_2__f_clk_regs, which then clocked 259 moved
+#                in_data registers)
 #   launch       the clock-gate enables that missed setup in lane-07 were
 #                launched by u_xbar.accepted_q, 20.2 ps after the mean at
 #                SS; a clock pin moved up one buffer gives back that
