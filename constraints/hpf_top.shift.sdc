@@ -56,6 +56,10 @@ set_input_delay  {*}$top_clock -max 1000 $test_inputs
 # 1,000 ps after the rise: the least input delay is 1,000 ps. A 0 ps
 # least delay timed hold from hresetn to its synchronizer against an
 # edge that the tester never drives it at (run top-08: -301.0 ps at SS).
+# Proof: the assertion test_input_step5_window of the top testbench's
+# checker (tb/hpf_test_input_check.sv) fails any change of these inputs
+# but rst_n in test mode away from that fall, and rst_n_step5_window below
+# fails one of rst_n.
 set_input_delay  {*}$top_clock -min 1000 $test_inputs
 
 # rst_n to the top's lane reset registers on phases 0 to 3: one shift

@@ -42,7 +42,7 @@
   ],
   "bench": {
     "top": "hpf_top_tb",
-    "files": ["tb/hpf_ref_pkg.sv", "tb/hpf_rstn_multicycle_check.sv", "tb/hpf_top_tb.sv"],
+    "files": ["tb/hpf_ref_pkg.sv", "tb/hpf_rstn_multicycle_check.sv", "tb/hpf_test_input_check.sv", "tb/hpf_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases/hash_vectors.txt"],
     "seconds": 16,

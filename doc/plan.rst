@@ -929,9 +929,12 @@ are given in the table below. Steps 5 to 8 repeat for every pattern.
 The gate-level flush (section 13.4) drives steps 1 to 4 with its own timing.
 The top bench's ``scan`` and ``phase`` runs (section 13.1) load the ring and
 raise ``test_mode`` as in steps 1 and 2, but with ``scan_en`` at 0, and then
-run the design on the phases with ``scan_en`` at 0. They release ``rst_n``
-and ``hresetn`` as in step 5, at the fall of ``test_clk`` after a rise of
-``shift_clk4``, with ``test_clk`` held low until 12 ns after that rise. No
+run the design on the phases with ``scan_en`` at 0. They change
+``rst_n``, ``hresetn`` and every functional input only as in step 5, at the
+fall of ``test_clk`` after a rise of ``shift_clk4``, with ``test_clk`` held
+low until 12 ns after that rise. Once its traffic starts, the ``scan`` run
+holds ``test_clk`` in this way in every shift period, which then lasts
+20 ns. No
 bench or run yet applies a load, a capture and an unload in sequence.
 
 Divider start state and phase order
@@ -1332,7 +1335,7 @@ fails a rise of phase k less than 11 + 2k ns after the last change of
 ``rst_n``, the time from the change to the capture edge that the multicycle
 path times. The checker runs in every run of the sign-off bench. In the
 ``scan`` and ``phase`` runs (Verilator 5.046) the release of ``rst_n`` is
-measured against 13,382 and 8,196 phase rises, and the first rise of
+measured against 13,380 and 8,196 phase rises, and the first rise of
 ``shift_clk0`` comes exactly 11 ns after it, a margin of 0 ps.
 
 
@@ -1913,18 +1916,27 @@ The top bench's runs are given in the table below.
    * - ``scan``
      - Test mode entered from function mode, with ``scan_en`` low, resets and
        traffic on the shift clocks. ``in_ready`` rises on a ``test_clk`` edge
-       after the sweep. At the end ``hresetn`` alone, after which every
+       after the sweep. Every input then changes in step 5 of each shift
+       period (section 5.1), and the top's outputs change only at a rise of
+       ``shift_clk4``. At the end ``hresetn`` alone, after which every
        register reads its reset value.
-     -
+     - 33 records, 592 output changes, 10,320 input changes
    * - ``phase``
      - The top's outputs change 8 ns into each 10 ns shift period, on
        ``shift_clk4``.
      -
 
 In every run of the top bench, ``hpf_rstn_multicycle_check`` holds ``rst_n``
-to the premise of its multicycle path in test mode (section 6.5). The
-``scan`` and ``phase`` runs release ``rst_n`` and ``hresetn`` as in step 5
-of the tester sequence (section 5.1).
+to the premise of its multicycle path in test mode (section 6.5), and
+``hpf_test_input_check`` holds the functional inputs and ``hresetn`` to
+their input delays in shift and capture, 1,000 ps least and most on
+``shift_clk4``. Its assertion ``test_input_step5_window`` fails a change of
+any of them in test mode anywhere but at the fall of ``test_clk`` 1 ns after
+a rise of ``shift_clk4``. The ``scan`` and ``phase`` runs change ``rst_n``,
+``hresetn`` and the functional inputs only in step 5 of the tester sequence
+(section 5.1). In the ``scan`` run (Verilator 5.046) all 18 ports of the
+check change, 10,320 times in all, and in the ``phase`` run ``hresetn``
+changes once, each time exactly 1,000 ps after the rise.
 
 13.2 Coverage and mutants
 -------------------------
@@ -2258,6 +2270,16 @@ cases, and a check that cannot run fails.
        and fails on the bench's two bad releases, one with ``test_clk``
        running on (``+bad_rstn_step=no_hold``, 1 ns against 11 ns) and one
        at the rise of ``shift_clk4`` (``+bad_rstn_step=at_rise``)
+   * - test-mode input window
+     - In test mode the functional inputs and ``hresetn`` change only at the
+       fall of ``test_clk`` 1 ns after a rise of ``shift_clk4``, their least
+       and most input delay in shift and capture (section 5.1).
+     - passes in the top bench's ``scan`` run on all 18 ports and in its
+       ``phase`` run on ``hresetn`` (``tests/test_rstn_multicycle.py``,
+       ``make test-functions``), and fails on the bench's two bad input
+       timings, 5 ns after the rise with ``test_clk`` running
+       (``+bad_input_step=late``, the bench's former timing) and at the rise
+       itself (``+bad_input_step=at_rise``)
    * - ring counter proof
      - From each of the 32 states, ``hpf_testclk``'s ring holds a rotation of
        11000 after one ``test_clk`` cycle.

@@ -101,31 +101,58 @@ module hpf_top_tb;
     end
   end
 
-  // Bench clock on the edges of shift_clk4, once the test-mode run has found them
-  bit      phase_clock_on    = 1'b0;
-  realtime phase_clock_start = 0.0;
-
-  initial begin : phase_clock_source
-    wait (phase_clock_on);
-    #(phase_clock_start - $realtime);
-    forever begin
-      phase_clock = 1'b1;
-      #(SHIFT_PERIOD / 2.0);
-      phase_clock = 1'b0;
-      #(SHIFT_PERIOD / 2.0);
-    end
-  end
-
-  // The tester holds test_clk low after a fall until test_clk_release
+  // The tester holds test_clk low after a fall until test_clk_release.
+  // From the ring's load with 11000, edge 0 is the first rising edge with
+  // test_mode at 1, and shift_clk4 rises at edges 5c + 4.
   realtime test_clk_release = 0.0;
+  int      test_edge        = -1;
+  realtime top_rise_time    = -1.0;
 
   initial begin : test_clock
     wait (test_clk_on);
     forever begin
-      #(TEST_CLK_PERIOD / 2.0) test_clk = 1'b1;
+      #(TEST_CLK_PERIOD / 2.0);
+      if (test_mode) begin
+        test_edge++;
+        if (test_edge % 5 == 4) begin
+          top_rise_time = $realtime;
+        end
+      end
+      test_clk = 1'b1;
       #(TEST_CLK_PERIOD / 2.0) test_clk = 1'b0;
       if (test_clk_release > $realtime + TEST_CLK_PERIOD / 2.0) begin
         #(test_clk_release - $realtime - TEST_CLK_PERIOD / 2.0);
+      end
+    end
+  end
+
+  // Bench clock of the test modes
+  // Once step5_ticks is set, phase_clock rises with each rise of shift_clk4
+  // and falls with the fall of test_clk 1 ns later, and the tester holds
+  // test_clk low until 12 ns after that rise: the bench drives every input
+  // in step 5 of the tester's sequence. +bad_input_step=late drives them
+  // 5 ns after the rise with test_clk running, and +bad_input_step=at_rise
+  // at the rise itself.
+  bit    step5_ticks    = 1'b0;
+  string bad_input_step = "";
+
+  initial begin : step5_tick
+    forever begin
+      @(posedge test_clk);
+      if (step5_ticks && bad_input_step == "at_rise" && test_mode && test_edge % 5 == 3) begin
+        @(negedge test_clk);
+        phase_clock = 1'b1;
+        @(posedge test_clk);
+        phase_clock = 1'b0;
+      end else if (step5_ticks && bad_input_step == "late" && top_rise_time == $realtime) begin
+        phase_clock = 1'b1;
+        repeat (3) @(negedge test_clk);
+        phase_clock = 1'b0;
+      end else if (step5_ticks && bad_input_step == "" && top_rise_time == $realtime) begin
+        phase_clock = 1'b1;
+        test_clk_release = $realtime + RESET_HOLD;
+        @(negedge test_clk);
+        phase_clock = 1'b0;
       end
     end
   end
@@ -242,6 +269,39 @@ module hpf_top_tb;
     .least_margin_ps (rstn_least_margin_ps)
   );
 
+  // Functional inputs and hresetn against their test-mode input delays
+  int     input_changes;
+  int     input_ports_changed;
+  longint input_least_delay_ps;
+  longint input_most_delay_ps;
+
+  hpf_test_input_check input_check (
+    .test_clk       (test_clk),
+    .test_mode      (test_mode),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .in_bytes       (in_bytes),
+    .in_last        (in_last),
+    .in_fin         (in_fin),
+    .in_flow        (in_flow),
+    .in_seq         (in_seq),
+    .cand_ready     (cand_ready),
+    .hresetn        (hresetn),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .changes        (input_changes),
+    .ports_changed  (input_ports_changed),
+    .least_delay_ps (input_least_delay_ps),
+    .most_delay_ps  (input_most_delay_ps)
+  );
+
   // ==========================================================================
   // AHB transfer
   // ==========================================================================
@@ -287,7 +347,6 @@ module hpf_top_tb;
 
   // Test-mode checks
   bit      phase_check     = 1'b0;
-  realtime phase_origin    = 0.0;
   int      phase_changes   = 0;
   bit      ready_rise_seen = 1'b0;
   realtime ready_rise_time = 0.0;
@@ -2586,7 +2645,9 @@ module hpf_top_tb;
     endtask
 
     // Test mode with scan_en low, entered from function mode, with every
-    // top register on shift_clk4 at 100 MHz. The absolute phase of the top's
+    // top register on shift_clk4. test_clk runs at 500 MHz through the
+    // sweep, and is held in step 5 of every shift period once traffic starts,
+    // so each period then lasts 20 ns. The absolute phase of the top's
     // outputs is checked only on request.
     task test_scan(input bit absolute);
       realtime     rise_time;
@@ -2624,6 +2685,11 @@ module hpf_top_tb;
       void'($value$plusargs("bad_rstn_step=%s", bad_step));
       if (bad_step != "" && bad_step != "no_hold" && bad_step != "at_rise") begin
         fail({"unknown bad_rstn_step ", bad_step});
+        return;
+      end
+      void'($value$plusargs("bad_input_step=%s", bad_input_step));
+      if (bad_input_step != "" && bad_input_step != "late" && bad_input_step != "at_rise") begin
+        fail({"unknown bad_input_step ", bad_input_step});
         return;
       end
       repeat (24) @(posedge test_clk);
@@ -2669,11 +2735,10 @@ module hpf_top_tb;
                        waited, SWEEP_CYCLES));
       end
 
-      // Bench clock on the shift_clk4 edges from here on
-      phase_origin      = rise_time;
-      phase_check       = 1'b1;
-      phase_clock_start = rise_time + SHIFT_PERIOD * $ceil(($realtime - rise_time) / SHIFT_PERIOD + 0.01);
-      phase_clock_on    = 1'b1;
+      // Bench clock on the shift_clk4 edges from here on, with the inputs
+      // driven in step 5 of every shift period
+      phase_check = 1'b1;
+      step5_ticks = 1'b1;
 
       invalidate_tails();
       wait_bus_cycles(4);
@@ -2690,6 +2755,7 @@ module hpf_top_tb;
       filter_check(3, 3);
       check_exact_segments();
       check_counters(1'b0);
+      $display("test mode: %0d output changes, each at a rise of shift_clk4", phase_changes);
       if (phase_changes < 20) begin
         fail($sformatf("only %0d output changes seen in test mode", phase_changes));
       end
@@ -2751,6 +2817,8 @@ module hpf_top_tb;
       $display("records %0d, cycles %0d", records_taken, cycle);
       $display("rst_n in test mode: %0d changes, %0d rises of shift_clk0 to shift_clk3, %0d after a change, least margin %0d ps",
                rstn_changes, rstn_rises, rstn_measured, rstn_least_margin_ps);
+      $display("functional inputs and hresetn in test mode: %0d changes on %0d of 18 ports, %0d to %0d ps after a rise of shift_clk4",
+               input_changes, input_ports_changed, input_least_delay_ps, input_most_delay_ps);
       if (error_count == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -2777,9 +2845,8 @@ module hpf_top_tb;
   always @(in_ready or cand_valid or cand_data or ahb_hreadyout or ahb_hrdata or ahb_hresp) begin
     realtime offset;
     if (phase_check) begin
-      offset = $realtime - phase_origin;
-      offset = offset - SHIFT_PERIOD * $floor(offset / SHIFT_PERIOD + 0.0001);
-      if (offset > 0.001 && offset < SHIFT_PERIOD - 0.001) begin
+      offset = $realtime - top_rise_time;
+      if (offset > 0.001) begin
         bench.fail($sformatf("top output changed %0.3f ns after a shift_clk4 rising edge", offset));
       end
       phase_changes++;

@@ -73,6 +73,8 @@ test-formal:
 # seen to fail on a table that frees its entries one probe early. The top
 # bench's rst_n check in test mode, and the same check seen to fail on a
 # release without the tester's hold and on one at the rise of shift_clk4.
+# Its check of the other inputs' change window, seen to fail on inputs
+# driven 5 ns after the rise of shift_clk4 and on inputs driven at the rise.
 test-functions:
 	python3 -m pytest -q tests/test_lane_index.py
 	python3 -m pytest -q tests/test_rstn_multicycle.py
