@@ -107,6 +107,12 @@ rtl8     lane   be08793..  global     -38.0     -1,465.7     -2.1     0         
 trial           e1c834c    route
 leaf     lane   bc2fbe3    clock      -59.4     -808.7       +6.0     not run   as lane-06
 trial                      tree
+lane-08  lane   bc2fbe3,   clock      -68.2     -581.8       +6.0     not run   as lane-06
+                flow       tree
+                8281376
+lane-08  lane   bc2fbe3,   global     -28.9     -230.1       -12.3    0         as lane-06
+                flow       route
+                8281376    (try 3)
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
@@ -160,6 +166,11 @@ west edges (the route stage's guides lay 1.05 um east of the global route)
 and the top's route-stage change made for it are in the record "Router
 markers at the lanes' west edges: cause and route fix"; run top-13 is the
 first to use the change.
+lane-08 is lane-07's RTL on a new machine with the global route stage's
+clock-pin edits and margins (flow at ``8281376``, record
+``hpf_lane/lane-08.rst``); its synthesis, placement and clock tree repeat
+lane-07's figures, and its global route figures are those of the third of
+three tries, the one routed.
 
 2. Run times
 ============
