@@ -7,33 +7,56 @@
 
 SIGNOFF_J ?= 4
 
-.PHONY: test test-model test-scripts test-formal test-functions test-lane-function test-top-function \
+FORMAL_PROOFS  := hpf_testclk hpf_testclk_broken scan_si scan_si_broken \
+                  hpf_bankq_free hpf_bankq_free_broken hpf_hitbuf_head hpf_hitbuf_head_broken \
+                  hpf_lanecfg_cmd hpf_lanecfg_cmd_broken hpf_xbar_done_broken
+FORMAL_QDEPTHS := 6 5 4
+FORMAL_RUNS    := $(addprefix test-formal-,$(FORMAL_PROOFS))
+FORMAL_XBAR    := $(addprefix test-formal-hpf_xbar_done_q,$(FORMAL_QDEPTHS))
+SCRIPT_PARTS   := test-scripts-layout test-scripts-flush test-scripts-scan test-scripts-reset test-scripts-eco
+
+.PHONY: test test-model test-scripts $(SCRIPT_PARTS) test-formal $(FORMAL_XBAR) $(FORMAL_RUNS) \
+        test-functions test-lane-index test-benches test-lane-function test-top-function \
         test-lane-flow test-lane-early test-top-early
 
-# The parts run side by side, four at a time, each part's output kept
-# together: the lane's placement (8 threads) and the sign-off runs of the
-# benches set the run's length. The two bench runs go one after the other:
-# run side by side with each other and the placement, the lane's mutants
-# could not start a bench ("Text file busy", a CI run at commit 62991be).
-# A failing part stops the run once the parts already started have ended.
-TEST_PARTS := test-model test-scripts test-formal test-functions \
-              test-lane-flow test-lane-early test-top-early
+# Each part is a target of its own, and the parts run side by side, four at
+# a time, each part's output kept together. Make starts the parts in the
+# order of TEST_PARTS as job slots come free, so the longest chains come
+# first. In the CI run of commit d4a6289 on four cores (27.5 minutes) the
+# two bench sign-off runs took 22.9 minutes together, the lane from
+# synthesis to the end of its early sign-off run 22.5 minutes, and the stall
+# decision's proof at depth 6 25.4 minutes. The other proofs and the
+# scripts' tests fill the slots between them. A failing part stops the run
+# once the parts already started have ended.
+TEST_PARTS := test-benches test-lane-flow test-lane-early test-formal-hpf_xbar_done_q6 test-top-early \
+              test-formal test-lane-index test-scripts test-model
 TEST_J     ?= 4
 
 test:
 	$(MAKE) --no-print-directory -j $(TEST_J) --output-sync=target $(TEST_PARTS)
 	@echo "make test: every part passed"
 
-# Reference model and own layout scripts
+# Reference model
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
-test-scripts:
+# Own layout scripts, in five parts that run side by side
+test-scripts: $(SCRIPT_PARTS)
+
+test-scripts-layout:
 	python3 -m pytest -q tests/test_scripts.py tests/test_ir_sum.py tests/test_flat_summary.py tests/test_gds.py tests/test_lef_pieces.py \
 	  tests/test_ir_loads.py tests/test_pdn_m7.py
+
+test-scripts-flush:
 	python3 -m pytest -q tests/test_scan_flush.py
+
+test-scripts-scan:
 	python3 -m pytest -q tests/test_scan_enable.py tests/test_scan_chains.py
+
+test-scripts-reset:
 	python3 -m pytest -q tests/test_reset_sim.py tests/test_handoff.py
+
+test-scripts-eco:
 	python3 -m pytest -q tests/test_eco_swap.py tests/test_eco_cells.py
 
 # Ring-counter proof, and the same proof seen to fail on a divider that
@@ -45,36 +68,35 @@ test-scripts:
 # to fail on read enables that a reset does not stop. The crossbar's stall
 # decision against the former one at each queue depth, each from a copy of
 # the package with its depth, and the same proof seen to fail on a bank that
-# takes one window too many.
-FORMAL_QDEPTHS := 4 5 6
+# takes one window too many. Each proof is a target of its own, so that the
+# proofs run side by side; each depth's task writes its own copy of the
+# package before its proof.
+test-formal: $(FORMAL_XBAR) $(FORMAL_RUNS)
 
-test-formal:
-	cd tests/formal && sby -f -d ../../build/formal/hpf_testclk hpf_testclk.sby
-	cd tests/formal && sby -f -d ../../build/formal/hpf_testclk_broken hpf_testclk_broken.sby
-	cd tests/formal && sby -f -d ../../build/formal/scan_si scan_si.sby
-	cd tests/formal && sby -f -d ../../build/formal/scan_si_broken scan_si_broken.sby
-	cd tests/formal && sby -f -d ../../build/formal/hpf_bankq_free hpf_bankq_free.sby
-	cd tests/formal && sby -f -d ../../build/formal/hpf_bankq_free_broken hpf_bankq_free_broken.sby
-	cd tests/formal && sby -f -d ../../build/formal/hpf_hitbuf_head hpf_hitbuf_head.sby
-	cd tests/formal && sby -f -d ../../build/formal/hpf_hitbuf_head_broken hpf_hitbuf_head_broken.sby
-	cd tests/formal && sby -f -d ../../build/formal/hpf_lanecfg_cmd hpf_lanecfg_cmd.sby
-	cd tests/formal && sby -f -d ../../build/formal/hpf_lanecfg_cmd_broken hpf_lanecfg_cmd_broken.sby
-	@for depth in $(FORMAL_QDEPTHS); do \
-	  mkdir -p build/formal/package/$$depth; \
-	  sed -E "s/(localparam int HPF_QDEPTH *= *)[0-9]+;/\1$$depth;/" $(RTL_PACKAGE) > build/formal/package/$$depth/hpf_pkg.sv; \
-	  grep -q "HPF_QDEPTH *= *$$depth;" build/formal/package/$$depth/hpf_pkg.sv || { echo "depth $$depth: package copy not changed"; exit 1; }; \
-	done
-	cd tests/formal && for depth in $(FORMAL_QDEPTHS); do \
-	  sby -f -d ../../build/formal/hpf_xbar_done_q$$depth hpf_xbar_done.sby q$$depth || exit 1; \
-	done
-	cd tests/formal && sby -f -d ../../build/formal/hpf_xbar_done_broken hpf_xbar_done_broken.sby
+$(FORMAL_RUNS): test-formal-%:
+	cd tests/formal && sby -f -d ../../build/formal/$* $*.sby
+
+$(FORMAL_XBAR): test-formal-hpf_xbar_done_q%:
+	@mkdir -p build/formal/package/$*
+	@sed -E "s/(localparam int HPF_QDEPTH *= *)[0-9]+;/\1$*;/" $(RTL_PACKAGE) > build/formal/package/$*/hpf_pkg.sv
+	@grep -q "HPF_QDEPTH *= *$*;" build/formal/package/$*/hpf_pkg.sv || { echo "depth $*: package copy not changed"; exit 1; }
+	cd tests/formal && sby -f -d ../../build/formal/hpf_xbar_done_q$* hpf_xbar_done.sby q$*
 
 # The segment table's index checks on the lane bench, and the same checks
-# seen to fail on a table that frees its entries one probe early.
-test-functions:
+# seen to fail on a table that frees its entries one probe early; then the
+# two bench sign-off runs.
+test-functions: test-lane-index test-benches
+
+test-lane-index:
 	python3 -m pytest -q tests/test_lane_index.py
-	$(MAKE) --no-print-directory test-lane-function
+
+# The two bench runs go one after the other: run side by side with each
+# other and the placement, the lane's mutants could not start a bench ("Text
+# file busy", a CI run at commit 62991be). The top's run, the longer, goes
+# first.
+test-benches:
 	$(MAKE) --no-print-directory test-top-function
+	$(MAKE) --no-print-directory test-lane-function
 
 # Lock, design, benches, coverage and mutants at both levels. Coverage joined
 # at RTL freeze (specification, section 13.5).
