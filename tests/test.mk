@@ -17,24 +17,37 @@ SCRIPT_PARTS   := test-scripts-layout test-scripts-flush test-scripts-scan test-
 
 .PHONY: test test-model test-scripts $(SCRIPT_PARTS) test-formal $(FORMAL_XBAR) $(FORMAL_RUNS) \
         test-functions test-lane-index test-benches test-lane-function test-top-function \
-        test-lane-flow test-lane-early test-top-early
+        test-lane-flow test-lane-early test-top-early test-lane test-fill
 
-# Each part is a target of its own, and the parts run side by side, four at
-# a time, each part's output kept together. Make starts the parts in the
-# order of TEST_PARTS as job slots come free, so the longest chains come
-# first. In the CI run of commit d4a6289 on four cores (27.5 minutes) the
-# two bench sign-off runs took 22.9 minutes together, the lane from
-# synthesis to the end of its early sign-off run 22.5 minutes, and the stall
-# decision's proof at depth 6 25.4 minutes. The other proofs and the
-# scripts' tests fill the slots between them. A failing part stops the run
-# once the parts already started have ended.
-TEST_PARTS := test-benches test-lane-flow test-lane-early test-formal-hpf_xbar_done_q6 test-top-early \
-              test-formal test-lane-index test-scripts test-model
-TEST_J     ?= 4
+# Each part is a target of its own, and the parts share four job slots, each
+# part's output kept together. Two chains set the run's length: the two
+# bench sign-off runs, one after the other (test-benches), and the lane
+# from synthesis through placement to its checks and its early sign-off run
+# (test-lane). In the CI run of commit d4a6289 on four cores (27.5 minutes)
+# they took 22.9 and 22.5 minutes, and the stall decision's proof at depth 6
+# 25.4 minutes. Each chain is one job, so that it holds its slot from its
+# first step to its last; when the lane's stages were jobs of their own
+# (commit 8d44d0c) the other parts took the slot in turn and the lane's scan
+# stage started 6 minutes after its synthesis. The proof at depth 6 takes
+# the third slot. The other parts (test-fill) run in the fourth and in any
+# slot left free, at a lower priority (nice), so that they take the cores
+# that the chains leave idle rather than slowing the chains. A failing part
+# stops the run once the parts already started have ended.
+TEST_CHAINS    := test-benches test-lane test-formal-hpf_xbar_done_q6
+TEST_FILL      := test-top-early $(filter-out test-formal-hpf_xbar_done_q6,$(FORMAL_XBAR)) $(FORMAL_RUNS) \
+                  test-lane-index $(SCRIPT_PARTS) test-model
+TEST_J         ?= 4
+TEST_FILL_NICE ?= 10
 
 test:
-	$(MAKE) --no-print-directory -j $(TEST_J) --output-sync=target $(TEST_PARTS)
+	$(MAKE) --no-print-directory -j $(TEST_J) --output-sync=target $(TEST_CHAINS) test-fill
 	@echo "make test: every part passed"
+
+test-lane:
+	$(MAKE) --no-print-directory test-lane-flow test-lane-early
+
+test-fill:
+	nice -n $(TEST_FILL_NICE) $(MAKE) --no-print-directory $(TEST_FILL)
 
 # Reference model
 test-model:
