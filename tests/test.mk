@@ -27,12 +27,13 @@ SCRIPT_PARTS   := test-scripts-layout test-scripts-flush test-scripts-scan test-
 # they took 22.9 and 22.5 minutes, and the stall decision's proof at depth 6
 # 25.4 minutes. Each chain is one job, so that it holds its slot from its
 # first step to its last; when the lane's stages were jobs of their own
-# (commit 8d44d0c) the other parts took the slot in turn and the lane's scan
-# stage started 6 minutes after its synthesis. The proof at depth 6 takes
-# the third slot. The other parts (test-fill) run in the fourth and in any
-# slot left free, at a lower priority (nice), so that they take the cores
-# that the chains leave idle rather than slowing the chains. A failing part
-# stops the run once the parts already started have ended.
+# (commit 8d44d0c, 21.5 minutes) the other parts took the slot in turn and
+# the lane's scan stage started 6 minutes after its synthesis. The proof at
+# depth 6 takes the third slot. The other parts (test-fill) run in the
+# fourth and in any slot left free, at a lower priority (nice), so that they
+# take the cores that the chains leave idle rather than slowing the chains
+# (commit 6374425, 19.2 minutes, the four cores busy for the first 18). A
+# failing part stops the run once the parts already started have ended.
 TEST_CHAINS    := test-benches test-lane test-formal-hpf_xbar_done_q6
 TEST_FILL      := test-top-early $(filter-out test-formal-hpf_xbar_done_q6,$(FORMAL_XBAR)) $(FORMAL_RUNS) \
                   test-lane-index $(SCRIPT_PARTS) test-model
