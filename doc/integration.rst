@@ -379,7 +379,10 @@ within 1 ns of its phase (Ports 1). The tester's sequence is given in Spec
 resets in shift and capture follows from step 5 of that sequence: the
 inputs change only after the fall of ``test_clk`` that follows the last
 load period's rise of ``shift_clk4`` (commit ``1d6b86c``, from run top-10
-on). While ``test_mode`` is 1 the AHB reset is ``hresetn`` itself, so
+on). The top bench's checkers hold its own test-mode runs to that timing:
+``test_input_step5_window`` for the functional inputs and ``hresetn``, and
+``rst_n_step5_window`` and ``rst_n_lane_setup`` for ``rst_n`` and its
+multicycle path (Spec 13.1). While ``test_mode`` is 1 the AHB reset is ``hresetn`` itself, so
 ``ahb_hreadyout`` and ``ahb_hresp`` then follow ``hresetn`` through logic in
 ``hpf_ahb``; every other output comes from a register.
 

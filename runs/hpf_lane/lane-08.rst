@@ -80,12 +80,16 @@ every endpoint at its margin:
   buffer's port registers. ``seg_tail[23]`` reaches ``in_tail[23]`` through
   seven hold buffers (about 290 ps at SS), which the hold check of the port
   at FF asks for against the port registers' clock;
-* after the legalization and the incremental global route that follow the
-  hold repair, the scan inputs of ``u_lanecfg.cmd_wdata``, sized up to
-  SDFHx4 by the setup repair, read hold down to -12.3 ps at FF: the launch
-  ``bank_word[387]`` is clocked at 308.0 ps and the capture at 373.8 ps.
-  The stage has no hold pass after the legalization; a second hold pass
-  on the legalized, rerouted database is the next change to the stage.
+* the scan inputs of ``u_lanecfg.cmd_wdata``, sized up to SDFHx4 by the
+  setup repair, read hold down to -12.3 ps at FF on the saved database,
+  after the legalization and the incremental global route that follow the
+  hold repair: the launch ``bank_word[387]`` is clocked at 308.0 ps and the
+  capture at 373.8 ps. Their leaf buffer ``clkbuf_leaf_72_clk_regs`` takes
+  58.9 ps there against 34.8 ps on the clock stage's database (placement
+  estimate, hold +8.4 ps on the same path), so the capture clock came
+  24 ps later. The stage has no hold pass after the legalization; a second
+  hold pass on the legalized, rerouted database is the next change to the
+  stage.
 
 Try 3 went to the detailed route at 00:11 UTC: it carries the clock edits
 and the transition margin aimed at lane-07's clocks and transition misses,
