@@ -279,3 +279,10 @@ set pin_edge_blocks {hpf_lane}
 # pass 64. The router ends at pass 24; what is left is listed by sign-off's
 # drc check.
 set route_end_iteration 24
+
+# Transition margin at global route (flow/common/global_route.tcl)
+# 25% in hand, as the lane: run top-13's extracted route.odb had 138 pins
+# over the 320 ps limit at SS (worst place13776/A at 431.4 ps in sign-off)
+# after the global route's repair with the stock 10% in hand
+# (runs/hpf_top/top-13.rst, sections 6 and 7).
+set route_slew_margin 25
