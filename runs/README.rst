@@ -113,6 +113,9 @@ lane-08  lane   bc2fbe3,   clock      -68.2     -581.8       +6.0     not run   
 lane-08  lane   bc2fbe3,   global     -28.9     -230.1       -12.3    0         as lane-06
                 flow       route
                 8281376    (try 3)
+lane-08  lane   bc2fbe3,   routed,    -19.5     not read     -0.2     0         54.76% routed
+                flow       sign-off
+                8281376
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
@@ -169,8 +172,9 @@ first to use the change.
 lane-08 is lane-07's RTL on a new machine with the global route stage's
 clock-pin edits and margins (flow at ``8281376``, record
 ``hpf_lane/lane-08.rst``); its synthesis, placement and clock tree repeat
-lane-07's figures, and its global route figures are those of the third of
-three tries, the one routed.
+lane-07's figures, its global route figures are those of the third of
+three tries, the one routed, and its routed figures are sign-off's (setup
+in func at SS, hold in func at FF), after the final stage's flavour swaps.
 
 2. Run times
 ============
