@@ -125,13 +125,14 @@ The state of each fault is given in the table below.
        SRAM towards 43 ps with three masters, slowest first: 43.2 to 51.8 ps
        after its clock stage and at least 43.3 ps on its final database
        (``make check-sram-advance-lane``); its hold-buffer share is 8.15%.
-       The routed top's hold-buffer share is 11.71% (run top-08), over the
+       Run lane-08 (same clock stage): at least 45.6 ps on its final
+       database and a hold-buffer share of 8.61%. The routed top's hold-buffer share is 11.71% (run top-08), over the
        cap. On run top-13's final database the four tail-store SRAMs are at
        least 72.9 ps ahead at FF (``make check-sram-advance-top``), and the
        top's hold-buffer share is 16.76% (``make check-hold-top``), set by
        the input ports' hold delay (``runs/hpf_top/top-13.rst``, section 7)
      - Spec 6.3, 6.4
-     - shown by run in the lane (lane-06, lane-07) and for the top's SRAM
+     - shown by run in the lane (lane-06, lane-07, lane-08) and for the top's SRAM
        advance (top-13); open at the top: the hold-buffer share over the
        cap in run top-13
    * - DR-11
@@ -246,7 +247,8 @@ section 2) found the faults below.
      - the change shortens one of the two branches into the free-slot check
      - ``hpf_bankq`` occupancy registers; clock gates of the SL flavour in
        the layout (``flow/scan/swap.tcl``)
-     - the routed lane run after the change
+     - the routed lane runs after the change: lane-07 and lane-08 (bank
+       6's slot-2 gate enable -17.1 ps at SS in lane-08's sign-off)
      - Spec 6.3
      - open
    * - CR-2
@@ -264,9 +266,11 @@ section 2) found the faults below.
    * - CR-4
      - occupancy registers hold scan data after shift
      - the tester's sequence applies ``rst_n`` after scan
-     - the four-state reset simulation of the routed lane
+     - the four-state reset simulation of the routed lane (``make
+       check-reset-lane``): passes on lane-07's and lane-08's final
+       databases
      - Spec 5.1
-     - open
+     - passing
    * - CR-5
      - collect valid set from a dropped grant
      - ``hpf_hitcol``: the credit bit gates the pop, the collect valid bit,
@@ -317,19 +321,23 @@ the faults below.
    * - CR-10
      - an entry gate open in the reset cycle
      - none needed: no valid bit lies behind the entry gates
-     - the four-state reset simulation of the routed lane; passes on the
-       placed netlist (trial)
+     - the four-state reset simulation of the routed lane: passes on
+       lane-07's and lane-08's final databases
      - Spec 4.4
-     - open
+     - passing
    * - CR-11
      - hold, the gates' setup with the tree and the SLVT share unknown
      - none yet
-     - a routed lane run on the changed RTL
+     - routed lane runs on the changed RTL: lane-08 has hold -0.24 ps at
+       FF on one endpoint, three gate enables -19.5 to -10.1 ps at SS, and
+       12.38% SLVT (sign-off and ``make check-slvt-lane``)
      - Spec 6.3, 6.4
      - open
    * - CR-12
      - area and IR load of the change
      - synthesis figures measured; IR load not updated
-     - ``make synth-lane``; the lane's IR runs
+     - ``make synth-lane``; the lane's IR runs on lane-08's final
+       database: 1.227% VDD and 1.046% VSS functional against the lane's
+       1.4%, and sign-off's ir check passes
      - Spec 8.3
-     - open
+     - passing
