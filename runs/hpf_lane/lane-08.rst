@@ -221,7 +221,17 @@ SLVT share                PASS, 12.38% (at most 25%)
 hold-buffer share         PASS, 8.61% (under 10%)
 utilization               PASS, 54.76% (53% +/- 3 points)
 SRAM clock advance        PASS, least 45.6 ps, none short of 40 ps
+IR, functional            1.227% VDD, 1.046% VSS (lane's share 1.4%)
+IR, shift slot            0.628% VDD, 0.565% VSS
 ========================  ====================================================
+
+The IR figures are from ``make ir-lane-func`` and, after ``make
+shift-vcd-lane`` (a gate-level shift simulation of the routed netlist with
+the SRAMs idle), ``make ir-lane-shift`` on the final database; they equal
+lane-07's but for the shift slot's VDD (0.593% there). A first
+``ir-lane-shift`` run made before the shift simulation used the stand-in
+activity and read 1.099% VDD and 1.219% VSS; the figures above replace
+it.
 
 7. What follows
 ===============
