@@ -180,8 +180,10 @@ bank 10's slot-2 queue gates (-17.1 and -10.1 ps), the hash unit's data gate
 failed: clocks and electrical, each only because its pending row had
 nothing left under it ("nothing fails under the pending row ...: remove the
 row"); open: slack. The rows ``hpf_lane:clocks`` and
-``hpf_lane:electrical`` are removed, so the lane's only open check is
-slack. Routing (no router marker), drc, lvs, ir (1.265% against 1.4%),
+``hpf_lane:electrical`` are removed. ``signoff run signoff/hpf_lane.toml
+-j 6`` again with the rows removed (03:13 to 03:43 UTC, its own ``--out``):
+SIGNOFF OPEN, 28 checks passed (clocks, electrical, mutants, lock and
+record among them); open: slack. Routing (no router marker), drc, lvs, ir (1.265% against 1.4%),
 gatesim, equiv, rtl, bench, coverage (100% lines and branches), structure,
 crossings and the die-area goal (33,727 um2) pass. The figures in
 ``runs/signoff.csv`` are this run's. Excerpts are in
