@@ -116,6 +116,10 @@ lane-08  lane   bc2fbe3,   global     -28.9     -230.1       -12.3    0         
 lane-08  lane   bc2fbe3,   routed,    -19.5     not read     -0.2     0         54.76% routed
                 flow       sign-off
                 8281376
+top-14   top    e6b4901    clock      -134.7    -24,881.7    +6.0     not run   as top-13, M7 offset
+                           tree                                                 and fourth M8/M9 straps
+top-14   top    e6b4901    global     -119.8    -27,510.3    -12.8    0         as top-14 clock tree
+                           route
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
@@ -175,6 +179,10 @@ clock-pin edits and margins (flow at ``8281376``, record
 lane-07's figures, its global route figures are those of the third of
 three tries, the one routed, and its routed figures are sign-off's (setup
 in func at SS, hold in func at FF), after the final stage's flavour swaps.
+top-14 is the top at ``e6b4901`` on lane-08's routed views, with the grid
+change for the VSS drop and a transition margin of 25% at the global
+route, taken to its global route in this record (``hpf_top/top-14.rst``);
+its global route figures are after the hold passes.
 
 2. Run times
 ============
