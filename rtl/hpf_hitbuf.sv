@@ -1,5 +1,5 @@
 // ============================================================================
-// hpf_hitbuf.sv : three-entry hit buffer of one bank
+// hpf_hitbuf.sv : four-entry hit buffer of one bank
 // ============================================================================
 module hpf_hitbuf
   import hpf_pkg::*;
@@ -25,7 +25,7 @@ module hpf_hitbuf
   logic [1:0]                             read_ptr;
   logic [1:0]                             next_ptr;
   logic [1:0]                             write_ptr;
-  logic [1:0]                             used;
+  logic [2:0]                             used;
   logic                                   stay_valid;
   logic                                   next_valid;
 
@@ -33,13 +33,13 @@ module hpf_hitbuf
   always_comb begin
     used = '0;
     for (int e = 0; e < HPF_HITDEPTH; e++) begin
-      used = used + {1'b0, entry_valid[e]};
+      used = used + {2'b00, entry_valid[e]};
     end
   end
 
   always_comb begin
     for (int k = 1; k <= HPF_HITDEPTH; k++) begin
-      free[k] = (2'(HPF_HITDEPTH) - used) >= 2'(k);
+      free[k] = (3'(HPF_HITDEPTH) - used) >= 3'(k);
     end
   end
 

@@ -11,7 +11,7 @@ package hpf_pkg;
   localparam int HPF_SEGTAB  = 8;
 
   // Lane queues and buffers
-  localparam int HPF_HITDEPTH  = 3;
+  localparam int HPF_HITDEPTH  = 4;
   localparam int HPF_CANDDEPTH = 4;
 
   // Lane probe and hit layouts

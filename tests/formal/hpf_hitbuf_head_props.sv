@@ -44,8 +44,8 @@ module hpf_hitbuf_head_props
 
   always_comb begin
     if (reset_seen) begin
-      assert (dut.read_ptr < 2'(HPF_HITDEPTH));
-      assert (dut.write_ptr < 2'(HPF_HITDEPTH));
+      assert ({1'b0, dut.read_ptr} < 3'(HPF_HITDEPTH));
+      assert ({1'b0, dut.write_ptr} < 3'(HPF_HITDEPTH));
       assert (head_valid == dut.entry_valid[dut.read_ptr]);
     end
   end
