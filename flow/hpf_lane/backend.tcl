@@ -161,11 +161,14 @@ set route_end_iteration ""
 #                          15 ps at every register (first tries of run
 #                          lane-08's global route) asked about 5,500 hold
 #                          buffers, which would take the hold-buffer share
-#                          over the specification's 10%
+#                          over the specification's 10%; 3 ps more at
+#                          the anchor_len registers of the configuration,
+#                          whose input paths missed hold by 0.24 ps at FF
+#                          in run lane-08's sign-off
 set route_corners         {SS TT FF}
 set route_slew_margin     25
 set route_setup_margin_ps 20.0
-set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0}
+set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 anchor_len* 3.0}
 # Clock-pin edits of the ECO stage, made on the global route's parasitics
 # (flow/common/route_edits.tcl):
 #   port_clocks  lane-07's eight lockup latches, the port registers that
@@ -187,11 +190,13 @@ set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0}
 #   launch       the clock-gate enables that missed setup in lane-07 were
 #                launched by u_xbar.accepted_q, 20.2 ps after the mean at
 #                SS; a clock pin moved up one buffer gives back that
-#                buffer's delay and adds no cell (launch_late_ps 15 ps, half
-#                the clock stage's 30 ps balance tolerance)
+#                buffer's delay and adds no cell. The threshold is 12 ps:
+#                at 15 ps (run lane-08) hash_valid[2..6], 14.9 ps after the
+#                mean at the global route, stayed, and the window's gate
+#                enable that they launch missed setup by 19.5 ps at sign-off
 set route_clock_edits     {port_clocks clock_slew launch}
 set route_edit_settings   [dict create \
   port_tolerance_ps 44.0 \
   clock_slew_keep_ports 1 \
   clock_slew_fix_ps 52.0 \
-  launch_late_ps    15.0]
+  launch_late_ps    12.0]
