@@ -10,8 +10,11 @@ layout_db.ensure_openroad(__file__)
 
 HOLD_LIMIT_PCT = 10.0
 
-# repair_timing -hold names each buffer that it inserts hold<number>
-HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+# Every hold cell that the flow inserts, whichever stage names it:
+# repair_timing -hold names each buffer that it inserts hold<number>, and the
+# flow's own ECO stages (flow/common/eco_cells.tcl, flow/common/eco_timing.tcl)
+# name theirs eco_hold_<number>, to which insert_buffer may add digits.
+HOLD_NAME = re.compile(r"(^|/)(hold|eco_hold_)\d+$")
 
 
 def main() -> int:
@@ -43,7 +46,7 @@ def main() -> int:
 
     # Share
     share = 100.0 * hold_area / cell_area
-    report.note(f"hold buffers: {hold_count} instances named hold<number>, {hold_area:.3f} um2")
+    report.note(f"hold buffers: {hold_count} instances named hold<number> or eco_hold_<number>, {hold_area:.3f} um2")
     report.note(f"standard cells: {cell_area:.3f} um2, without macros, taps, fill and decap cells")
     report.figure("hold_buffer_share_pct", f"{share:.2f}", f"below {HOLD_LIMIT_PCT:.2f}",
                   share < HOLD_LIMIT_PCT)

@@ -78,6 +78,7 @@ def test_platform_present():
     ("hold_share",  "lane_good.def",        set()),
     ("hold_share",  "top_good.def",         set()),
     ("hold_share",  "lane_hold.def",        {"hold_buffer_share_pct"}),
+    ("hold_share",  "lane_eco_hold.def",    {"hold_buffer_share_pct"}),
     ("utilization", "lane_good.def",        set()),
     ("utilization", "lane_utilization.def", {"utilization_pct"}),
     ("utilization", "lane_aspect.def",      {"aspect_ratio"}),
@@ -95,7 +96,11 @@ def test_share_figures():
     assert "not counted: 6 macros, 12 taps, 0 fill cells, 0 decap cells" in vt
     assert re.search(r"^slvt_share_pct\s+9\.09\s", vt, re.M)
     hold = run_script("hold_share", CASES / "lane_hold.def").stdout
-    assert "hold buffers: 12 instances named hold<number>, 1.604 um2" in hold
+    assert "hold buffers: 12 instances named hold<number> or eco_hold_<number>, 1.604 um2" in hold
+    # The same cells, ten of them named as the flow's ECO stages name theirs
+    eco = run_script("hold_share", CASES / "lane_eco_hold.def").stdout
+    assert "hold buffers: 12 instances named hold<number> or eco_hold_<number>, 1.604 um2" in eco
+    assert re.search(r"^hold_buffer_share_pct\s+11\.66\s", eco, re.M)
     assert re.search(r"^hold_buffer_share_pct\s+11\.66\s", hold, re.M)
     outline = run_script("utilization", CASES / "lane_good.def").stdout
     assert re.search(r"^utilization_pct\s+52\.69\s", outline, re.M)
