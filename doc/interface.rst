@@ -93,7 +93,12 @@ name the segment. ``in_fin`` of the last beat ends the flow.
 ``in_ready`` is a register output. A sender may change ``in_valid`` and the
 payload at any time. ``in_ready`` is low while ``rst_n`` or its
 synchronizer holds the core in reset, and during the tail-store sweep of
-2,048 cycles that follows every core reset. It stays low for at least 2,048
+2,048 cycles that follows every core reset. After ``rst_n`` falls,
+``in_ready`` and ``cand_valid`` may stay high up to the third rising edge of
+``clk`` (the fourth when the synchronizer's first stage resolves late), and
+fall at the edge at which the reset reaches the logic behind them. A beat
+accepted until then is lost with its segment, and a record taken until then
+is valid. It stays low for at least 2,048
 cycles after ``rst_n`` is released and is high again by 2,064 cycles after
 it.
 
@@ -135,7 +140,8 @@ spliced stream (p + L <= \|T\| + \|D\|) and it starts no earlier than the last
 L-1 tail bytes (p >= \|T\| - (L-1), and p >= 0). Windows that start in the
 segment's last L-1 bytes are issued with the next segment of the flow, after
 splicing. So each window of a flow's byte stream is issued exactly once when
-every segment is spliced, and no window is issued twice.
+every segment is spliced and issued with the same anchor length, and no
+window is issued twice.
 
 The sequence number of a window is the sequence number of its first byte:
 ``seq = first-beat in_seq - |T| + p`` (modulo 2^32). A window is spliced when
@@ -222,7 +228,9 @@ A command word that is refused (section 3.2), or a command that finds the
 core domain in reset, then gets the two-cycle ERROR response. Otherwise the
 data phase is held with ``ahb_hreadyout`` low until the command has been
 carried out, and then ends with OKAY. A command that sees the core domain
-enter reset while it waits ends with ERROR and is not carried out.
+enter reset while it waits ends with ERROR. If the core side had already
+passed it to the lanes, it may have been carried out, a clear in part, so
+software repeats it; otherwise it is not carried out.
 
 3.2 Registers
 -------------
@@ -300,7 +308,9 @@ queues (section 3.2, STALLS).
 A CTRL command takes effect for segments whose issue starts after it has been
 acknowledged. Segments already in issue keep the anchor length and enable
 that they started with. The order between the acknowledge and segments that
-start issue in the same few cycles is free.
+start issue in the same few cycles is free. So the first segment of each
+flow after a change of ANCHOR_LEN may miss or repeat the windows that start
+in the last 7 bytes before it.
 
 AHB-Lite has one transfer in its data phase at a time, so a second command
 cannot arrive while one is pending. The master holds the next address phase
@@ -337,7 +347,8 @@ until all four lanes are idle, so a sweep begun before the reset cannot erase
 a later write.
 
 A transfer whose address phase falls in any cycle after ``hresetn`` has been
-released is executed, including the first cycle. While the slave's
+released is executed, including an address phase sampled at the first rising
+edge of ``hclk`` at which ``hresetn`` is high. While the slave's
 synchronized reset is still active, the data phase of such a transfer is held
 with ``ahb_hreadyout`` low, and the transfer is carried out once the reset has
 ended. The bus must hold ``ahb_hready`` high while ``hresetn`` is asserted,
@@ -430,7 +441,9 @@ counter read, 3 cycles for a read-back and 128 cycles for a clear.
 --------
 
 The lane's fixed delays, with ``cand_ready`` high and no conflict, are given
-in the table below.
+in the table below. Each bank reads one probe a cycle, hit or miss. A probe
+conflicts when it finds an earlier probe still waiting in its bank's queue,
+as the second of two windows of one group in one bank does.
 
 ======  ======  =================================================================
 Name    Cycles  From, to
