@@ -47,7 +47,7 @@ The faults and their fixes are given in the table below.
        and their hits have nowhere to go. A repeated anchor puts every hit in
        one bank.
      - high
-     - A three-entry hit buffer per bank. A bank pops its queue only when its
+     - A four-entry hit buffer per bank. A bank pops its queue only when its
        free entries outnumber its reads in flight (section 2.6).
      - ``hpf_lane_tb +test=backpressure``, ``hpf_top_tb +test=backpressure``
    * - DR-03

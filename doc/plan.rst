@@ -461,10 +461,13 @@ cycle: the write goes first and the probe reads one cycle later.
 2.6 Hit collection and records
 ------------------------------
 
-Each bank has a three-entry hit buffer (``hpf_hitbuf``). A bank pops its queue
+Each bank has a four-entry hit buffer (``hpf_hitbuf``). A bank pops its queue
 only when its hit buffer has a free entry for the popped probe and for each of
 the bank's reads still in flight. So every read that can hit has a place to
-go, and no hit is lost while ``cand_ready`` is low.
+go, and no hit is lost while ``cand_ready`` is low. A hit holds its entry for
+four cycles, from the pop through the read and the bit test to the cycle in
+which ``hpf_hitcol`` takes it, so four entries let a bank pop in every cycle
+while its probes hit.
 
 ``hpf_hitcol`` moves at most one hit a cycle from the 16 hit buffers, by round
 robin, into its collect register. In the next cycle it forms the record from
@@ -1628,13 +1631,13 @@ cycle of their own.
 9.5 Probes in flight
 --------------------
 
-A bank holds at most ``HPF_QDEPTH`` probes in its queue and three among its
+A bank holds at most ``HPF_QDEPTH`` probes in its queue and four among its
 read stage, its bit-test stage and its hit buffer, because of the credit rule
 of section 2.6. The window and hash registers hold 16 more and the collect
-register one. At a depth of 6 a lane holds at most 16 x (6 + 3) + 16 + 1 = 161
+register one. At a depth of 6 a lane holds at most 16 x (6 + 4) + 16 + 1 = 177
 probes. Retirements reach the counts two cycles late, so up to 2 x 17 = 34
 more may still stand in a count. An 8-bit count per segment-table entry, at
-most 195, never overflows.
+most 211, never overflows.
 
 Without conflicts a 32-byte segment issues in 5 cycles. Its last record enters
 the candidate FIFO at the end of cycle 6 of its last group, and the entry is

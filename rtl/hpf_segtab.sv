@@ -29,7 +29,7 @@ module hpf_segtab
   output logic [HPF_SEGTAB-1:0][31:0]           entry_seq
 );
 
-  // An entry counts at most 195 probes, 161 between the window register
+  // An entry counts at most 211 probes, 177 between the window register
   // and the collect stage and 34 retirements not yet subtracted.
   localparam int COUNT_BITS   = 8;
   localparam int RETIRE_PORTS = HPF_BANKS + 1;
