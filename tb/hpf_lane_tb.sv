@@ -951,6 +951,90 @@ module hpf_lane_tb;
       return count;
     endfunction
 
+    // Whether a segment is unspliced and each of its groups reaches as many
+    // banks as it has windows, with exactly one window in bank hot_bank
+    function bit one_bank_groups(input hpf_segment segment, input int hot_bank);
+      window_t     windows[$];
+      logic [15:0] used;
+      logic [3:0]  bank;
+      int          hot;
+      segment_window_list(segment, windows);
+      for (int g = 0; 8 * g < windows.size(); g++) begin
+        used = '0;
+        hot  = 0;
+        for (int i = 8 * g; i < 8 * g + 8 && i < windows.size(); i++) begin
+          bank = hash_bank(window_hash(windows[i].bytes));
+          if (windows[i].spliced || windows[i].offset != 16'(i) || used[bank]) begin
+            return 1'b0;
+          end
+          used[bank] = 1'b1;
+          hot += bank == 4'(hot_bank);
+        end
+        if (hot != 1) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Unspliced segment in which every group of eight windows reaches eight
+    // different banks and exactly one window of each group reaches bank
+    // hot_bank. The last byte of each window is chosen from all 256 values,
+    // starting at a random one, so a bank is found whenever one is reachable.
+    function hpf_segment one_bank_segment(input int length, input int hot_bank);
+      hpf_segment  segment;
+      int          anchor_len;
+      int          window_count;
+      int          p;
+      int          group;
+      int          start;
+      bit          found;
+      byte unsigned value;
+      logic [63:0] window;
+      logic [3:0]  bank;
+      logic [15:0] used;
+      int          hot_slot;
+
+      segment      = new_segment(0, 0);
+      anchor_len   = segment.anchor_len;
+      window_count = length - anchor_len + 1;
+      used         = '0;
+      hot_slot     = 0;
+      for (int j = 0; j < length; j++) begin
+        p     = j - anchor_len + 1;
+        value = 8'(random32());
+        if (p >= 0) begin
+          group = p / 8;
+          if (p % 8 == 0) begin
+            used     = '0;
+            hot_slot = random_range(0, (window_count - 8 * group < 8 ? window_count - 8 * group : 8) - 1);
+          end
+          start = random_range(0, 255);
+          found = 1'b0;
+          for (int attempt = 0; attempt < 256 && !found; attempt++) begin
+            value  = 8'(start + attempt);
+            window = '0;
+            for (int i = 0; i < anchor_len - 1; i++) begin
+              window[8*i +: 8] = segment.data[p + i];
+            end
+            window[8 * (anchor_len - 1) +: 8] = value;
+            bank = hash_bank(window_hash(window));
+            if (p % 8 == hot_slot) begin
+              found = bank == 4'(hot_bank);
+            end else begin
+              found = bank != 4'(hot_bank) && !used[bank];
+            end
+          end
+          if (!found) begin
+            fail($sformatf("no last byte puts window %0d of group %0d in the bank asked", p, group));
+          end
+          used[bank] = 1'b1;
+        end
+        segment.data.push_back(value);
+      end
+      return segment;
+    endfunction
+
     // ========================================================================
     // Reference self-checks
     // ========================================================================
@@ -1156,6 +1240,173 @@ module hpf_lane_tb;
       $display("idle-lane latency %0d cycles from issue, taking D as %0d", latency, SPLICE_DELAY);
       check_counters(1'b1);
       measure_bank_latency();
+      check_counters(1'b1);
+    endtask
+
+    // One bank read in every issue cycle, into an idle lane with cand_ready
+    // high. Each segment is unspliced, and each group of eight windows
+    // reaches eight different banks, one window of each group reaching the
+    // hot bank. Every other bank's words are zero. With hit_every 1 every
+    // word of the hot bank is all ones, so every group has one hit; with
+    // hit_every 4 the hot bank's words hold only the bits of the windows of
+    // every fourth group, so the bank is probed in every group and every
+    // fourth probe hits. The bank queue gives one read a cycle
+    // ("Barramundi-HPF specification", section 2.5), so no group conflicts:
+    // every record must leave LAT cycles after its window's issue cycle, that
+    // is D + 1 + c + LAT cycles after the last beat for a window of group c
+    // ("Barramundi-HPF ports, registers and timing", section 6.1), and no
+    // stall cycle may be counted. Returns a line of figures, empty when every
+    // check held.
+    task bank_rate_run(input int hot_bank, input int hit_every, input int lengths[$],
+                       inout int anchor_step, output string result);
+      hpf_segment  segment;
+      window_t     windows[$];
+      logic [31:0] stalls_before;
+      logic [31:0] stalls_after;
+      int          phase;
+      int          hits;
+      int          tries;
+      int          first;
+      int          excess;
+      int          late;
+      int          worst;
+      int          segment_late;
+      int          segment_worst;
+      int          records;
+      string       pattern;
+      string       label;
+
+      label = hit_every == 1 ? "a hit in every group" : $sformatf("a hit in every %0dth group", hit_every);
+      wait_idle();
+      counter_read(COUNTER_STALLS, stalls_before);
+      latency_values  = {};
+      measure_latency = 1'b1;
+      records = 0;
+      late    = 0;
+      worst   = 0;
+      foreach (lengths[n]) begin
+        set_config(4 + anchor_step % 5, 1'b1);
+        anchor_step++;
+        tries = 0;
+        do begin
+          if (hit_every > 1) begin
+            for (int row = 0; row < 128; row++) begin
+              if (filter_model[hot_bank][row] != '0) begin
+                filter_model[hot_bank][row] = '0;
+                filter_dirty[hot_bank][row] = 1'b1;
+              end
+            end
+          end
+          segment = one_bank_segment(lengths[n], hot_bank);
+          segment_window_list(segment, windows);
+          phase = random_range(0, hit_every - 1);
+          hits  = 0;
+          foreach (windows[i]) begin
+            if (hash_bank(window_hash(windows[i].bytes)) == 4'(hot_bank)
+                && (i / 8) % hit_every == phase) begin
+              if (hit_every > 1) begin
+                plant(windows[i].bytes);
+              end
+              hits++;
+            end
+          end
+          tries++;
+        end while (hit_count(segment) != hits && tries < 20);
+        if (hit_count(segment) != hits) begin
+          fail($sformatf("bank %0d: no segment of %0d bytes with %0d hits in 20 tries",
+                         hot_bank, lengths[n], hits));
+        end
+        if (!one_bank_groups(segment, hot_bank)) begin
+          fail($sformatf("bank %0d: a group of the %0d-byte segment shares a bank or has no window or two in the bank",
+                         hot_bank, lengths[n]));
+        end
+        filter_flush();
+        first = latency_values.size();
+        send(segment);
+        wait_idle();
+        records += hits;
+        segment_late  = 0;
+        segment_worst = 0;
+        pattern       = "";
+        for (int i = first; i < latency_values.size(); i++) begin
+          excess = latency_values[i] - ISSUE_LATENCY;
+          if (excess != 0) begin
+            segment_late++;
+          end
+          if (excess > segment_worst) begin
+            segment_worst = excess;
+          end
+          if (excess < -worst || excess > worst) begin
+            worst = excess < 0 ? -excess : excess;
+          end
+          if (i - first < 12) begin
+            pattern = $sformatf("%s %0d", pattern, excess);
+          end
+        end
+        late += segment_late;
+        $display("bank_rate: bank %0d, %s, L %0d, %0d bytes: %0d records, %0d off LAT, the latest by %0d cycles, the last by %0d; delay beyond LAT of the first 12 records:%s",
+                 hot_bank, label, segment.anchor_len, lengths[n], latency_values.size() - first,
+                 segment_late, segment_worst,
+                 latency_values.size() > first ? latency_values[latency_values.size() - 1] - ISSUE_LATENCY : 0,
+                 pattern);
+      end
+      measure_latency = 1'b0;
+      counter_read(COUNTER_STALLS, stalls_after);
+      $display("bank_rate: bank %0d, %s: %0d records, %0d off LAT by up to %0d cycles, %0d stall cycles",
+               hot_bank, label, records, late, worst, stalls_after - stalls_before);
+      result = "";
+      if (latency_values.size() != records || late != 0 || stalls_after != stalls_before) begin
+        result = $sformatf("%s: %0d of %0d records off LAT by up to %0d cycles, %0d stall cycles",
+                           label, late, latency_values.size(), worst, stalls_after - stalls_before);
+        if (latency_values.size() != records) begin
+          result = $sformatf("%s, %0d records expected", result, records);
+        end
+      end
+    endtask
+
+    // A bank read in every issue cycle, whose probes all hit or every fourth
+    // one hits, for three banks: records at LAT from issue and no stall cycle
+    task test_bank_rate();
+      int    banks[$];
+      int    bank;
+      int    lengths[$];
+      int    anchor_step;
+      string every_group;
+      string fourth_group;
+
+      start_lane();
+      for (int b = 0; b < 16; b++) begin
+        banks.push_back(b);
+      end
+      for (int i = 15; i > 0; i--) begin
+        int j;
+        j        = random_range(0, i);
+        bank     = banks[i];
+        banks[i] = banks[j];
+        banks[j] = bank;
+      end
+      anchor_step = random_range(0, 4);
+      for (int k = 0; k < 3; k++) begin
+        bank = banks[k];
+        lengths = {random_range(40, 400), random_range(40, 400), random_range(40, 400)};
+        if (k == 0) begin
+          lengths.push_back(2048);
+        end
+
+        // Every word of the hot bank all ones, every other word zero
+        foreach (filter_model[b, row]) begin
+          if (filter_model[b][row] != (b == bank ? '1 : '0)) begin
+            filter_model[b][row] = (b == bank) ? '1 : '0;
+            filter_dirty[b][row] = 1'b1;
+          end
+        end
+        bank_rate_run(bank, 1, lengths, anchor_step, every_group);
+        bank_rate_run(bank, 4, lengths, anchor_step, fourth_group);
+        if (every_group != "" || fourth_group != "") begin
+          fail($sformatf("bank %0d: %s%s%s", bank, every_group,
+                         (every_group != "" && fourth_group != "") ? "; " : "", fourth_group));
+        end
+      end
       check_counters(1'b1);
     endtask
 
@@ -1935,6 +2186,7 @@ module hpf_lane_tb;
       case (test_name)
         "workload":     test_workload();
         "latency":      test_latency();
+        "bank_rate":    test_bank_rate();
         "lengths":      test_lengths();
         "backpressure": test_backpressure();
         "short":        test_short();
