@@ -75,12 +75,14 @@ sdc  = ["constraints/hpf_top.capture.sdc"]
 # ============================================================================
 # Port budgets of the project
 # ============================================================================
-# Scan ports in functional mode, and every port in the test modes, where the
-# tester places each edge within 1 ns of its phase. The functional inputs
-# and the resets change only in step 5 of the tester's sequence, with
-# test_clk held after the fall that follows shift_clk4's rise, so no
-# earlier than 1 ns after that rise ("Barramundi-HPF specification",
-# section 5.1): their least and most delay in the test modes are both 1 ns.
+# Scan ports in functional mode, and every port in the test modes, each
+# window counted from its phase's mean arrival at the registers. The tester
+# changes scan_in within 1 ns after phase 0's and strobes the outputs within
+# 1 ns before phase 4's. The functional inputs and the resets change only in
+# step 5 of the tester's sequence, with test_clk held low after the fall
+# that follows shift_clk4's rise until at least 12 ns after that rise, 4 ns
+# to 5 ns after shift_clk4's mean arrival ("Barramundi-HPF specification",
+# section 5.1): their least delay in the test modes is 4 ns, their most 5 ns.
 
 [[timing.port]]
 name      = "scan_*"
@@ -97,30 +99,30 @@ output_ns = [0.0, 1.0]
 [[timing.port]]
 name      = "in_*"
 modes     = ["shift", "capture"]
-input_ns  = [1.0, 1.0]
+input_ns  = [4.0, 5.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name      = "cand_*"
 modes     = ["shift", "capture"]
-input_ns  = [1.0, 1.0]
+input_ns  = [4.0, 5.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name      = "ahb_*"
 modes     = ["shift", "capture"]
-input_ns  = [1.0, 1.0]
+input_ns  = [4.0, 5.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["shift", "capture"]
-input_ns  = [1.0, 1.0]
+input_ns  = [4.0, 5.0]
 
 [[timing.port]]
 name      = "hresetn"
 modes     = ["shift", "capture"]
-input_ns  = [1.0, 1.0]
+input_ns  = [4.0, 5.0]
 
 [[timing.port]]
 name      = "*"
