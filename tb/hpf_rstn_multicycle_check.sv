@@ -15,10 +15,13 @@ module hpf_rstn_multicycle_check (
   timeprecision 1ps;
 
   // Specification figures
-  // rst_n changes at the fall of test_clk 1 ns after a rise of shift_clk4,
-  // and test_clk is then held low until at least 12 ns after that rise, so
-  // phase k rises at least 12 + 2k ns after it.
-  localparam realtime FALL_AFTER_RISE_NS = 1.0;
+  // rst_n changes 4 ns to 5 ns after a rise of shift_clk4, with test_clk
+  // held low from the fall after that rise until at least 12 ns after it,
+  // so phase k rises at least 12 + 2k ns after it. The window counts from
+  // shift_clk4's mean arrival at the registers, which in the RTL bench is
+  // the edge at the test_clk port.
+  localparam realtime WINDOW_EARLIEST_NS = 4.0;
+  localparam realtime WINDOW_LATEST_NS   = 5.0;
   localparam realtime HELD_LOW_NS        = 12.0;
   localparam realtime PHASE_STEP_NS      = 2.0;
   localparam realtime TOLERANCE_NS       = 0.001;
@@ -50,15 +53,16 @@ module hpf_rstn_multicycle_check (
   assign least_margin_ps = longint'(least_margin * 1000.0);
 
   // Setup premise at a rise of phase k
-  // The constraints launch rst_n 1,000 ps after shift_clk4's rise at 8 ns
-  // and capture it at phase k's second rise after that, at 20 + 2k ns, so
-  // 11 + 2k ns after the change. The tester's hold gives exactly that time.
+  // The constraints launch rst_n at most 5,000 ps after shift_clk4's rise
+  // at 8 ns and capture it at phase k's second rise after that, at
+  // 20 + 2k ns, so at least 7 + 2k ns after the change. The tester's hold
+  // gives at least that time.
   function automatic void check_rise(input int phase);
     realtime required;
     realtime since;
     realtime margin;
 
-    required = HELD_LOW_NS + PHASE_STEP_NS * phase - FALL_AFTER_RISE_NS;
+    required = HELD_LOW_NS + PHASE_STEP_NS * phase - WINDOW_LATEST_NS;
     rise_count++;
     if (!changed) begin
       return;
@@ -70,9 +74,9 @@ module hpf_rstn_multicycle_check (
     end
     measured_count++;
     rst_n_lane_setup: assert (margin > -TOLERANCE_NS)
-      else $error("rst_n_lane_setup: shift_clk%0d rose at %0.3f ns, %0.3f ns after rst_n changed; the multicycle path needs %0.3f ns, the specification's %0.3f ns from the rise of shift_clk4 to this rise less the %0.3f ns from that rise to the change",
+      else $error("rst_n_lane_setup: shift_clk%0d rose at %0.3f ns, %0.3f ns after rst_n changed; the multicycle path needs %0.3f ns, the specification's %0.3f ns from the rise of shift_clk4 to this rise less the latest %0.3f ns from that rise to the change",
                   phase, $realtime, since, required, HELD_LOW_NS + PHASE_STEP_NS * phase,
-                  FALL_AFTER_RISE_NS);
+                  WINDOW_LATEST_NS);
   endfunction
 
   // Phases at each test_clk edge
@@ -105,9 +109,10 @@ module hpf_rstn_multicycle_check (
   end
 
   // Change window
-  // In test mode rst_n changes only in step 5 of the tester's sequence, at
-  // the fall of test_clk that follows a rise of shift_clk4. The value at
-  // time 0 is the bench's initial value, not a change.
+  // In test mode rst_n changes only in step 5 of the tester's sequence,
+  // 4 ns to 5 ns after a rise of shift_clk4 with test_clk low and no rise
+  // of test_clk since. The value at time 0 is the bench's initial value,
+  // not a change.
   always @(rst_n) begin
     realtime since_top;
     bit      in_window;
@@ -118,12 +123,12 @@ module hpf_rstn_multicycle_check (
         in_window = top_seen
                  && !test_clk
                  && clock_rise == top_rise
-                 && since_top > FALL_AFTER_RISE_NS - TOLERANCE_NS
-                 && since_top < FALL_AFTER_RISE_NS + TOLERANCE_NS;
+                 && since_top > WINDOW_EARLIEST_NS - TOLERANCE_NS
+                 && since_top < WINDOW_LATEST_NS + TOLERANCE_NS;
         change_count++;
         rst_n_step5_window: assert (in_window)
-          else $error("rst_n_step5_window: rst_n changed to %b at %0.3f ns with test_clk at %b, %0.3f ns after the last rise of shift_clk4 at %0.3f ns; in test mode it may change only at the fall of test_clk %0.3f ns after a rise of shift_clk4",
-                      rst_n, $realtime, test_clk, since_top, top_rise, FALL_AFTER_RISE_NS);
+          else $error("rst_n_step5_window: rst_n changed to %b at %0.3f ns with test_clk at %b, %0.3f ns after the last rise of shift_clk4 at %0.3f ns; in test mode it may change only %0.3f ns to %0.3f ns after a rise of shift_clk4 with test_clk held low",
+                      rst_n, $realtime, test_clk, since_top, top_rise, WINDOW_EARLIEST_NS, WINDOW_LATEST_NS);
       end
       change_time = $realtime;
       changed     = 1'b1;

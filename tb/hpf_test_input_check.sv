@@ -32,11 +32,15 @@ module hpf_test_input_check (
   timeprecision 1ps;
 
   // Specification figures
-  // The shift and capture constraints give these inputs a least and most
-  // input delay of 1,000 ps on shift_clk4: the tester changes them only at
-  // the fall of test_clk 1 ns after a rise of shift_clk4. rst_n has the
-  // same window in hpf_rstn_multicycle_check.
-  localparam realtime FALL_AFTER_RISE_NS = 1.0;
+  // The shift and capture constraints give these inputs a least input
+  // delay of 4,000 ps and a most of 5,000 ps from shift_clk4's mean arrival
+  // at the registers: in step 5 the tester changes them only 4 ns to 5 ns
+  // after a rise of shift_clk4, with test_clk held low since the fall after
+  // that rise. The RTL bench has no clock tree, so the mean arrival is the
+  // edge at the test_clk port. rst_n has the same window in
+  // hpf_rstn_multicycle_check.
+  localparam realtime WINDOW_EARLIEST_NS = 4.0;
+  localparam realtime WINDOW_LATEST_NS   = 5.0;
   localparam realtime TOLERANCE_NS       = 0.001;
   localparam int      PORTS              = 18;
 
@@ -82,8 +86,9 @@ module hpf_test_input_check (
 
   // Change window
   // In test mode an input changes only in step 5 of the tester's sequence,
-  // at the fall of test_clk that follows a rise of shift_clk4, so that its
-  // delay from that rise is the constraints' 1,000 ps, least and most.
+  // 4 ns to 5 ns after a rise of shift_clk4 with test_clk low and no rise
+  // of test_clk since, so that its delay from that rise lies within the
+  // constraints' least and most input delay.
   function automatic void check_change(input int port, input string name);
     realtime since_top;
     bit      in_window;
@@ -95,8 +100,8 @@ module hpf_test_input_check (
     in_window = top_seen
              && !test_clk
              && clock_rise == top_rise
-             && since_top > FALL_AFTER_RISE_NS - TOLERANCE_NS
-             && since_top < FALL_AFTER_RISE_NS + TOLERANCE_NS;
+             && since_top > WINDOW_EARLIEST_NS - TOLERANCE_NS
+             && since_top < WINDOW_LATEST_NS + TOLERANCE_NS;
     if (change_count == 0 || since_top < least_delay) begin
       least_delay = since_top;
     end
@@ -109,8 +114,8 @@ module hpf_test_input_check (
       port_count++;
     end
     test_input_step5_window: assert (in_window)
-      else $error("test_input_step5_window: %s changed at %0.3f ns with test_clk at %b, %0.3f ns after the last rise of shift_clk4 at %0.3f ns; in test mode it may change only at the fall of test_clk %0.3f ns after a rise of shift_clk4, the least and most input delay of the constraints",
-                  name, $realtime, test_clk, since_top, top_rise, FALL_AFTER_RISE_NS);
+      else $error("test_input_step5_window: %s changed at %0.3f ns with test_clk at %b, %0.3f ns after the last rise of shift_clk4 at %0.3f ns; in test mode it may change only %0.3f ns to %0.3f ns after a rise of shift_clk4 with test_clk held low, the least and most input delay of the constraints",
+                  name, $realtime, test_clk, since_top, top_rise, WINDOW_EARLIEST_NS, WINDOW_LATEST_NS);
   endfunction
 
   // Inputs

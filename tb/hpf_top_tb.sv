@@ -20,6 +20,7 @@ module hpf_top_tb;
   localparam real TEST_CLK_PERIOD = 2.0;
   localparam real SHIFT_PERIOD    = 10.0;
   localparam real RESET_HOLD      = 12.0;
+  localparam real STEP5_DRIVE     = 4.5;
 
   // Last beat to the record of a window in group 0, less LAT
   localparam int  FIXED_DELAY     = INGRESS_DELAY + SPLICE_DELAY + 1 + MERGE_DELAY;
@@ -128,11 +129,14 @@ module hpf_top_tb;
 
   // Bench clock of the test modes
   // Once step5_ticks is set, phase_clock rises with each rise of shift_clk4
-  // and falls with the fall of test_clk 1 ns later, and the tester holds
-  // test_clk low until 12 ns after that rise: the bench drives every input
-  // in step 5 of the tester's sequence. +bad_input_step=late drives them
-  // 5 ns after the rise with test_clk running, and +bad_input_step=at_rise
-  // at the rise itself.
+  // and falls STEP5_DRIVE (4.5 ns) after it, and the tester holds test_clk
+  // low from the fall after that rise until 12 ns after it: the bench
+  // drives every input in step 5 of the tester's sequence, inside the
+  // window of 4 ns to 5 ns after shift_clk4's mean arrival at the
+  // registers, which in the RTL bench is the port edge. With the same hold,
+  // +bad_input_step=at_fall drives them at the fall of test_clk 1 ns after
+  // the rise and +bad_input_step=late 6 ns after it; +bad_input_step=at_rise
+  // drives them at the rise itself, with test_clk running.
   bit    step5_ticks    = 1'b0;
   string bad_input_step = "";
 
@@ -144,14 +148,16 @@ module hpf_top_tb;
         phase_clock = 1'b1;
         @(posedge test_clk);
         phase_clock = 1'b0;
-      end else if (step5_ticks && bad_input_step == "late" && top_rise_time == $realtime) begin
-        phase_clock = 1'b1;
-        repeat (3) @(negedge test_clk);
-        phase_clock = 1'b0;
-      end else if (step5_ticks && bad_input_step == "" && top_rise_time == $realtime) begin
+      end else if (step5_ticks && bad_input_step != "at_rise" && top_rise_time == $realtime) begin
         phase_clock = 1'b1;
         test_clk_release = $realtime + RESET_HOLD;
-        @(negedge test_clk);
+        if (bad_input_step == "at_fall") begin
+          @(negedge test_clk);
+        end else if (bad_input_step == "late") begin
+          #6.0;
+        end else begin
+          #(STEP5_DRIVE);
+        end
         phase_clock = 1'b0;
       end
     end
@@ -2676,28 +2682,38 @@ module hpf_top_tb;
 
       // Ten test_clk cycles before anything else, then resets from the ports
       // as in step 5 of the tester's sequence: edge 24 is a rise of
-      // shift_clk4, the resets change at the fall of test_clk 1 ns after it,
-      // and test_clk is held low until 12 ns after that rise. The multicycle
-      // path from rst_n to the lane reset registers rests on that hold.
-      // +bad_rstn_step=no_hold leaves out the hold, and
-      // +bad_rstn_step=at_rise changes the resets at the rise itself.
+      // shift_clk4, test_clk is held low from the fall after it until 12 ns
+      // after it, and the resets change STEP5_DRIVE (4.5 ns) after it. The
+      // multicycle path from rst_n to the lane reset registers rests on
+      // that hold. +bad_rstn_step=short_hold holds test_clk only until
+      // 11 ns after the rise, +bad_rstn_step=at_rise changes the resets at
+      // the rise itself, +bad_rstn_step=at_fall at the fall of test_clk
+      // 1 ns after it and +bad_rstn_step=late 6 ns after it.
       bad_step = "";
       void'($value$plusargs("bad_rstn_step=%s", bad_step));
-      if (bad_step != "" && bad_step != "no_hold" && bad_step != "at_rise") begin
+      if (bad_step != "" && bad_step != "short_hold" && bad_step != "at_rise"
+          && bad_step != "at_fall" && bad_step != "late") begin
         fail({"unknown bad_rstn_step ", bad_step});
         return;
       end
       void'($value$plusargs("bad_input_step=%s", bad_input_step));
-      if (bad_input_step != "" && bad_input_step != "late" && bad_input_step != "at_rise") begin
+      if (bad_input_step != "" && bad_input_step != "late" && bad_input_step != "at_rise"
+          && bad_input_step != "at_fall") begin
         fail({"unknown bad_input_step ", bad_input_step});
         return;
       end
       repeat (24) @(posedge test_clk);
-      if (bad_step != "no_hold") begin
+      if (bad_step == "short_hold") begin
+        test_clk_release = $realtime + RESET_HOLD - 1.0;
+      end else begin
         test_clk_release = $realtime + RESET_HOLD;
       end
-      if (bad_step != "at_rise") begin
+      if (bad_step == "at_fall") begin
         @(negedge test_clk);
+      end else if (bad_step == "late") begin
+        #6.0;
+      end else if (bad_step != "at_rise") begin
+        #(STEP5_DRIVE);
       end
       ready_rise_seen = 1'b0;
       rst_n   = 1'b1;

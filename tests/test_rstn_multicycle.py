@@ -3,21 +3,25 @@
 # ============================================================================
 # The shift and capture constraints give rst_n to the lane reset registers a
 # multicycle path of 2 on phases 0 to 3. Its premise is step 5 of the tester
-# sequence ("Barramundi-HPF specification", section 5.1): rst_n changes at
-# the fall of test_clk 1 ns after a rise of shift_clk4, and test_clk stays
-# low until at least 12 ns after that rise. tb/hpf_rstn_multicycle_check.sv
+# sequence ("Barramundi-HPF specification", section 5.1): rst_n changes 4 ns
+# to 5 ns after a rise of shift_clk4, counted from its mean arrival at the
+# registers (in the RTL bench, the test_clk edge), and test_clk stays low
+# from the fall after that rise until at least 12 ns after it, so phase k
+# rises at least 7 + 2k ns after the change. tb/hpf_rstn_multicycle_check.sv
 # asserts it in the top bench (rst_n_step5_window, rst_n_lane_setup). The
 # sign-off bench's scan and phase runs must pass with the check measuring
-# the release of rst_n, and the bench's two bad resets must fail it, each on
-# its own assertion.
+# the release of rst_n, and the bench's bad resets must fail it, each on
+# the assertion that it breaks: a hold of test_clk to 11 ns only, and a
+# change at the rise, at the fall of test_clk 1 ns after it and 6 ns after
+# it.
 #
 # The same step 5 gives the functional inputs and hresetn their least and
-# most input delay of 1,000 ps on shift_clk4 in the shift and capture
-# constraints. tb/hpf_test_input_check.sv asserts it in the top bench
-# (test_input_step5_window). The scan run must drive every one of them in
-# that window and the phase run hresetn, and the bench's two bad input
-# timings must fail it: the former one, 5 ns after the rise with test_clk
-# running, and one at the rise itself. A missing tool, a failed build or a
+# most input delay of 4,000 and 5,000 ps on shift_clk4 in the shift and
+# capture constraints. tb/hpf_test_input_check.sv asserts it in the top
+# bench (test_input_step5_window). The scan run must drive every one of
+# them in that window and the phase run hresetn, and the bench's three bad
+# input timings must fail it: at the rise itself, at the fall of test_clk
+# 1 ns after it, and 6 ns after it. A missing tool, a failed build or a
 # run without its summary lines fails these tests; none is skipped.
 
 import json
@@ -86,11 +90,13 @@ def test_release_meets_premise(bench, plusargs):
     assert summary, "no rst_n summary line:\n" + output[-3000:]
     changes, rises, measured, margin_ps = (int(value) for value in summary.groups())
 
-    # One release of rst_n in test mode, then every phase rise measured from
-    # it; the first rise of shift_clk0 lies exactly at the premise's 11 ns
+    # One release of rst_n in test mode, 4.5 ns after the rise of shift_clk4,
+    # then every phase rise measured from it; the first rise of shift_clk0,
+    # 12 ns after that rise, lies 7.5 ns after the change, 500 ps over the
+    # premise's 7 ns
     assert changes == 1
     assert rises > measured > 4
-    assert margin_ps == 0
+    assert margin_ps == 500
 
 
 # The scan run drives all 18 ports from its traffic and hresetn pulse; the
@@ -107,20 +113,26 @@ def test_inputs_meet_input_delay(bench, plusargs, ports):
     changes, changed, least_ps, most_ps = (int(value) for value in summary.groups())
     assert changed == ports
     assert changes >= ports
-    assert least_ps == 1000 and most_ps == 1000
+    assert least_ps == 4500 and most_ps == 4500
 
 
 @pytest.mark.parametrize("plusargs, assertion, message", [
-    ("+test=phase +bad_rstn_step=no_hold", "rst_n_lane_setup",
-     "shift_clk0 rose at {time} ns, 1.000 ns after rst_n changed; the multicycle path needs 11.000 ns"),
-    ("+test=scan +bad_rstn_step=no_hold", "rst_n_lane_setup",
-     "shift_clk0 rose at {time} ns, 1.000 ns after rst_n changed; the multicycle path needs 11.000 ns"),
+    ("+test=phase +bad_rstn_step=short_hold", "rst_n_lane_setup",
+     "shift_clk0 rose at {time} ns, 6.500 ns after rst_n changed; the multicycle path needs 7.000 ns"),
+    ("+test=scan +bad_rstn_step=short_hold", "rst_n_lane_setup",
+     "shift_clk0 rose at {time} ns, 6.500 ns after rst_n changed; the multicycle path needs 7.000 ns"),
     ("+test=phase +bad_rstn_step=at_rise", "rst_n_step5_window",
      "rst_n changed to 1 at {time} ns with test_clk at 1,"),
-    ("+test=scan +bad_input_step=late", "test_input_step5_window",
-     "{port} changed at {time} ns with test_clk at 0, 5.000 ns after the last rise of shift_clk4"),
+    ("+test=phase +bad_rstn_step=at_fall", "rst_n_step5_window",
+     "rst_n changed to 1 at {time} ns with test_clk at 0, 1.000 ns after the last rise of shift_clk4"),
+    ("+test=phase +bad_rstn_step=late", "rst_n_step5_window",
+     "rst_n changed to 1 at {time} ns with test_clk at 0, 6.000 ns after the last rise of shift_clk4"),
     ("+test=scan +bad_input_step=at_rise", "test_input_step5_window",
      "{port} changed at {time} ns with test_clk at 1, 0.000 ns after the last rise of shift_clk4"),
+    ("+test=scan +bad_input_step=at_fall", "test_input_step5_window",
+     "{port} changed at {time} ns with test_clk at 0, 1.000 ns after the last rise of shift_clk4"),
+    ("+test=scan +bad_input_step=late", "test_input_step5_window",
+     "{port} changed at {time} ns with test_clk at 0, 6.000 ns after the last rise of shift_clk4"),
 ])
 def test_bad_step5_fails(bench, plusargs, assertion, message):
     code, output = run(bench, plusargs)
