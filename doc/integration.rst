@@ -352,12 +352,12 @@ the block for its own path, after the setup uncertainty (Spec 6.2).
    * - ``in_*``, ``cand_*``, ``ahb_*``, ``rst_n``, ``hresetn``
      - shift, capture
      - ``shift_clk4``
-     - 1,000 / 1,000 ps
+     - 5,000 / 4,000 ps
      - 1,000 / 0 ps
-     - 10,000 - 1,000 - 300 = 8,700 ps to the next rise of
+     - 10,000 - 5,000 - 300 = 4,700 ps to the next rise of
        ``shift_clk4``; ``rst_n`` to the lane reset registers on phases 0
        to 3 has one shift period more for setup (a multicycle path of 2),
-       12,000 - 1,000 - 300 = 10,700 ps to the capture's rise of
+       12,000 - 5,000 - 300 = 6,700 ps to the capture's rise of
        ``shift_clk0``, since the tester holds ``test_clk`` low until 12 ns
        after the rise of ``shift_clk4`` (Spec 5.1, 6.2)
    * - ``scan_in``
@@ -373,13 +373,15 @@ the block for its own path, after the setup uncertainty (Spec 6.2).
      - 1,000 / 0 ps
      - 8,700 ps from a rise of ``shift_clk4``
 
-In shift and capture the tester places each input edge and output strobe
-within 1 ns of its phase (Ports 1). The tester's sequence is given in Spec
-5.1. The least input delay of 1,000 ps on the functional inputs and the
-resets in shift and capture follows from step 5 of that sequence: the
-inputs change only after the fall of ``test_clk`` that follows the last
-load period's rise of ``shift_clk4`` (commit ``1d6b86c``, from run top-10
-on). The top bench's checkers hold its own test-mode runs to that timing:
+In shift and capture each tester window counts from its phase's mean
+arrival at the registers, which follows the edge at the ``test_clk`` port
+by the latency of section 3.4. The tester changes ``scan_in`` within 1 ns
+after ``shift_clk0``'s arrival and strobes the outputs within 1 ns before
+``shift_clk4``'s. It changes the functional inputs and the resets only in
+step 5 of its sequence, 4 to 5 ns after the arrival of the last load
+period's rise of ``shift_clk4``, with ``test_clk`` held low from the fall
+after that rise until at least 12 ns after it at the port (Ports 1, Spec
+5.1). The top bench's checkers hold its own test-mode runs to that timing:
 ``test_input_step5_window`` for the functional inputs and ``hresetn``, and
 ``rst_n_step5_window`` and ``rst_n_lane_setup`` for ``rst_n`` and its
 multicycle path (Spec 13.1). While ``test_mode`` is 1 the AHB reset is ``hresetn`` itself, so
@@ -413,13 +415,13 @@ The other port budgets, as far as the records give them:
   paths are among them is not known.
 * ``scan_out`` in func: no setup check since commit ``1d6b86c``; run top-08
   missed it by 546.6 ps.
-* ``rst_n`` to lane 0's reset register in shift and capture, setup:
-  +9,623.7 ps with the multicycle path, on run top-13's global route
-  database (record of run top-13, section 3). Sign-off of run top-13
-  names no setup miss in shift or capture.
-* ``hresetn`` to its synchronizer in shift, hold: not among the misses
-  since the 1,000 ps least input delay (sign-off of run top-10); run top-08
-  missed it by 301.0 ps.
+* ``rst_n`` to lane 0's reset register in shift and capture, setup: not
+  timed yet with the 5,000 ps most input delay above. Run top-13's global
+  route database, timed with a most input delay of 1,000 ps, had
+  +9,623.7 ps with the multicycle path (record of run top-13, section 3),
+  and sign-off of run top-13 names no setup miss in shift or capture.
+* The functional inputs and the resets in shift and capture, hold: not
+  timed yet with the 4,000 ps least input delay above, on any run.
 
 2.4 Drivers, loads and limits
 -----------------------------

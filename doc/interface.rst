@@ -68,11 +68,16 @@ Interface          Input and output delay                      Clock
 ``scan_``          545 ps maximum, 0 ps minimum                ``clk``
 =================  ==========================================  ================================
 
-In shift and capture the ``in_``, ``cand_``, ``ahb_`` and ``scan_`` ports,
-``rst_n`` and ``hresetn`` have 1,000 ps of input and output delay, because
-the tester places each edge within 1 ns of its phase. ``scan_in`` is timed
-against ``shift_clk0`` and the others against ``shift_clk4``. In function
-mode the tester holds ``test_clk`` low.
+In shift and capture each tester window counts from its phase's mean
+arrival at the registers, which follows the edge at the ``test_clk`` port
+by the clock tree's latency. The tester changes ``scan_in`` within 1 ns after
+``shift_clk0``'s arrival, 1,000 ps of input delay. It strobes ``scan_out``
+and the ``in_``, ``cand_`` and ``ahb_`` outputs within 1 ns before
+``shift_clk4``'s, 1,000 ps of output delay. It changes the ``in_``,
+``cand_`` and ``ahb_`` inputs, ``rst_n`` and ``hresetn`` 4 to 5 ns after
+``shift_clk4``'s arrival, with ``test_clk`` held low, an input delay of
+4,000 ps least and 5,000 ps most ("Barramundi-HPF specification", section
+5.1). In function mode the tester holds ``test_clk`` low.
 
 
 2. Ingress stream

@@ -905,7 +905,9 @@ are given in the table below. Steps 5 to 8 repeat for every pattern.
    * - 5 to capture
      - 1
      - 1 to 0
-     - held low after the last load period's rise of ``shift_clk4``
+     - held low from the fall after the last load period's rise of
+       ``shift_clk4``; the functional inputs, ``rst_n`` and ``hresetn``
+       change 4 to 5 ns after that rise's mean arrival at the registers
      - until ``scan_en`` has settled, and at least until 12 ns after that
        rise
    * - 6 capture
@@ -933,9 +935,10 @@ The gate-level flush (section 13.4) drives steps 1 to 4 with its own timing.
 The top bench's ``scan`` and ``phase`` runs (section 13.1) load the ring and
 raise ``test_mode`` as in steps 1 and 2, but with ``scan_en`` at 0, and then
 run the design on the phases with ``scan_en`` at 0. They change
-``rst_n``, ``hresetn`` and every functional input only as in step 5, at the
-fall of ``test_clk`` after a rise of ``shift_clk4``, with ``test_clk`` held
-low until 12 ns after that rise. Once its traffic starts, the ``scan`` run
+``rst_n``, ``hresetn`` and every functional input only as in step 5,
+4.5 ns after a rise of ``shift_clk4``, with ``test_clk`` held low from the
+fall after that rise until 12 ns after it; the RTL has no clock tree, so
+the edge at the port is the arrival. Once its traffic starts, the ``scan`` run
 holds ``test_clk`` in this way in every shift period, which then lasts
 20 ns. No
 bench or run yet applies a load, a capture and an unload in sequence.
@@ -1052,22 +1055,27 @@ The phase order fixes what each capture sees:
   unknown contents after test.
 
 The tester sets the functional inputs, ``rst_n`` and ``hresetn`` for a
-capture while ``test_clk`` is held in step 5, after the last load period's
-rise of ``shift_clk4`` and the fall of ``test_clk`` 1 ns after it. Their
-input delays on ``shift_clk4`` in shift and capture mode are therefore
-1,000 ps both least and most: the tester changes them at that fall. It
-then holds ``test_clk`` low until at least 12 ns after the rise of
-``shift_clk4``, so the capture's rise of ``shift_clk0`` comes 12 ns or more
-after that rise, not 2 ns, and each later phase 2 ns after the one before.
+capture while ``test_clk`` is held in step 5. It holds ``test_clk`` low
+from the fall after the last load period's rise of ``shift_clk4`` until at
+least 12 ns after that rise at the port, and changes these inputs 4 to 5 ns
+after that rise's mean arrival at the registers, in the frame of the
+``scan_in`` window. Their input delays on ``shift_clk4`` in shift and
+capture mode are therefore 4,000 ps least and 5,000 ps most. The capture's
+rise of ``shift_clk0`` comes 12 ns or more after the rise of
+``shift_clk4``, not 2 ns, and each later phase 2 ns after the one before.
 The hold serves ``rst_n`` into the top's lane reset registers, which the
 constraints time with one shift period more for setup (a multicycle path of
-2 from ``rst_n`` to phases 0 to 3, hold at the first edge). Lane 0's
-register is clocked with lane 0's inner registers, 706.8 ps after phase 0's
-edge at SS, while the input delay counts from the top's phase-4 registers,
-1,161.7 ps after theirs (run top-12, global route). With 2 ns the path from
-the port would have had 2,000 - 1,000 - 455 - 300 = 245 ps, less the
-register's setup time, against the 642 ps that the input buffer, the reset
-selection and the core reset's buffers take (run top-12: -422.3 ps). Every output comes from registers on ``shift_clk4``
+2 from ``rst_n`` to phases 0 to 3, hold at the first edge). Phase k's
+capture edge then comes at least 12 + 2k - 5 = 7 + 2k ns after the latest
+change, and its hold edge, the previous rise of phase k, 6 ns (phase 3) to
+12 ns (phase 0) before the earliest. Lane 0's register is clocked with
+lane 0's inner registers, 706.8 ps after phase 0's edge at SS, while the
+input delay counts from the top's phase-4 registers, 1,161.7 ps after
+theirs (run top-12, global route). Timed in one shift period, phase 0
+would rise 2 ns after ``shift_clk4``, and the path from the port would have
+2,000 - 5,000 - 455 - 300 = -3,755 ps before the register's setup time and
+the 642 ps that the input buffer, the reset selection and the core reset's
+buffers take (run top-12). Every output comes from registers on ``shift_clk4``
 (the top's ``clk`` and ``hclk`` registers), and ``ahb_hreadyout`` and
 ``ahb_hresp`` also follow the AHB reset through logic in ``hpf_ahb``, which in
 test mode is ``hresetn`` itself. So the outputs show the state that the load
@@ -1163,7 +1171,8 @@ Both hold in func, shift and capture. The typical corner (0.70 V, 25 C) serves
 for power and IR drop. Derates are 5% early and late on cells and nets, and 10%
 on the SRAMs, which have only a typical view. Uncertainty is given in section
 4.1. Port drivers are BUFx4 of the primary threshold flavour (LVT) and port
-loads are 5 fF, with minimum delays of 0.
+loads are 5 fF. In function mode every minimum input and output delay is
+0; the test modes' delays are given in section 6.2.
 
 6.2 Port budgets
 ----------------
@@ -1178,12 +1187,16 @@ ahead of lane 0's own ``scan_in`` budget of 718 ps. Setup to the SI pins is
 false in function mode (section 6.5), so these budgets bound hold and the
 constraint checks only.
 
-In shift and capture the top's ports carry 1,000 ps of input and output delay,
-because the tester places each edge within 1 ns of its phase. ``scan_in`` is
-timed against ``shift_clk0`` and every other port against ``shift_clk4``.
-``rst_n`` also feeds the lanes' reset registers. Lane 0's takes it 2 ns after
-``shift_clk4`` rises, which leaves 0.7 ns after the 1 ns budget and the 300 ps
-uncertainty.
+In shift and capture the budgets are the tester's windows of section 5.1,
+each counted from its phase's mean arrival at the registers. ``scan_in`` has
+1,000 ps of input delay on ``shift_clk0``, 0 ps least. ``scan_out`` and the
+other outputs have 1,000 ps of output delay on ``shift_clk4``, 0 ps least.
+The functional inputs, ``rst_n`` and ``hresetn`` have 4,000 ps least and
+5,000 ps most of input delay on ``shift_clk4``, which leaves
+10,000 - 5,000 - 300 = 4,700 ps to the next rise of ``shift_clk4``.
+``rst_n`` also feeds the lanes' reset registers, which take it at the
+capture's rise of their phase, at least 7 + 2k ns after the latest change
+(section 5.1, "Capture"; the multicycle path of section 6.5).
 
 The lane's budgets are the project's, derived from the top, and are given in
 the table below. Every lane port faces a register on both sides. The top gets
@@ -1332,14 +1345,15 @@ period more for setup, with hold at the first edge (section 5.1). Its proof
 is a testbench assertion. The top bench's checker,
 ``hpf_rstn_multicycle_check``, follows the ring from ``test_clk`` and
 ``test_mode`` at the ports. Its assertion ``rst_n_step5_window`` fails a
-change of ``rst_n`` in test mode anywhere but at the fall of ``test_clk``
-1 ns after a rise of ``shift_clk4``. Its assertion ``rst_n_lane_setup``
-fails a rise of phase k less than 11 + 2k ns after the last change of
-``rst_n``, the time from the change to the capture edge that the multicycle
-path times. The checker runs in every run of the sign-off bench. In the
-``scan`` and ``phase`` runs (Verilator 5.046) the release of ``rst_n`` is
-measured against 13,380 and 8,196 phase rises, and the first rise of
-``shift_clk0`` comes exactly 11 ns after it, a margin of 0 ps.
+change of ``rst_n`` in test mode outside 4 to 5 ns after a rise of
+``shift_clk4`` with ``test_clk`` held low since. Its assertion
+``rst_n_lane_setup`` fails a rise of phase k less than 12 + 2k - 5 =
+7 + 2k ns after the last change of ``rst_n``, the least time from the
+change to the capture edge that the multicycle path times. The checker runs
+in every run of the sign-off bench. In the ``scan`` and ``phase`` runs
+(Verilator 5.046) the release of ``rst_n`` is measured against 13,380 and
+8,196 phase rises, and the first rise of ``shift_clk0`` comes 7.5 ns after
+it, a margin of 500 ps.
 
 
 7. Floorplan
@@ -1940,14 +1954,14 @@ The top bench's runs are given in the table below.
 In every run of the top bench, ``hpf_rstn_multicycle_check`` holds ``rst_n``
 to the premise of its multicycle path in test mode (section 6.5), and
 ``hpf_test_input_check`` holds the functional inputs and ``hresetn`` to
-their input delays in shift and capture, 1,000 ps least and most on
-``shift_clk4``. Its assertion ``test_input_step5_window`` fails a change of
-any of them in test mode anywhere but at the fall of ``test_clk`` 1 ns after
-a rise of ``shift_clk4``. The ``scan`` and ``phase`` runs change ``rst_n``,
-``hresetn`` and the functional inputs only in step 5 of the tester sequence
-(section 5.1). In the ``scan`` run (Verilator 5.046) all 18 ports of the
-check change, 10,320 times in all, and in the ``phase`` run ``hresetn``
-changes once, each time exactly 1,000 ps after the rise.
+their input delays in shift and capture, 4,000 ps least and 5,000 ps most
+on ``shift_clk4``. Its assertion ``test_input_step5_window`` fails a change
+of any of them in test mode outside 4 to 5 ns after a rise of
+``shift_clk4`` with ``test_clk`` held low since. The ``scan`` and ``phase``
+runs change ``rst_n``, ``hresetn`` and the functional inputs only in step 5
+of the tester sequence (section 5.1). In the ``scan`` run (Verilator 5.046)
+all 18 ports of the check change, 10,320 times in all, and in the ``phase``
+run ``hresetn`` changes once, each time 4,500 ps after the rise.
 
 13.2 Coverage and mutants
 -------------------------
@@ -2273,24 +2287,28 @@ cases, and a check that cannot run fails.
        entries one probe early. The sign-off bench may not reach inside the
        lane, so the checks run in a bench of their own around it
    * - ``rst_n`` multicycle premise
-     - In test mode ``rst_n`` changes only at the fall of ``test_clk`` 1 ns
-       after a rise of ``shift_clk4``, and each rise of phase k comes at
-       least 11 + 2k ns after the change (section 6.5).
+     - In test mode ``rst_n`` changes only 4 to 5 ns after a rise of
+       ``shift_clk4`` with ``test_clk`` held low since, and each rise of
+       phase k comes at least 7 + 2k ns after the change (section 6.5).
      - passes in the top bench's ``scan`` and ``phase`` runs with a margin
-       of 0 ps (``tests/test_rstn_multicycle.py``, ``make test-functions``),
-       and fails on the bench's two bad releases, one with ``test_clk``
-       running on (``+bad_rstn_step=no_hold``, 1 ns against 11 ns) and one
-       at the rise of ``shift_clk4`` (``+bad_rstn_step=at_rise``)
+       of 500 ps (``tests/test_rstn_multicycle.py``, ``make
+       test-functions``), and fails on the bench's four bad releases:
+       ``test_clk`` held only until 11 ns after the rise
+       (``+bad_rstn_step=short_hold``, 6.5 ns against 7 ns), and a change
+       at the rise of ``shift_clk4`` (``+bad_rstn_step=at_rise``), at the
+       fall of ``test_clk`` 1 ns after it (``+bad_rstn_step=at_fall``) and
+       6 ns after it (``+bad_rstn_step=late``)
    * - test-mode input window
-     - In test mode the functional inputs and ``hresetn`` change only at the
-       fall of ``test_clk`` 1 ns after a rise of ``shift_clk4``, their least
-       and most input delay in shift and capture (section 5.1).
+     - In test mode the functional inputs and ``hresetn`` change only 4 to
+       5 ns after a rise of ``shift_clk4`` with ``test_clk`` held low
+       since, within their least and most input delay in shift and capture
+       (section 5.1).
      - passes in the top bench's ``scan`` run on all 18 ports and in its
        ``phase`` run on ``hresetn`` (``tests/test_rstn_multicycle.py``,
-       ``make test-functions``), and fails on the bench's two bad input
-       timings, 5 ns after the rise with ``test_clk`` running
-       (``+bad_input_step=late``, the bench's former timing) and at the rise
-       itself (``+bad_input_step=at_rise``)
+       ``make test-functions``), and fails on the bench's three bad input
+       timings: at the rise itself (``+bad_input_step=at_rise``), at the
+       fall of ``test_clk`` 1 ns after it (``+bad_input_step=at_fall``)
+       and 6 ns after it (``+bad_input_step=late``)
    * - ring counter proof
      - From each of the 32 states, ``hpf_testclk``'s ring holds a rotation of
        11000 after one ``test_clk`` cycle.
