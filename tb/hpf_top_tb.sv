@@ -175,6 +175,13 @@ module hpf_top_tb;
     bus_cycle <= bus_cycle + 1;
   end
 
+  // Time of the last bus clock edge, for resets that fall within a cycle
+  realtime bus_edge_time = 0.0;
+
+  always @(posedge bus_tick) begin
+    bus_edge_time = $realtime;
+  end
+
   // ==========================================================================
   // Top under test
   // ==========================================================================
@@ -423,6 +430,8 @@ module hpf_top_tb;
 
     // Core reset control
     int          reset_request     = 0;
+    // Set while a step drives rst_n at a time of its own within a cycle
+    bit          reset_timed       = 1'b0;
     int          reset_low_cycles  = 0;
     // No release is seen before the first cycle: the bench starts in reset.
     int          release_age       = 0;
@@ -442,6 +451,9 @@ module hpf_top_tb;
     int          other_wait_left   = 0;
     int          bus_gap_percent   = 0;
     int          hreset_request    = 0;
+    // Set while a step drives hresetn at a time of its own within a cycle
+    bit          hreset_timed      = 1'b0;
+    realtime     hreset_fall_time  = 0.0;
     int          hreset_low_cycles = 0;
     int          hrelease_age      = 1000000;
     bit          bus_reset_seen    = 1'b0;
@@ -755,7 +767,7 @@ module hpf_top_tb;
         reset_request--;
         rst_n = 1'b0;
         ready_after_reset = 1'b0;
-      end else begin
+      end else if (!reset_timed) begin
         rst_n = 1'b1;
       end
 
@@ -963,11 +975,15 @@ module hpf_top_tb;
       if (hreset_request > 0) begin
         hreset_request--;
         hresetn = 1'b0;
-      end else begin
+      end else if (!hreset_timed) begin
         hresetn = 1'b1;
       end
 
-      if (!hresetn) begin
+      // The master's outputs change at hclk edges. Those launched at the
+      // edge before a timed fall of hresetn stand until the next edge, so a
+      // data phase keeps its write data through the cycle in which the
+      // reset falls.
+      if (!hresetn && !(hreset_timed && hreset_fall_time > bus_edge_time)) begin
         abort_transfers();
         drive_idle_address();
         ahb_hwdata = random32();
@@ -2305,6 +2321,235 @@ module hpf_top_tb;
       end
     endtask
 
+    // ========================================================================
+    // Resets at a given time within a command
+    // ========================================================================
+
+    // The hclk edge that samples the address phase of a posted transfer
+    realtime address_edge_time = 0.0;
+
+    task wait_address_edge(input ahb_transfer transfer);
+      int waited;
+      waited = 0;
+      @(posedge hclk);
+      address_edge_time = $realtime;
+      while (data_phase != transfer) begin
+        @(posedge hclk);
+        address_edge_time = $realtime;
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("transfer to offset %h did not start in 1000 cycles", transfer.address[4:0]));
+          break;
+        end
+      end
+    endtask
+
+    // Time of a timed reset's fall after the address phase edge
+    longint reset_fall_ps = 0;
+
+    // hresetn low from delay after now, for the given number of hclk periods
+    task pulse_hresetn(input realtime delay, input int periods);
+      hreset_timed = 1'b1;
+      #(delay);
+      hresetn = 1'b0;
+      hreset_fall_time = $realtime;
+      reset_fall_ps    = longint'((hreset_fall_time - address_edge_time) * 1000.0);
+      #(periods * HCLK_PERIOD);
+      hresetn = 1'b1;
+      hreset_timed = 1'b0;
+    endtask
+
+    // rst_n low from delay after now, for the given number of clk periods
+    task pulse_rst_n(input realtime delay, input int periods);
+      reset_timed = 1'b1;
+      #(delay);
+      rst_n = 1'b0;
+      reset_fall_ps = longint'(($realtime - address_edge_time) * 1000.0);
+      ready_after_reset = 1'b0;
+      #(periods * period_ns);
+      rst_n = 1'b1;
+      reset_timed = 1'b0;
+    endtask
+
+    // hresetn in the data phase of a FILTER_WRITE command. A write that is
+    // carried out writes {FDATA_HI, FDATA_LO} as software wrote them, and
+    // one that is not leaves the word as it was ("Barramundi-HPF ports,
+    // registers and timing", section 4.1). hresetn falls at 24 times over
+    // the first two data cycles, 1 ps to 3,486 ps after the edge that
+    // samples the address phase, and is held low for 3 hclk cycles. Each
+    // lane then holds the old or the new word, the same in all four.
+    task step_hresetn_filter_write();
+      ahb_transfer transfer;
+      logic [63:0] old_word;
+      logic [63:0] new_word;
+      logic [63:0] lane_word [4];
+      realtime     delay;
+      int          bank;
+      int          row;
+      int          zero_times;
+      int          wrong_times;
+      int          new_times;
+      bit          wrong;
+
+      zero_times  = 0;
+      wrong_times = 0;
+      new_times   = 0;
+      for (int k = 0; k < 24; k++) begin
+        bank     = k % 16;
+        row      = random_range(0, 127);
+        old_word = random64() | 64'h1;
+        new_word = random64() | 64'h2;
+        if (new_word == old_word) begin
+          new_word = ~old_word;
+        end
+        filter_write(bank, row, old_word);
+        bus_sync();
+        void'(post(make_transfer(1'b1, REG_FDATA_LO, new_word[31:0], EXPECT_LOCAL)));
+        void'(post(make_transfer(1'b1, REG_FDATA_HI, new_word[63:32], EXPECT_LOCAL)));
+        transfer = post(make_transfer(1'b1, REG_FCMD, fcmd_word(OP_FILTER_WRITE, bank, row, 0, 0),
+                                      EXPECT_EITHER));
+        wait_address_edge(transfer);
+        delay = 0.001 + k * HCLK_PERIOD / 12.0;
+        pulse_hresetn(delay, 3);
+        wait_transfer(transfer);
+        wait_bus_cycles(30);
+        ctrl_anchor_len = 8;
+        ctrl_enable     = 1'b0;
+        fdata_lo_model  = '0;
+        fdata_hi_model  = '0;
+        fcmd_model      = '0;
+        bus_check(REG_FDATA_LO, 32'd0, '1);
+        bus_check(REG_FDATA_HI, 32'd0, '1);
+        wrong = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          filter_read(lane, bank, row, lane_word[lane]);
+          if (lane_word[lane] !== old_word && lane_word[lane] !== new_word) begin
+            wrong = 1'b1;
+          end
+          if (lane_word[lane] !== lane_word[0]) begin
+            wrong = 1'b1;
+          end
+        end
+        if (wrong) begin
+          wrong_times++;
+          if (lane_word[0] === '0 && lane_word[1] === '0 && lane_word[2] === '0 && lane_word[3] === '0) begin
+            zero_times++;
+          end
+        end else if (lane_word[0] === new_word) begin
+          new_times++;
+        end
+        $display("hresetn %0d ps after the FCMD address phase: lanes read %h %h %h %h, old %h, new %h",
+                 reset_fall_ps, lane_word[0], lane_word[1], lane_word[2], lane_word[3],
+                 old_word, new_word);
+        filter_model[bank][row] = lane_word[0];
+      end
+      $display("hresetn in a FILTER_WRITE data phase: %0d of 24 reset times read neither word (%0d zero in every lane), %0d the new word",
+               wrong_times, zero_times, new_times);
+      if (wrong_times != 0) begin
+        fail($sformatf("hresetn in a FILTER_WRITE data phase: %0d of 24 reset times read neither the old nor the new word (%0d zero in every lane)",
+                       wrong_times, zero_times));
+      end
+    endtask
+
+    // A core reset before the request toggle of a command. A command that
+    // sees the core domain enter reset while it waits ends with ERROR and is
+    // not carried out ("Barramundi-HPF ports, registers and timing", sections
+    // 3.1 and 4.1). rst_n falls 1 ps to 1,400 ps after the edge that samples
+    // the address phase of a FILTER_WRITE of a new word over an old one, or
+    // of a CLEAR, and is held low for 3 clk cycles. 300 hclk cycles later
+    // every lane holds the old word: no write and no sweep has run.
+    task step_core_reset_refused();
+      ahb_transfer transfer;
+      logic [31:0] word;
+      logic [63:0] old_word;
+      logic [63:0] new_word;
+      logic [63:0] lane_word [4];
+      realtime     delay;
+      int          bank;
+      int          row;
+      int          okay_count;
+      int          done_count;
+      int          wrong_count;
+      bit          clear;
+      string       command_name;
+      bit          kept;
+      bit          done;
+
+      okay_count  = 0;
+      done_count  = 0;
+      wrong_count = 0;
+      for (int n = 0; n < 16; n++) begin
+        clear    = n >= 8;
+        command_name = clear ? "CLEAR" : "FILTER_WRITE";
+        delay    = (n % 8 == 0) ? 0.001 : (n % 8) * 0.2;
+        bank     = random_range(0, 15);
+        row      = random_range(0, 127);
+        old_word = random64() | 64'h1;
+        new_word = random64() | 64'h2;
+        if (new_word == old_word) begin
+          new_word = ~old_word;
+        end
+        filter_write(bank, row, old_word);
+        bus_sync();
+        if (clear) begin
+          word = fcmd_word(OP_CLEAR, random_range(0, 15), random_range(0, 127), 0, 0);
+        end else begin
+          void'(post(make_transfer(1'b1, REG_FDATA_LO, new_word[31:0], EXPECT_LOCAL)));
+          void'(post(make_transfer(1'b1, REG_FDATA_HI, new_word[63:32], EXPECT_LOCAL)));
+          fdata_lo_model = new_word[31:0];
+          fdata_hi_model = new_word[63:32];
+          word = fcmd_word(OP_FILTER_WRITE, bank, row, 0, 0);
+        end
+        transfer = post(make_transfer(1'b1, REG_FCMD, word, EXPECT_ERROR));
+        wait_address_edge(transfer);
+        pulse_rst_n(delay, 3);
+        purge_for_reset();
+        invalidate_tails();
+        ctrl_anchor_len = 8;
+        ctrl_enable     = 1'b0;
+        wait_transfer(transfer);
+        if (!transfer.error) begin
+          okay_count++;
+        end
+        wait_bus_cycles(300);
+        kept = 1'b1;
+        done = 1'b1;
+        for (int lane = 0; lane < 4; lane++) begin
+          filter_read(lane, bank, row, lane_word[lane]);
+          if (lane_word[lane] !== old_word) begin
+            kept = 1'b0;
+          end
+          if (lane_word[lane] !== (clear ? 64'd0 : new_word)) begin
+            done = 1'b0;
+          end
+        end
+        if (!kept && done) begin
+          done_count++;
+        end else if (!kept) begin
+          wrong_count++;
+        end
+        $display("rst_n %0d ps after the address phase of a %s: %s, lanes read %h %h %h %h, old %h",
+                 reset_fall_ps, command_name,
+                 transfer.error ? "ERROR" : "OKAY", lane_word[0], lane_word[1], lane_word[2], lane_word[3],
+                 old_word);
+        // The image follows the lanes, so that a failure here is counted once
+        if (clear && done) begin
+          foreach (filter_model[b, r]) begin
+            filter_model[b][r] = '0;
+          end
+        end else begin
+          filter_model[bank][row] = lane_word[0];
+        end
+      end
+      wait_ingress_ready();
+      $display("core reset before the request toggle: %0d of 16 commands ended with OKAY, %0d were carried out, %0d left another word",
+               okay_count, done_count, wrong_count);
+      if (done_count + wrong_count != 0) begin
+        fail($sformatf("core reset before the request toggle: %0d of 16 commands that must not be carried out were carried out, %0d left another word",
+                       done_count, wrong_count));
+      end
+    endtask
+
     task test_core_reset();
       hpf_segment  segment;
       hpf_segment  first_segment;
@@ -2410,6 +2655,9 @@ module hpf_top_tb;
       filter_check(4, 44);
       filter_check(9, 99);
       bus_check(REG_CTRL, 32'h0000_0008, CTRL_MASK);
+
+      // A core reset before the request toggle refuses the command
+      step_core_reset_refused();
 
       // Reset during a clear sweep gives ERROR, and software clears again
       clear = post(make_transfer(1'b1, REG_FCMD, fcmd_word(OP_CLEAR, 0, 0, 0, 0), EXPECT_ERROR));
@@ -2583,6 +2831,9 @@ module hpf_top_tb;
       end
       filter_model[2][2] = read_word;
       filter_check(2, 2);
+
+      // hresetn at times over the first two data cycles of a filter write
+      step_hresetn_filter_write();
 
       // A command, then an illegal transfer, in the first fabric cycle after hresetn
       for (int round = 0; round < 2; round++) begin
