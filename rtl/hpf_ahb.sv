@@ -264,7 +264,9 @@ module hpf_ahb (
   assign fdata_lo_view = write_lo_q ? wdata_q : fdata_lo;
   assign fdata_hi_view = write_hi_q ? wdata_q : fdata_hi;
 
-  // Command fields, held from the toggle to the acknowledge
+  // Command fields and filter word, loaded at the issue and held from the
+  // toggle to the acknowledge. No reset, so that hresetn leaves a command
+  // that the core side may still carry out as software wrote it.
   always_ff @(posedge clk) begin
     if (command_issue) begin
       command_ctrl       <= (held_addr[4:2] == OFFSET_CTRL);
@@ -275,10 +277,9 @@ module hpf_ahb (
       command_lane       <= wdata_q[13:12];
       command_counter    <= wdata_q[17:16];
       command_op         <= wdata_q[25:24];
+      command_wdata      <= {fdata_hi, fdata_lo};
     end
   end
-
-  assign command_wdata = {fdata_hi, fdata_lo};
 
   // Command results
   // The AHB copy of CTRL returns to its reset value on a core reset too.

@@ -164,7 +164,7 @@ reason = "command acknowledge toggle, the core side's reset and its busy status,
 [[crossing]]
 scheme = "qualified"
 from   = ["command_ctrl", "command_anchor_len", "command_enable", "command_op", "command_row", "command_bank", "command_lane", "command_counter", "command_wdata"]
-reason = "command fields and filter word, held on the AHB side from the request toggle to the acknowledge and taken on clk only on a new synchronized request"
+reason = "command fields and filter word, registers without reset on the AHB side, loaded at command_issue and held from the request toggle to the acknowledge, hresetn included; taken on clk only on a new synchronized request"
 
 [[crossing]]
 scheme = "qualified"
