@@ -90,7 +90,10 @@ module hpf_cdc (
     .q   (ahb_reset_c)
   );
 
-  assign engine_reset = ~rst_n | ahb_reset_c;
+  // The command engine stays in reset from a core reset until the AHB side
+  // has answered it, so it leaves reset only once both toggles have been
+  // reset and takes no command that the slave ends with ERROR.
+  assign engine_reset = ~rst_n | core_reset_q | ahb_reset_c;
 
   // Request toggle
   // Reset by the registered ahb_reset_q, so the core side sees its reset at
