@@ -45,7 +45,7 @@
     "files": ["tb/hpf_ref_pkg.sv", "tb/hpf_rstn_multicycle_check.sv", "tb/hpf_test_input_check.sv", "tb/hpf_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases/hash_vectors.txt"],
-    "seconds": 16,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -708,8 +708,15 @@ of the AHB side's reset, so the core side sees its reset at least one cycle
 before it can see the toggle fall. The acknowledge toggle is reset only
 through the AHB side, which has then reset the request too, so that no reset
 repeats a finished command ("Barramundi-HPF ports, registers and timing",
-section 4.1). After any reset the AHB side starts a new command only once the
-request equals the synchronized acknowledge. A command that needs the core
+section 4.1). The command engine is held in reset by ``rst_n``, by the held
+core reset and by the AHB reset from its synchronizer, so after a core reset
+it leaves reset only once both toggles have been reset, and a command that
+the slave ended with ERROR is not issued after the reset. The command fields
+and the filter word are registers without reset on the AHB side, loaded when
+the command is passed to the core side, so ``hresetn`` does not change a
+command that the engine has still to take. After any reset the AHB side
+starts a new command only once the request equals the synchronized
+acknowledge. A command that needs the core
 side while it is in reset ends with an AHB ERROR response. ``in_ready`` stays
 low during a core reset and the tail-store sweep after it.
 
@@ -1104,8 +1111,9 @@ mode is given in the table below.
    * - Registers that the port reaches at their next capture edge
      - the top's ``clk`` registers on ``shift_clk4``: ingress, tail store
        (the sweep starts), dispatcher, merger, the command engine of
-       ``hpf_cdc`` (its reset is ``~rst_n`` or the AHB reset from the core
-       side's synchronizer), the register that holds the core reset for the
+       ``hpf_cdc`` (its reset is ``~rst_n``, the held core reset or the AHB
+       reset from the core side's synchronizer), the register that holds
+       the core reset for the
        AHB side, and the lane reset registers ``lane0_rst_n`` to
        ``lane3_rst_n`` of the top on phases 0 to 3
      - ``hpf_ahb`` (its port registers have no reset) and the AHB side of
@@ -1929,11 +1937,17 @@ The top bench's runs are given in the table below.
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, during commands and during a clear
        sweep, and a beat and a command in the first cycle after the reset.
+       Then ``rst_n`` falling 1 to 1,400 ps after the address phase of a
+       FILTER_WRITE or a CLEAR, before the request toggle, for 3 cycles: each
+       must end with ERROR and leave the filter as it was.
      -
    * - ``ahb_reset``
      - ``hresetn`` alone after an odd number of commands, in mid-traffic,
        during a clear sweep and while a filter write waits, and a transfer in
-       the first fabric cycle after the release.
+       the first fabric cycle after the release. Then ``hresetn`` falling at
+       24 times over the first two data cycles of a FILTER_WRITE, for 3
+       cycles: every lane must read the old or the new word, the same in
+       each.
      -
    * - ``random``, seed 1
      - Six phases of random traffic, back-pressure, gaps and bus timing.
