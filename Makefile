@@ -13,6 +13,10 @@ export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD      := openroad -no_init -exit -threads 8
+# The detailed routes run alone on the machine's 15 cores, so at 12 threads;
+# every other stage at 8, so that two can run side by side. A run repeats
+# exactly at the same thread count.
+OPENROAD_ROUTE := openroad -no_init -exit -threads 12
 YOSYS         := yosys
 
 # Sources
@@ -76,6 +80,7 @@ endef
 
 # $(call openroad,LEVEL,SDC,SCRIPT)
 openroad = FLOW_LEVEL=$(1) FLOW_SDC=$(2) $(OPENROAD) $(3)
+openroad_route = FLOW_LEVEL=$(1) FLOW_SDC=$(2) $(OPENROAD_ROUTE) $(3)
 
 .PHONY: lane top clean \
         synth-lane scan-lane floorplan-lane pdn-lane place-lane depth-lane \
@@ -135,7 +140,7 @@ groute-lane: clock-lane
 
 route-lane: groute-lane
 	$(call stage,route-lane,$(LANE)/route.odb,$(LANE)/global_route.odb.inputs flow/common/detail_route.tcl $(ROUTE_ECO_TCL) flow/hpf_lane/route_eco.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
-	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/detail_route.tcl))
+	  $(call openroad_route,hpf_lane,$(LANE_SDC),flow/common/detail_route.tcl))
 
 # Cell-adding ECO on the routed database (flow/common/eco_cells.tcl): new
 # cells placed alone, only the touched nets routed again. Its detailed
@@ -232,7 +237,7 @@ groute-top: clock-top
 
 route-top: groute-top
 	$(call stage,route-top,$(TOP)/route.odb,$(TOP)/global_route.odb.inputs flow/common/detail_route.tcl $(ROUTE_ECO_TCL) flow/hpf_top/route_eco.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
-	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/detail_route.tcl))
+	  $(call openroad_route,hpf_top,$(TOP_SDC),flow/common/detail_route.tcl))
 
 eco-top: route-top
 	$(call stage,eco-top,$(TOP)/eco.odb,$(TOP)/route.odb.inputs $(ECO_CELLS_TCL) flow/hpf_top/eco_cells.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
