@@ -34,8 +34,6 @@
       "+test=workload",
       "+test=latency",
       "+test=bank_rate +seed=1",
-      "+test=bank_rate +seed=2",
-      "+test=bank_rate +seed=3",
       "+test=lengths",
       "+test=backpressure",
       "+test=short",

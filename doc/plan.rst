@@ -1876,8 +1876,8 @@ given in the table below.
      - Six phases of random lengths, anchor lengths, ``cand_ready`` patterns
        and gaps.
      -
-   * - ``bank_rate``, seeds 1 to 3
-     - Three banks a seed (eight in all). Unspliced segments of 40 to 400
+   * - ``bank_rate``
+     - Eight banks, one after the other. Unspliced segments of 40 to 400
        bytes, and one of 2,048 bytes, whose every group of eight windows
        reaches eight banks, one window of each group the chosen bank; the
        chosen bank's words all ones and the others zero, then only every

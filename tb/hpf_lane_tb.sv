@@ -1365,7 +1365,7 @@ module hpf_lane_tb;
     endtask
 
     // A bank read in every issue cycle, whose probes all hit or every fourth
-    // one hits, for three banks: records at LAT from issue and no stall cycle
+    // one hits, for eight banks: records at LAT from issue and no stall cycle
     task test_bank_rate();
       int    banks[$];
       int    bank;
@@ -1386,7 +1386,7 @@ module hpf_lane_tb;
         banks[j] = bank;
       end
       anchor_step = random_range(0, 4);
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 8; k++) begin
         bank = banks[k];
         lengths = {random_range(40, 400), random_range(40, 400), random_range(40, 400)};
         if (k == 0) begin
