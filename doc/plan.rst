@@ -69,8 +69,9 @@ of 4 gave twice the lane's estimate (section 10). As section 10 provides, the
 planned size is corrected to the measured one, and the function stays as it
 is. The specification's limits give the lane 52,000 cells and the top 30,000,
 twice the estimates. The sign-off size check allows 1.5 times these counts,
-78,000 and 45,000 cells, so the lane's 52,909 cells and the top's 10,917 lie
-within it.
+78,000 and 45,000 cells, so the lane's 55,344 cells (run lane-09, with the
+four-entry hit buffers of section 2.6, which add 1,732 cells to the 53,612
+of the RTL before them) and the top's 10,917 lie within it.
 
 1.2 Requirements
 ----------------
