@@ -61,7 +61,9 @@ command registers, which take the same inputs, into one set, so they carry a
 keep attribute. The read-back select of section 2.7 adds one flip-flop to
 each stage, so the four stages hold 4 x 149 = 596 flip-flops. With it
 ``make synth-top`` gives 11,847 cells, 3,858 of them flip-flops, against
-11,793 cells and 3,854 flip-flops on the RTL before it.
+11,793 cells and 3,854 flip-flops on the RTL before it. The filter word's register,
+loaded when a command is passed to the core side (section 4.4), adds 64
+flip-flops: 12,080 cells, 3,922 of them flip-flops (run top-15).
 
 The requirements estimated about 26,000 cells a lane, 15,000 at the top and
 119,000 in the block. The lane's first synthesis at the planned queue depth
@@ -71,7 +73,7 @@ is. The specification's limits give the lane 52,000 cells and the top 30,000,
 twice the estimates. The sign-off size check allows 1.5 times these counts,
 78,000 and 45,000 cells, so the lane's 55,344 cells (run lane-09, with the
 four-entry hit buffers of section 2.6, which add 1,732 cells to the 53,612
-of the RTL before them) and the top's 10,917 lie within it.
+of the RTL before them) and the top's 12,080 (run top-15) lie within it.
 
 1.2 Requirements
 ----------------
