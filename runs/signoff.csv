@@ -1,18 +1,18 @@
 name,figure,value
 hpf_lane,bench_conflict_stalls_per_kcycle,57.7
 hpf_lane,bench_lane_latency_cycles,7
-hpf_lane,cell_area_um2,9026.62
+hpf_lane,cell_area_um2,9297.64
 hpf_lane,core_area_um2,32927
 hpf_lane,die_area_um2,33726.7
-hpf_lane,excepted_endpoints,9386
+hpf_lane,excepted_endpoints,9850
 hpf_lane,exceptions,4
-hpf_lane,hold_slack_ns,-0.000241
+hpf_lane,hold_slack_ns,-0.006131
 hpf_lane,period_ns,0.909
-hpf_lane,power_mw,100.724
-hpf_lane,setup_slack_ns,-0.019538
-hpf_lane,synth_cells,53594
-hpf_lane,timed_endpoints,52936
-hpf_lane,wire_length_um,558724
+hpf_lane,power_mw,100.805
+hpf_lane,setup_slack_ns,-0.02077
+hpf_lane,synth_cells,55326
+hpf_lane,timed_endpoints,55304
+hpf_lane,wire_length_um,559157
 hpf_top,bench_bytes_per_kcycle,28261
 hpf_top,bench_conflict_stalls_per_kcycle,62.7
 hpf_top,bench_lane_latency_cycles,7
