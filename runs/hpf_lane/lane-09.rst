@@ -131,13 +131,15 @@ utilization               PASS, 55.58% (53% +/- 3 points)
 SRAM clock advance        FAIL, least 27.3 ps (bank 13); banks 14 (34.6 ps),
                           8 (39.5 ps) and 3 (39.9 ps) also under 40 ps
 IR, functional            1.106% VDD, 1.298% VSS (``make ir-lane-func``)
+IR, shift slot            0.508% VDD, 0.606% VSS (``make shift-vcd-lane
+                          ir-lane-shift``)
 ========================  ====================================================
 
 The SRAM clock advance is the specification's design target for the SRAMs'
 hold (DR-10); sign-off's hold at the SRAM pins passes at every corner. The
-shift slot's IR needs the gate-level shift simulation (``make
-shift-vcd-lane``), which was started after the functional IR; its figure is
-not part of this record.
+shift slot's IR takes its activity from the gate-level shift simulation of
+the routed netlist with the SRAMs idle (``build/flush/hpf_lane/shift_slot.vcd``,
+the 2 ns window from 252,000 to 254,000 ps).
 
 6. What follows
 ===============
