@@ -126,15 +126,17 @@ The state of each fault is given in the table below.
        after its clock stage and at least 43.3 ps on its final database
        (``make check-sram-advance-lane``); its hold-buffer share is 8.15%.
        Run lane-08 (same clock stage): at least 45.6 ps on its final
-       database and a hold-buffer share of 8.61%. The routed top's hold-buffer share is 11.71% (run top-08), over the
+       database and a hold-buffer share of 8.61%. Run lane-09, with the
+       four-entry hit buffers: 27.3 ps at bank 13, four of 18 SRAMs under
+       40 ps on its final database, hold-buffer share 8.40%. The routed top's hold-buffer share is 11.71% (run top-08), over the
        cap. On run top-13's final database the four tail-store SRAMs are at
        least 72.9 ps ahead at FF (``make check-sram-advance-top``), and the
        top's hold-buffer share is 16.76% (``make check-hold-top``), set by
        the input ports' hold delay (``runs/hpf_top/top-13.rst``, section 7)
      - Spec 6.3, 6.4
-     - shown by run in the lane (lane-06, lane-07, lane-08) and for the top's SRAM
-       advance (top-13); open at the top: the hold-buffer share over the
-       cap in run top-13
+     - open: the lane's advance missed in run lane-09 (shown in lane-06 to
+       lane-08), and the top's hold-buffer share over the cap in run
+       top-13; the top's SRAM advance shown (top-13)
    * - DR-11
      - static IR failed at the ends of the lane column
      - top floorplan and power grid, die height and width
@@ -322,7 +324,7 @@ the faults below.
      - an entry gate open in the reset cycle
      - none needed: no valid bit lies behind the entry gates
      - the four-state reset simulation of the routed lane: passes on
-       lane-07's and lane-08's final databases
+       lane-07's, lane-08's and lane-09's final databases
      - Spec 4.4
      - passing
    * - CR-11
@@ -330,14 +332,16 @@ the faults below.
      - none yet
      - routed lane runs on the changed RTL: lane-08 has hold -0.24 ps at
        FF on one endpoint, three gate enables -19.5 to -10.1 ps at SS, and
-       12.38% SLVT (sign-off and ``make check-slvt-lane``)
+       12.38% SLVT; lane-09 hold -6.1 ps at FF on 25 endpoints, seven
+       bank-queue slot gate enables -20.8 to -2.0 ps at SS, and 12.09% SLVT
+       (sign-off and ``make check-slvt-lane``)
      - Spec 6.3, 6.4
      - open
    * - CR-12
      - area and IR load of the change
      - synthesis figures measured; IR load not updated
-     - ``make synth-lane``; the lane's IR runs on lane-08's final
-       database: 1.227% VDD and 1.046% VSS functional against the lane's
-       1.4%, and sign-off's ir check passes
+     - ``make synth-lane``; the lane's IR runs on lane-09's final
+       database: 1.106% VDD and 1.298% VSS functional against the lane's
+       1.4%, and sign-off's ir check passes (1.380%)
      - Spec 8.3
      - passing
