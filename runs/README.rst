@@ -120,6 +120,17 @@ top-14   top    e6b4901    clock      -134.7    -24,881.7    +6.0     not run   
                            tree                                                 and fourth M8/M9 straps
 top-14   top    e6b4901    global     -119.8    -27,510.3    -12.8    0         as top-14 clock tree
                            route
+lane-09  lane   2ffa78b,   placed     +3.4      0.0          not run  not run   52.0% placed
+                flow
+                0f6577e
+lane-09  lane   2ffa78b    clock      -50.7     -145.6       +6.0     not run   as lane-06
+                           tree
+lane-09  lane   2ffa78b    global     -26.5     -135.0       -15.4    0         as lane-06
+                           route
+lane-09  lane   2ffa78b    routed,    -20.8     not read     -6.1     0         55.58% routed
+                           sign-off
+top-15   top    d6eefc0    clock      -178.1    -42,473.2    +6.0     not run   as top-14
+                           tree
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
@@ -183,6 +194,12 @@ top-14 is the top at ``e6b4901`` on lane-08's routed views, with the grid
 change for the VSS drop and a transition margin of 25% at the global
 route, taken to its global route in this record (``hpf_top/top-14.rst``);
 its global route figures are after the hold passes.
+lane-09 has the four-entry hit buffers (RTL ``2ffa78b``) and two changed
+global route settings (record ``hpf_lane/lane-09.rst``); its routed figures
+are sign-off's, setup in func at SS and hold at FF in every mode. top-15 is
+the top with the repairs of the filter word, the refused command and the
+test-mode input delays, on lane-09's routed views (record
+``hpf_top/top-15.rst``).
 
 2. Run times
 ============
