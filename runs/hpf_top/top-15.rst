@@ -67,9 +67,69 @@ Hold before the passes: func -32.2 ps at FF on 31 endpoints; shift
 stage's parasitics. The functional hold pass needed 136 cells (top-14:
 2,408 with the same transition margin).
 
-3. Later stages
+3. Detailed route, ECO and final stages
+=======================================
+
+The detailed route (20:38 to 21:25 UTC, 2,771 s at 12 threads, peak
+22.9 GB) ended with 0 markers; markers per pass 9,640, 2,254, 1,737, 74, 3,
+3, 0. The ECO stage (860 s) listed its edits and applied none, as at the
+top since top-13; among them the ``u_merge.next_data`` port registers,
+64 to 66 ps after the clock's mean at SS, which it could not move. The
+final stage's flavour swaps left, on its own extracted timing: setup
+-190.2 ps at SS in func (310 endpoints); hold -20.2 ps at FF in func (29),
+-6.0 ps at FF in shift (4), -35.8 ps at SS and -9.9 ps at FF in capture
+(70 and 21). Hold-buffer share on the final database 15.42%
+(``scripts/hold_share.py``; top-13 16.76%), over the 10% limit.
+
+4. Sign-off's timing on the final database
+==========================================
+
+``signoff run signoff/hpf_top.toml --only timing -j 6 --out
+build/signoff/top15_timing`` (392 s, ending 21:50 UTC): SIGNOFF FAIL; failed:
+clocks; open: slack, electrical; corners, constrained, exceptions, sdc and
+parasitics pass. The other checks were not run.
+
+=======  ======  ======================================  =========================================
+Mode     Corner  Setup                                   Hold
+=======  ======  ======================================  =========================================
+func     SS      -203.1 ps, ``in_data[208]`` to          +4.0 ps
+                 ``u_ingress.port_beat[208]``, 310 of
+                 5,977 endpoints
+func     TT      -42.4 ps, 181 endpoints                 +1.8 ps
+func     FF      met                                     -20.2 ps, 43 of 9,783 endpoints
+                                                         (``ahb_hwdata`` to ``u_ahb.wdata_q``
+                                                         among the worst)
+shift    SS      met                                     -35.8 ps, 70 of 9,890 endpoints
+shift    TT      met                                     -18.9 ps, 22 endpoints
+shift    FF      met                                     -9.9 ps, 21 endpoints
+capture  all     met                                     as shift
+=======  ======  ======================================  =========================================
+
+* The test-mode hold misses read in the reports' worst paths are register
+  to register: ``command_wdata`` (the new filter word register, on
+  ``hclk``'s side of ``hpf_cdc``) to ``cfg_wdata`` D at SS and to scan links
+  (``u_merge.slot`` SI, ``u_cfgstage2.select_q``, ``u_cdc.valid_d``) at FF,
+  and ``lane0_rst_n`` to itself. No input port is among the worst paths
+  listed in ``timing/shift/*/hold.rpt`` and ``capture/*/hold.rpt``; the
+  full list of 70 endpoints was not read. So the corrected test-mode input
+  delays no longer time the functional inputs and resets against an edge
+  the tester does not use, and the repair of the filter word brought a new
+  hold class in the test modes: ``command_wdata`` is loaded in shift and
+  capture on ``shift_clk4`` through the AHB clock mux and read by the
+  ``clk`` registers on ``shift_clk4`` through the core clock mux.
+* Clocks: port-register spread 65.7 ps at SS (96 of 441 port registers over
+  45.45 ps, the ``u_merge.next_data`` registers) and 46.5 ps at TT; top-13
+  passed at 63.1 ps under the bound it read then.
+* Electrical: 16 to 37 pins over 320 ps a mode and corner, worst
+  ``wire20445/A`` 493 ps at SS.
+
+5. What follows
 ===============
 
-The detailed route started at 20:38 UTC. Its figures, and sign-off's hold
-in shift and capture on the corrected constraints, are added below when
-they exist.
+* The test-mode hold of ``command_wdata`` into the ``clk`` registers: a
+  hold pass of the ECO stage in shift and capture (``hold_modes``), or the
+  register's place beside its loads.
+* The ``u_merge.next_data`` port registers' clock: 64 to 66 ps after the
+  mean at SS, which the ECO stage could not move.
+* The input window, the hold-buffer share and the transition class stay
+  the top's open items (``signoff/pending``).
