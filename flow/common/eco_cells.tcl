@@ -1161,6 +1161,8 @@ proc eco_cells::port_clocks {settings} {
   set delayed 0
   set moved 0
   set edited {}
+  # Input net (db name) -> the pins moved onto it, for port_clock_buffer
+  set joined [dict create]
   foreach step $plan {
     lassign $step kind pin ps offset input upstream
     if {$kind eq "delay"} {
@@ -1179,13 +1181,41 @@ proc eco_cells::port_clocks {settings} {
     connect_pin $new_sta_net [get_pins $pin]
     lappend edited $pin [format "%.1f ps after the mean: moved from %s to %s, the input net of its leaf buffer (%.1f ps at %s)" \
       $offset [$leaf_net getName] [$new_net getName] $upstream $input]
+    dict lappend joined [$new_net getName] $pin
     incr moved
+  }
+  # An own buffer for the moved pins of each input net. Why: in run
+  # lane-09 the eight lockup latches, joined to the trunk net
+  # clknet_3_5__leaf_clk_regs, read a clock-pin slew of 85.2 ps at TT
+  # against sign-off's 60 ps, since that net runs from its driver 37 um
+  # away and serves seven leaf buffers; a buffer beside the latches gives
+  # them a short net and adds one pin to the trunk net.
+  set master [dict get $settings port_clock_buffer]
+  if {$master ne ""} {
+    dict for {net_name pins} $joined {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        lassign [pin_location $pin] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                         [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      set inst [insert $pins $master $location clock]
+      set own_net [pin_net [lindex $pins 0]]
+      $own_net setSigType CLOCK
+      touch_clock $own_net
+      lappend edited [lindex $pins 0] [format "%d pins moved from %s: %s ahead of them at (%.1f, %.1f) um" \
+        [llength $pins] $net_name [$inst getName] {*}$location]
+    }
   }
   if {[llength $edited]} {
     update_arrivals
     foreach {pin what} $edited {
-      lappend lines [format "port register %s at %.1f ps, %s; now %.1f ps" \
-        $pin [lindex [dict get $values $pin] 0] $what [clock_arrival_ps $pin $corner]]
+      lappend lines [format "port register %s at %.1f ps, %s; now %.1f ps, clock-pin slew %.1f ps at %s" \
+        $pin [lindex [dict get $values $pin] 0] $what [clock_arrival_ps $pin $corner] \
+        [pin_slew_ps $pin [dict get $settings clock_slew_corner]] [dict get $settings clock_slew_corner]]
     }
   }
   return [list $delayed $moved]
@@ -2651,6 +2681,7 @@ proc eco_cells::defaults {} {
     port_skip           $free_ports \
     port_tolerance_ps   42.0 \
     port_delay_cell     BUFx2_ASAP7_75t_L \
+    port_clock_buffer   "" \
     port_limit_ps       45.45 \
     clock_slew_corner   TT \
     clock_slew_fix_ps   57.0 \
@@ -2712,6 +2743,12 @@ proc eco_cells::defaults {} {
 #   port_corner, port_tolerance_ps, port_delay_cell
 #                          port registers: the corner, the spread from the
 #                          mean mended, the delay cell for early ones
+#   port_clock_buffer      "" joins a late port register's clock pin to
+#                          the input net of its leaf buffer; a master name
+#                          puts one new cell of that master ahead of the
+#                          moved pins of each such net, beside them, so
+#                          that the input net gains one short branch and
+#                          the pins a short net of their own
 #   port_skip              input ports left out of the port registers
 #   port_limit_ps          sign-off's spread limit, for the figures
 #   clock_slew_corner, clock_slew_fix_ps, clock_slew_limit_ps

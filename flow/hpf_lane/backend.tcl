@@ -164,11 +164,16 @@ set route_end_iteration ""
 #                          over the specification's 10%; 3 ps more at
 #                          the anchor_len registers of the configuration,
 #                          whose input paths missed hold by 0.24 ps at FF
-#                          in run lane-08's sign-off
+#                          in run lane-08's sign-off; 9 ps more at
+#                          the configuration's u_lanecfg.cmd_wdata
+#                          registers, whose cfg_wdata input paths missed
+#                          hold by 6.1 ps at FF on 25 of 64 registers in
+#                          run lane-09's sign-off, in every mode (3 ps
+#                          in hand, as at buf_tail)
 set route_corners         {SS TT FF}
 set route_slew_margin     25
 set route_setup_margin_ps 20.0
-set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 anchor_len* 3.0}
+set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 anchor_len* 3.0 u_lanecfg.cmd_wdata* 9.0}
 # Clock-pin edits of the ECO stage, made on the global route's parasitics
 # (flow/common/route_edits.tcl):
 #   port_clocks  lane-07's eight lockup latches, the port registers that
@@ -193,10 +198,31 @@ set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 
 #                buffer's delay and adds no cell. The threshold is 12 ps:
 #                at 15 ps (run lane-08) hash_valid[2..6], 14.9 ps after the
 #                mean at the global route, stayed, and the window's gate
-#                enable that they launch missed setup by 19.5 ps at sign-off
+#                enable that they launch missed setup by 19.5 ps at sign-off.
+#                The threshold is now -10 ps, 10 ps before the mean: in run
+#                lane-09 the bank-queue slot gate enables missed setup by
+#                up to 20.8 ps at sign-off from hash[206], hash[176],
+#                hash[174] and u_xbar.accepted_q[1], which stood 1.3 to
+#                5.2 ps before the mean at the global route, so no move was
+#                made; a gate's clock pin leads its registers by its own
+#                branch (about 160 ps at SS), so its enable has that much
+#                less time than a register path. The leaf buffer's delay
+#                (about 40 ps at SS) is the gain; a move whose register's
+#                own setup falls under 20 ps, or whose clock pin passes
+#                52 ps of slew at TT, is undone (launch_moves), and the hold
+#                repair after the edits mends its loads
+#   port_clock_buffer
+#                the port_clocks move joined lane-09's eight lockup latches
+#                to the trunk net clknet_3_5__leaf_clk_regs, whose extracted
+#                slew at the latches was 85.2 ps at TT against sign-off's
+#                60 ps; a BUFx4 of the tree's flavour beside them, fed from
+#                that net, gives them a short net of their own. BUFx4 is
+#                the smallest of the tree's buffers (cts_buffers), for eight
+#                latch clock pins
 set route_clock_edits     {port_clocks clock_slew launch}
 set route_edit_settings   [dict create \
   port_tolerance_ps 44.0 \
+  port_clock_buffer BUFx4_ASAP7_75t_L \
   clock_slew_keep_ports 1 \
   clock_slew_fix_ps 52.0 \
-  launch_late_ps    12.0]
+  launch_late_ps    -10.0]
