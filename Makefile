@@ -132,7 +132,8 @@ clock-lane: stitch-lane
 
 # The global route stage makes the ECO stage's clock-pin edits for a level
 # that names them (flow/common/route_edits.tcl).
-ROUTE_EDITS_TCL := flow/common/route_edits.tcl flow/common/eco_cells.tcl flow/common/eco_swap.tcl flow/common/scan_d_pins.tcl
+ROUTE_EDITS_TCL := flow/common/route_edits.tcl flow/common/eco_cells.tcl flow/common/eco_swap.tcl flow/common/scan_d_pins.tcl \
+                   flow/common/sram_untrim.tcl flow/common/clock_balance.tcl
 
 groute-lane: clock-lane
 	$(call stage,groute-lane,$(LANE)/global_route.odb,$(LANE)/clock.odb.inputs flow/common/global_route.tcl $(ROUTE_EDITS_TCL) $(LANE_SDC_ALL) $(LANE_BACKEND),,\

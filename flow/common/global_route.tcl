@@ -21,6 +21,9 @@ stage_start global_route
 #                          over route_hold_margin_ps at those registers,
 #                          as a hold uncertainty on their clock pins for
 #                          this stage's hold repair alone
+#   route_sram_untrim_ps   the SRAM advance at FF under which the clock
+#                          stage's trim cells of an SRAM are taken out
+#                          (flow/common/sram_untrim.tcl); "" for none
 # Transition and capacitance are repaired with 10% in hand by default: on
 # the global route's parasitics run lane-05 met the 320 ps limit, and its
 # extracted routes left one pin at 322 ps.
@@ -31,7 +34,8 @@ foreach {name value} [list \
     route_hold_margin_ps  $hold_margin_ps \
     route_clock_edits     {} \
     route_edit_settings   {} \
-    route_hold_extra      {}] {
+    route_hold_extra      {} \
+    route_sram_untrim_ps  ""] {
   if {![info exists $name]} {
     set $name $value
   }
@@ -82,6 +86,10 @@ if {[llength $clock_balance_roots] && $clock_balance_at_global_route} {
   report_worst_slack -min >> $build_dir/reports/route_slack.txt
 }
 global_route -start_incremental
+if {$route_sram_untrim_ps ne ""} {
+  source flow/common/sram_untrim.tcl
+  sram_untrim::run $route_sram_untrim_ps $build_dir/reports/route_sram_untrim.txt
+}
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 # Ports named in setup_repair_case are held for the setup repair only, as
 # after the tree.
@@ -149,5 +157,8 @@ report_worst_slack -max >> $build_dir/reports/route_slack.txt
 report_worst_slack -min >> $build_dir/reports/route_slack.txt
 report_tns >> $build_dir/reports/route_slack.txt
 puts [exec cat $build_dir/reports/route_slack.txt]
+if {$route_sram_untrim_ps ne ""} {
+  sram_untrim::report $route_sram_untrim_ps $build_dir/reports/route_sram_untrim.txt
+}
 save_stage_database $build_dir/global_route.odb
 stage_end

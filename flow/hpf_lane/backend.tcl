@@ -170,7 +170,14 @@ set route_end_iteration ""
 #                          hold by 6.1 ps at FF on 25 of 64 registers in
 #                          run lane-09's sign-off, in every mode (3 ps
 #                          in hand, as at buf_tail)
+#   route_sram_untrim_ps   43 ps, the clock stage's keep figure
+#                          (clock_balance_sram_keep_ps): in run lane-09 the
+#                          global route read banks 13 and 14 at 26.9 and
+#                          30.9 ps of advance at FF, and sign-off's
+#                          extraction 27.3 and 34.6 ps
+#                          (flow/common/sram_untrim.tcl)
 set route_corners         {SS TT FF}
+set route_sram_untrim_ps  43.0
 set route_slew_margin     25
 set route_setup_margin_ps 20.0
 set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 anchor_len* 3.0 u_lanecfg.cmd_wdata* 9.0}
