@@ -85,11 +85,19 @@ if {[llength $clock_balance_roots] && $clock_balance_at_global_route} {
   report_worst_slack -max >> $build_dir/reports/route_slack.txt
   report_worst_slack -min >> $build_dir/reports/route_slack.txt
 }
-global_route -start_incremental
+# SRAM trim cells taken out in an incremental route of their own, whose
+# nets are routed and estimated again before the repairs: taken out inside
+# the repairs' incremental route, the next repair_design stopped with
+# EST-0104 (inconsistent parasitics state) on the deleted nets (run lane-10's
+# first global route).
 if {$route_sram_untrim_ps ne ""} {
   source flow/common/sram_untrim.tcl
+  global_route -start_incremental
   sram_untrim::run $route_sram_untrim_ps $build_dir/reports/route_sram_untrim.txt
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 }
+global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 # Ports named in setup_repair_case are held for the setup repair only, as
 # after the tree.
