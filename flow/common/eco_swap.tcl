@@ -573,6 +573,7 @@ proc eco_swap::refresh {} {
 # through it under the hold margin goes back. Returns the swaps kept.
 proc eco_swap::setup_round {settings round} {
   variable refused
+  variable lines
   set margin [dict get $settings hold_margin_ps]
   set gain [dict get $settings setup_gain]
   set chosen {}
@@ -644,11 +645,47 @@ proc eco_swap::setup_round {settings round} {
     lappend made [list [make $cell [twin_name $old SL] setup faster $reason $slack $round] $hold_before]
   }
   refresh
-  # Hold after the swaps: a cell goes back when a path through it is under
-  # the margin and worse than before. Undoing a faster cell adds hold slack
-  # to the others, so one pass settles the round.
-  set undo {}
+  # Hold after the swaps, in two steps. A cell with a path through it under
+  # the margin and worse than before goes first to L where it came from R,
+  # then back to its own flavour if a path through it is still under the
+  # margin. Why the middle step: R to SL on every cell of a path takes the
+  # most hold from it, and undone together the path kept nothing. In run
+  # top-15's final stage the ten cells of in_data[208]'s input path (an
+  # input buffer and nine hold buffers) went to SL, took its hold through
+  # them from 35.9 to 5.9 ps at FF against the 6 ps margin, and all ten went
+  # back to R, leaving setup at -191.9 ps; at L each cell gives about 40% of
+  # SL's setup gain at SS for about 60% of its hold cost at FF (BUFx2 in the
+  # kit's SS and FF tables). Undoing a faster cell adds hold slack to the
+  # others, so each step settles in one pass.
+  set back {}
   foreach entry $made {
+    lassign $entry record hold_before
+    set hold [through_slack [lindex $record 0] min]
+    if {$hold < $margin && $hold < $hold_before} {
+      lappend back $entry
+    }
+  }
+  set stepped 0
+  set checked {}
+  foreach entry $back {
+    lassign $entry record hold_before
+    lassign $record cell old new
+    if {[flavour $old] eq "R"} {
+      set middle [twin_name $old L]
+      swap [sta::sta_to_db_inst $cell] $middle
+      lappend lines [format "step  setup %s %s -> %s (hold through it under the %.1f ps margin at SL)" \
+        [[sta::sta_to_db_inst $cell] getName] $new $middle $margin]
+      count setup "stepped back to L"
+      set record [list $cell $old $middle]
+      incr stepped
+    }
+    lappend checked [list $record $hold_before]
+  }
+  if {$stepped} {
+    refresh
+  }
+  set undo {}
+  foreach entry $checked {
     lassign $entry record hold_before
     set hold [through_slack [lindex $record 0] min]
     if {$hold < $margin && $hold < $hold_before} {

@@ -41,7 +41,31 @@ foreach {name value} [list \
   }
 }
 
-open_stage_database $build_dir/clock.odb
+# SRAM trim taken back in a session of its own, which runs this script to
+# its first estimate, takes the trim cells out (flow/common/sram_untrim.tcl)
+# and saves clock_untrim.odb, from which this session starts. Why: taken
+# out in this session, in an incremental route of the repairs or of their
+# own, the next repair_design stopped with EST-0104 (inconsistent
+# parasitics state), with the nets deleted or not, by the timer's commands
+# or by odb's (run lane-10's first two global routes, and three trials on
+# run lane-09's clock database).
+set route_source $build_dir/clock.odb
+set untrim_pass [expr {[info exists ::env(FLOW_ROUTE_PASS)] && $::env(FLOW_ROUTE_PASS) eq "untrim"}]
+if {$route_sram_untrim_ps ne "" && !$untrim_pass} {
+  set untrim_log $build_dir/logs/global_route_untrim.log
+  file mkdir [file dirname $untrim_log]
+  file delete $build_dir/clock_untrim.odb
+  set ::env(FLOW_ROUTE_PASS) untrim
+  if {[catch {exec [info nameofexecutable] -no_init -exit flow/common/global_route.tcl >& $untrim_log} message]} {
+    error "global_route: the SRAM untrim session failed ($message), see $untrim_log"
+  }
+  unset ::env(FLOW_ROUTE_PASS)
+  set route_source $build_dir/clock_untrim.odb
+  if {![file exists $route_source]} {
+    error "global_route: the SRAM untrim session wrote no $route_source, see $untrim_log"
+  }
+}
+open_stage_database $route_source
 load_corners $route_corners $extra_libs
 set ::clock_tree_built 1
 read_flow_constraints $sdc_file
@@ -65,6 +89,13 @@ global_route \
 # Repair on global-route parasitics. The incremental router follows the
 # cells that the repairs add or move.
 estimate_parasitics -global_routing
+if {$untrim_pass} {
+  source flow/common/sram_untrim.tcl
+  sram_untrim::run $route_sram_untrim_ps $build_dir/reports/route_sram_untrim.txt
+  save_stage_database $build_dir/clock_untrim.odb
+  stage_end
+  exit
+}
 report_worst_slack -max > $build_dir/reports/route_slack.txt
 report_worst_slack -min >> $build_dir/reports/route_slack.txt
 # A level that balances its tree by delay chains balances it again on the
@@ -84,18 +115,6 @@ if {[llength $clock_balance_roots] && $clock_balance_at_global_route} {
   estimate_parasitics -global_routing
   report_worst_slack -max >> $build_dir/reports/route_slack.txt
   report_worst_slack -min >> $build_dir/reports/route_slack.txt
-}
-# SRAM trim cells taken out in an incremental route of their own, whose
-# nets are routed and estimated again before the repairs: taken out inside
-# the repairs' incremental route, the next repair_design stopped with
-# EST-0104 (inconsistent parasitics state) on the deleted nets (run lane-10's
-# first global route).
-if {$route_sram_untrim_ps ne ""} {
-  source flow/common/sram_untrim.tcl
-  global_route -start_incremental
-  sram_untrim::run $route_sram_untrim_ps $build_dir/reports/route_sram_untrim.txt
-  global_route -end_incremental
-  estimate_parasitics -global_routing
 }
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
@@ -166,6 +185,7 @@ report_worst_slack -min >> $build_dir/reports/route_slack.txt
 report_tns >> $build_dir/reports/route_slack.txt
 puts [exec cat $build_dir/reports/route_slack.txt]
 if {$route_sram_untrim_ps ne ""} {
+  source flow/common/sram_untrim.tcl
   sram_untrim::report $route_sram_untrim_ps $build_dir/reports/route_sram_untrim.txt
 }
 save_stage_database $build_dir/global_route.odb

@@ -1,9 +1,10 @@
 # ============================================================================
 # sram_untrim.tcl : SRAM clock trim taken back on the global route
 # ============================================================================
-# Sourced by global_route.tcl for a level that sets route_sram_untrim_ps,
-# after the global route and the first estimate of its parasitics, and
-# before the repairs, with the incremental route open.
+# Sourced by global_route.tcl for a level that sets route_sram_untrim_ps:
+# in a session of its own after the global route and the first estimate of
+# its parasitics, which then saves clock_untrim.odb for the stage (run) and
+# at the stage's end for the report (report).
 #
 # Each SRAM clock pin must switch sram_advance_ps at FF before the earliest
 # register that drives the SRAM (specification, section 6.3; DR-10). The
