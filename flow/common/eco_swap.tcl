@@ -684,22 +684,40 @@ proc eco_swap::setup_round {settings round} {
   if {$stepped} {
     refresh
   }
-  set undo {}
-  foreach entry $checked {
-    lassign $entry record hold_before
-    set hold [through_slack [lindex $record 0] min]
-    if {$hold < $margin && $hold < $hold_before} {
-      lappend undo $record [format "hold through it %.1f ps, under the %.1f ps margin (%.1f ps before)" \
+  # Then back to the own flavour one cell a path a pass, until no path
+  # through a kept cell is under the margin: the cells of one path read the
+  # same slack through them, and one undone cell may lift the path over
+  # the margin, so that the others keep their gain (run top-15's final
+  # stage: with every cell of a path undone together, 1,576 setup swaps
+  # went back).
+  set pending $checked
+  set undone 0
+  while {[llength $pending]} {
+    set paths [dict create]
+    set next {}
+    foreach entry $pending {
+      lassign $entry record hold_before
+      set hold [through_slack [lindex $record 0] min]
+      if {$hold >= $margin || $hold >= $hold_before} {
+        continue
+      }
+      set key [format %.6f $hold]
+      if {[dict exists $paths $key]} {
+        lappend next $entry
+        continue
+      }
+      dict set paths $key 1
+      unmake $record setup [format "hold through it %.1f ps, under the %.1f ps margin (%.1f ps before)" \
         $hold $margin $hold_before]
+      incr undone
     }
-  }
-  foreach {record why} $undo {
-    unmake $record setup $why
-  }
-  if {[llength $undo]} {
+    if {![dict size $paths]} {
+      break
+    }
     refresh
+    set pending $next
   }
-  return [expr {[llength $made] - [llength $undo] / 2}]
+  return [expr {[llength $made] - $undone}]
 }
 
 # Hold: for each endpoint under the hold margin at FF, the cells of its
