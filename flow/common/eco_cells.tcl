@@ -1208,6 +1208,49 @@ proc eco_cells::port_clocks {settings} {
       touch_clock $own_net
       lappend edited [lindex $pins 0] [format "%d pins moved from %s: %s ahead of them at (%.1f, %.1f) um" \
         [llength $pins] $net_name [$inst getName] {*}$location]
+      # While the pins stand more than port_clock_climb_ps after the mean,
+      # the new buffer's input moves up to the input net of the buffer that
+      # drives its net, and stays there if the pins come nearer the mean.
+      # Why: in run lane-10's first try the new BUFx4 on the trunk net put
+      # the eight lockup latches 38.3 ps after the mean at SS on the global
+      # route's parasitics, behind the trunk net's slow edge, and lane-07's
+      # extraction read those latches about 11 ps later than its global
+      # route did, against sign-off's 45.45 ps.
+      set pin [lindex $pins 0]
+      set mean [dict get $means [lindex [dict get $values $pin] 2]]
+      update_arrivals
+      set now [expr {[clock_arrival_ps $pin $corner] - $mean}]
+      while {$now > [dict get $settings port_clock_climb_ps]} {
+        set input_pin "[$inst getName]/A"
+        set net [pin_net $input_pin]
+        set driver [$net getFirstDriverInst]
+        if {$driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set upper [[$driver findITerm A] getNet]
+        if {$upper == "NULL"} {
+          break
+        }
+        set old_sta_net [get_nets -of_objects [get_pins $input_pin]]
+        set new_sta_net [get_nets [$upper getName]]
+        disconnect_pin $old_sta_net [get_pins $input_pin]
+        connect_pin $new_sta_net [get_pins $input_pin]
+        update_arrivals
+        set after [expr {[clock_arrival_ps $pin $corner] - $mean}]
+        if {abs($after) >= abs($now)} {
+          disconnect_pin $new_sta_net [get_pins $input_pin]
+          connect_pin $old_sta_net [get_pins $input_pin]
+          update_arrivals
+          lappend edited $pin [format "%s's input left on %s: on %s the pins stood %.1f ps from the mean" \
+            [$inst getName] [$net getName] [$upper getName] $after]
+          break
+        }
+        touch_clock $net
+        touch_clock $upper
+        lappend edited $pin [format "%s's input moved from %s to %s: %.1f ps to %.1f ps after the mean" \
+          [$inst getName] [$net getName] [$upper getName] $now $after]
+        set now $after
+      }
     }
   }
   if {[llength $edited]} {
@@ -2682,6 +2725,7 @@ proc eco_cells::defaults {} {
     port_tolerance_ps   42.0 \
     port_delay_cell     BUFx2_ASAP7_75t_L \
     port_clock_buffer   "" \
+    port_clock_climb_ps 15.0 \
     port_limit_ps       45.45 \
     clock_slew_corner   TT \
     clock_slew_fix_ps   57.0 \
@@ -2749,6 +2793,9 @@ proc eco_cells::defaults {} {
 #                          moved pins of each such net, beside them, so
 #                          that the input net gains one short branch and
 #                          the pins a short net of their own
+#   port_clock_climb_ps    with port_clock_buffer, the new buffer's input
+#                          moves up the tree while its pins stand more than
+#                          this after the mean and the move brings them nearer
 #   port_skip              input ports left out of the port registers
 #   port_limit_ps          sign-off's spread limit, for the figures
 #   clock_slew_corner, clock_slew_fix_ps, clock_slew_limit_ps
