@@ -164,12 +164,14 @@ set route_end_iteration ""
 #                          over the specification's 10%; 3 ps more at
 #                          the anchor_len registers of the configuration,
 #                          whose input paths missed hold by 0.24 ps at FF
-#                          in run lane-08's sign-off; 9 ps more at
+#                          in run lane-08's sign-off; 15 ps more at
 #                          the configuration's u_lanecfg.cmd_wdata
 #                          registers, whose cfg_wdata input paths missed
 #                          hold by 6.1 ps at FF on 25 of 64 registers in
-#                          run lane-09's sign-off, in every mode (3 ps
-#                          in hand, as at buf_tail)
+#                          run lane-09's sign-off, in every mode: with 9 ps
+#                          the first global route of run lane-10 ended at
+#                          -9.7 ps on their SI pins (clocked by the late
+#                          leaf clkbuf_leaf_76_clk_regs)
 #   route_sram_untrim_ps   43 ps, the clock stage's keep figure
 #                          (clock_balance_sram_keep_ps): in run lane-09 the
 #                          global route read banks 13 and 14 at 26.9 and
@@ -180,7 +182,7 @@ set route_corners         {SS TT FF}
 set route_sram_untrim_ps  43.0
 set route_slew_margin     25
 set route_setup_margin_ps 20.0
-set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 anchor_len* 3.0 u_lanecfg.cmd_wdata* 9.0}
+set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 anchor_len* 3.0 u_lanecfg.cmd_wdata* 15.0}
 # Clock-pin edits of the ECO stage, made on the global route's parasitics
 # (flow/common/route_edits.tcl):
 #   port_clocks  lane-07's eight lockup latches, the port registers that
@@ -206,7 +208,7 @@ set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 
 #                at 15 ps (run lane-08) hash_valid[2..6], 14.9 ps after the
 #                mean at the global route, stayed, and the window's gate
 #                enable that they launch missed setup by 19.5 ps at sign-off.
-#                The threshold is now -10 ps, 10 ps before the mean: in run
+#                The threshold is now -20 ps, 20 ps before the mean: in run
 #                lane-09 the bank-queue slot gate enables missed setup by
 #                up to 20.8 ps at sign-off from hash[206], hash[176],
 #                hash[174] and u_xbar.accepted_q[1], which stood 1.3 to
@@ -217,7 +219,12 @@ set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 
 #                (about 40 ps at SS) is the gain; a move whose register's
 #                own setup falls under 20 ps, or whose clock pin passes
 #                52 ps of slew at TT, is undone (launch_moves), and the hold
-#                repair after the edits mends its loads
+#                repair after the edits mends its loads. At -10 ps (run
+#                lane-10's first global route) hash_valid[2], 10.4 ps before
+#                the mean, stayed, and the window's gate enables that it
+#                launches ended at -41.4 ps; hash[205] and hash[177], 17.6 ps
+#                before it, stayed behind slot gate and bank_free misses
+#                of up to -19.5 ps
 #   port_clock_buffer
 #                the port_clocks move joined lane-09's eight lockup latches
 #                to the trunk net clknet_3_5__leaf_clk_regs, whose extracted
@@ -232,4 +239,4 @@ set route_edit_settings   [dict create \
   port_clock_buffer BUFx4_ASAP7_75t_L \
   clock_slew_keep_ports 1 \
   clock_slew_fix_ps 52.0 \
-  launch_late_ps    -10.0]
+  launch_late_ps    -20.0]
