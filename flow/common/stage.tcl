@@ -5,12 +5,20 @@ source flow/common/corners.tcl
 source flow/common/pins.tcl
 
 # Stage start
-# Other jobs run on the same machine, so the thread count is fixed at 8.
+# Other jobs run on the same machine, so the thread count is 8 unless the
+# environment's FLOW_THREADS names fewer (trial runs beside a layout run).
 proc stage_start {name} {
   global stage_name stage_clock
   set stage_name  $name
   set stage_clock [clock seconds]
-  set_thread_count 8
+  set threads 8
+  if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+    if {![string is integer -strict $::env(FLOW_THREADS)] || $::env(FLOW_THREADS) < 1} {
+      error "stage_start: FLOW_THREADS is $::env(FLOW_THREADS), not a positive count"
+    }
+    set threads $::env(FLOW_THREADS)
+  }
+  set_thread_count $threads
   puts "FLOW stage $name start [clock format $stage_clock -format {%Y-%m-%d %H:%M:%S}]"
 }
 
