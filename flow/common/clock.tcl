@@ -25,14 +25,32 @@ unset_case_analysis [get_ports $free_ports]
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
-# The SRAM clock pins stay on the clock net. The tree builder gives macros a
-# tree of their own, shorter than the register tree, so that each SRAM is
-# clocked ahead of its registers. The advance is measured below.
+# How each SRAM gets its clock lead (level option clock_sram_lead,
+# clock_balance.tcl says why):
+#   chains  the SRAM clock pins stay on the clock net, and the balance
+#           below holds every register branch clock_balance_sram_lead_ps
+#           behind them at SS
+#   taps    the SRAM clock pins leave the clock net before the tree, and are
+#           joined after the balance to tree nets early enough for the
+#           advance (clock_balance::sram_taps)
+# The advance is measured below.
+source flow/common/clock_balance.tcl
+set sram_lead_way [expr {[info exists clock_sram_lead] ? $clock_sram_lead : "chains"}]
+if {$sram_lead_way ni {chains taps}} {
+  error "clock_sram_lead is $sram_lead_way, not chains or taps"
+}
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $macro_names} {
     lappend sram_clocks $inst
   }
+}
+if {$sram_lead_way eq "taps"} {
+  # The taps are joined after the balance and kept by the trim's figure.
+  if {![llength $clock_balance_roots] || $clock_balance_sram_keep_ps eq ""} {
+    error "clock_sram_lead taps needs clock_balance_roots and clock_balance_sram_keep_ps"
+  }
+  set sram_detached [clock_balance::sram_detach $sram_clocks]
 }
 
 # ----------------------------------------------------------------------------
@@ -185,8 +203,7 @@ estimate_parasitics -placement
 
 # Rising-edge arrival at a pin at one corner, in ps, midway between early
 # and late, from the same measure that the port budgets use
-# (clock_balance::pin_arrival_ps).
-source flow/common/clock_balance.tcl
+# (clock_balance::pin_arrival_ps; clock_balance.tcl is sourced above).
 
 # Each SRAM's advance comes from clock_balance::sram_advance, which the trim
 # and the final database's measurement (sram_advance.tcl) use too.
@@ -205,8 +222,10 @@ if {[llength $clock_balance_roots]} {
   if {[info exists clock_balance_test_repair] && $clock_balance_test_repair && [llength $clock_balance_test_gates]} {
     clock_balance::test_repair $clock_balance_test_gates $build_dir/reports/clock_balance_test_repair.txt
   }
+  # With taps the SRAMs are off the tree here, and need no lead.
+  set sram_lead_ps [expr {$sram_lead_way eq "taps" ? 0.0 : $clock_balance_sram_lead_ps}]
   set offsets [clock_balance::offsets [expr {[info exists lane_views] ? $lane_views : ""}] \
-    $macro_names $clock_balance_sram_lead_ps $sram_advance_ps]
+    $macro_names $sram_lead_ps $sram_advance_ps]
   clock_balance::run $clock_balance_roots $clock_balance_tolerance_ps {*}$clock_balance_cells \
     $offsets $build_dir/reports/clock_balance.txt
   # The clock muxes that one test phase reaches are then balanced on their
@@ -215,6 +234,12 @@ if {[llength $clock_balance_roots]} {
     clock_balance::test_inputs $clock_balance_test_gates $clock_balance_tolerance_ps \
       [lindex $clock_balance_cells 0] [lindex $clock_balance_cells 1] $offsets \
       $build_dir/reports/clock_balance_test.txt
+  }
+  # With taps, each SRAM clock pin is now joined to the balanced tree.
+  if {$sram_lead_way eq "taps"} {
+    clock_balance::sram_taps $sram_detached $clock_sram_tap_advance_ps $clock_sram_tap_window_ps \
+      $clock_balance_sram_keep_ps $clock_sram_tap_direct_um $clock_sram_tap_buffer $clock_sram_tap_buffer_ps \
+      $build_dir/reports/clock_sram_taps.txt
   }
   # Each SRAM's clock pin is then brought back towards the advance that it
   # needs (clock_balance.tcl says why).

@@ -1571,3 +1571,243 @@ proc clock_balance::port_report {registers patterns clock_name reference heading
   puts $report ""
   close $report
 }
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps (level option clock_sram_lead taps)
+# ----------------------------------------------------------------------------
+# Why: with the SRAM clock pins on the register tree, the balance gives each
+# SRAM its lead by delay chains on the register branches (clock_sram_lead
+# chains): every register branch is held clock_balance_sram_lead_ps behind
+# the SRAM clock pins at SS. In the lane that lead is 170 ps, and the
+# registers' mean clock arrival, the lane's inner latency that the top's
+# tree must allow for, rose from about 381 ps at SS (stock tree, run
+# lane-04) to 485.4 ps (run lane-09's clock database, measured by
+# flow/common/clock_figures.tcl), with 348 chain cells. The kit notes of
+# sign-off ("closing", asap7) take the other way: the SRAM clock pins leave
+# the clock net before the tree builder, which then builds the register
+# tree alone, and are hung on that tree after it.
+# What: sram_detach takes each SRAM clock pin off its net before
+# clock_tree_synthesis and returns {instance, net} for each. After the tree
+# and the balance (which then sees no SRAM and needs no lead), sram_taps
+# joins each SRAM clock pin to a net of the tree below its own net, reached
+# through buffers alone (never through a clock gate, so that the SRAM keeps
+# the ungated clock that it had). The net is chosen by the arrival at FF of
+# its driver's output: no later than the earliest register that drives the
+# SRAM's inputs less target_ps, and among the nets within window_ps of that
+# the one whose driver is nearest to the SRAM clock pin; with none in the
+# window, the latest one before the target. A driver within direct_um of
+# the pin drives it directly (with direct_um 0, none does); a farther one
+# feeds one new clock buffer
+# (buffer) placed at the pin, so that the long wire ends on a buffer input
+# rather than on the SRAM's clock pin, and the buffer's delay is counted in
+# the estimate (buffer_ps at FF). After the joins the parasitics are
+# estimated and each SRAM's advance at FF measured (sram_advance); an SRAM
+# under keep_ps is joined again with its target earlier by its shortfall,
+# for up to three rounds. The SRAM trim (sram_trim) then brings an SRAM
+# that leads by more than the keep figure back towards it. The stage's
+# detailed placement legalizes the tap buffers, as it does the chains.
+proc clock_balance::sram_detach {srams} {
+  set detached {}
+  foreach inst $srams {
+    set pin [$inst findITerm clk]
+    if {$pin == "NULL" || [$pin getNet] == "NULL"} {
+      error "clock_balance: [$inst getName] has no clock net to detach"
+    }
+    lappend detached [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  }
+  puts "clock_balance: [llength $detached] SRAM clock pins taken off their nets before the tree"
+  return $detached
+}
+
+# Tree nets below a net through buffers alone, as {net, driver output
+# pin}: the candidates for an SRAM's tap.
+proc clock_balance::tap_candidates {net_name} {
+  set block [ord::get_db_block]
+  set found {}
+  set todo [list [$block findNet $net_name]]
+  set seen [dict create]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output == "NULL" || [$output getNet] == "NULL"} {
+        continue
+      }
+      lappend found [list [$output getNet] $output]
+      lappend todo [$output getNet]
+    }
+  }
+  return $found
+}
+
+# The candidate for one SRAM: {net, driver output pin, arrival at FF of the
+# driver's output, distance in um, buffered, estimated arrival at the pin}.
+proc clock_balance::tap_choice {pin candidates target window_ps direct_um buffer_ps} {
+  lassign [iterm_location $pin] px py
+  set scored {}
+  foreach candidate $candidates {
+    lassign $candidate net output arrival
+    lassign [iterm_location $output] x y
+    set distance [ord::dbu_to_microns [expr {round(abs($x - $px) + abs($y - $py))}]]
+    set buffered [expr {$direct_um <= 0.0 || $distance > $direct_um}]
+    set estimate [expr {$arrival + ($buffered ? $buffer_ps : 0.0)}]
+    lappend scored [list $net $output $arrival $distance $buffered $estimate]
+  }
+  # Nearest within the window before the target
+  set best ""
+  foreach entry $scored {
+    set estimate [lindex $entry 5]
+    if {$estimate <= $target && $estimate >= $target - $window_ps} {
+      if {$best eq "" || [lindex $entry 3] < [lindex $best 3]} {
+        set best $entry
+      }
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  # Else the latest before the target, else the earliest of all
+  foreach entry $scored {
+    set estimate [lindex $entry 5]
+    if {$estimate <= $target && ($best eq "" || $estimate > [lindex $best 5])} {
+      set best $entry
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  return [lindex [lsort -real -index 5 $scored] 0]
+}
+
+# Joins one SRAM's clock pin to a choice, with a tap buffer where the
+# choice is buffered. Returns the buffer, or "".
+proc clock_balance::tap_join {inst choice buffer index} {
+  set block [ord::get_db_block]
+  lassign $choice net output arrival distance buffered
+  set pin [$inst findITerm clk]
+  if {!$buffered} {
+    $pin connect $net
+    return ""
+  }
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master == "NULL"} {
+    error "clock_balance: no master $buffer"
+  }
+  lassign [pin_names $master] in_name out_name
+  set name "clktap_sram_$index"
+  set cell [odb::dbInst_create $block $master $name]
+  if {$cell == "NULL"} {
+    error "clock_balance: cannot create $name"
+  }
+  set box [$pin getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm $in_name] connect $net
+  set tap_net [odb::dbNet_create $block "${name}_net"]
+  $tap_net setSigType CLOCK
+  [$cell findITerm $out_name] connect $tap_net
+  $pin connect $tap_net
+  return $cell
+}
+
+# Takes an SRAM's clock pin off its tap again, with its tap buffer.
+proc clock_balance::tap_undo {inst cell} {
+  set pin [$inst findITerm clk]
+  $pin disconnect
+  if {$cell ne ""} {
+    set tap_net [[$cell getFirstOutput] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $tap_net
+  }
+}
+
+proc clock_balance::sram_taps {detached target_ps window_ps keep_ps direct_um buffer buffer_ps report_file} {
+  variable estimate
+  set report [open $report_file w]
+  puts $report "SRAM clock taps (flow/common/clock_balance.tcl), parasitics $estimate: target advance at FF $target_ps ps, window $window_ps ps, keep $keep_ps ps, direct join within $direct_um um, else one $buffer ($buffer_ps ps at FF counted)"
+  # Candidates by original net, with their drivers' arrival at FF
+  set candidates [dict create]
+  foreach entry $detached {
+    lassign $entry inst net_name
+    if {[dict exists $candidates $net_name]} {
+      continue
+    }
+    set list {}
+    foreach candidate [tap_candidates $net_name] {
+      lassign $candidate net output
+      lappend list [list $net $output [arrival_ps $output FF]]
+    }
+    if {![llength $list]} {
+      error "clock_balance: no tree net below $net_name for an SRAM tap"
+    }
+    dict set candidates $net_name $list
+    puts $report "candidates below $net_name: [llength $list] tree nets"
+  }
+  # Targets: the earliest driving register at FF less the target advance.
+  # The registers' arrivals are read before any join, since a join loads
+  # its net.
+  set state [dict create]
+  set index 0
+  foreach entry $detached {
+    lassign $entry inst net_name
+    set earliest 1e9
+    foreach register [driving_register_clock_pins $inst] {
+      set earliest [expr {min($earliest, [pin_arrival_ps $register FF])}]
+    }
+    if {$earliest >= 1e9} {
+      error "clock_balance: no register drives [$inst getName]"
+    }
+    dict set state [$inst getName] [dict create inst $inst net $net_name earliest $earliest \
+      target [expr {$earliest - $target_ps}] cell "" choice ""]
+  }
+  set todo [dict keys $state]
+  for {set round 1} {$round <= 3 && [llength $todo]} {incr round} {
+    foreach name $todo {
+      set inst [dict get $state $name inst]
+      if {[dict get $state $name choice] ne ""} {
+        tap_undo $inst [dict get $state $name cell]
+      }
+      set choice [tap_choice [$inst findITerm clk] [dict get $candidates [dict get $state $name net]] \
+        [dict get $state $name target] $window_ps $direct_um $buffer_ps]
+      dict set state $name choice $choice
+      dict set state $name cell [tap_join $inst $choice $buffer [incr index]]
+    }
+    estimate_parasitics $estimate
+    set short {}
+    foreach name $todo {
+      set advance [lindex [sram_advance [dict get $state $name inst]] 2]
+      lassign [dict get $state $name choice] net output arrival distance buffered estimated
+      puts $report [format "round %d, %s: target %.1f ps, %s from %s (%.1f ps, %.1f um%s), advance %.1f ps" \
+        $round $name [dict get $state $name target] [$net getName] [[$output getInst] getName] $arrival $distance \
+        [expr {$buffered ? ", buffered" : ""}] $advance]
+      if {$advance < $keep_ps} {
+        # An earlier net, by the shortfall and 2 ps more
+        dict set state $name target [expr {[dict get $state $name target] - ($keep_ps - $advance) - 2.0}]
+        lappend short $name
+      }
+    }
+    set todo $short
+  }
+  set buffers 0
+  dict for {name entry} $state {
+    if {[dict get $entry cell] ne ""} {
+      incr buffers
+    }
+  }
+  puts $report "tap buffers: $buffers; SRAMs under $keep_ps ps after the last round: [llength $todo]"
+  close $report
+  puts [exec cat $report_file]
+  return $buffers
+}

@@ -65,6 +65,33 @@ set clock_balance_roots        {clk}
 set clock_balance_tolerance_ps 30.0
 set clock_balance_cells        {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_balance_sram_lead_ps 170.0
+# How the SRAMs get their clock lead: chains, the balance's chains above;
+# or taps, the SRAM clock pins off the clock net before the tree and joined
+# after the balance to tree nets early enough at FF (clock_balance.tcl,
+# SRAM clock taps). Chains unless the environment's FLOW_SRAM_LEAD names
+# taps, for trials. A trial of taps on run lane-09's stitch database is
+# written up in runs/hpf_lane/sram-tap-trial.rst.
+#   clock_sram_tap_advance_ps  advance at FF aimed at, above the keep figure
+#                              below, which the trim then comes back to
+#   clock_sram_tap_window_ps   nets up to this much earlier than the aim
+#                              count as fitting; the nearest of them is taken
+#   clock_sram_tap_direct_um   a driver this near drives the pin itself,
+#                              a farther one feeds a tap buffer at the pin;
+#                              0 puts a tap buffer at every SRAM, since an
+#                              SRAM clock pin is 25 fF in its Liberty view,
+#                              46 times an LVT DFFHQNx1's clock pin
+#                              (0.54 fF), and on a tree net it would slow
+#                              that net's driver and every register on it
+#   clock_sram_tap_buffer      the tap buffer, a tree buffer (cts_buffers):
+#                              a BUFx4 at one SRAM clock pin took 32.6 ps at
+#                              FF (probe on run lane-09's clock database)
+#   clock_sram_tap_buffer_ps   its delay at FF, counted in the choice
+set clock_sram_lead [expr {[info exists ::env(FLOW_SRAM_LEAD)] && $::env(FLOW_SRAM_LEAD) ne "" ? $::env(FLOW_SRAM_LEAD) : "chains"}]
+set clock_sram_tap_advance_ps 50.0
+set clock_sram_tap_window_ps  20.0
+set clock_sram_tap_direct_um  0.0
+set clock_sram_tap_buffer     BUFx8_ASAP7_75t_L
+set clock_sram_tap_buffer_ps  25.0
 # After the balance, an SRAM whose advance at FF passes the keep figure is
 # clocked later by trim cells while its advance stays at the keep figure or
 # more. The trim tries the masters below slowest first and trims all SRAMs
