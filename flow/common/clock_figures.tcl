@@ -1,0 +1,162 @@
+# ============================================================================
+# clock_figures.tcl : clock figures of a clock-stage database
+# ============================================================================
+# Measures a database as the clock stage leaves it (flow/common/clock.tcl),
+# so that two ways of building the clock stage can be set side by side:
+#
+#   FLOW_LEVEL=hpf_lane FLOW_SDC=constraints/hpf_lane.func.sdc \
+#   FIGURES_DB=build/hpf_lane/clock.odb FIGURES_OUT=build/hpf_lane/reports/clock_figures.txt \
+#   openroad -no_init -exit -threads 3 flow/common/clock_figures.tcl
+#
+# The session is the stage's own after its repair: SS and FF loaded, the
+# functional constraints read with the tree built (port budgets from the
+# register nearest the mean), clocks propagated, the stage's wire values
+# and placement parasitics, and the static test inputs freed as the stage
+# frees them for its repair and its slack report (clock_slack.txt).
+#
+# Figures, in ps: the registers' clock arrival at SS and FF (mean, lowest,
+# highest, 5th and 95th percentile; the mean is the one that the constraints
+# and sign-off take, mean_clock_arrival), each SRAM's advance at FF
+# (clock_balance::sram_advance, as the stage reports it), the worst setup
+# and hold slack with the test inputs free and then held as the functional
+# constraints hold them, and the cells that the stage added, counted by
+# their name prefixes. A missing input stops the script with an error.
+set level $::env(FLOW_LEVEL)
+source flow/$level/setup.tcl
+source flow/$level/backend.tcl
+source flow/common/stage.tcl
+source flow/common/clock_balance.tcl
+stage_start clock_figures
+
+foreach name {FIGURES_DB FIGURES_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "clock_figures: $name is not set"
+  }
+}
+open_stage_database $::env(FIGURES_DB)
+load_corners {SS FF} $extra_libs
+set ::clock_tree_built 1
+read_flow_constraints $sdc_file
+unset_case_analysis [get_ports $free_ports]
+set_propagated_clock [all_clocks]
+set_flow_rc
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+file mkdir [file dirname $::env(FIGURES_OUT)]
+set out [open $::env(FIGURES_OUT) w]
+puts $out "Clock figures of [file tail $::env(FIGURES_DB)] (flow/common/clock_figures.tcl), parasitics -placement"
+
+# Registers' arrivals, by the measure of the constraints (macros left out)
+lassign [::clock_arrival::measure $clock_name] name pins means
+if {![dict size $pins]} {
+  error "clock_figures: no register arrival of $clock_name"
+}
+foreach corner {SS FF} {
+  set values {}
+  dict for {pin corners} $pins {
+    if {[dict exists $corners $corner]} {
+      lappend values [expr {1e12 * [dict get $corners $corner]}]
+    }
+  }
+  set values [lsort -real $values]
+  set count [llength $values]
+  puts $out [format "registers at %s: %d, mean %.1f, lowest %.1f, 5%% %.1f, 95%% %.1f, highest %.1f" \
+    $corner $count [mean_clock_arrival $clock_name $corner] [lindex $values 0] \
+    [lindex $values [expr {int(0.05 * $count)}]] [lindex $values [expr {int(0.95 * $count)}]] \
+    [lindex $values end]]
+}
+
+# SRAM advance at FF
+puts $out [format "%-40s %9s %9s %8s" "sram (advance at FF)" register sram advance]
+set srams 0
+set short 0
+set advances {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_names} {
+    continue
+  }
+  incr srams
+  lassign [clock_balance::sram_advance $inst] earliest arrival advance
+  lappend advances $advance
+  if {$advance < $sram_advance_ps} {
+    incr short
+  }
+  puts $out [format "%-40s %9.1f %9.1f %8.1f" [$inst getName] $earliest $arrival $advance]
+}
+if {!$srams} {
+  error "clock_figures: no SRAM in [$block getName]"
+}
+# Clock slew at each SRAM clock pin and at the input of the cell that
+# drives it (a tap buffer, a trim cell or a tree buffer), worst of the
+# corners loaded (SS)
+set slews {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_names} {
+    continue
+  }
+  set pin_name "[$inst getName]/clk"
+  set driver [[[$inst findITerm clk] getNet] getFirstDriverInst]
+  set driver_input ""
+  if {$driver != "NULL"} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        set driver_input "[$driver getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set input_slew [expr {$driver_input eq "" ? 0.0 : [get_property [get_pins $driver_input] slew_max]}]
+  lappend slews [list [get_property [get_pins $pin_name] slew_max] $input_slew]
+}
+puts $out [format "clock slew, worst corner: SRAM clock pins up to %.1f ps, inputs of their drivers up to %.1f ps" \
+  [tcl::mathfunc::max {*}[lmap entry $slews {lindex $entry 0}]] [tcl::mathfunc::max {*}[lmap entry $slews {lindex $entry 1}]]]
+puts $out [format "SRAMs: %d, advance %.1f to %.1f ps, %d short of %.1f ps" $srams \
+  [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances] $short $sram_advance_ps]
+
+# Slack, test inputs free (as the stage's clock_slack.txt) and then held
+foreach {label held} {"test inputs free" 0 "test inputs held" 1} {
+  if {$held} {
+    read_flow_constraints $sdc_file
+    set_propagated_clock [all_clocks]
+  }
+  puts $out [format "%s: worst setup %.2f ps, worst hold %.2f ps, setup TNS %.1f ps" $label \
+    [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
+  foreach corner {SS FF} {
+    set ends {}
+    foreach kind {max min} {
+      set path [lindex [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack] 0]
+      lappend ends [expr {$path eq "" ? "none" : [get_full_name [get_property $path endpoint]]}]
+    }
+    puts $out [format "%s at %s: worst setup %.2f ps (at %s), worst hold %.2f ps (at %s)" $label $corner \
+      [worst_slack -max -corner $corner] [lindex $ends 0] [worst_slack -min -corner $corner] [lindex $ends 1]]
+  }
+}
+
+# Cells by name prefix (the letters before the first digit or underscore
+# and digit): the tree builder's clkbuf/clkload, the balance's clkbal_N,
+# the SRAM trim's clkbal_sramtrim, the SRAM taps' clktap_sram, the hold
+# repair's hold, and the others.
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  if {[string match clkbal_sramtrim_* $inst_name]} {
+    set prefix clkbal_sramtrim
+  } elseif {[regexp {^clkbal_[0-9]+_} $inst_name]} {
+    set prefix clkbal_chain
+  } elseif {[regexp {^([A-Za-z]+(?:_[A-Za-z]+)*?)_?[0-9]} $inst_name -> prefix]} {
+  } else {
+    set prefix other
+  }
+  dict incr counts $prefix
+}
+set listed {}
+dict for {prefix count} $counts {
+  if {$count >= 2 && $prefix ne "other"} {
+    lappend listed [list $prefix $count]
+  }
+}
+puts $out "cells by name prefix (2 or more): [join [lmap entry [lsort -index 0 $listed] {join $entry =}] {, }]"
+puts $out "instances: [llength [$block getInsts]]"
+close $out
+puts [exec cat $::env(FIGURES_OUT)]
+stage_end
