@@ -238,7 +238,8 @@ if {[llength $clock_balance_roots]} {
   # With taps, each SRAM clock pin is now joined to the balanced tree.
   if {$sram_lead_way eq "taps"} {
     clock_balance::sram_taps $sram_detached $clock_sram_tap_advance_ps $clock_sram_tap_window_ps \
-      $clock_balance_sram_keep_ps $clock_sram_tap_direct_um $clock_sram_tap_buffer $clock_sram_tap_buffer_ps \
+      $clock_balance_sram_keep_ps $clock_sram_tap_direct_um $clock_sram_tap_segment_um \
+      $clock_sram_tap_buffer $clock_sram_tap_buffer_ps \
       $build_dir/reports/clock_sram_taps.txt
   }
   # Each SRAM's clock pin is then brought back towards the advance that it

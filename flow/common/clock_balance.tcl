@@ -1597,10 +1597,14 @@ proc clock_balance::port_report {registers patterns clock_name reference heading
 # the one whose driver is nearest to the SRAM clock pin; with none in the
 # window, the latest one before the target. A driver within direct_um of
 # the pin drives it directly (with direct_um 0, none does); a farther one
-# feeds one new clock buffer
-# (buffer) placed at the pin, so that the long wire ends on a buffer input
-# rather than on the SRAM's clock pin, and the buffer's delay is counted in
-# the estimate (buffer_ps at FF). After the joins the parasitics are
+# feeds new clock buffers (buffer), the last placed at the pin, so that the
+# wire ends on a buffer input rather than on the SRAM's clock pin, and one
+# more for each segment_um of distance, evenly spaced on the way, so that
+# no wire of the tap is longer than segment_um. With one buffer at the pin,
+# wires of up to 136 um from the tree gave up to 133.9 ps of slew at the
+# tap buffers' inputs at SS (first trial on run lane-09's stitch database,
+# runs/hpf_lane/sram-tap-trial.rst). Each buffer's delay is counted in the
+# estimate (buffer_ps at FF). After the joins the parasitics are
 # estimated and each SRAM's advance at FF measured (sram_advance); an SRAM
 # under keep_ps is joined again with its target earlier by its shortfall,
 # for up to three rounds. The SRAM trim (sram_trim) then brings an SRAM
@@ -1653,17 +1657,22 @@ proc clock_balance::tap_candidates {net_name} {
 }
 
 # The candidate for one SRAM: {net, driver output pin, arrival at FF of the
-# driver's output, distance in um, buffered, estimated arrival at the pin}.
-proc clock_balance::tap_choice {pin candidates target window_ps direct_um buffer_ps} {
+# driver's output, distance in um, tap buffers, estimated arrival at the
+# pin}. A buffered tap has one buffer for each segment_um of distance or
+# part of it, each counted at buffer_ps.
+proc clock_balance::tap_choice {pin candidates target window_ps direct_um segment_um buffer_ps} {
   lassign [iterm_location $pin] px py
   set scored {}
   foreach candidate $candidates {
     lassign $candidate net output arrival
     lassign [iterm_location $output] x y
     set distance [ord::dbu_to_microns [expr {round(abs($x - $px) + abs($y - $py))}]]
-    set buffered [expr {$direct_um <= 0.0 || $distance > $direct_um}]
-    set estimate [expr {$arrival + ($buffered ? $buffer_ps : 0.0)}]
-    lappend scored [list $net $output $arrival $distance $buffered $estimate]
+    set buffers 0
+    if {$direct_um <= 0.0 || $distance > $direct_um} {
+      set buffers [expr {max(1, int(ceil($distance / $segment_um)))}]
+    }
+    set estimate [expr {$arrival + $buffers * $buffer_ps}]
+    lappend scored [list $net $output $arrival $distance $buffers $estimate]
   }
   # Nearest within the window before the target
   set best ""
@@ -1691,52 +1700,63 @@ proc clock_balance::tap_choice {pin candidates target window_ps direct_um buffer
   return [lindex [lsort -real -index 5 $scored] 0]
 }
 
-# Joins one SRAM's clock pin to a choice, with a tap buffer where the
-# choice is buffered. Returns the buffer, or "".
+# Joins one SRAM's clock pin to a choice, through its tap buffers where
+# the choice has any: evenly spaced on the line from the driver's output
+# to the pin, the last at the pin, so that no wire of the tap is longer
+# than segment_um. Returns the buffers.
 proc clock_balance::tap_join {inst choice buffer index} {
   set block [ord::get_db_block]
-  lassign $choice net output arrival distance buffered
+  lassign $choice net output arrival distance buffers
   set pin [$inst findITerm clk]
-  if {!$buffered} {
+  if {!$buffers} {
     $pin connect $net
-    return ""
+    return {}
   }
   set master [[ord::get_db] findMaster $buffer]
   if {$master == "NULL"} {
     error "clock_balance: no master $buffer"
   }
   lassign [pin_names $master] in_name out_name
-  set name "clktap_sram_$index"
-  set cell [odb::dbInst_create $block $master $name]
-  if {$cell == "NULL"} {
-    error "clock_balance: cannot create $name"
-  }
+  lassign [iterm_location $output] x0 y0
   set box [$pin getBBox]
-  $cell setLocation [$box xMin] [$box yMin]
-  $cell setPlacementStatus PLACED
-  [$cell findITerm $in_name] connect $net
-  set tap_net [odb::dbNet_create $block "${name}_net"]
-  $tap_net setSigType CLOCK
-  [$cell findITerm $out_name] connect $tap_net
-  $pin connect $tap_net
-  return $cell
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set cells {}
+  set driven $net
+  for {set i 1} {$i <= $buffers} {incr i} {
+    set name "clktap_sram_${index}_$i"
+    set cell [odb::dbInst_create $block $master $name]
+    if {$cell == "NULL"} {
+      error "clock_balance: cannot create $name"
+    }
+    set fraction [expr {double($i) / $buffers}]
+    $cell setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm $in_name] connect $driven
+    set driven [odb::dbNet_create $block "${name}_net"]
+    $driven setSigType CLOCK
+    [$cell findITerm $out_name] connect $driven
+    lappend cells $cell
+  }
+  $pin connect $driven
+  return $cells
 }
 
-# Takes an SRAM's clock pin off its tap again, with its tap buffer.
-proc clock_balance::tap_undo {inst cell} {
+# Takes an SRAM's clock pin off its tap again, with its tap buffers.
+proc clock_balance::tap_undo {inst cells} {
   set pin [$inst findITerm clk]
   $pin disconnect
-  if {$cell ne ""} {
+  foreach cell $cells {
     set tap_net [[$cell getFirstOutput] getNet]
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $tap_net
   }
 }
 
-proc clock_balance::sram_taps {detached target_ps window_ps keep_ps direct_um buffer buffer_ps report_file} {
+proc clock_balance::sram_taps {detached target_ps window_ps keep_ps direct_um segment_um buffer buffer_ps report_file} {
   variable estimate
   set report [open $report_file w]
-  puts $report "SRAM clock taps (flow/common/clock_balance.tcl), parasitics $estimate: target advance at FF $target_ps ps, window $window_ps ps, keep $keep_ps ps, direct join within $direct_um um, else one $buffer ($buffer_ps ps at FF counted)"
+  puts $report "SRAM clock taps (flow/common/clock_balance.tcl), parasitics $estimate: target advance at FF $target_ps ps, window $window_ps ps, keep $keep_ps ps, direct join within $direct_um um, else a $buffer for each $segment_um um or part ($buffer_ps ps each at FF counted)"
   # Candidates by original net, with their drivers' arrival at FF
   set candidates [dict create]
   foreach entry $detached {
@@ -1770,7 +1790,7 @@ proc clock_balance::sram_taps {detached target_ps window_ps keep_ps direct_um bu
       error "clock_balance: no register drives [$inst getName]"
     }
     dict set state [$inst getName] [dict create inst $inst net $net_name earliest $earliest \
-      target [expr {$earliest - $target_ps}] cell "" choice ""]
+      target [expr {$earliest - $target_ps}] cell {} choice ""]
   }
   set todo [dict keys $state]
   for {set round 1} {$round <= 3 && [llength $todo]} {incr round} {
@@ -1780,7 +1800,7 @@ proc clock_balance::sram_taps {detached target_ps window_ps keep_ps direct_um bu
         tap_undo $inst [dict get $state $name cell]
       }
       set choice [tap_choice [$inst findITerm clk] [dict get $candidates [dict get $state $name net]] \
-        [dict get $state $name target] $window_ps $direct_um $buffer_ps]
+        [dict get $state $name target] $window_ps $direct_um $segment_um $buffer_ps]
       dict set state $name choice $choice
       dict set state $name cell [tap_join $inst $choice $buffer [incr index]]
     }
@@ -1788,10 +1808,10 @@ proc clock_balance::sram_taps {detached target_ps window_ps keep_ps direct_um bu
     set short {}
     foreach name $todo {
       set advance [lindex [sram_advance [dict get $state $name inst]] 2]
-      lassign [dict get $state $name choice] net output arrival distance buffered estimated
-      puts $report [format "round %d, %s: target %.1f ps, %s from %s (%.1f ps, %.1f um%s), advance %.1f ps" \
+      lassign [dict get $state $name choice] net output arrival distance buffers estimated
+      puts $report [format "round %d, %s: target %.1f ps, %s from %s (%.1f ps, %.1f um, %d tap buffers, %.1f ps estimated), advance %.1f ps" \
         $round $name [dict get $state $name target] [$net getName] [[$output getInst] getName] $arrival $distance \
-        [expr {$buffered ? ", buffered" : ""}] $advance]
+        $buffers $estimated $advance]
       if {$advance < $keep_ps} {
         # An earlier net, by the shortfall and 2 ps more
         dict set state $name target [expr {[dict get $state $name target] - ($keep_ps - $advance) - 2.0}]
@@ -1802,9 +1822,7 @@ proc clock_balance::sram_taps {detached target_ps window_ps keep_ps direct_um bu
   }
   set buffers 0
   dict for {name entry} $state {
-    if {[dict get $entry cell] ne ""} {
-      incr buffers
-    }
+    incr buffers [llength [dict get $entry cell]]
   }
   puts $report "tap buffers: $buffers; SRAMs under $keep_ps ps after the last round: [llength $todo]"
   close $report

@@ -82,6 +82,12 @@ set clock_balance_sram_lead_ps 170.0
 #                              46 times an LVT DFFHQNx1's clock pin
 #                              (0.54 fF), and on a tree net it would slow
 #                              that net's driver and every register on it
+#   clock_sram_tap_segment_um  longest wire of a tap: a farther driver
+#                              gets tap buffers on the way. With one buffer
+#                              at the pin, wires of up to 136 um gave up to
+#                              133.9 ps of slew at SS at the buffers' inputs
+#                              (first trial); the limit of sign-off is 60 ps
+#                              at TT
 #   clock_sram_tap_buffer      the tap buffer, a tree buffer (cts_buffers):
 #                              a BUFx4 at one SRAM clock pin took 32.6 ps at
 #                              FF (probe on run lane-09's clock database)
@@ -90,6 +96,7 @@ set clock_sram_lead [expr {[info exists ::env(FLOW_SRAM_LEAD)] && $::env(FLOW_SR
 set clock_sram_tap_advance_ps 50.0
 set clock_sram_tap_window_ps  20.0
 set clock_sram_tap_direct_um  0.0
+set clock_sram_tap_segment_um 50.0
 set clock_sram_tap_buffer     BUFx8_ASAP7_75t_L
 set clock_sram_tap_buffer_ps  25.0
 # After the balance, an SRAM whose advance at FF passes the keep figure is
