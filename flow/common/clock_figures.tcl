@@ -87,29 +87,41 @@ foreach inst [$block getInsts] {
 if {!$srams} {
   error "clock_figures: no SRAM in [$block getName]"
 }
-# Clock slew at each SRAM clock pin and at the input of the cell that
-# drives it (a tap buffer, a trim cell or a tree buffer), worst of the
-# corners loaded (SS)
-set slews {}
+# Clock slew at each SRAM clock pin, and at the inputs of the cells on its
+# way back to the tree: tap buffers (clktap_sram), trim cells
+# (clkbal_sramtrim) and the first tree cell above them; worst of the
+# corners loaded (SS).
+set pin_slews {}
+set way_slews {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_names} {
     continue
   }
-  set pin_name "[$inst getName]/clk"
-  set driver [[[$inst findITerm clk] getNet] getFirstDriverInst]
-  set driver_input ""
-  if {$driver != "NULL"} {
+  lappend pin_slews [get_property [get_pins "[$inst getName]/clk"] slew_max]
+  set net [[$inst findITerm clk] getNet]
+  while 1 {
+    set driver [$net getFirstDriverInst]
+    if {$driver == "NULL"} {
+      break
+    }
+    set input ""
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
-        set driver_input "[$driver getName]/[[$iterm getMTerm] getName]"
+        set input $iterm
       }
     }
+    if {$input eq ""} {
+      break
+    }
+    lappend way_slews [get_property [get_pins "[$driver getName]/[[$input getMTerm] getName]"] slew_max]
+    if {![regexp {^(clktap_sram|clkbal_sramtrim)} [$driver getName]]} {
+      break
+    }
+    set net [$input getNet]
   }
-  set input_slew [expr {$driver_input eq "" ? 0.0 : [get_property [get_pins $driver_input] slew_max]}]
-  lappend slews [list [get_property [get_pins $pin_name] slew_max] $input_slew]
 }
-puts $out [format "clock slew, worst corner: SRAM clock pins up to %.1f ps, inputs of their drivers up to %.1f ps" \
-  [tcl::mathfunc::max {*}[lmap entry $slews {lindex $entry 0}]] [tcl::mathfunc::max {*}[lmap entry $slews {lindex $entry 1}]]]
+puts $out [format "clock slew, worst corner: SRAM clock pins up to %.1f ps; inputs of the tap and trim cells before them and of the tree cell above, up to %.1f ps" \
+  [tcl::mathfunc::max {*}$pin_slews] [tcl::mathfunc::max {*}$way_slews]]
 puts $out [format "SRAMs: %d, advance %.1f to %.1f ps, %d short of %.1f ps" $srams \
   [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances] $short $sram_advance_ps]
 
