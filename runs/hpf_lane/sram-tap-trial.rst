@@ -12,9 +12,9 @@ must allow for. This trial takes the other way of the kit notes of
 sign-off (``signoff help closing``, asap7): the SRAM clock pins leave the
 clock net before the tree builder and are hung on the register tree after
 it. The question is how far the inner latency falls, and whether the SRAM
-clock advance of the specification (section 6.3: each SRAM clock pin at
-least 40 ps at FF before the earliest register that drives its inputs;
-review row DR-10) and the stage's timing still hold.
+clock advance of the Barramundi-HPF specification (section 6.3: each SRAM
+clock pin at least 40 ps at FF before the earliest register that drives
+its inputs; review row DR-10) and the stage's timing still hold.
 
 Result: the inner latency falls from 485.4 ps to 386.9 ps at SS (-98.5 ps)
 and from 296.0 ps to 244.0 ps at FF, every SRAM keeps at least 40.6 ps of
