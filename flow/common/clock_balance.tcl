@@ -1571,3 +1571,261 @@ proc clock_balance::port_report {registers patterns clock_name reference heading
   puts $report ""
   close $report
 }
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps (level option clock_sram_lead taps)
+# ----------------------------------------------------------------------------
+# Why: with the SRAM clock pins on the register tree, the balance gives each
+# SRAM its lead by delay chains on the register branches (clock_sram_lead
+# chains): every register branch is held clock_balance_sram_lead_ps behind
+# the SRAM clock pins at SS. In the lane that lead is 170 ps, and the
+# registers' mean clock arrival, the lane's inner latency that the top's
+# tree must allow for, rose from about 381 ps at SS (stock tree, run
+# lane-04) to 485.4 ps (run lane-09's clock database, measured by
+# flow/common/clock_figures.tcl), with 348 chain cells. The kit notes of
+# sign-off ("closing", asap7) take the other way: the SRAM clock pins leave
+# the clock net before the tree builder, which then builds the register
+# tree alone, and are hung on that tree after it.
+# What: sram_detach takes each SRAM clock pin off its net before
+# clock_tree_synthesis and returns {instance, net} for each. After the tree
+# and the balance (which then sees no SRAM and needs no lead), sram_taps
+# joins each SRAM clock pin to a net of the tree below its own net, reached
+# through buffers alone (never through a clock gate, so that the SRAM keeps
+# the ungated clock that it had). The net is chosen by the arrival at FF of
+# its driver's output: no later than the earliest register that drives the
+# SRAM's inputs less target_ps, and among the nets within window_ps of that
+# the one whose driver is nearest to the SRAM clock pin; with none in the
+# window, the latest one before the target. A driver within direct_um of
+# the pin drives it directly (with direct_um 0, none does); a farther one
+# feeds new clock buffers (buffer), the last placed at the pin, so that the
+# wire ends on a buffer input rather than on the SRAM's clock pin, and one
+# more for each segment_um of distance, evenly spaced on the way, so that
+# no wire of the tap is longer than segment_um. With one buffer at the pin,
+# wires of up to 136 um from the tree gave up to 133.9 ps of slew at the
+# tap buffers' inputs at SS (first trial on run lane-09's stitch database,
+# runs/hpf_lane/sram-tap-trial.rst). Each buffer's delay is counted in the
+# estimate (buffer_ps at FF). After the joins the parasitics are
+# estimated and each SRAM's advance at FF measured (sram_advance); an SRAM
+# under keep_ps is joined again with its target earlier by its shortfall,
+# for up to three rounds. The SRAM trim (sram_trim) then brings an SRAM
+# that leads by more than the keep figure back towards it. The stage's
+# detailed placement legalizes the tap buffers, as it does the chains.
+proc clock_balance::sram_detach {srams} {
+  set detached {}
+  foreach inst $srams {
+    set pin [$inst findITerm clk]
+    if {$pin == "NULL" || [$pin getNet] == "NULL"} {
+      error "clock_balance: [$inst getName] has no clock net to detach"
+    }
+    lappend detached [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  }
+  puts "clock_balance: [llength $detached] SRAM clock pins taken off their nets before the tree"
+  return $detached
+}
+
+# Tree nets below a net through buffers alone, as {net, driver output
+# pin}: the candidates for an SRAM's tap.
+proc clock_balance::tap_candidates {net_name} {
+  set block [ord::get_db_block]
+  set found {}
+  set todo [list [$block findNet $net_name]]
+  set seen [dict create]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output == "NULL" || [$output getNet] == "NULL"} {
+        continue
+      }
+      lappend found [list [$output getNet] $output]
+      lappend todo [$output getNet]
+    }
+  }
+  return $found
+}
+
+# The candidate for one SRAM: {net, driver output pin, arrival at FF of the
+# driver's output, distance in um, tap buffers, estimated arrival at the
+# pin}. A buffered tap has one buffer for each segment_um of distance or
+# part of it, each counted at buffer_ps.
+proc clock_balance::tap_choice {pin candidates target window_ps direct_um segment_um buffer_ps} {
+  lassign [iterm_location $pin] px py
+  set scored {}
+  foreach candidate $candidates {
+    lassign $candidate net output arrival
+    lassign [iterm_location $output] x y
+    set distance [ord::dbu_to_microns [expr {round(abs($x - $px) + abs($y - $py))}]]
+    set buffers 0
+    if {$direct_um <= 0.0 || $distance > $direct_um} {
+      set buffers [expr {max(1, int(ceil($distance / $segment_um)))}]
+    }
+    set estimate [expr {$arrival + $buffers * $buffer_ps}]
+    lappend scored [list $net $output $arrival $distance $buffers $estimate]
+  }
+  # Nearest within the window before the target
+  set best ""
+  foreach entry $scored {
+    set estimate [lindex $entry 5]
+    if {$estimate <= $target && $estimate >= $target - $window_ps} {
+      if {$best eq "" || [lindex $entry 3] < [lindex $best 3]} {
+        set best $entry
+      }
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  # Else the latest before the target, else the earliest of all
+  foreach entry $scored {
+    set estimate [lindex $entry 5]
+    if {$estimate <= $target && ($best eq "" || $estimate > [lindex $best 5])} {
+      set best $entry
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  return [lindex [lsort -real -index 5 $scored] 0]
+}
+
+# Joins one SRAM's clock pin to a choice, through its tap buffers where
+# the choice has any: evenly spaced on the line from the driver's output
+# to the pin, the last at the pin, so that no wire of the tap is longer
+# than segment_um. Returns the buffers.
+proc clock_balance::tap_join {inst choice buffer index} {
+  set block [ord::get_db_block]
+  lassign $choice net output arrival distance buffers
+  set pin [$inst findITerm clk]
+  if {!$buffers} {
+    $pin connect $net
+    return {}
+  }
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master == "NULL"} {
+    error "clock_balance: no master $buffer"
+  }
+  lassign [pin_names $master] in_name out_name
+  lassign [iterm_location $output] x0 y0
+  set box [$pin getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set cells {}
+  set driven $net
+  for {set i 1} {$i <= $buffers} {incr i} {
+    set name "clktap_sram_${index}_$i"
+    set cell [odb::dbInst_create $block $master $name]
+    if {$cell == "NULL"} {
+      error "clock_balance: cannot create $name"
+    }
+    set fraction [expr {double($i) / $buffers}]
+    $cell setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm $in_name] connect $driven
+    set driven [odb::dbNet_create $block "${name}_net"]
+    $driven setSigType CLOCK
+    [$cell findITerm $out_name] connect $driven
+    lappend cells $cell
+  }
+  $pin connect $driven
+  return $cells
+}
+
+# Takes an SRAM's clock pin off its tap again, with its tap buffers.
+proc clock_balance::tap_undo {inst cells} {
+  set pin [$inst findITerm clk]
+  $pin disconnect
+  foreach cell $cells {
+    set tap_net [[$cell getFirstOutput] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $tap_net
+  }
+}
+
+proc clock_balance::sram_taps {detached target_ps window_ps keep_ps direct_um segment_um buffer buffer_ps report_file} {
+  variable estimate
+  set report [open $report_file w]
+  puts $report "SRAM clock taps (flow/common/clock_balance.tcl), parasitics $estimate: target advance at FF $target_ps ps, window $window_ps ps, keep $keep_ps ps, direct join within $direct_um um, else a $buffer for each $segment_um um or part ($buffer_ps ps each at FF counted)"
+  # Candidates by original net, with their drivers' arrival at FF
+  set candidates [dict create]
+  foreach entry $detached {
+    lassign $entry inst net_name
+    if {[dict exists $candidates $net_name]} {
+      continue
+    }
+    set list {}
+    foreach candidate [tap_candidates $net_name] {
+      lassign $candidate net output
+      lappend list [list $net $output [arrival_ps $output FF]]
+    }
+    if {![llength $list]} {
+      error "clock_balance: no tree net below $net_name for an SRAM tap"
+    }
+    dict set candidates $net_name $list
+    puts $report "candidates below $net_name: [llength $list] tree nets"
+  }
+  # Targets: the earliest driving register at FF less the target advance.
+  # The registers' arrivals are read before any join, since a join loads
+  # its net.
+  set state [dict create]
+  set index 0
+  foreach entry $detached {
+    lassign $entry inst net_name
+    set earliest 1e9
+    foreach register [driving_register_clock_pins $inst] {
+      set earliest [expr {min($earliest, [pin_arrival_ps $register FF])}]
+    }
+    if {$earliest >= 1e9} {
+      error "clock_balance: no register drives [$inst getName]"
+    }
+    dict set state [$inst getName] [dict create inst $inst net $net_name earliest $earliest \
+      target [expr {$earliest - $target_ps}] cell {} choice ""]
+  }
+  set todo [dict keys $state]
+  for {set round 1} {$round <= 3 && [llength $todo]} {incr round} {
+    foreach name $todo {
+      set inst [dict get $state $name inst]
+      if {[dict get $state $name choice] ne ""} {
+        tap_undo $inst [dict get $state $name cell]
+      }
+      set choice [tap_choice [$inst findITerm clk] [dict get $candidates [dict get $state $name net]] \
+        [dict get $state $name target] $window_ps $direct_um $segment_um $buffer_ps]
+      dict set state $name choice $choice
+      dict set state $name cell [tap_join $inst $choice $buffer [incr index]]
+    }
+    estimate_parasitics $estimate
+    set short {}
+    foreach name $todo {
+      set advance [lindex [sram_advance [dict get $state $name inst]] 2]
+      lassign [dict get $state $name choice] net output arrival distance buffers estimated
+      puts $report [format "round %d, %s: target %.1f ps, %s from %s (%.1f ps, %.1f um, %d tap buffers, %.1f ps estimated), advance %.1f ps" \
+        $round $name [dict get $state $name target] [$net getName] [[$output getInst] getName] $arrival $distance \
+        $buffers $estimated $advance]
+      if {$advance < $keep_ps} {
+        # An earlier net, by the shortfall and 2 ps more
+        dict set state $name target [expr {[dict get $state $name target] - ($keep_ps - $advance) - 2.0}]
+        lappend short $name
+      }
+    }
+    set todo $short
+  }
+  set buffers 0
+  dict for {name entry} $state {
+    incr buffers [llength [dict get $entry cell]]
+  }
+  puts $report "tap buffers: $buffers; SRAMs under $keep_ps ps after the last round: [llength $todo]"
+  close $report
+  puts [exec cat $report_file]
+  return $buffers
+}
