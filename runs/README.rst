@@ -131,6 +131,12 @@ lane-09  lane   2ffa78b    routed,    -20.8     not read     -6.1     0         
                            sign-off
 top-15   top    d6eefc0    clock      -178.1    -42,473.2    +6.0     not run   as top-14
                            tree
+lane-10  lane   2ffa78b,   global     -41.8     -131.1       -9.8     0         as lane-06, SRAM trim
+                flow       route                                                taken back, 467 hold
+                d03dc35                                                         buffers
+lane-10  lane   2ffa78b,   routed,    -27.5     not read     -9.8     0         55.64% routed
+                flow       sign-off
+                d03dc35
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
@@ -199,7 +205,10 @@ global route settings (record ``hpf_lane/lane-09.rst``); its routed figures
 are sign-off's, setup in func at SS and hold at FF in every mode. top-15 is
 the top with the repairs of the filter word, the refused command and the
 test-mode input delays, on lane-09's routed views (record
-``hpf_top/top-15.rst``).
+``hpf_top/top-15.rst``). lane-10 is lane-09's clock-stage database taken again from
+the global route with the settings for lane-09's misses (record
+``hpf_lane/lane-10.rst``); its routed figures are sign-off's, setup in
+func at SS and hold at FF in every mode.
 
 2. Run times
 ============

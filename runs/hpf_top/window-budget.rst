@@ -26,8 +26,8 @@ Figure (run top-15, final, func)    SS               FF
 mean clk arrival at the top's       999.0 ps         618.7 ps
 registers (lanes and SRAMs left
 out, as the constraints count)
-reference register of the input     ``u_ingress.     ``beat_data[72]``
-delays (nearest the mean)           slot[0][302]``
+reference register of the input     ingress slot     ``beat_data[72]``
+delays (nearest the mean)           0 bit 302
 256 ``in_data`` capture registers   -48.8 to +1.7    -29.8 to +4.0 ps
 against the mean                    ps (median       (median -25.3)
                                     -30.0)
@@ -40,7 +40,7 @@ lanes' clock pins                   574 to 599 ps    365 to 411 ps
 ==================================  ===============  ===============
 
 The worst path, ``in_data[208]`` to ``u_ingress.port_beat[208]`` D, at SS:
-reference clock 1,068.1 ps (late, derated), input delay 590.0 ps, an input
+reference clock (``u_ingress.slot[0][302]``) 1,068.1 ps (late, derated), input delay 590.0 ps, an input
 buffer and nine hold buffers of 307.1 ps, capture clock 895.7 ps (early,
 derated), uncertainty 27.3 ps, setup time 15.3 ps: slack -203.1 ps. The
 same path at FF for hold: reference 579.3 ps (early), capture 638.4 ps
