@@ -415,13 +415,18 @@ The other port budgets, as far as the records give them:
   paths are among them is not known.
 * ``scan_out`` in func: no setup check since commit ``1d6b86c``; run top-08
   missed it by 546.6 ps.
-* ``rst_n`` to lane 0's reset register in shift and capture, setup: not
-  timed yet with the 5,000 ps most input delay above. Run top-13's global
-  route database, timed with a most input delay of 1,000 ps, had
-  +9,623.7 ps with the multicycle path (record of run top-13, section 3),
-  and sign-off of run top-13 names no setup miss in shift or capture.
-* The functional inputs and the resets in shift and capture, hold: not
-  timed yet with the 4,000 ps least input delay above, on any run.
+* ``rst_n`` to the lane reset registers in shift and capture, setup, with
+  the 5,000 ps most input delay above: at least +5,992.7 ps, at SS, to
+  ``lane0_rst_n``; setup is met in both modes at every corner (sign-off of
+  run top-15).
+* The functional inputs and the resets in shift and capture, hold, with
+  the 4,000 ps least input delay above: at least +3,842.9 ps at SS and
+  +3,842.5 ps at FF, ``hresetn`` to ``u_sync_hrst.stage1`` (sign-off of run
+  top-15). These figures are read from sign-off's slack table, which gives
+  each endpoint's worst path, at SS, TT and FF in both modes. None of the
+  70 endpoints under 0 at SS in each mode has its worst path from an input
+  port; a port path into one of them, behind a worse register path, is not
+  excluded by that table.
 
 2.4 Drivers, loads and limits
 -----------------------------

@@ -1988,8 +1988,8 @@ runs catch mutants at the rates that sign-off requires, over all modules and in
 control logic. A surviving mutant gets a better test, and the design is never
 changed to remove one.
 
-The figures are given in the table below, on the RTL of commit ``e686295``
-(the lane's RTL is unchanged since ``272a405``). The columns "before" come from
+The figures are given in the table below, on the RTL of commit ``e686295``,
+whose lane RTL is that of commit ``272a405``. The columns "before" come from
 commit ``5ca2642`` and the columns "after" from commit ``1a8aac6``, which adds
 the tests of the survivors (section "Surviving mutants" below) and changes no
 RTL. Coverage and the default draw of mutants come from ``signoff run --only
@@ -2026,32 +2026,40 @@ of ``hpf_ahb``, in its held, check and error states.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``272a405``, the last change to ``rtl/`` (the
-top's RTL is unchanged since ``1695b32``). On that RTL ``signoff run --only
-coverage`` read the figures of the table above again at both levels (lane
-100% of lines and branches, top 99.4% and 98.4%), and the mutant figures
-above stand; both checks run in continuous integration from the freeze on
-(section 13.5). The first pass through routing (runs lane-04, lane-05,
-top-05 and top-06) called for no RTL change that could be made and tested
-before the freeze: the failing clock-gate enable paths of the lane (section
-6.3) are open in the layout. A later RTL change needs a reason from a report,
-a review or a failing test, named in its commit.
+The design's RTL is at commit ``04cdb12``, the last change to ``rtl/``. The
+RTL was frozen at commit ``272a405``. The changes to ``rtl/`` since then,
+each made for a report, a review or a failing test named in its commit, are:
 
-One such change has followed. Commit ``26a239e`` adds the configuration stage
-``hpf_cfgstage`` between ``hpf_cdc`` and each lane and lets the command engine
-wait for it (sections 2.2 and 2.7), and commit ``e686295`` keeps the four
-stages' command registers apart in synthesis (section 1.1). The reason is the
-global-route timing of run top-06 ("top-06, balanced clock tree, lane views
-with propagated clocks, routing", section 4): setup at SS failed by -628.9 ps
-on the configuration broadcast and by -337.0 ps on the read-back. The lane's
-RTL is unchanged. At commit ``e686295`` ``signoff run --only
-lock,design,bench,coverage,mutants`` passed at the top with 99.4% of lines
-(987 of 993), 98.4% of branches (377 of 383), 28 of 30 mutants over all
-modules and 20 of 20 in control logic. The two survivors, in ``hpf_ingress``
-and ``hpf_testclk``, are the same as on the RTL before the change, and the one
-mutant drawn in ``hpf_cfgstage`` was caught. The top bench's workload run gave
-28,261 bytes per 1,000 cycles and 62.7 stall cycles per 1,000 active cycles in
-the worst lane, against 28,404 and 63.1 before the change.
+* ``26a239e`` and ``e686295``: the configuration stage ``hpf_cfgstage``
+  between ``hpf_cdc`` and each lane, with the command engine's wait for it,
+  and its command registers kept apart in synthesis (sections 1.1, 2.2 and
+  2.7);
+* ``734e1f0``: the scan joins between the levels;
+* ``677eab1``: the registered read-back select in each configuration stage
+  (section 2.7);
+* ``a9a1219``: the AHB slave's state reset;
+* ``5ee0b1a``, ``747d049``, ``f05b966`` and their merge ``d0bc774``: the
+  lane's changes CR-1 to CR-12 ("Design review");
+* ``193d1b1``: the four-entry hit buffers (section 2.6); ``2ffa78b`` changes
+  a comment only;
+* ``3a9863c``: the filter word register, loaded when a command is passed to
+  the core side;
+* ``04cdb12``: the command engine held in reset until the handshake is reset
+  on both sides.
+
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit. Each figure of this section names the commit that it
+was taken on. The layouts and sign-off runs name theirs in the README's
+tables and in the run records under ``runs/``.
+
+At commit ``e686295`` ``signoff run --only lock,design,bench,coverage,mutants``
+passed at the top with 99.4% of lines (987 of 993), 98.4% of branches (377
+of 383), 28 of 30 mutants over all modules and 20 of 20 in control logic.
+The two survivors, in ``hpf_ingress`` and ``hpf_testclk``, are the same as
+on the RTL before the change, and the one mutant drawn in ``hpf_cfgstage``
+was caught. The top bench's workload run gave 28,261 bytes per 1,000 cycles
+and 62.7 stall cycles per 1,000 active cycles in the worst lane, against
+28,404 and 63.1 before the change.
 
 A second draw of mutants (``signoff run --only mutants --seed 2``) caught 27
 of 30 over all modules and 18 of 20 in control logic at commit ``e686295``,
@@ -2062,15 +2070,7 @@ test-mode select of the AHB reset, the read-bank enable of ``hpf_lanecfg`` and
 a group flag of ``hpf_window``. Their status is given in section "Surviving
 mutants" below.
 
-A second such change has followed. The read-back select moved into the
-configuration stages: each stage registers its lane's bit of a one-hot
-decode of the lane read and holds zero unless selected, and the command
-engine ORs the four stages' words (sections 2.2 and 2.7). The reason is the
-global route of run top-08: setup in func at SS failed by -721.0 ps on
-``core_rdata[49]``, and by more than 500 ps on about 60 bits of
-``core_rdata``, because the lane select crossed the die twice within one
-cycle (section 6.3). The lane's RTL and the command latencies are unchanged.
-With this change ``signoff run --only lock,design,bench,coverage,mutants``
+At commit ``677eab1`` ``signoff run --only lock,design,bench,coverage,mutants``
 passed at the top with 99.4% of lines (992 of 998), 98.4% of branches (379
 of 385), 28 of 30 mutants over all modules and 20 of 20 in control logic.
 The survivors are the phase-gate mutant of ``hpf_testclk`` (as before) and
@@ -2234,7 +2234,10 @@ are the clock pin of ``u_lockup5``, ``cur_last`` of ``hpf_window`` and the
 read pointer reset of bank 2's queue. The table gives each as equivalent on
 the RTL of its own draw; the lane's RTL has changed since, in commits
 ``5ee0b1a``, ``747d049`` and ``f05b966``, and the reasons are not yet
-checked again against it.
+checked again against it. Sign-off of run lane-10 (the lane's RTL at
+``2ffa78b``) read 100% of lines (566 of 566), 100% of branches (173 of 173),
+29 of 30 mutants over all modules and 18 of 20 in control logic, with the
+same three survivors.
 The sweep lengthens the ``latency`` run from 934 to 2,561 cycles (0.008 s
 to 0.028 s of simulation wall time in these runs).
 
