@@ -24,6 +24,13 @@ stage_start global_route
 #   route_sram_untrim_ps   the SRAM advance at FF under which the clock
 #                          stage's trim cells of an SRAM are taken out
 #                          (flow/common/sram_untrim.tcl); "" for none
+#   route_hold_allow_setup 1: the hold repair may cross paths that fail
+#                          setup (repair_timing -allow_setup_violations);
+#                          0: it does not cross them nor make one fail
+#   route_max_fanout       a fanout limit for this stage's repair_design,
+#                          which then splits a net with more loads; "" for
+#                          none (the session's limit only: the constraints
+#                          files give none)
 # Transition and capacitance are repaired with 10% in hand by default: on
 # the global route's parasitics run lane-05 met the 320 ps limit, and its
 # extracted routes left one pin at 322 ps.
@@ -35,7 +42,9 @@ foreach {name value} [list \
     route_clock_edits     {} \
     route_edit_settings   {} \
     route_hold_extra      {} \
-    route_sram_untrim_ps  ""] {
+    route_sram_untrim_ps  "" \
+    route_max_fanout      "" \
+    route_hold_allow_setup 1] {
   if {![info exists $name]} {
     set $name $value
   }
@@ -117,6 +126,9 @@ if {[llength $clock_balance_roots] && $clock_balance_at_global_route} {
   report_worst_slack -min >> $build_dir/reports/route_slack.txt
 }
 global_route -start_incremental
+if {$route_max_fanout ne ""} {
+  set_max_fanout $route_max_fanout [current_design]
+}
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 # Ports named in setup_repair_case are held for the setup repair only, as
 # after the tree.
@@ -169,7 +181,7 @@ foreach {pattern ps} $route_hold_extra {
 }
 set stage_hold_margin_ps $hold_margin_ps
 set hold_margin_ps $route_hold_margin_ps
-repair_hold_capped
+repair_hold_capped $route_hold_allow_setup
 set hold_margin_ps $stage_hold_margin_ps
 if {[llength $extra_pins]} {
   unset_clock_uncertainty -hold $extra_pins

@@ -1,10 +1,10 @@
 # ============================================================================
 # mode_hold.tcl : hold repair of one mode on the global route database
 # ============================================================================
-# Run by the top's global route stage (Makefile, groute-top) after
-# global_route.tcl, once a mode and each in its own session: func, shift,
-# then capture. The stage then reports the functional timing of the saved
-# database with case_timing.tcl.
+# Run by each level's global route stage (Makefile, groute-lane and
+# groute-top) after global_route.tcl, once a mode and each in its own
+# session: func, shift, then capture. The top's stage then reports the
+# functional timing of the saved database with case_timing.tcl.
 #
 #   FLOW_LEVEL=hpf_top FLOW_SDC=constraints/hpf_top.shift.sdc HOLD_MODE=shift \
 #   openroad -no_init -exit -threads 8 flow/common/mode_hold.tcl
@@ -127,19 +127,6 @@ proc mode_hold_unused_scan_pins {} {
   return $pins
 }
 
-# Hold repair under the stage's cap and to its margin, not crossing
-# failing setup paths.
-proc mode_hold_repair {} {
-  global hold_margin_ps hold_budget
-  set cap_percent [expr {200 * $hold_budget}]
-  if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $cap_percent \
-                -verbose} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
-    }
-    puts "FLOW WARNING hold repair stopped at the resizer's cap of $cap_percent % of instances"
-  }
-}
 
 # Hold misses at one corner, as a count and the worst slack in ps.
 proc mode_hold_misses {corner} {
@@ -211,7 +198,8 @@ if {$hold_mode eq "func"} {
 }
 
 global_route -start_incremental
-mode_hold_repair
+# Under the stage's cap and to its margin, not crossing failing setup paths
+repair_hold_capped 0
 detailed_placement
 global_route -end_incremental
 global_connect

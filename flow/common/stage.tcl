@@ -96,12 +96,14 @@ proc place_fixed {inst x y orient} {
 # measured on the final database by scripts/hold_share.py; hold buffers are
 # small, so the resizer is allowed twice as many instances. A repair that
 # reaches the resizer's cap ends the repair, not the stage: what is left is
-# listed from the reports.
-proc repair_hold_capped {} {
+# listed from the reports. With allow_setup 0 the repair does not cross a
+# path that fails setup, nor make one fail.
+proc repair_hold_capped {{allow_setup 1}} {
   global hold_margin_ps hold_budget
   set cap_percent [expr {200 * $hold_budget}]
+  set setup_args [expr {$allow_setup ? {-allow_setup_violations} : {}}]
   if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $cap_percent \
-                -allow_setup_violations -verbose} message]} {
+                {*}$setup_args -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }

@@ -68,9 +68,11 @@ set clock_balance_sram_lead_ps 170.0
 # How the SRAMs get their clock lead: chains, the balance's chains above;
 # or taps, the SRAM clock pins off the clock net before the tree and joined
 # after the balance to tree nets early enough at FF (clock_balance.tcl,
-# SRAM clock taps). Chains unless the environment's FLOW_SRAM_LEAD names
-# taps, for trials. A trial of taps on run lane-09's stitch database is
-# written up in runs/hpf_lane/sram-tap-trial.rst.
+# SRAM clock taps). Taps unless the environment's FLOW_SRAM_LEAD names
+# chains. Taps took the lane's inner latency from 485.4 to 386.9 ps at SS
+# in a trial of the clock stage on run lane-09's stitch database
+# (runs/hpf_lane/sram-tap-trial.rst); the top's ingress window needs the
+# latency lower (runs/hpf_top/window-budget.rst).
 #   clock_sram_tap_advance_ps  advance at FF aimed at, above the keep figure
 #                              below, which the trim then comes back to
 #   clock_sram_tap_window_ps   nets up to this much earlier than the aim
@@ -92,7 +94,7 @@ set clock_balance_sram_lead_ps 170.0
 #                              a BUFx4 at one SRAM clock pin took 32.6 ps at
 #                              FF (probe on run lane-09's clock database)
 #   clock_sram_tap_buffer_ps   its delay at FF, counted in the choice
-set clock_sram_lead [expr {[info exists ::env(FLOW_SRAM_LEAD)] && $::env(FLOW_SRAM_LEAD) ne "" ? $::env(FLOW_SRAM_LEAD) : "chains"}]
+set clock_sram_lead [expr {[info exists ::env(FLOW_SRAM_LEAD)] && $::env(FLOW_SRAM_LEAD) ne "" ? $::env(FLOW_SRAM_LEAD) : "taps"}]
 set clock_sram_tap_advance_ps 50.0
 set clock_sram_tap_window_ps  20.0
 set clock_sram_tap_direct_um  0.0
@@ -109,8 +111,10 @@ set clock_sram_tap_buffer_ps  25.0
 # clock-stage database gave 43.2 to 50.9 ps with 49 cells in 7 rounds, where
 # the single-BUFx2 trim at 55 ps had left 40.7 to 81.6 ps, and bank 13's
 # write data had missed setup by 110.5 ps behind an SRAM clocked 81.6 ps
-# early.
-set clock_balance_sram_keep_ps 43.0
+# early. The keep figure is 48 ps: in run lane-10 bank 3 read 47.9 ps at
+# the global route and 39.9 ps extracted at sign-off, so the route moved a
+# single SRAM 8.0 ps against it.
+set clock_balance_sram_keep_ps 48.0
 set clock_balance_sram_trim_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_balance_at_global_route 0
 # No clock mux inside the lane, so no test input is balanced.
@@ -206,14 +210,33 @@ set route_end_iteration ""
 #                          the first global route of run lane-10 ended at
 #                          -9.7 ps on their SI pins (clocked by the late
 #                          leaf clkbuf_leaf_76_clk_regs)
-#   route_sram_untrim_ps   43 ps, the clock stage's keep figure
+#   route_sram_untrim_ps   48 ps, the clock stage's keep figure
 #                          (clock_balance_sram_keep_ps): in run lane-09 the
 #                          global route read banks 13 and 14 at 26.9 and
 #                          30.9 ps of advance at FF, and sign-off's
-#                          extraction 27.3 and 34.6 ps
-#                          (flow/common/sram_untrim.tcl)
+#                          extraction 27.3 and 34.6 ps; in run lane-10,
+#                          at 43 ps, bank 3 read 47.9 ps here and 39.9 ps
+#                          extracted (flow/common/sram_untrim.tcl)
+#   route_max_fanout       64 loads: in run lane-10 net8030, 72 OR3 loads
+#                          behind one BUFx10 in a 23 x 25 um box, read
+#                          177.7 ps of transition at FF at the global route
+#                          (under the 25% margin's 240 ps) and 339.9 ps on
+#                          sign-off's extraction (10.3 kOhm of wire), the 13
+#                          pins of sign-off's electrical failure; 17 nets
+#                          of the lane had over 64 loads
+#   route_hold_allow_setup 0: the hold repair does not cross paths that
+#                          fail setup. In run lane-10 it put two R hold
+#                          buffers (67 ps at SS) on the output of
+#                          hash_valid[4] after its launch move, on the path
+#                          into u_window.u_cur_gate ENA, which the stage then
+#                          left at -41.8 ps; the launch moves are made for
+#                          such paths. The hold passes after the stage
+#                          (flow/common/mode_hold.tcl) do not cross them
+#                          either
 set route_corners         {SS TT FF}
-set route_sram_untrim_ps  43.0
+set route_hold_allow_setup 0
+set route_max_fanout      64
+set route_sram_untrim_ps  48.0
 set route_slew_margin     25
 set route_setup_margin_ps 20.0
 set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 anchor_len* 3.0 u_lanecfg.cmd_wdata* 15.0}
