@@ -139,13 +139,15 @@ ROUTE_EDITS_TCL := flow/common/route_edits.tcl flow/common/eco_cells.tcl flow/co
 # again in each mode, each in its own session, as at the top
 # (flow/common/mode_hold.tcl says why): in run lane-10 the stage's hold
 # repair ended at +6.0 ps and its saved database read -9.8 ps at FF, the
-# figure that sign-off read in every mode.
+# figure that sign-off read in every mode. Then hold buffers that paths
+# failing setup do not need are taken out (flow/common/hold_trim.tcl).
 LANE_HOLD_MODES := func shift capture
 lane_mode_hold = HOLD_MODE=$(1) $(call openroad,hpf_lane,constraints/hpf_lane.$(1).sdc,flow/common/mode_hold.tcl)
 
 groute-lane: clock-lane
-	$(call stage,groute-lane,$(LANE)/global_route.odb,$(LANE)/clock.odb.inputs flow/common/global_route.tcl $(ROUTE_EDITS_TCL) flow/common/mode_hold.tcl flow/common/scan_d_pins.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),$(LANE_HOLD_MODES),\
-	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/global_route.tcl) $(foreach mode,$(LANE_HOLD_MODES),&& $(call lane_mode_hold,$(mode))))
+	$(call stage,groute-lane,$(LANE)/global_route.odb,$(LANE)/clock.odb.inputs flow/common/global_route.tcl $(ROUTE_EDITS_TCL) flow/common/mode_hold.tcl flow/common/hold_trim.tcl flow/common/scan_d_pins.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),$(LANE_HOLD_MODES),\
+	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/global_route.tcl) $(foreach mode,$(LANE_HOLD_MODES),&& $(call lane_mode_hold,$(mode))) \
+	  && $(call openroad,hpf_lane,$(LANE_SDC),flow/common/hold_trim.tcl))
 
 route-lane: groute-lane
 	$(call stage,route-lane,$(LANE)/route.odb,$(LANE)/global_route.odb.inputs flow/common/detail_route.tcl $(ROUTE_ECO_TCL) flow/hpf_lane/route_eco.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\

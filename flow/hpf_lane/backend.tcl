@@ -233,7 +233,15 @@ set route_end_iteration ""
 #                          such paths. The hold passes after the stage
 #                          (flow/common/mode_hold.tcl) do not cross them
 #                          either
+#   route_hold_trim_keep_ps 20 ps, the hold margin of 6 ps and the 15.8 ps
+#                          by which lane-10's hold at FF fell from its
+#                          repair (+6.0 ps) to its saved database (-9.8 ps),
+#                          rounded: run lane-11's first global route read
+#                          -20.9 ps of setup at SS from seg_data[103] into
+#                          u_segbuf.in_data[103] through nine hold buffers
+#                          (294 ps at SS) with +58.8 ps of hold at FF
 set route_corners         {SS TT FF}
+set route_hold_trim_keep_ps 20.0
 set route_hold_allow_setup 0
 set route_max_fanout      64
 set route_sram_untrim_ps  48.0
@@ -281,7 +289,10 @@ set route_hold_extra      {u_segbuf.buf_tail* 9.0 desc_head* 9.0 bank_word* 6.0 
 #                the mean, stayed, and the window's gate enables that it
 #                launches ended at -41.4 ps; hash[205] and hash[177], 17.6 ps
 #                before it, stayed behind slot gate and bank_free misses
-#                of up to -19.5 ps
+#                of up to -19.5 ps. The threshold is now -30 ps: at -20 ps
+#                (run lane-11's first global route) hash[176] and
+#                hash[145], 21.1 ps before the mean, stayed, and launched
+#                16 of the 32 setup misses at SS, to -31.4 ps
 #   port_clock_buffer
 #                the port_clocks move joined lane-09's eight lockup latches
 #                to the trunk net clknet_3_5__leaf_clk_regs, whose extracted
@@ -296,4 +307,4 @@ set route_edit_settings   [dict create \
   port_clock_buffer BUFx4_ASAP7_75t_L \
   clock_slew_keep_ports 1 \
   clock_slew_fix_ps 52.0 \
-  launch_late_ps    -20.0]
+  launch_late_ps    -30.0]
