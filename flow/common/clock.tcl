@@ -54,6 +54,59 @@ if {$sram_lead_way eq "taps"} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock mux flavour
+# ----------------------------------------------------------------------------
+# Where the level names clock_mux_cell, every clock mux (an AO22 whose A1
+# input a root of clock_balance_roots reaches through buffers) takes that
+# master before the tree is built, so that the tree builder's copies of the
+# muxes take it too. Both inputs of a mux change alike, so the functional
+# and the test leg of each mux keep their relation (clock_balance.tcl says
+# why; backend.tcl of the level says why the master).
+proc clock_mux_swap {roots master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master == "NULL"} {
+    error "clock_mux_swap: no master $master_name"
+  }
+  set swapped {}
+  foreach root $roots {
+    set term [$block findBTerm $root]
+    if {$term == "NULL" || [$term getNet] == "NULL"} {
+      error "clock_mux_swap: no net on port $root"
+    }
+    set todo [list [$term getNet]]
+    while {[llength $todo]} {
+      set todo [lassign $todo net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set inst_master [[$inst getMaster] getName]
+        set mterm [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|HB)} $inst_master] && $mterm eq "A"} {
+          lappend todo [[$inst getFirstOutput] getNet]
+        } elseif {[string match AO22* $inst_master] && $mterm eq "A1"} {
+          if {$inst_master ne $master_name} {
+            if {![$inst swapMaster $master]} {
+              error "clock_mux_swap: [$inst getName] does not take $master_name"
+            }
+          }
+          lappend swapped "[$inst getName] $inst_master"
+        }
+      }
+    }
+  }
+  if {![llength $swapped]} {
+    error "clock_mux_swap: no clock mux below $roots"
+  }
+  puts "clock_mux_swap: [llength $swapped] clock muxes to $master_name: [join $swapped {, }]"
+}
+if {[info exists clock_mux_cell] && $clock_mux_cell ne ""} {
+  clock_mux_swap $clock_balance_roots $clock_mux_cell
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 # Buffers of the primary flavour, estimated on M5 where the tree is routed
@@ -228,6 +281,12 @@ if {[llength $clock_balance_roots]} {
     $macro_names $sram_lead_ps $sram_advance_ps]
   clock_balance::run $clock_balance_roots $clock_balance_tolerance_ps {*}$clock_balance_cells \
     $offsets $build_dir/reports/clock_balance.txt
+  # Chain cells that every sink of a root passes are then taken out, where
+  # the level asks for it (clock_balance.tcl says why).
+  if {[info exists clock_balance_trim_common] && $clock_balance_trim_common} {
+    clock_balance::trim_common $clock_balance_roots [lindex $clock_balance_cells 0] \
+      [lindex $clock_balance_cells 1] $offsets $build_dir/reports/clock_balance_common.txt
+  }
   # The clock muxes that one test phase reaches are then balanced on their
   # test inputs, for shift mode (clock_balance.tcl says why).
   if {[llength $clock_balance_test_gates]} {

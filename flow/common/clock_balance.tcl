@@ -1829,3 +1829,124 @@ proc clock_balance::sram_taps {detached target_ps window_ps keep_ps direct_um se
   puts [exec cat $report_file]
   return $buffers
 }
+
+# ----------------------------------------------------------------------------
+# Chains common to every sink (level option clock_balance_trim_common)
+# ----------------------------------------------------------------------------
+# Why: each round's target is the latest sink as the tree then stands, and
+# a round's chains moved the latest sink: on run top-15's stitch database
+# the target went from 982.6 ps (first round, balanced latency) to 1,065.4
+# ps (second round), so that the second round gave chains to both branches
+# of clk's root buffer clkbuf_0_clk (clkbal_8, three BUFx2, and clkbal_83,
+# two BUFx2). Every sink of clk passes one of the two, so two cells of each
+# delay every register and every lane alike and balance nothing: on run
+# top-15's clock database lane 3, the latest sink before the balance, stood
+# 48.7 ps later at SS after it (early arrival at its clock pin), 43.7 ps
+# of that in clkbal_83.
+# What: from each root port down through the buffers that carry its whole
+# tree, to the first net with more than one load or with a chain cell as
+# load. If every load of that net is a chain cell of the coarse or fine
+# master, the first k cells of each of those chains are taken out, k the
+# shortest such run of chain cells among the loads; a cell that drives
+# more than one load ends its run. The driver cells of shared chains stay.
+# The same number of cells of one master comes off every path, so the
+# balance between the sinks holds, and every sink of the root comes
+# earlier by about k cells' delay. Returns the cells removed.
+proc clock_balance::trim_common {roots coarse fine offsets report_file} {
+  variable cells
+  variable sinks
+  variable estimate
+  set block [ord::get_db_block]
+  set report [open $report_file w]
+  puts $report "Chains common to every sink (flow/common/clock_balance.tcl), parasitics $estimate"
+  set removed 0
+  foreach root $roots {
+    set term [$block findBTerm $root]
+    if {$term == "NULL" || [$term getNet] == "NULL"} {
+      error "clock_balance: no net on port $root"
+    }
+    set before [root_latencies $root $offsets]
+    # Down through the buffers that carry the whole tree
+    set net [$term getNet]
+    while 1 {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {[string match clkbal* [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        break
+      }
+      set net [[$inst getFirstOutput] getNet]
+    }
+    # Runs of chain cells from each load
+    set shortest ""
+    foreach iterm $loads {
+      set run 0
+      set load $iterm
+      while {$load ne ""} {
+        set inst [$load getInst]
+        if {![string match clkbal* [$inst getName]] || [[$inst getMaster] getName] ni [list $coarse $fine]} {
+          break
+        }
+        incr run
+        set next [lmap i [[[$inst getFirstOutput] getNet] getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}]
+        set load [expr {[llength $next] == 1 ? [lindex $next 0] : ""}]
+      }
+      set shortest [expr {$shortest eq "" ? $run : min($shortest, $run)}]
+    }
+    if {$shortest eq "" || $shortest == 0} {
+      puts $report [format "%s: net %s, %d loads, no chain common to every sink" $root [$net getName] [llength $loads]]
+      continue
+    }
+    # The first cells of each run come out; their loads move to the net.
+    set names {}
+    foreach iterm $loads {
+      set load $iterm
+      for {set i 0} {$i < $shortest} {incr i} {
+        set inst [$load getInst]
+        set output_net [[$inst getFirstOutput] getNet]
+        set moved [lmap i2 [$output_net getITerms] {expr {[$i2 isInputSignal] ? $i2 : [continue]}}]
+        lappend names [$inst getName]
+        odb::dbInst_destroy $inst
+        foreach pin $moved {
+          $pin disconnect
+          $pin connect $net
+        }
+        odb::dbNet_destroy $output_net
+        incr removed
+        set load [expr {[llength $moved] == 1 ? [lindex $moved 0] : ""}]
+        if {$load eq ""} {
+          break
+        }
+      }
+    }
+    estimate_parasitics $estimate
+    set after [root_latencies $root $offsets]
+    puts $report [format "%s: net %s, %d loads, %d chain cells common to every sink; removed %s" \
+      $root [$net getName] [llength $loads] $shortest [join $names {, }]]
+    foreach label {before after} values [list $before $after] {
+      puts $report [format "%s, %s: %d sinks, latency at SS %.1f to %.1f ps, mean %.1f ps" $root $label {*}$values]
+    }
+  }
+  puts $report "cells removed: $removed"
+  close $report
+  puts [exec cat $report_file]
+  return $removed
+}
+
+# The sinks of one root at SS with their offsets: count, lowest, highest,
+# mean.
+proc clock_balance::root_latencies {root offsets} {
+  variable cells
+  variable sinks
+  set cells [dict create]
+  set sinks {}
+  walk [[[ord::get_db_block] findBTerm $root] getNet] "" $offsets
+  if {![llength $sinks]} {
+    error "clock_balance: no sink below $root"
+  }
+  set values [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  return [list [llength $values] [lindex $values 0] [lindex $values end] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}

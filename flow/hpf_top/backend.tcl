@@ -109,6 +109,26 @@ set clock_balance_carry         1
 # latency weighs the two corners alike (clock_balance.tcl says how).
 set clock_balance_ff_weight     0.5
 
+# Chains common to every sink taken out
+# On run top-15's clock database both branches of clk's root buffer carried
+# a balance chain (three and two BUFx2), which every register and lane
+# passes: about 43 ps at SS of latency that balances nothing. The cells
+# that every path of a root shares are taken out after the balance
+# (clock_balance.tcl says how).
+set clock_balance_trim_common   1
+
+# Clock muxes in the SLVT flavour
+# The hpf_clkmux wrapper instantiates AO22x2_ASAP7_75t_R. On run top-15's
+# clock database the copy of lane 3's mux, which clocks the latest sink of
+# the tree (lane 3, with its inner latency), took 66.0 ps at SS driving the
+# lane's clock pin, and the core mux 109.8 ps into 23.7 fF. The kit's
+# Liberty gives AO22x2 from A1 at SS, 80 ps of input slew: 70.1 ps (R),
+# 51.1 ps (L) and 40.1 ps (SL) into 7.5 fF, 123.7, 93.6 and 75.9 ps into
+# 24 fF. Every clock mux takes the SL master before the tree
+# (clock.tcl says how); the same cell carries the test leg (B1), so both
+# legs of a mux change alike and the test input balance still meets them.
+set clock_mux_cell              AO22x2_ASAP7_75t_SL
+
 # Second balance at the global route: off
 # Balanced again on the global route's parasitics (clk sinks 968 to 1,019 ps
 # at SS, against about 820 to 1,185 ps without it), the stage's next repair
