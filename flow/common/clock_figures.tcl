@@ -16,7 +16,12 @@
 #
 # Figures, in ps: the registers' clock arrival at SS and FF (mean, lowest,
 # highest, 5th and 95th percentile; the mean is the one that the constraints
-# and sign-off take, mean_clock_arrival), each SRAM's advance at FF
+# and sign-off take, mean_clock_arrival), the hardened blocks' clock pins
+# (with and without their inner latency), the clock port's way to the
+# tree's root and the clock muxes' inputs and outputs, the port registers
+# (clock_port_inputs, and the in_data ports among them) against the mean,
+# with FIGURES_TT=1 the worst clock pin slew at TT (sign-off's 60 ps),
+# each SRAM's advance at FF
 # (clock_balance::sram_advance, as the stage reports it), the worst setup
 # and hold slack with the test inputs free and then held as the functional
 # constraints hold them, and the cells that the stage added, counted by
@@ -34,7 +39,16 @@ foreach name {FIGURES_DB FIGURES_OUT} {
   }
 }
 open_stage_database $::env(FIGURES_DB)
-load_corners {SS FF} $extra_libs
+# TT too where FIGURES_TT is 1, for the clock slew that sign-off limits at
+# TT (a level that gives no TT view of a block stops the script there).
+set figure_corners {SS FF}
+if {[info exists ::env(FIGURES_TT)] && $::env(FIGURES_TT) eq "1"} {
+  if {[info exists extra_libs] && [dict size $extra_libs] && ![dict exists $extra_libs TT]} {
+    error "clock_figures: FIGURES_TT is 1 but the level gives no TT view of its blocks"
+  }
+  set figure_corners {SS FF TT}
+}
+load_corners $figure_corners $extra_libs
 set ::clock_tree_built 1
 read_flow_constraints $sdc_file
 unset_case_analysis [get_ports $free_ports]
@@ -65,6 +79,137 @@ foreach corner {SS FF} {
     $corner $count [mean_clock_arrival $clock_name $corner] [lindex $values 0] \
     [lindex $values [expr {int(0.05 * $count)}]] [lindex $values [expr {int(0.95 * $count)}]] \
     [lindex $values end]]
+}
+
+# Hardened blocks' clock pins, at SS and FF, and with their inner latency
+# (the mean of the clock-tree paths of their views, as the balance counts
+# them)
+set block_offsets [clock_balance::offsets [expr {[info exists lane_views] ? $lane_views : ""}] {} 0.0 0.0]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $block_offsets $master_name]} {
+    continue
+  }
+  set pin "[$inst getName]/clk"
+  lassign [dict get $block_offsets $master_name] slow_offset fast_offset
+  set slow [clock_balance::pin_arrival_ps $pin SS]
+  set fast [clock_balance::pin_arrival_ps $pin FF]
+  puts $out [format "clock pin %s: SS %.1f, FF %.1f; with the inner latency (%.1f, %.1f) SS %.1f, FF %.1f" \
+    $pin $slow $fast $slow_offset $fast_offset [expr {$slow + $slow_offset}] [expr {$fast + $fast_offset}]]
+}
+
+# The clock port to the tree's root: the cells that carry the whole tree
+# (from the port through buffers that have one load each, up to the first
+# net with more loads), each cell's input arrival at SS and FF and its
+# input slew (worst corner loaded), then the root net's driver output.
+proc figure_pin_line {label pin_name} {
+  return [format "  %-44s SS %7.1f  FF %7.1f  slew %6.1f" $label \
+    [clock_balance::pin_arrival_ps $pin_name SS] [clock_balance::pin_arrival_ps $pin_name FF] \
+    [get_property [get_pins $pin_name] slew_max]]
+}
+set port_net [[$block findBTerm $clock_name] getNet]
+if {$port_net == "NULL"} {
+  error "clock_figures: no net on port $clock_name"
+}
+puts $out "port $clock_name to the tree's root (arrival at each cell's input, ps):"
+set net $port_net
+set last ""
+while 1 {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    break
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    break
+  }
+  set name "[$inst getName]/[[[lindex $loads 0] getMTerm] getName]"
+  puts $out [figure_pin_line "$name ([[$inst getMaster] getName])" $name]
+  set last $inst
+  set net [[$inst getFirstOutput] getNet]
+}
+if {$last eq ""} {
+  error "clock_figures: no buffer on port $clock_name's net"
+}
+set name "[$last getName]/[[[$last getFirstOutput] getMTerm] getName]"
+puts $out [figure_pin_line "$name (root net [$net getName], [llength $loads] loads)" $name]
+
+# Clock muxes: every AO22 whose A1 input the clock reaches, with its master,
+# A1 and Y arrivals and slews
+puts $out "clock muxes of $clock_name (A1, then Y):"
+set todo [list $port_net]
+set seen [dict create]
+while {[llength $todo]} {
+  set todo [lassign $todo net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set mterm [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|HB)} $master_name] && $mterm eq "A"} {
+      lappend todo [[$inst getFirstOutput] getNet]
+    } elseif {[string match AO22* $master_name] && $mterm eq "A1" && ![dict exists $seen [$inst getName]]} {
+      dict set seen [$inst getName] 1
+      puts $out [figure_pin_line "[$inst getName]/A1 ($master_name)" "[$inst getName]/A1"]
+      puts $out [figure_pin_line "[$inst getName]/Y" "[$inst getName]/Y"]
+    }
+  }
+}
+if {![dict size $seen]} {
+  error "clock_figures: no clock mux below $clock_name"
+}
+
+# Port registers against the mean: the registers that the level's
+# clock_port_inputs reach, and those of the in_data ports among them
+if {[info exists clock_port_inputs] && [llength $clock_port_inputs]} {
+  foreach patterns [list $clock_port_inputs {in_data*}] {
+    set registers [clock_balance::port_registers $patterns]
+    foreach corner {SS FF} {
+      set mean [mean_clock_arrival $clock_name $corner]
+      set values [lsort -real [lmap name $registers {
+        expr {[clock_balance::arrival_ps [[$block findInst $name] findITerm CLK] $corner] - $mean}}]]
+      puts $out [format "port registers of %s at %s: %d, %+.1f to %+.1f ps from the mean (%.1f ps), median %+.1f" \
+        $patterns $corner [llength $values] [lindex $values 0] [lindex $values end] $mean \
+        [lindex $values [expr {[llength $values] / 2}]]]
+    }
+  }
+}
+
+# Clock slew at TT: register clock pins and the blocks' and SRAMs' clock
+# pins, read from the timer's slew report at the TT corner
+if {"TT" in $figure_corners} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set limit 60.0
+  set clock_pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend clock_pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  foreach pin $clock_pins {
+    sta::redirect_string_begin
+    report_slews -scenes TT $pin
+    set text [string trim [sta::redirect_string_end]]
+    if {![regexp {\^\s+[-0-9.]+:([-0-9.]+)\s+v\s+[-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      error "clock_figures: unread slew report for [get_full_name $pin]: $text"
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew > $limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $out [format "clock slew at TT: %d clock pins, worst %.1f ps at %s, %d over %.0f ps" \
+    [llength $clock_pins] $worst $worst_pin $over $limit]
+} else {
+  puts $out "clock slew at TT: not measured (FIGURES_TT is not 1)"
 }
 
 # SRAM advance at FF
