@@ -125,6 +125,73 @@ clock_tree_synthesis \
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Root nets without the tree builder's H-tree
+# ----------------------------------------------------------------------------
+# Where the level names ports in clock_root_nets, the tree that the builder
+# made on each port's own net (from the port to its first cells that are
+# not buffers: at the top, the clock muxes) is taken out again: every
+# buffer that the port reaches through buffers alone is removed with its
+# output net, the loads so found go on the port's net, and
+# repair_clock_nets buffers its long wires, as for test_clk below. The
+# balance then delays the earlier loads with chains, as it does the other
+# branches (backend.tcl of the level says why).
+proc clock_root_unbuild {port_name} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $port_name]
+  if {$term == "NULL" || [$term getNet] == "NULL"} {
+    error "clock_root_unbuild: no net on port $port_name"
+  }
+  set port_net [$term getNet]
+  set loads {}
+  set buffers {}
+  set todo [list $port_net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+        error "clock_root_unbuild: inverter [$inst getName] on $port_name's net"
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend todo [[$inst getFirstOutput] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {![llength $loads]} {
+    error "clock_root_unbuild: $port_name reaches no load through buffers"
+  }
+  set names [lmap inst $buffers {$inst getName}]
+  foreach inst $buffers {
+    set output_net [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  foreach iterm $loads {
+    if {[$iterm getNet] != "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $port_net
+  }
+  $port_net setSigType CLOCK
+  puts [format "clock_root_unbuild: %s, %d tree buffers removed (%s), %d loads on the port's net: %s" \
+    $port_name [llength $buffers] [join $names {, }] [llength $loads] \
+    [join [lmap iterm $loads {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }]]
+}
+if {[info exists clock_root_nets] && [llength $clock_root_nets]} {
+  foreach port $clock_root_nets {
+    clock_root_unbuild $port
+  }
+  estimate_parasitics -placement
+  repair_clock_nets
+}
+
+# ----------------------------------------------------------------------------
 # Test clocks
 # ----------------------------------------------------------------------------
 # Why: the functional constraints hold a test clock port at 0, so the tree

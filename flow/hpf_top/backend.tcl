@@ -48,6 +48,23 @@ set hold_margin_ps       6.0
 # afterwards by delay chains (clock_balance.tcl).
 set cts_extra_args       {-no_insertion_delay}
 
+# clk's own net without the tree builder's H-tree
+# clk's net ends on the nine clock muxes (the lanes' muxes, the core mux
+# and the builder's copies of them). The builder gave it an H-tree rooted
+# at the muxes' centre, clkbuf_0_clk at (166, 376) um, 341 um from the
+# port at (0, 201) um on the west edge (the tail store takes the edge's
+# M4 from 202 to 546 um), with three buffers a branch and long-wire
+# buffers out to the muxes: on run top-15's clock tree database lane 3's
+# clock pin, the latest sink with the lane's inner latency, came 515.0 ps
+# after the port at SS. The balance delays every other sink to the latest
+# anyway, so the H-tree's own balance of the nine muxes buys nothing, and
+# its detour is latency on every register. The H-tree is taken out after
+# the builder and the port's net buffered as a net (clock.tcl says how): on
+# trial 1's clock tree database lane 3's clock pin came at 325.6 ps at SS
+# (227.4 ps at FF, against 376.0 ps), with mux input slews up to 92.6 ps
+# at SS (runs/hpf_top/clock-latency-trial.rst).
+set clock_root_nets      {clk}
+
 # Balance across muxes, clock gates and the lanes
 # Without it the top's registers spread from 301 to 861 ps at SS, by clock
 # gate and mux (run top-05's clock database). Chains of HB4xp67 (86 ps at
