@@ -129,10 +129,17 @@ while 1 {
   set net [[$inst getFirstOutput] getNet]
 }
 if {$last eq ""} {
-  error "clock_figures: no buffer on port $clock_name's net"
+  # The port's own net is the root net (a net buffered as a net, without
+  # the tree builder's H-tree): its loads' inputs are given.
+  puts $out "  the port's own net [$net getName] is the root net, [llength $loads] loads:"
+  foreach iterm $loads {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts $out [figure_pin_line "$name ([[[$iterm getInst] getMaster] getName])" $name]
+  }
+} else {
+  set name "[$last getName]/[[[$last getFirstOutput] getMTerm] getName]"
+  puts $out [figure_pin_line "$name (root net [$net getName], [llength $loads] loads)" $name]
 }
-set name "[$last getName]/[[[$last getFirstOutput] getMTerm] getName]"
-puts $out [figure_pin_line "$name (root net [$net getName], [llength $loads] loads)" $name]
 
 # Clock muxes: every AO22 whose A1 input the clock reaches, with its master,
 # A1 and Y arrivals and slews
