@@ -53,7 +53,7 @@ set cts_extra_args       {-no_insertion_delay}
 # and the builder's copies of them). The builder gave it an H-tree rooted
 # at the muxes' centre, clkbuf_0_clk at (166, 376) um, 341 um from the
 # port at (0, 201) um on the west edge (the tail store takes the edge's
-# M4 from 202 to 546 um), with three buffers a branch and long-wire
+# M4 from 201 to 545 um), with three buffers a branch and long-wire
 # buffers out to the muxes: on run top-15's clock tree database lane 3's
 # clock pin, the latest sink with the lane's inner latency, came 515.0 ps
 # after the port at SS. The balance delays every other sink to the latest
@@ -62,7 +62,8 @@ set cts_extra_args       {-no_insertion_delay}
 # the builder and the port's net buffered as a net (clock.tcl says how): on
 # trial 1's clock tree database lane 3's clock pin came at 325.6 ps at SS
 # (227.4 ps at FF, against 376.0 ps), with mux input slews up to 92.6 ps
-# at SS (runs/hpf_top/clock-latency-trial.rst).
+# at SS (study "The top's clock latency from the clk port to the lanes,
+# clock-stage trials").
 set clock_root_nets      {clk}
 
 # Balance across muxes, clock gates and the lanes
