@@ -54,6 +54,59 @@ if {$sram_lead_way eq "taps"} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock mux flavour
+# ----------------------------------------------------------------------------
+# Where the level names clock_mux_cell, every clock mux (an AO22 whose A1
+# input a root of clock_balance_roots reaches through buffers) takes that
+# master before the tree is built, so that the tree builder's copies of the
+# muxes take it too. Both inputs of a mux change alike, so the functional
+# and the test leg of each mux keep their relation (clock_balance.tcl says
+# why; backend.tcl of the level says why the master).
+proc clock_mux_swap {roots master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master == "NULL"} {
+    error "clock_mux_swap: no master $master_name"
+  }
+  set swapped {}
+  foreach root $roots {
+    set term [$block findBTerm $root]
+    if {$term == "NULL" || [$term getNet] == "NULL"} {
+      error "clock_mux_swap: no net on port $root"
+    }
+    set todo [list [$term getNet]]
+    while {[llength $todo]} {
+      set todo [lassign $todo net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set inst_master [[$inst getMaster] getName]
+        set mterm [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|HB)} $inst_master] && $mterm eq "A"} {
+          lappend todo [[$inst getFirstOutput] getNet]
+        } elseif {[string match AO22* $inst_master] && $mterm eq "A1"} {
+          if {$inst_master ne $master_name} {
+            if {![$inst swapMaster $master]} {
+              error "clock_mux_swap: [$inst getName] does not take $master_name"
+            }
+          }
+          lappend swapped "[$inst getName] $inst_master"
+        }
+      }
+    }
+  }
+  if {![llength $swapped]} {
+    error "clock_mux_swap: no clock mux below $roots"
+  }
+  puts "clock_mux_swap: [llength $swapped] clock muxes to $master_name: [join $swapped {, }]"
+}
+if {[info exists clock_mux_cell] && $clock_mux_cell ne ""} {
+  clock_mux_swap $clock_balance_roots $clock_mux_cell
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 # Buffers of the primary flavour, estimated on M5 where the tree is routed
@@ -70,6 +123,73 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   {*}$cts_extra_args
 repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Root nets without the tree builder's H-tree
+# ----------------------------------------------------------------------------
+# Where the level names ports in clock_root_nets, the tree that the builder
+# made on each port's own net (from the port to its first cells that are
+# not buffers: at the top, the clock muxes) is taken out again: every
+# buffer that the port reaches through buffers alone is removed with its
+# output net, the loads so found go on the port's net, and
+# repair_clock_nets buffers its long wires, as for test_clk below. The
+# balance then delays the earlier loads with chains, as it does the other
+# branches (backend.tcl of the level says why).
+proc clock_root_unbuild {port_name} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $port_name]
+  if {$term == "NULL" || [$term getNet] == "NULL"} {
+    error "clock_root_unbuild: no net on port $port_name"
+  }
+  set port_net [$term getNet]
+  set loads {}
+  set buffers {}
+  set todo [list $port_net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+        error "clock_root_unbuild: inverter [$inst getName] on $port_name's net"
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend todo [[$inst getFirstOutput] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {![llength $loads]} {
+    error "clock_root_unbuild: $port_name reaches no load through buffers"
+  }
+  set names [lmap inst $buffers {$inst getName}]
+  foreach inst $buffers {
+    set output_net [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  foreach iterm $loads {
+    if {[$iterm getNet] != "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $port_net
+  }
+  $port_net setSigType CLOCK
+  puts [format "clock_root_unbuild: %s, %d tree buffers removed (%s), %d loads on the port's net: %s" \
+    $port_name [llength $buffers] [join $names {, }] [llength $loads] \
+    [join [lmap iterm $loads {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }]]
+}
+if {[info exists clock_root_nets] && [llength $clock_root_nets]} {
+  foreach port $clock_root_nets {
+    clock_root_unbuild $port
+  }
+  estimate_parasitics -placement
+  repair_clock_nets
+}
 
 # ----------------------------------------------------------------------------
 # Test clocks
@@ -228,6 +348,12 @@ if {[llength $clock_balance_roots]} {
     $macro_names $sram_lead_ps $sram_advance_ps]
   clock_balance::run $clock_balance_roots $clock_balance_tolerance_ps {*}$clock_balance_cells \
     $offsets $build_dir/reports/clock_balance.txt
+  # Chain cells that every sink of a root passes are then taken out, where
+  # the level asks for it (clock_balance.tcl says why).
+  if {[info exists clock_balance_trim_common] && $clock_balance_trim_common} {
+    clock_balance::trim_common $clock_balance_roots [lindex $clock_balance_cells 0] \
+      [lindex $clock_balance_cells 1] $offsets $build_dir/reports/clock_balance_common.txt
+  }
   # The clock muxes that one test phase reaches are then balanced on their
   # test inputs, for shift mode (clock_balance.tcl says why).
   if {[llength $clock_balance_test_gates]} {

@@ -48,6 +48,24 @@ set hold_margin_ps       6.0
 # afterwards by delay chains (clock_balance.tcl).
 set cts_extra_args       {-no_insertion_delay}
 
+# clk's own net without the tree builder's H-tree
+# clk's net ends on the nine clock muxes (the lanes' muxes, the core mux
+# and the builder's copies of them). The builder gave it an H-tree rooted
+# at the muxes' centre, clkbuf_0_clk at (166, 376) um, 341 um from the
+# port at (0, 201) um on the west edge (the tail store takes the edge's
+# M4 from 201 to 545 um), with three buffers a branch and long-wire
+# buffers out to the muxes: on run top-15's clock tree database lane 3's
+# clock pin, the latest sink with the lane's inner latency, came 515.0 ps
+# after the port at SS. The balance delays every other sink to the latest
+# anyway, so the H-tree's own balance of the nine muxes buys nothing, and
+# its detour is latency on every register. The H-tree is taken out after
+# the builder and the port's net buffered as a net (clock.tcl says how): on
+# trial 1's clock tree database lane 3's clock pin came at 325.6 ps at SS
+# (227.4 ps at FF, against 376.0 ps), with mux input slews up to 92.6 ps
+# at SS (study "The top's clock latency from the clk port to the lanes,
+# clock-stage trials").
+set clock_root_nets      {clk}
+
 # Balance across muxes, clock gates and the lanes
 # Without it the top's registers spread from 301 to 861 ps at SS, by clock
 # gate and mux (run top-05's clock database). Chains of HB4xp67 (86 ps at
@@ -108,6 +126,26 @@ set clock_balance_carry         1
 # the same database). Hold binds at FF and setup at SS, so the balanced
 # latency weighs the two corners alike (clock_balance.tcl says how).
 set clock_balance_ff_weight     0.5
+
+# Chains common to every sink taken out
+# On run top-15's clock database both branches of clk's root buffer carried
+# a balance chain (three and two BUFx2), which every register and lane
+# passes: about 43 ps at SS of latency that balances nothing. The cells
+# that every path of a root shares are taken out after the balance
+# (clock_balance.tcl says how).
+set clock_balance_trim_common   1
+
+# Clock muxes in the SLVT flavour
+# The hpf_clkmux wrapper instantiates AO22x2_ASAP7_75t_R. On run top-15's
+# clock database the copy of lane 3's mux, which clocks the latest sink of
+# the tree (lane 3, with its inner latency), took 66.0 ps at SS driving the
+# lane's clock pin, and the core mux 109.8 ps into 23.7 fF. The kit's
+# Liberty gives AO22x2 from A1 at SS, 80 ps of input slew: 70.1 ps (R),
+# 51.1 ps (L) and 40.1 ps (SL) into 7.5 fF, 123.7, 93.6 and 75.9 ps into
+# 24 fF. Every clock mux takes the SL master before the tree
+# (clock.tcl says how); the same cell carries the test leg (B1), so both
+# legs of a mux change alike and the test input balance still meets them.
+set clock_mux_cell              AO22x2_ASAP7_75t_SL
 
 # Second balance at the global route: off
 # Balanced again on the global route's parasitics (clk sinks 968 to 1,019 ps
