@@ -127,7 +127,7 @@ stitch-lane: place-lane
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/scan/stitch.tcl))
 
 clock-lane: stitch-lane
-	$(call stage,clock-lane,$(LANE)/clock.odb,$(LANE)/stitch.odb.inputs flow/common/clock.tcl flow/common/clock_balance.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
+	$(call stage,clock-lane,$(LANE)/clock.odb,$(LANE)/stitch.odb.inputs flow/common/clock.tcl flow/common/clock_balance.tcl flow/scan/leaf_order.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/clock.tcl))
 
 # The global route stage makes the ECO stage's clock-pin edits for a level
@@ -230,7 +230,7 @@ stitch-top: place-top
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/scan/stitch.tcl))
 
 clock-top: stitch-top
-	$(call stage,clock-top,$(TOP)/clock.odb,$(TOP)/stitch.odb.inputs flow/common/clock.tcl flow/common/clock_balance.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
+	$(call stage,clock-top,$(TOP)/clock.odb,$(TOP)/stitch.odb.inputs flow/common/clock.tcl flow/common/clock_balance.tcl flow/scan/leaf_order.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/clock.tcl))
 
 # After the functional repair the global route database is repaired for

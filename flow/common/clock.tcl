@@ -250,6 +250,22 @@ if {[llength $clock_balance_roots]} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Scan order by leaf
+# ----------------------------------------------------------------------------
+# Where the level sets scan_leaf_order 1 (off unless set), its own scan
+# segments are put in the order of the balanced tree's leaves here, before
+# the repair, so that consecutive flops share a leaf clock buffer where
+# they can and the hold repair finds fewer links between leaves
+# (leaf_order.tcl says why). The chain descriptions of the new order are
+# written after the database is saved.
+source flow/scan/leaf_order.tcl
+set leaf_order_on [expr {[info exists scan_leaf_order] && $scan_leaf_order}]
+if {$leaf_order_on} {
+  leaf_order::run $design $scan_chains $scan_blocks $scan_block_chains $scan_lockup_pattern \
+    $build_dir $build_dir/reports/scan_order.txt
+}
+
 # The constraints are read again on the balanced tree, so that the port
 # budgets of the repair below count from the register nearest the balanced
 # tree's mean, as they do in the later stages and at sign-off. Read only
@@ -325,4 +341,7 @@ report_worst_slack -min >> $build_dir/reports/clock_slack.txt
 report_tns >> $build_dir/reports/clock_slack.txt
 puts [exec cat $build_dir/reports/clock_slack.txt]
 save_stage_database $build_dir/clock.odb
+if {$leaf_order_on} {
+  leaf_order::publish
+}
 stage_end
