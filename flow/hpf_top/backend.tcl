@@ -18,6 +18,16 @@ set scan_block_chains    build/hpf_lane/scan_chains.txt
 # scan_out is timed on clk in the functional mode (stitch.tcl says why).
 set scan_segment_end_clock u_clkmux_core.u_mux
 
+# Scan order by leaf clock buffer after the tree
+# The segments are ordered by rows before the tree exists, so 2,346 of the
+# 3,898 links of run top-15 joined flops on different leaves, and those
+# links carried every one of its 2,437 hold cells on scan links (study
+# "Hold buffers of the top: where they go and what would cut them",
+# section 3). The clock stage reorders each segment by the balanced tree's
+# leaves before its repair (flow/scan/leaf_order.tcl says how); the ends
+# of each segment stay.
+set scan_leaf_order 1
+
 # Timing repair effort after the tree and at global route
 # Paths that miss by more than sizing and buffering can mend (clock-gate
 # enables behind the tree's latency) otherwise hold the repair for an hour.
