@@ -1184,7 +1184,9 @@ table below, with ``<level>`` for ``hpf_lane`` or ``hpf_top``.
 
 Spec 12 also names the chain descriptions and the IR maps of both loads as
 hand-off views. ``make handoff`` does not copy them. The chain descriptions
-are ``build/<level>/scan_chains.txt`` (the stitch's) and
+are ``build/<level>/scan_chains.txt`` (the stitch's; at the top the clock
+stage's, which orders the top's own segments by leaf clock buffer after the
+tree and keeps the stitch's order in ``scan_chains.stitch.txt``) and
 ``build/<level>/scan_chains.final.txt`` (walked on the final database by
 ``make check-chains-lane`` and ``check-chains-top``). The IR maps are written
 by ``make ir-lane-func``, ``ir-lane-shift``, ``ir-top-func`` and

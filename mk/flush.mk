@@ -21,7 +21,9 @@ FLUSH_LANE_NETLIST ?= build/hpf_lane/final.v
 FLUSH_TOP_NETLIST  ?= build/hpf_top/final.v
 # Chain descriptions from the routed databases (make chains-lane and
 # chains-top, mk/scanchk.mk). The stitch's own, from the placed databases,
-# are build/hpf_lane/scan_chains.txt and build/hpf_top/scan_chains.txt.
+# are build/hpf_lane/scan_chains.txt and build/hpf_top/scan_chains.txt; at
+# the top the clock stage writes the latter again for the segments that it
+# orders by leaf clock buffer (scan_leaf_order, flow/scan/leaf_order.tcl).
 FLUSH_LANE_CHAINS  ?= build/hpf_lane/scan_chains.final.txt
 FLUSH_TOP_CHAINS   ?= build/hpf_top/scan_chains.final.txt
 FLUSH_DIR          ?= build/flush

@@ -22,7 +22,10 @@
 #
 # The walk is then compared with the stitch's scan_chains.txt: ports,
 # lengths, polarities, blocks, cells in order and lockup latches must be the
-# same. A master that differs is a resized cell and is listed, not judged.
+# same. At a level that sets scan_leaf_order 1 the clock stage reorders the
+# level's own segments and writes scan_chains.txt again for the order that
+# it leaves (flow/scan/leaf_order.tcl); the stitch's order goes to
+# scan_chains.stitch.txt. A master that differs is a resized cell and is listed, not judged.
 # The description is written only when the comparison passes; otherwise it
 # goes beside, as scan_chains.final.txt.differs, and the run fails. The
 # database is used as it is: it holds the masters of every cell and, at the
