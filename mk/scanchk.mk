@@ -13,7 +13,9 @@
 #                     (flow/scan/chains.tcl), compared with the stitch's,
 #                     into build/hpf_lane/scan_chains.final.txt
 #   chains-top        the same at the top, through the lanes by the lane's
-#                     routed description (run chains-lane first)
+#                     routed description (run chains-lane first); the top's
+#                     scan_chains.txt is the clock stage's, which orders the
+#                     top's segments by leaf (scan_leaf_order)
 #   test-scanchk      the checks' own tests on small cases
 #
 # The scan flush (mk/flush.mk) reads the chains-* descriptions by default.
@@ -68,4 +70,4 @@ chains-top:
 	  2>&1 | tee $(SCANCHK_DIR)/hpf_top/chains.log
 
 test-scanchk:
-	python3 -m pytest -q tests/test_scan_enable.py tests/test_scan_chains.py
+	python3 -m pytest -q tests/test_scan_enable.py tests/test_scan_chains.py tests/test_leaf_order.py

@@ -65,7 +65,7 @@ test-scripts-flush:
 	python3 -m pytest -q tests/test_scan_flush.py
 
 test-scripts-scan:
-	python3 -m pytest -q tests/test_scan_enable.py tests/test_scan_chains.py
+	python3 -m pytest -q tests/test_scan_enable.py tests/test_scan_chains.py tests/test_leaf_order.py
 
 test-scripts-reset:
 	python3 -m pytest -q tests/test_reset_sim.py tests/test_handoff.py
