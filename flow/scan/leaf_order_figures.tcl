@@ -9,8 +9,9 @@
 # half-perimeter of the nets that hold the SI pins. Then the links between
 # leaves by how far below the split of their two clock paths the leaves
 # lie, with their hold cells, and the hold cells of the whole database, by
-# class. No library is read and no timing is run; the
-# database is not written.
+# class. Where FIGURES_SDC names constraints, the worst setup and hold and
+# the hold slack of the segments' SI pins are timed too (see Timing below);
+# otherwise no library is read. The database is not written.
 #
 #   FLOW_LEVEL=hpf_top FIGURES_DB=build/hpf_top/clock.odb \
 #   FIGURES_OUT=build/hpf_top/reports/scan_order_figures.txt \
@@ -80,6 +81,34 @@ foreach segment $segments {
   }
 }
 puts $out "hold cells on links within one leaf: $same_hold"
+
+# Long links: QN pin to SI pin, Manhattan
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set over_10 0
+set over_20 0
+set longest 0.0
+set longest_link ""
+foreach segment $segments {
+  set previous ""
+  foreach inst [lindex $segment 1] {
+    if {$previous ne ""} {
+      set length [expr {double([leaf_order::distance [leaf_order::pin_xy [$previous findITerm QN]] \
+        [leaf_order::pin_xy [$inst findITerm SI]]]) / $dbu}]
+      if {$length > 10.0} {
+        incr over_10
+      }
+      if {$length > 20.0} {
+        incr over_20
+      }
+      if {$length > $longest} {
+        set longest $length
+        set longest_link "[$previous getName] to [$inst getName]"
+      }
+    }
+    set previous $inst
+  }
+}
+puts $out [format "links over 10 um: %d, over 20 um: %d, longest %.1f um (%s)" $over_10 $over_20 $longest $longest_link]
 puts $out "links between leaves by clock-tree cells below the split (larger side): links, hold cells"
 set index 0
 foreach bin $bins {
@@ -183,6 +212,54 @@ puts $out "hold cells by class: in_* port paths [dict get $classes in_port], sca
   register D [dict get $classes d], lane pins [dict get $classes block], SRAM pins [dict get $classes sram],\
   output ports [dict get $classes port], logic inputs [dict get $classes logic], no load [dict get $classes none]"
 puts $out "scan cells that also end at a pin other than SI: $scan_shared"
+# Timing, where FIGURES_SDC names constraints: SS and FF loaded, the
+# constraints read with the tree built, clocks propagated, placement
+# parasitics. With the functional constraints the static test inputs are
+# freed, as the clock stage frees them for its hold repair, so that the SI
+# pins are timed; test-mode constraints are read as they stand.
+if {[info exists ::env(FIGURES_SDC)] && $::env(FIGURES_SDC) ne ""} {
+  load_corners {SS FF} $extra_libs
+  set ::clock_tree_built 1
+  read_flow_constraints $::env(FIGURES_SDC)
+  set freed [string match *.func.sdc $::env(FIGURES_SDC)]
+  if {$freed} {
+    unset_case_analysis [get_ports $free_ports]
+  }
+  set_flow_rc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  puts $out "timing with $::env(FIGURES_SDC)[expr {$freed ? {, static test inputs free} : {}}], parasitics -placement"
+  puts $out [format "worst setup %.2f ps, setup TNS %.1f ps; worst hold %.2f ps, hold TNS %.1f ps, hold-failing endpoints %d" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
+    [sta::endpoint_violation_count min]]
+  set si_worst 1e9
+  set si_worst_pin ""
+  set si_failing 0
+  set si_under_margin 0
+  set si_timed 0
+  foreach segment $segments {
+    foreach inst [lindex $segment 1] {
+      set pin [get_pins "[$inst getName]/SI"]
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack > 1e20} {
+        continue
+      }
+      incr si_timed
+      if {$slack < $si_worst} {
+        set si_worst $slack
+        set si_worst_pin [get_full_name $pin]
+      }
+      if {$slack < 0.0} {
+        incr si_failing
+      }
+      if {$slack < $hold_margin_ps} {
+        incr si_under_margin
+      }
+    }
+  }
+  puts $out [format "segments' SI pins: %d timed for hold, worst %.2f ps (%s), %d under 0 ps, %d under the %.1f ps margin" \
+    $si_timed $si_worst $si_worst_pin $si_failing $si_under_margin $hold_margin_ps]
+}
 close $out
 puts [exec cat $::env(FIGURES_OUT)]
 stage_end
