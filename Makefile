@@ -235,16 +235,18 @@ clock-top: stitch-top
 
 # After the functional repair the global route database is repaired for
 # hold again in the functional constraints and then in the shift and
-# capture ones, each in its own session, and its functional timing is
-# reported (flow/common/mode_hold.tcl says why).
+# capture ones, each in its own session; hold buffers that failing setup
+# paths do not need are taken out (flow/common/hold_trim.tcl), and its
+# functional timing is reported (flow/common/mode_hold.tcl says why).
 TOP_HOLD_MODES := func shift capture
 mode_hold = HOLD_MODE=$(1) $(call openroad,hpf_top,constraints/hpf_top.$(1).sdc,flow/common/mode_hold.tcl)
 route_case = CASE_DB=$(TOP)/global_route.odb CASE_GRT=1 CASE_OUT=$(TOP)/reports/route_case \
   $(call openroad,hpf_top,$(TOP_SDC),flow/common/case_timing.tcl)
 
 groute-top: clock-top
-	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl $(ROUTE_EDITS_TCL) flow/common/mode_hold.tcl flow/common/scan_d_pins.tcl flow/common/case_timing.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),$(TOP_HOLD_MODES),\
-	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/global_route.tcl) $(foreach mode,$(TOP_HOLD_MODES),&& $(call mode_hold,$(mode))) && $(route_case))
+	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl $(ROUTE_EDITS_TCL) flow/common/mode_hold.tcl flow/common/hold_trim.tcl flow/common/scan_d_pins.tcl flow/common/case_timing.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),$(TOP_HOLD_MODES),\
+	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/global_route.tcl) $(foreach mode,$(TOP_HOLD_MODES),&& $(call mode_hold,$(mode))) \
+	  && $(call openroad,hpf_top,$(TOP_SDC),flow/common/hold_trim.tcl) && $(route_case))
 
 route-top: groute-top
 	$(call stage,route-top,$(TOP)/route.odb,$(TOP)/global_route.odb.inputs flow/common/detail_route.tcl $(ROUTE_ECO_TCL) flow/hpf_top/route_eco.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\

@@ -110,9 +110,16 @@ proc hold_trim::hold_through {name corners} {
 # figure, so that no path through any of them ends under the keep figure.
 # A path with a buffer that an earlier path's plan takes is left as it is.
 proc hold_trim::run {keep_ps corners report} {
+  global setup_repair_case
   variable lines
   set lines {}
   lappend lines "Hold buffers taken off failing setup paths on the global route's estimate after the hold passes (flow/common/hold_trim.tcl): keep $keep_ps ps of hold slack at every corner of $corners"
+  # Setup is judged as the stage's setup repair judges it: the ports of
+  # setup_repair_case held (flow/common/global_route.tcl), free again for
+  # the hold reading.
+  dict for {port value} $setup_repair_case {
+    set_case_analysis $value [get_ports $port]
+  }
   set ends [find_timing_paths -path_delay max -corner SS -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]
   # The path ends are read out before any other search, which frees them.
@@ -125,6 +132,9 @@ proc hold_trim::run {keep_ps corners report} {
     }
   }
   set count [llength $ends]
+  if {[dict size $setup_repair_case]} {
+    unset_case_analysis [get_ports [dict keys $setup_repair_case]]
+  }
   set planned [dict create]
   set plan {}
   foreach {endpoint setup chain} $candidates {
@@ -192,6 +202,11 @@ source flow/common/stage.tcl
 stage_start hold_trim
 if {![info exists route_hold_trim_keep_ps] || $route_hold_trim_keep_ps eq ""} {
   error "hold_trim: flow/$level/backend.tcl sets no route_hold_trim_keep_ps"
+}
+# The corners of the global route stage, whose stock value is SS and FF
+# (flow/common/global_route.tcl).
+if {![info exists route_corners]} {
+  set route_corners {SS FF}
 }
 open_stage_database $build_dir/global_route.odb
 load_corners $route_corners $extra_libs

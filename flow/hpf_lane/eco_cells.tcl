@@ -127,12 +127,29 @@
 #                       24 passes (5,943 s, peak 34.7 GB, section 13). A
 #                       second mend takes what the first leaves
 # The stage stopped after that mend on a time-reading fault (mended since),
-# so mend 2 and round 2 have not run, and the edits stay off until a run of
-# both rounds ends clean.
-set eco_cells_apply_reason "round 1 of the edits on run lane-07's route.odb ended at 5 markers and its first mend at 2; mend 2 and round 2 have not run (runs/hpf_lane/lane-07.rst, section 13)"
+# so mend 2 and round 2 did not run on lane-07.
+# Edits applied again from run lane-11. Runs lane-08 to lane-10 listed their
+# edits and applied none, and each signed off with a few misses of a few ps
+# that the final stage's swaps did not mend (lane-10: setup -27.5 ps on 9
+# endpoints, hold -9.8 ps at FF on 19, 13 pins over the transition limit),
+# which is what this stage is for; such edits touch tens of nets where
+# lane-07's touched 3,688.
+#   hold_margin_ps      3 ps: sign-off asks for 0 and times the same
+#                       extraction as the edit session; at the flow's 6 ps
+#                       lane-10's listing asked for cells at about 30
+#                       row_data registers between +2.7 and +4.6 ps, whose
+#                       cells would add routes and not mend a miss; 3 ps
+#                       covers the touched nets' new routes
+#   route_threads       12, as the route stage: the stage's route runs alone
+#   launch_late_ps      -30 ps, the global route's threshold
+#                       (flow/hpf_lane/backend.tcl, route_edit_settings)
+set eco_cells_apply_reason ""
 set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
-  apply_edits         0 \
+  apply_edits         1 \
   apply_reason        $eco_cells_apply_reason \
+  hold_margin_ps      3.0 \
+  route_threads       12 \
+  launch_late_ps      -30.0 \
   source_db           $build_dir/route.odb \
   output_db           $build_dir/eco.odb \
   work_dir            $build_dir/eco_cells \

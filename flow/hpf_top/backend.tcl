@@ -334,3 +334,12 @@ set route_end_iteration 24
 # after the global route's repair with the stock 10% in hand
 # (runs/hpf_top/top-13.rst, sections 6 and 7).
 set route_slew_margin 25
+
+# Hold buffers taken off failing setup paths after the hold passes
+# (flow/common/hold_trim.tcl), at 20 ps of hold slack left at SS and FF,
+# the lane's figure. Run top-15's in_data paths carried 436 hold cells over
+# their need on the global route's estimate (runs/hpf_top/hold-share-study.rst)
+# while the input window failed setup at SS; their hold slack at FF grew
+# from the global route (+19.5 to +46.6 ps) to sign-off (+23.0 to +52.9 ps),
+# so 20 ps of slack kept on the estimate is not less after the route.
+set route_hold_trim_keep_ps 20.0
