@@ -137,6 +137,15 @@ lane-10  lane   2ffa78b,   global     -41.8     -131.1       -9.8     0         
 lane-10  lane   2ffa78b,   routed,    -27.5     not read     -9.8     0         55.64% routed
                 flow       sign-off
                 d03dc35
+lane-11  lane   2ffa78b,   clock      -29.4     -42.7        +6.0     not run   SRAM clock taps, 7,018
+                flow       tree                                                 hold buffers
+                c8ea294
+lane-11  lane   2ffa78b,   global     -37.8     -248.9       -4.7     0         hold passes after it:
+                flow       route                                                no miss at SS or FF
+                63044df
+lane-11  lane   2ffa78b,   routed,    -26.6     not read     -0.17    0         ECO edits listed, not
+                flow       sign-off                                             applied
+                5cb9f27
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
@@ -209,6 +218,9 @@ test-mode input delays, on lane-09's routed views (record
 the global route with the settings for lane-09's misses (record
 ``hpf_lane/lane-10.rst``); its routed figures are sign-off's, setup in
 func at SS and hold at FF in every mode.
+lane-11 puts the lane's SRAMs on clock taps, from lane-09's stitched
+database (record ``hpf_lane/lane-11.rst``); its global route hold figure is
+before the hold passes, and its routed figures are sign-off's.
 
 2. Run times
 ============

@@ -141,6 +141,11 @@
 #                       cells would add routes and not mend a miss; 3 ps
 #                       covers the touched nets' new routes
 #   route_threads       12, as the route stage: the stage's route runs alone
+#   reroute_insts       gen_bank[4]...probe_q[13] too: the first route of
+#                       run lane-11's edits (1,126 touched nets) stopped
+#                       with DRT-1231 at its SE pin in pass 0 after 6 min,
+#                       a cell with no new cell within 3 um and no touched
+#                       net
 #   launch_late_ps      -30 ps, the global route's threshold
 #                       (flow/hpf_lane/backend.tcl, route_edit_settings)
 set eco_cells_apply_reason ""
@@ -158,7 +163,8 @@ set eco_cells_settings [dict merge [eco_cells::defaults] [dict create \
                             shift constraints/hpf_lane.shift.sdc \
                             capture constraints/hpf_lane.capture.sdc] \
   edit_sdc            constraints/hpf_lane.func.sdc \
-  reroute_insts       [list {u_segbuf.in_data\[225\]$_DFF_P_} {u_segbuf.buf_tail\[33\]$_DFF_P_}] \
+  reroute_insts       [list {u_segbuf.in_data\[225\]$_DFF_P_} {u_segbuf.buf_tail\[33\]$_DFF_P_} \
+                            {gen_bank\[4\].u_bankq.gen_slot\[0\].probe_q\[13\]$_DFF_P_}] \
   reroute_rule_nets   1 \
   reroute_over_layers {M1 M2} \
   route_report_step   1 \
