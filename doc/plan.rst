@@ -1250,21 +1250,17 @@ is only about 28 to 44 ps, short of the SRAMs' 50 ps input hold. The advance
 covers the difference. It costs 40 ps of an SRAM input path, which has over
 500 ps of setup slack at SS (estimate).
 
-The advance is not met yet. In run lane-04 the tree builder kept the SRAM
-clock pins on the register tree and balanced them with the registers; the
-clock stage measures each SRAM against the earliest register that drives it
-(``reports/sram_clock_advance.txt``) and found every one of the 18 SRAMs
-11 to 42 ps behind it at FF. A first trial that moved each SRAM clock pin to a
-net higher in the tree made them 250 to 1,100 ps later instead, because the
-higher nets' drivers lie far from the SRAMs. Hold repair then covered the
-SRAM inputs, within the hold-buffer cap (6.9% of the standard-cell area at
-global route, run lane-04). The top's clock stage now sets the advance by
-its balance (section 4.6): each SRAM counts as balanced 140 ps at SS before
-the latest register, and the four tail-store SRAMs came 52.7 to 66.2 ps ahead
-at FF (run top-06). On the lane's tree of run lane-04 the same script with a
-lead of 80 ps gave 27.8 to 51.1 ps (trial), so the lane takes the balance with
-a larger lead at its next clock-stage run; its routed database of run lane-05
-still has the tree of lane-04.
+The lane's clock stage takes each SRAM clock pin off the clock net before
+the tree is built and hangs it, through tap buffers, on a net of the
+register tree early enough at FF; an SRAM that then leads by more than
+48 ps is clocked later by trim cells, and the global route takes the trim
+back where it reads an SRAM under 48 ps (``clock_sram_lead taps`` in
+``flow/hpf_lane/backend.tcl``; ``runs/hpf_lane/sram-tap-trial.rst``). On run
+lane-11's final database 17 SRAMs lead by 43.9 ps or more and bank 2 by
+39.4 ps, short of the 40 ps. The top's clock stage sets the advance by its
+balance (section 4.6): each SRAM counts as balanced 140 ps at SS before the
+latest register, and the four tail-store SRAMs came 52.7 to 66.2 ps ahead
+at FF (run top-06).
 
 The planned critical paths are the stall decision (section 2.5), the 8-to-1
 slot-write multiplexers of the bank queues and the SRAM read path (section
