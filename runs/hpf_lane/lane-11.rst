@@ -123,8 +123,12 @@ route passed and ended its 24th pass at 3 markers after 2,778 s (passes:
 7,489, 355, 154, 18, 15 ... 3): two metal-spacing markers of clock nets
 with a non-default rule (against VSS and against ``net9859``) and one short
 between ``net10327`` and ``_22754_``. The stage's first mend then routes
-385 nets again (the marker nets and 380 rule nets); it was running at the
-end of this record, and round 2 (the setup edits) has not run.
+385 nets again (the marker nets and 380 rule nets); its passes read
+4,362, ... 57, 52, 52 markers, and it was stopped after its seventh pass
+(09:20 to 09:56 UTC) so that the machine was free for the stop's checks.
+Round 2 (the setup edits) has not run. The round's databases and files
+stay in the build folder for a restart from the mend
+(``FLOW_ECO_RESUME_ROUTE=1``).
 
 6. Final database and sign-off (ECO edits not applied)
 ======================================================
