@@ -124,7 +124,7 @@ route passed and ended its 24th pass at 3 markers after 2,778 s (passes:
 with a non-default rule (against VSS and against ``net9859``) and one short
 between ``net10327`` and ``_22754_``. The stage's first mend then routes
 385 nets again (the marker nets and 380 rule nets); its passes read
-4,362, ... 57, 52, 52 markers, and it was stopped after its seventh pass
+4,362, 167, 78, 57, 52, 52 markers, and it was stopped after its sixth pass
 (09:20 to 09:56 UTC) so that the machine was free for the stop's checks.
 Round 2 (the setup edits) has not run. The round's databases and files
 stay in the build folder for a restart from the mend
