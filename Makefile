@@ -145,12 +145,12 @@ LANE_HOLD_MODES := func shift capture
 lane_mode_hold = HOLD_MODE=$(1) $(call openroad,hpf_lane,constraints/hpf_lane.$(1).sdc,flow/common/mode_hold.tcl)
 
 groute-lane: clock-lane
-	$(call stage,groute-lane,$(LANE)/global_route.odb,$(LANE)/clock.odb.inputs flow/common/global_route.tcl $(ROUTE_EDITS_TCL) flow/common/mode_hold.tcl flow/common/hold_trim.tcl flow/common/scan_d_pins.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),$(LANE_HOLD_MODES),\
+	$(call stage,groute-lane,$(LANE)/global_route.odb,$(LANE)/clock.odb.inputs flow/common/global_route.tcl flow/common/net_split.tcl flow/common/route_prep.tcl $(ROUTE_EDITS_TCL) flow/common/mode_hold.tcl flow/common/hold_trim.tcl flow/common/scan_d_pins.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),$(LANE_HOLD_MODES),\
 	  $(call openroad,hpf_lane,$(LANE_SDC),flow/common/global_route.tcl) $(foreach mode,$(LANE_HOLD_MODES),&& $(call lane_mode_hold,$(mode))) \
 	  && $(call openroad,hpf_lane,$(LANE_SDC),flow/common/hold_trim.tcl))
 
 route-lane: groute-lane
-	$(call stage,route-lane,$(LANE)/route.odb,$(LANE)/global_route.odb.inputs flow/common/detail_route.tcl $(ROUTE_ECO_TCL) flow/hpf_lane/route_eco.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
+	$(call stage,route-lane,$(LANE)/route.odb,$(LANE)/global_route.odb.inputs flow/common/detail_route.tcl flow/common/route_prep.tcl $(ROUTE_ECO_TCL) flow/hpf_lane/route_eco.tcl $(LANE_SDC_ALL) $(LANE_BACKEND),,\
 	  $(call openroad_route,hpf_lane,$(LANE_SDC),flow/common/detail_route.tcl))
 
 # Cell-adding ECO on the routed database (flow/common/eco_cells.tcl): new
@@ -244,12 +244,12 @@ route_case = CASE_DB=$(TOP)/global_route.odb CASE_GRT=1 CASE_OUT=$(TOP)/reports/
   $(call openroad,hpf_top,$(TOP_SDC),flow/common/case_timing.tcl)
 
 groute-top: clock-top
-	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl $(ROUTE_EDITS_TCL) flow/common/mode_hold.tcl flow/common/hold_trim.tcl flow/common/scan_d_pins.tcl flow/common/case_timing.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),$(TOP_HOLD_MODES),\
+	$(call stage,groute-top,$(TOP)/global_route.odb,$(TOP)/clock.odb.inputs flow/common/global_route.tcl flow/common/net_split.tcl flow/common/route_prep.tcl $(ROUTE_EDITS_TCL) flow/common/mode_hold.tcl flow/common/hold_trim.tcl flow/common/scan_d_pins.tcl flow/common/case_timing.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),$(TOP_HOLD_MODES),\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/global_route.tcl) $(foreach mode,$(TOP_HOLD_MODES),&& $(call mode_hold,$(mode))) \
 	  && $(call openroad,hpf_top,$(TOP_SDC),flow/common/hold_trim.tcl) && $(route_case))
 
 route-top: groute-top
-	$(call stage,route-top,$(TOP)/route.odb,$(TOP)/global_route.odb.inputs flow/common/detail_route.tcl $(ROUTE_ECO_TCL) flow/hpf_top/route_eco.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
+	$(call stage,route-top,$(TOP)/route.odb,$(TOP)/global_route.odb.inputs flow/common/detail_route.tcl flow/common/route_prep.tcl $(ROUTE_ECO_TCL) flow/hpf_top/route_eco.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
 	  $(call openroad_route,hpf_top,$(TOP_SDC),flow/common/detail_route.tcl))
 
 eco-top: route-top

@@ -31,6 +31,16 @@ stage_start global_route
 #                          which then splits a net with more loads; "" for
 #                          none (the session's limit only: the constraints
 #                          files give none)
+#   route_split_nets       {min_loads max_group cell}: signal nets with
+#                          more than min_loads loads split by location into
+#                          groups of at most max_group loads, one cell each,
+#                          ahead of repair_design (flow/common/net_split.tcl);
+#                          {} for none
+#   route_prep_at_global_route
+#                          1: the detailed route stage's preparation
+#                          (flow/common/route_prep.tcl) runs ahead of this
+#                          stage's global route, so that the repairs see
+#                          the placement and grid that are routed
 # Transition and capacitance are repaired with 10% in hand by default: on
 # the global route's parasitics run lane-05 met the 320 ps limit, and its
 # extracted routes left one pin at 322 ps.
@@ -44,6 +54,8 @@ foreach {name value} [list \
     route_hold_extra      {} \
     route_sram_untrim_ps  "" \
     route_max_fanout      "" \
+    route_split_nets      {} \
+    route_prep_at_global_route 0 \
     route_hold_allow_setup 1] {
   if {![info exists $name]} {
     set $name $value
@@ -82,6 +94,9 @@ unset_case_analysis [get_ports $free_ports]
 set_propagated_clock [all_clocks]
 set_flow_rc
 set_dont_use $dont_use_place
+if {$route_prep_at_global_route} {
+  source flow/common/route_prep.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -126,6 +141,10 @@ if {[llength $clock_balance_roots] && $clock_balance_at_global_route} {
   report_worst_slack -min >> $build_dir/reports/route_slack.txt
 }
 global_route -start_incremental
+if {[llength $route_split_nets]} {
+  source flow/common/net_split.tcl
+  net_split::run {*}$route_split_nets $build_dir/reports/route_net_split.txt
+}
 if {$route_max_fanout ne ""} {
   set_max_fanout $route_max_fanout [current_design]
 }

@@ -237,7 +237,31 @@ set route_end_iteration ""
 #                          of 32 (first try of run lane-12) split 397 nets
 #                          with 618 buffers, and the stage's setup repair
 #                          ended at -44.2 ps on 252 endpoints, where
-#                          lane-11's ended at -29.9 ps on 92
+#                          lane-11's ended at -29.9 ps on 92. None from run
+#                          lane-13: at 48 the limit's buffers were BUFx2
+#                          cells, each driving 48 loads spread over the
+#                          whole box of the net they came from, and read
+#                          340 to 360 ps at SS extracted (646 pins over the
+#                          limit in run lane-12's sign-off)
+#   route_split_nets       nets of more than 64 loads split by location
+#                          into groups of at most 32, one BUFx4f of the
+#                          primary flavour each (flow/common/net_split.tcl):
+#                          run lane-10, without a limit, failed the
+#                          transition limit on net8030 alone (72 loads) of
+#                          its 17 nets over 64 loads; on run lane-12's clock
+#                          database 17 nets have more than 64 loads (up to
+#                          101), driven by BUFx5 to BUFx24 cells of the
+#                          placement's repair. 32 loads in a quarter of such
+#                          a net's box are under the 55 to 64 loads that
+#                          the placement's BUFx5 and BUFx6f cells drive
+#                          within the limit
+#   route_prep_at_global_route
+#                          1: the detailed route stage's preparation runs
+#                          here first (flow/common/route_prep.tcl says why:
+#                          run lane-12's buf_tail hold misses at FF came
+#                          from a clock net that the route stage's own
+#                          global route drew round an SRAM after the
+#                          preparation moved 2,160 cells)
 #   route_hold_allow_setup 0: the hold repair does not cross paths that
 #                          fail setup. In run lane-10 it put two R hold
 #                          buffers (67 ps at SS) on the output of
@@ -262,7 +286,9 @@ set route_end_iteration ""
 set route_corners         {SS TT FF}
 set route_hold_trim_keep_ps 20.0
 set route_hold_allow_setup 0
-set route_max_fanout      48
+set route_max_fanout      ""
+set route_split_nets      {64 32 BUFx4f_ASAP7_75t_L}
+set route_prep_at_global_route 1
 set route_sram_untrim_ps  56.0
 set route_slew_margin     25
 set route_setup_margin_ps 20.0
