@@ -316,7 +316,42 @@ foreach port $clock_test_ports {
 # the straight line, over a lane where the line crosses one (wire15245 at
 # (186.5, 54.9) um inside lane 0 on run top-16's clock_tree.odb), and the
 # legalizer moves them to the lane's edge later.
-if {[info exists clock_lane_masters] && [llength $clock_lane_masters]} {
+#
+# Where the level names the masters in clock_side_masters instead, each load
+# whose straight wire from its driver crosses such a macro is first taken
+# off its net and joined to a net of the same buffer tree whose driver
+# stands on the load's side, and buffers left without loads are removed
+# (clock_lanes::side_move). Only the loads that no net within
+# clock_side_reach_um takes get the detour. The pass repeats, after
+# repair_clock_nets, until no load crosses, at most three times.
+if {[info exists clock_side_masters] && [llength $clock_side_masters]} {
+  source flow/common/clock_lanes.tcl
+  set side_report $build_dir/reports/clock_lanes_side.txt
+  set detour_report $build_dir/reports/clock_lanes_detour.txt
+  file delete $side_report $detour_report
+  set side_pass 0
+  while {1} {
+    detailed_placement
+    lassign [clock_lanes::side_move $clock_side_masters $clock_lane_clip_um $clock_side_reach_um \
+      $clock_side_ps_per_um $side_report] moved misses removed
+    set detoured 0
+    if {[llength $misses]} {
+      set detoured [clock_lanes::detour $clock_side_masters $clock_lane_buffer $clock_lane_margin_um \
+        $clock_lane_clip_um $detour_report $misses]
+      if {!$detoured} {
+        error "clock_lanes: [llength $misses] loads cross $clock_side_masters and neither step takes them ($side_report)"
+      }
+    }
+    if {!$moved && !$detoured} {
+      break
+    }
+    if {[incr side_pass] == 3} {
+      error "clock_lanes: clock nets still cross $clock_side_masters after $side_pass passes ($side_report)"
+    }
+    estimate_parasitics -placement
+    repair_clock_nets
+  }
+} elseif {[info exists clock_lane_masters] && [llength $clock_lane_masters]} {
   source flow/common/clock_lanes.tcl
   set detour_report $build_dir/reports/clock_lanes_detour.txt
   file delete $detour_report

@@ -310,6 +310,49 @@ proc clock_lanes::path_length {points} {
 }
 
 # ----------------------------------------------------------------------------
+# Side move: the choice of a load's new net, without a database
+# ----------------------------------------------------------------------------
+# load: {x y} of a load pin whose straight wire from its driver crosses a
+# lane. old_ps: the clock arrival at SS of the old driver's output.
+# candidates: one {net x y arrival_ps} a net of the same buffer tree that
+# may take the load (its driver's output place and arrival). A candidate
+# qualifies when the straight wire from its driver to the load crosses no
+# box of `shrunk` and its driver lies within reach_um of the load
+# (rectilinear). Of those, the one with the least cost is taken:
+#   |arrival_ps - old_ps| + ps_per_um * distance
+# that is, the closest arrival to the old driver's, with the new wire's
+# own delay on placement parasitics added, so that a nearer driver wins
+# over a farther one of about the same arrival. Ties go to the earlier
+# candidate. Returns {net cost_ps distance_um skew_ps}, skew being the
+# candidate's arrival less the old driver's, or "" when none qualifies.
+proc clock_lanes::choose {load old_ps candidates shrunk reach_um ps_per_um} {
+  lassign $load lx ly
+  if {![string is double -strict $old_ps]} {
+    return -code error "clock_lanes::choose: old driver's arrival is '$old_ps', not a number"
+  }
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net cx cy arrival
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    if {[llength [crossed $cx $cy $lx $ly $shrunk]]} {
+      continue
+    }
+    set distance [expr {abs($cx - $lx) + abs($cy - $ly)}]
+    if {$distance > $reach_um} {
+      continue
+    }
+    set skew [expr {$arrival - $old_ps}]
+    set cost [expr {abs($skew) + $ps_per_um * $distance}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost $distance $skew]
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
 # Verdict of the check, without a database
 # ----------------------------------------------------------------------------
 # rows: one {net place_ps gr_ps} a clock net, "" where the net has no
@@ -556,7 +599,9 @@ proc clock_lanes::groups {from members lanes shrunk others die margin_um {bend_u
 
 # Detours (see the head of this file). Returns the number of buffers
 # inserted; each is written to the report, which is appended to.
-proc clock_lanes::detour {masters buffer margin_um clip_um report_file} {
+# only: the load pins to take ("*", the default, takes every crossing
+# load); the side move passes the loads that it could not place.
+proc clock_lanes::detour {masters buffer margin_um clip_um report_file {only *}} {
   set block [ord::get_db_block]
   set lanes [macro_boxes $masters]
   if {![llength $lanes]} {
@@ -598,6 +643,9 @@ proc clock_lanes::detour {masters buffer margin_um clip_um report_file} {
     set pins [dict create]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$only ne "*" && [pin_name $iterm] ni $only} {
         continue
       }
       lassign [to_edge {*}[iterm_xy $iterm] $lanes] lx ly
@@ -780,4 +828,275 @@ proc clock_lanes::check {limit_ps signal_layers clock_layers adjustment report_f
   }
   puts [format "clock_lanes::check: met, %d clock nets within %.1f ps, largest %s %.1f ps ($report_file)" \
     [dict get $judged timed] $limit_ps {*}[dict get $judged worst]]
+}
+
+# ----------------------------------------------------------------------------
+# Side move, on the database
+# ----------------------------------------------------------------------------
+# Why: the detour keeps a crossing load on its net and sends the net round
+# the lane, so the branch still reaches the far side of a lane from the
+# near one (on run top-16's stitch it sent net15231 north up the east band
+# and into the channel between lanes 1 and 2, where the check's route ended
+# congested at lane 1's north-east corner; record "Clock nets kept off the
+# lanes: clock-stage trial on top-16's stitch"). The tree has other nets of
+# the same buffer tree on the load's side. A crossing load taken off its
+# net and joined to such a net needs no wire round the lane at all.
+#
+# A net's buffer tree is named by its head: the pin that drives the chain
+# of buffers above the net (a clock port, a clock gate's or mux's output,
+# an inverter's output). Two nets with the same head carry the same clock
+# with the same gating and the same polarity, so a load may go from one to
+# the other without a change of function. A net below the load itself
+# (the load's own fanout, when the load is a buffer) is never a candidate.
+
+proc clock_lanes::is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# The output pin that drives a net, or "" (a port drives it, or nothing).
+proc clock_lanes::driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Head of a net's buffer tree (see above): "port:NAME" or "pin:INST/PIN",
+# "" where the net has no driver.
+proc clock_lanes::tree_head {net} {
+  for {set steps 0} {$steps < 10000} {incr steps} {
+    set iterm [driver_iterm $net]
+    if {$iterm eq ""} {
+      foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "INPUT"} {
+          return "port:[$term getName]"
+        }
+      }
+      return ""
+    }
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} {
+      return "pin:[pin_name $iterm]"
+    }
+    set above ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+        set above [$input getNet]
+      }
+    }
+    if {$above eq ""} {
+      return "pin:[pin_name $iterm]"
+    }
+    set net $above
+  }
+  error "clock_lanes::tree_head: no head above [$net getName] after $steps buffers"
+}
+
+# Names of the nets below a load pin through buffers (a dict, name -> 1);
+# empty when the load is not a buffer.
+proc clock_lanes::descendants {iterm} {
+  set below [dict create]
+  set inst [$iterm getInst]
+  if {![is_buffer $inst]} {
+    return $below
+  }
+  set todo [list $inst]
+  while {[llength $todo]} {
+    set todo [lassign $todo inst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] == "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[dict exists $below [$net getName]]} {
+        continue
+      }
+      dict set below [$net getName] 1
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [is_buffer [$load getInst]]} {
+          lappend todo [$load getInst]
+        }
+      }
+    }
+  }
+  return $below
+}
+
+# The side move (see above). Every load of every clock net whose straight
+# wire from its driver crosses a lane shrunk by clip_um is taken off its
+# net and joined to the net of its buffer tree that clock_lanes::choose
+# picks, on arrivals at SS on placement parasitics with the clocks
+# propagated. A buffer whose output net is then left without loads is
+# removed with that net, and its input net is read again. Returns
+# {moved misses removed}: the number of loads moved, the pins of the loads
+# that no net took (for the detour), the names of the buffers removed. The
+# report is appended to.
+proc clock_lanes::side_move {masters clip_um reach_um ps_per_um report_file} {
+  set block [ord::get_db_block]
+  set lanes [macro_boxes $masters]
+  if {![llength $lanes]} {
+    error "clock_lanes::side_move: no instance of $masters in the block"
+  }
+  set shrunk [shrink $lanes $clip_um]
+  set nets [clock_nets]
+  if {![llength $nets]} {
+    error "clock_lanes::side_move: no clock net found"
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  # Each net's head, driver pin, driver place and arrival, read once before
+  # any move.
+  set info [dict create]
+  set by_head [dict create]
+  foreach net $nets {
+    set drive [driver $net]
+    if {$drive eq ""} {
+      continue
+    }
+    lassign $drive driver_name dx dy
+    lassign [to_edge $dx $dy $lanes] dx dy
+    set head [tree_head $net]
+    dict set info [$net getName] [list $head $driver_name $dx $dy [pin_arrival $driver_name]]
+    dict lappend by_head $head [$net getName]
+  }
+  set crossings {}
+  foreach net $nets {
+    set name [$net getName]
+    if {![dict exists $info $name]} {
+      continue
+    }
+    lassign [dict get $info $name] head driver_name dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [to_edge {*}[iterm_xy $iterm] $lanes] lx ly
+      if {[llength [crossed $dx $dy $lx $ly $shrunk]]} {
+        lappend crossings [list $net $iterm $lx $ly]
+      }
+    }
+  }
+  # Deepest first (latest old driver): a buffer whose loads have all moved
+  # is then left without loads and removed below, instead of being moved
+  # itself (on run top-16's clock tree, wire15230 after the three leaves
+  # that it drove in the west channel).
+  set crossings [lsort -decreasing -command [list apply {{info a b} {
+    set ta [lindex [dict get $info [[lindex $a 0] getName]] 4]
+    set tb [lindex [dict get $info [[lindex $b 0] getName]] 4]
+    set ta [expr {[string is double -strict $ta] ? $ta : -1e9}]
+    set tb [expr {[string is double -strict $tb] ? $tb : -1e9}]
+    return [expr {$ta < $tb ? -1 : ($ta > $tb ? 1 : 0)}]
+  }} $info] $crossings]
+  set report [open $report_file a]
+  puts $report [format "Side move: %d clock nets read, %d lanes (%s), clip %.1f um, reach %.1f um, %.3f ps/um; %d loads cross a lane" \
+    [llength $nets] [llength $lanes] [join [lmap box $lanes {lindex $box 0}] {, }] $clip_um $reach_um $ps_per_um \
+    [llength $crossings]]
+  set moved 0
+  set misses {}
+  set emptied {}
+  foreach crossing $crossings {
+    lassign $crossing net iterm lx ly
+    set name [$net getName]
+    lassign [dict get $info $name] head driver_name dx dy arrival
+    set key [pin_name $iterm]
+    set below [descendants $iterm]
+    set candidates {}
+    foreach other [dict get $by_head $head] {
+      if {$other eq $name || [dict exists $below $other] || [$block findNet $other] == "NULL"} {
+        continue
+      }
+      lassign [dict get $info $other] other_head other_driver ox oy other_arrival
+      lappend candidates [list $other $ox $oy $other_arrival]
+    }
+    set line [format "%s (%.1f, %.1f) on %s from %s (%.1f, %.1f), crossed %s, head %s, driver at %s ps" \
+      $key $lx $ly $name $driver_name $dx $dy [join [crossed $dx $dy $lx $ly $shrunk] {, }] $head \
+      [expr {[string is double -strict $arrival] ? [format "%.1f" $arrival] : "no arrival"}]]
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set empty 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              set empty 0
+            }
+          }
+        }
+      }
+      if {$empty} {
+        lappend emptied $name
+        puts $report "$line\n  not moved: its loads have moved, so it is removed below"
+        continue
+      }
+    }
+    if {![string is double -strict $arrival]} {
+      lappend misses $key
+      puts $report "$line\n  not moved: the old driver has no arrival"
+      continue
+    }
+    set choice [choose [list $lx $ly] $arrival $candidates $shrunk $reach_um $ps_per_um]
+    if {$choice eq ""} {
+      lappend misses $key
+      set nearest [choose [list $lx $ly] $arrival $candidates $shrunk 1e9 $ps_per_um]
+      puts $report "$line\n  not moved: no same-side net of its tree within $reach_um um ([llength $candidates] candidates; [expr {$nearest eq "" ? "none on its side" : [format "best beyond reach %s at %.1f um, %+.1f ps" [lindex $nearest 0] [lindex $nearest 2] [lindex $nearest 3]]}])"
+      continue
+    }
+    lassign $choice new_name cost distance skew
+    lassign [dict get $info $new_name] new_head new_driver nx ny new_arrival
+    $iterm disconnect
+    $iterm connect [$block findNet $new_name]
+    incr moved
+    lappend emptied $name
+    puts $report [format "%s\n  moved to %s from %s (%.1f, %.1f): %.1f um, arrival %.1f ps (%+.1f ps), cost %.1f ps" \
+      $line $new_name $new_driver $nx $ny $distance $new_arrival $skew $cost]
+  }
+  # Buffers left without loads go, up the tree while their input nets are
+  # left without loads too.
+  set removed {}
+  set todo [lsort -unique $emptied]
+  while {[llength $todo]} {
+    set todo [lassign $todo name]
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]]} {
+      continue
+    }
+    set iterm [driver_iterm $net]
+    if {$iterm eq "" || ![is_buffer [$iterm getInst]]} {
+      puts $report "$name has no loads left; its driver is not a buffer and stays"
+      continue
+    }
+    set inst [$iterm getInst]
+    set above ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+        set above [$input getNet]
+      }
+    }
+    set box [$inst getBBox]
+    puts $report [format "removed %s (%s) at (%.1f, %.1f), its net %s without loads" [$inst getName] \
+      [[$inst getMaster] getName] [um [$box xMin]] [um [$box yMin]] $name]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$above ne ""} {
+      lappend todo [$above getName]
+    }
+  }
+  puts $report [format "Side move: %d loads moved, %d not moved (%s), %d buffers removed (%s)" \
+    $moved [llength $misses] [join $misses {, }] [llength $removed] [join $removed {, }]]
+  close $report
+  puts [format "clock_lanes::side_move: %d loads moved, %d left for the detour, %d buffers removed (%s)" \
+    $moved [llength $misses] [llength $removed] $report_file]
+  return [list $moved $misses $removed]
 }

@@ -106,6 +106,33 @@ set clock_lane_margin_um 3.0
 # channels made chains of bend buffers pass after pass (trials of the
 # detour alone on run top-16's clock_tree.odb).
 set clock_lane_clip_um   10.0
+# Side move (clock_lanes.tcl says how): a load whose straight wire crosses
+# a lane goes to a net of its own buffer tree whose driver stands on its
+# side; the detour above (its buffer, margin and clip) takes only the loads
+# that no such net takes. On run top-16's clock_tree.odb (scratch session
+# of the move alone) 23 loads crossed a lane: 17 moved, 10 buffers were
+# left without loads and removed (max_length15231 and wire15230 of
+# net15231's branch among them), and 5 had no net of their tree on their
+# side at any distance (the AHB trunk wire15244, the core root
+# clkbuf_0_core_clk, and three pieces of clk's port net to the clock muxes)
+# and go to the detour.
+set clock_side_masters   {hpf_lane}
+# A net whose driver is farther than this from the load does not take it.
+# The moves on run top-16's clock tree were 10.4 to 133.5 um; the repair
+# put buffers 195.4 and 196.6 um apart on clk's long nets (net15231,
+# net15253), so a move within 150 um needs no repair buffer on a wire of
+# that strength and stays under the 195.5 um of net15231's one-bend detour.
+set clock_side_reach_um  150.0
+# Weight of the new wire's length against the arrival difference: 0.3 ps
+# a um is the placement estimate's wire delay at SS on clk's long repair
+# nets (net15231 57.9 ps over 195.4 um, net15253 58.6 ps over 196.6 um;
+# study "Top-16's clock tree at its first global-route estimate: wires
+# around lanes", section 3.1), so the cost is about the change of the
+# load's clock arrival in ps. Either sign counts: a later load raises the
+# balance's target, an earlier one takes chains. The length term picks the
+# nearer of two drivers of about the same arrival (wire15242 went to
+# clkbuf_leaf_24_core_clk 34.1 um away at +2.3 ps).
+set clock_side_ps_per_um 0.3
 # The clock stage then routes globally and stops when a clock net's wire
 # delay at SS grows by more than this from the placement estimate to the
 # global route's: 20 ps lies above the 16.7 ps of the largest of top-16's
