@@ -186,3 +186,92 @@ def test_no_bend_inside_a_bend_box(tmp_path):
     out = tcl(tmp_path, "puts [clock_lanes::path {50 150} {150 260} {{m 100 100 200 200}} "
                         "{{s 40 250 60 270}} {0 0 400 400} 3.0]")
     assert points(out) == [(50.0, 150.0), (50.0, 203.0), (150.0, 203.0), (150.0, 260.0)]
+
+
+# The side move's choice of a load's new net (clock_lanes::choose). Pin
+# places and arrivals at SS on placement parasitics are those of a scratch
+# session of the move alone on run top-16's clock_tree.odb.
+SHRUNK = "[clock_lanes::shrink $lanes 10.0]"
+
+
+def choose(tmp_path, load, old_ps, candidates, reach=150.0, ps_per_um=0.3):
+    cands = " ".join("{%s %s %s %s}" % c for c in candidates)
+    return tcl(tmp_path, f"puts \"<[clock_lanes::choose {{{load[0]} {load[1]}}} {old_ps} "
+                         f"{{{cands}}} {SHRUNK} {reach} {ps_per_um}]>\"")
+
+
+def parsed(out):
+    assert out.startswith("<") and out.endswith(">")
+    fields = out[1:-1].split()
+    return fields[0], *[float(v) for v in fields[1:]]
+
+
+WIRE15242 = ((65.5, 259.1), 2400.8)
+WEST_LEAVES = [("clknet_leaf_23_core_clk", 51.3, 234.2, 2402.9),
+               ("clknet_leaf_24_core_clk", 54.6, 235.8, 2403.1),
+               # wire15233 in the channel between lanes 0 and 1: earlier,
+               # but its straight wire to the load crosses lane 1
+               ("net15233", 90.5, 212.4, 2387.4)]
+
+
+def test_choose_takes_the_closest_arrival_plus_wire_on_the_load_side(tmp_path):
+    name, cost, distance, skew = parsed(choose(tmp_path, *WIRE15242, WEST_LEAVES))
+    assert name == "clknet_leaf_24_core_clk"
+    assert distance == pytest.approx(10.9 + 23.3)
+    assert skew == pytest.approx(2.3)
+    assert cost == pytest.approx(2.3 + 0.3 * 34.2)
+
+
+def test_choose_never_takes_a_driver_across_a_lane(tmp_path):
+    # Only the crossing candidate is left: no choice, though it is the
+    # nearest in arrival
+    assert choose(tmp_path, *WIRE15242, WEST_LEAVES[2:]) == "<>"
+
+
+def test_net15231_load_goes_to_the_west_channel(tmp_path):
+    # wire15230 in the channel between lanes 1 and 2; its old driver
+    # max_length15231 stands in the east band. A driver in the east band
+    # at the same arrival crosses lane 1's corner by more than the clip.
+    cands = [("east", 291.0, 340.0, 2440.0),
+             ("clknet_leaf_47_core_clk", 45.7, 370.0, 2571.2)]
+    name, cost, distance, skew = parsed(choose(tmp_path, (166.2, 370.8), 2436.7, cands))
+    assert name == "clknet_leaf_47_core_clk"
+    assert distance == pytest.approx(121.3)
+    assert skew == pytest.approx(134.5)
+
+
+def test_choose_reach(tmp_path):
+    # Both west leaves lie beyond 30 um of the load
+    assert choose(tmp_path, *WIRE15242, WEST_LEAVES, reach=30.0) == "<>"
+    # the limit is the longest distance taken
+    cands = [("at", 60.0, 10.0, 101.0)]
+    assert parsed(choose(tmp_path, (0.0, 10.0), 100.0, cands, reach=60.0))[0] == "at"
+    assert choose(tmp_path, (0.0, 10.0), 100.0, cands, reach=59.5) == "<>"
+
+
+def test_arrival_outweighs_a_shorter_wire(tmp_path):
+    # 5 um at +50 ps costs 51.5 ps; 60 um at +1 ps costs 19 ps
+    cands = [("near_late", 5.0, 10.0, 150.0), ("far_close", 60.0, 10.0, 101.0)]
+    name, cost, *_ = parsed(choose(tmp_path, (0.0, 10.0), 100.0, cands))
+    assert name == "far_close"
+    assert cost == pytest.approx(19.0)
+    # and an earlier driver counts as a later one of the same difference
+    cands = [("early", 5.0, 10.0, 50.0), ("far_close", 60.0, 10.0, 101.0)]
+    assert parsed(choose(tmp_path, (0.0, 10.0), 100.0, cands))[0] == "far_close"
+
+
+def test_choose_skips_untimed_candidates_and_fails_on_an_untimed_driver(tmp_path):
+    cands = [("untimed", 55.0, 236.0, "{}")] + WEST_LEAVES
+    assert parsed(choose(tmp_path, *WIRE15242, cands))[0] == "clknet_leaf_24_core_clk"
+    # An old driver without an arrival is an error, with candidates or none
+    for cands in ("{{a 54.6 235.8 2403.1}}", "{}"):
+        out = tcl(tmp_path, f"puts [catch {{clock_lanes::choose {{65.5 259.1}} {{}} {cands} {{}} 150 0.3}} msg]\n"
+                            "puts $msg").splitlines()
+        assert out[0] == "1"
+        assert out[1].startswith("clock_lanes::choose: old driver's arrival is '', not a number")
+
+
+def test_choose_keeps_the_first_of_equal_costs(tmp_path):
+    # Equal cost: the earlier candidate (the order of the tree's nets) stays
+    cands = [("first", 10.0, 10.0, 103.0), ("second", 0.0, 20.0, 97.0)]
+    assert parsed(choose(tmp_path, (0.0, 10.0), 100.0, cands))[0] == "first"

@@ -117,11 +117,11 @@ set clock_lane_clip_um   10.0
 # clkbuf_0_core_clk, and three pieces of clk's port net to the clock muxes)
 # and go to the detour.
 set clock_side_masters   {hpf_lane}
-# A net whose driver is farther than this from the load does not take it.
-# The moves on run top-16's clock tree were 10.4 to 133.5 um; the repair
-# put buffers 195.4 and 196.6 um apart on clk's long nets (net15231,
-# net15253), so a move within 150 um needs no repair buffer on a wire of
-# that strength and stays under the 195.5 um of net15231's one-bend detour.
+# A net whose driver is farther than this from the load does not take it:
+# repair_clock_nets buffers clock wires longer than 151 um at the top
+# (RSZ-0058 in the clock stage's log), so a move within 150 um needs no
+# repair buffer. The moves on run top-16's clock tree were 10.4 to
+# 133.5 um; the 5 loads left had no net of their tree on their side at all.
 set clock_side_reach_um  150.0
 # Weight of the new wire's length against the arrival difference: 0.3 ps
 # a um is the placement estimate's wire delay at SS on clk's long repair
