@@ -18,6 +18,13 @@
 # global-route estimate: wires around lanes", section 3).
 #
 # What:
+#   side_move  Where the level sets clock_side_masters: after the tree is
+#           built and buffered, each load whose straight wire from its
+#           driver crosses a lane is taken off its net and joined to a net
+#           of the same buffer tree whose driver stands on the load's side
+#           (clock_lanes::choose picks it; the section "Side move" below
+#           says why), and buffers left without loads are removed. The
+#           detour then takes only the loads that no net took.
 #   detour  After the tree is built and buffered, every clock net is read
 #           pin pair by pin pair. Where the straight line from the driver
 #           to a load crosses a lane, the shortest rectilinear path from the
@@ -46,8 +53,9 @@
 # entered the channel between lanes 1 and 2 from the east band, and the
 # check's route ended congested at lane 1's north-east corner.
 #
-# The geometry (crosses, path) and the check's verdict (judge, failures) use
-# no database and are tested in tclsh by tests/test_clock_lanes.py.
+# The geometry (crosses, path), the side move's choice (choose) and the
+# check's verdict (judge, failures) use no database and are tested in tclsh
+# by tests/test_clock_lanes.py.
 
 namespace eval clock_lanes {
   # Points closer than this to a box's edge count as outside it (um), so
