@@ -48,10 +48,12 @@ no detailed route were started.
   flow/common/clock.tcl``. 1,889.7 s wall (31 min 29.7 s), 3.39 GB
   peak resident; ``clock_unchecked.odb`` saved at 1,190 s, the check's
   global route 476 s; exit status 1 (the check).
-* Two scratch probes (section 5), 3 threads each, one at a time, on the
-  stage's ``clock_unchecked.odb`` and on run top-16's ``clock.odb``: the
-  check's global route again, then the worst setup paths and the nets
-  with a guide round lane 1's north-east corner.
+* Three scratch probe sessions (section 5), 3 threads each, one at a
+  time, each running the check's global route again: on the stage's
+  ``clock_unchecked.odb`` the worst setup paths (about 11 min), on the
+  same database and on run top-16's ``clock.odb`` the nets with a guide
+  round lane 1's north-east corner and the routes of named nets (about
+  10 min each).
 * ``python3 -m pytest -q tests/test_clock_lanes.py``: 23 passed, 0.27 s.
 
 2. The change
@@ -257,9 +259,97 @@ clk's mean at SS after the repair (top-16 +3.5 to +32.9 ps). Besides
 5. Why the check fails
 ======================
 
-FIGURES_OF_SECTION_5
+The check's report names one net over the limit and the congestion:
+
+``clknet_leaf_17_clonenet_2_core_clk`` (+31.6 ps: 2.3 ps on placement parasitics, 34.0 ps on the global route's)
+   A leaf of the core clock's tree, ``clkbuf_leaf_17_clonenet_2_core_clk``
+   (BUFx8) at (285.3, 370.7) um, at lane 1's north-east corner, with 24
+   registers in the east band (x 285.8 to 286.7 um, y 359.4 to 383.7 um)
+   and one, ``u_cfgstage2.select_q``, at (264.8, 370.7) um inside the east
+   end of the channel between lanes 1 and 2. The side move did not touch
+   it: the tree builder made the same leaf in top-16, where it grew by
+   1.6 ps (3.9 ps on the global route's parasitics). In the second probe
+   its route was 121.4 um long with guides out to x 304.4 um (top-16's
+   probe: 58.7 um, guides to x 287.3 um): the router takes it round the
+   congested gcells at the channel's east end.
+
+Congestion at the end of the check's route (``clock_lanes_congestion.rpt``)
+   Five regions at x 283.9 to 285.0 um, y 368.2 to 377.9 um: the east end
+   of the channel between lanes 1 and 2 (y 369.1 to 377.0 um) where it
+   meets the east band at lane 1's and lane 2's east edge (x 284.6 um).
+   The worst gcell has 17 wires on a capacity of 4; two have a capacity of
+   0. A sixth region, one wire over, stands at (46.7, 201.8) um beside a
+   tail-store SRAM. The nets named in the regions are data nets
+   (``command_wdata``, ``lane_cand_data``, cfg and repair nets); no clock
+   net is named. The two probes' routes of the same database ended with
+   five of these regions (the SRAM one at (47.3, 201.8) um); the check's
+   route in the stage had six. Top-16's route had none.
+
+   Why the corner is congested in this run and not in top-16 was not
+   found. The probes counted the nets with a guide in the window x 280
+   to 290 um, y 366 to 380 um: 43 clock nets and 725 data nets in the
+   trial, 44 and 764 in top-16, so the trial does not put more nets
+   there. ``net15252``, the piece of clk's port net that the detour now
+   sends east along the channel to a bend buffer at (294.9, 375.4) um
+   (M6, guides x 187.0 to 295.8 um, 123.7 um), took the same way in
+   top-16's route (guides x 187.0 to 295.3 um and north to y 452.0 um,
+   209.8 um). The window's clock nets differ only in the balance's chain
+   nets (8 of the trial's, 9 of top-16's); 105 data nets are in the
+   trial's window and not in top-16's, 144 the other way, and the hold
+   buffers (2,229 against 2,633) stand elsewhere. The corner was the place
+   of the detour trial's congestion too (five gcells at x 283.9 to
+   285.0 um, y 368.2 to 371.6 um): its capacity is small and a small
+   change of the placement moves it over.
+
+Setup at the global-route estimate
+   The check read -874.08 ps setup and -21.85 ps hold at its first
+   global-route estimate (top-16: -521.91 and -526.34 ps). The first probe
+   routed the same database again and read -673.6 ps: the
+   worst paths run from ``seg_data`` registers to ``u_lane3``'s
+   ``seg_data`` inputs, with 753.4 ps on the net of the placement buffer
+   ``place12776`` (BUFx2). Their clocks are on time: the launch leaf
+   ``clkbuf_leaf_49_core_clk`` at 721.9 ps, lane 3's clock pin at 305.9 ps
+   after the edge. The net was not traced (the probe named the buffer, not
+   the net, and no session was left for it); that it is routed round the
+   congested corner is a guess. The two routes of one database differ by
+   200 ps at the worst path, so one route is not a firm figure.
 
 6. Weaknesses and what was not run
 ==================================
 
-WEAKNESSES
+* The goal is not met: the check fails, on one leaf net next to the
+  congested corner and on the congestion itself. No clock net of the
+  trial crosses a lane, and the three nets of top-16 are gone, but the
+  check cannot pass while the route ends congested.
+* The cause of the corner's congestion in this run was not found
+  (section 5). Capacity at the channel ends is not a term of either step.
+* The setup miss at the global-route estimate is worse than top-16's
+  (-874.08 ps in the check, -673.6 ps in a second route of the same
+  database) and lies on data paths into lane 3; they were not read
+  further. The global router's result differs from one run to the next
+  on the same database (six regions and five; -874.08 and -673.6 ps).
+* The move joins 10 leaf buffers' inputs to other leaf nets, so those
+  branches are one leaf buffer deeper (+15.7 to +61.0 ps on placement
+  parasitics before the balance) and the leaf nets that take them carry
+  up to three more loads. Two moves reach 123.7 and 133.5 um, close to
+  the reach. The balance absorbed them (clk 619.6 to 705.7 ps); their
+  slew was not read apart from the stage's repair.
+* 5 of 23 loads still take the detour: the AHB trunk across lane 0 (341.4
+  um round its east end), the core root and three pieces of clk's port
+  net. A root on the mux's side (the study's proposal for hclk) was not
+  tried.
+* ``clock_lanes::pin_arrival`` asks ``get_pins`` first, so every port name
+  prints STA-0363 and STA-2200 to the log before ``sta::find_pin`` answers;
+  the log has such lines from the check and the move. The move's absolute
+  arrivals (about 2,000 ps at the core tree) were not traced to a clock
+  (section 2.1).
+* The database part of the move (head, descendants, the move and the
+  removal) has no unit test; it was run on top-16's clock tree and in
+  the stage. The function of a move (same head, same clock, gating and
+  polarity) rests on the walk's rule, not on an equivalence check.
+* ``clock_unchecked.odb`` and the probes' scripts and outputs are in the
+  trial's build folder only; the probes (``probe/gr_worst.tcl``,
+  ``probe/gr_corner.tcl``, ``probe/side_probe.tcl``) are scratch and not
+  committed.
+* No global route stage, detailed route or sign-off was run; all figures
+  are estimates.
