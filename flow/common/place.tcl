@@ -24,6 +24,15 @@ set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 remove_buffers
 buffer_ports -inputs -outputs
 
+# Channel ends kept free of cells, where the level sets channel_end_um
+# (flow/common/channel_ends.tcl says why); the lane sets none.
+set channel_end_on [expr {[info exists channel_end_um] && $channel_end_um ne ""}]
+if {$channel_end_on} {
+  source flow/common/channel_ends.tcl
+  channel_ends::block $channel_end_master $channel_end_um $channel_end_channels \
+    $build_dir/reports/place_channel_ends.txt
+}
+
 # Pins from a first placement
 global_placement -skip_io -density $place_density
 place_edge_pins $pin_groups $pin_layer_horizontal $pin_layer_vertical $macro_halo
@@ -35,6 +44,9 @@ if {$routability_driven} {
 }
 global_placement {*}$placement_modes -density $place_density
 save_stage_database $build_dir/global_place.odb
+if {$channel_end_on} {
+  channel_ends::count $build_dir/reports/place_channel_ends.txt "global placement"
+}
 
 # Repair
 estimate_parasitics -placement
@@ -58,6 +70,10 @@ optimize_mirroring
 # connection until the grid's connection rules, kept in the database, run again.
 global_connect
 check_placement -verbose
+if {$channel_end_on} {
+  channel_ends::count $build_dir/reports/place_channel_ends.txt "placement stage's end"
+  puts [exec cat $build_dir/reports/place_channel_ends.txt]
+}
 save_stage_database $build_dir/place.odb
 
 stage_end

@@ -122,4 +122,17 @@ set place_density      0.60
 # inflates the top's cells many times over and does not settle. The top's
 # congestion is judged by the global route of the placed database instead.
 set routability_driven 0
+
+# East end of the channel between lanes 1 and 2 kept free of cells
+# (flow/common/channel_ends.tcl says how). On run top-16's placement the
+# logic that the command engine, lane 2's stage and the merge unit share
+# with the east band beside the column's middle spilled into that end of
+# the channel, so that their nets cross its 8 um wide mouth, which the
+# clock stage's global-route check found congested (record "Congestion at
+# lane 1's north-east corner"). 40 um takes in the cells of those nets
+# found there: readback logic at x 255.2 to 279.0 um and merge registers
+# at 279.7 to 283.9 um, west of the lanes' east edge at 284.6 um.
+set channel_end_master   hpf_lane
+set channel_end_um       40.0
+set channel_end_channels {1}
 set top_routing_layer  M7
