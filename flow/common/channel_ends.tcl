@@ -68,8 +68,16 @@ proc channel_ends::boxes {lanes length channels} {
 }
 
 # Database part: the placed macros of a master, a hard placement blockage
-# on each box, and the boxes written to a report.
+# on each box, and the boxes written to a report. The blockages are taken
+# out again by channel_ends::unblock before the stage's placement check:
+# the tap cells that the floorplan put in the channel stand inside them,
+# and the check counts a fixed cell on a blocked row as not placed in a
+# row (DPL-0004 on 23 taps in the first run, which stopped the stage). The
+# placers have kept cells out by then; a later stage's legalizer may move
+# cells into the box again.
+namespace eval channel_ends { variable made {} }
 proc channel_ends::block {master length channels report_file} {
+  variable made
   set block [ord::get_db_block]
   set lanes {}
   foreach inst [$block getInsts] {
@@ -88,8 +96,8 @@ proc channel_ends::block {master length channels report_file} {
   puts $report "Placement blockages at the channels' east ends: $master, $length um, channels $channels"
   foreach index $channels box [boxes $lanes $length $channels] {
     lassign $box x0 y0 x1 y1
-    odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    lappend made [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
     puts $report [format "channel %d: x %.3f to %.3f um, y %.3f to %.3f um" $index $x0 $x1 $y0 $y1]
   }
   close $report
@@ -98,9 +106,10 @@ proc channel_ends::block {master length channels report_file} {
 # Cells whose centre lies in each box after placement, to the report: the
 # count shows whether the placers kept the box free.
 proc channel_ends::count {report_file label} {
+  variable made
   set block [ord::get_db_block]
   set report [open $report_file a]
-  foreach blockage [$block getBlockages] {
+  foreach blockage $made {
     set box [$blockage getBBox]
     set inside 0
     set kept 0
@@ -123,5 +132,18 @@ proc channel_ends::count {report_file label} {
       $label [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
       [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]] $inside $kept]
   }
+  close $report
+}
+
+# The blockages that channel_ends::block made, taken out of the database.
+proc channel_ends::unblock {report_file} {
+  variable made
+  set count [llength $made]
+  foreach blockage $made {
+    odb::dbBlockage_destroy $blockage
+  }
+  set made {}
+  set report [open $report_file a]
+  puts $report "$count blockages taken out before the placement check"
   close $report
 }

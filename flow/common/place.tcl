@@ -69,11 +69,12 @@ optimize_mirroring
 # Buffers, clones and resized cells from the repairs have no supply
 # connection until the grid's connection rules, kept in the database, run again.
 global_connect
-check_placement -verbose
 if {$channel_end_on} {
   channel_ends::count $build_dir/reports/place_channel_ends.txt "placement stage's end"
+  channel_ends::unblock $build_dir/reports/place_channel_ends.txt
   puts [exec cat $build_dir/reports/place_channel_ends.txt]
 }
+check_placement -verbose
 save_stage_database $build_dir/place.odb
 
 stage_end
