@@ -12,8 +12,12 @@
 # the band, and the merge unit's inputs from the lanes' cand_ pins, all
 # cross the 8 um wide end of the channel. That cut carries about 300 nets
 # at the global route, against about 370 horizontal tracks after the 0.25
-# adjustment; the clock stage's check ended with 5 congested regions there
-# (record "Congestion at lane 1's north-east corner", section 2).
+# adjustment; the clock-side trial's check ended with 5 congested regions
+# there (record "Congestion at lane 1's north-east corner and lane 3's
+# seg_data paths", section 2). With a 40 um blockage on that channel's end
+# one run of placement, stitch and clock stage ended its check's route
+# with no congested region, but the nets across the mouth fell only from
+# 291 to 279 and the stage's setup was worse (same record, section 5).
 #
 # channel_ends::boxes gives, for each chosen channel between two lanes
 # stacked in one column, the box {x0 y0 x1 y1} in um that spans the channel

@@ -129,9 +129,14 @@ set routability_driven 0
 # with the east band beside the column's middle spilled into that end of
 # the channel, so that their nets cross its 8 um wide mouth, which the
 # clock stage's global-route check found congested (record "Congestion at
-# lane 1's north-east corner"). 40 um takes in the cells of those nets
-# found there: readback logic at x 255.2 to 279.0 um and merge registers
-# at 279.7 to 283.9 um, west of the lanes' east edge at 284.6 um.
+# lane 1's north-east corner and lane 3's seg_data paths", section 2).
+# 40 um takes in the cells of those nets found there: read-back logic at
+# x 255.2 to 279.0 um and merge registers at 279.7 to 283.9 um, west of
+# the lanes' east edge at 284.6 um. One run with it (same record, section
+# 5): no congested region at the check's route (trial 6), setup -232.12 ps
+# at its estimate (trial -874.08 ps), but the check fails on a balance net
+# in the dispatch channel and the stage's setup after its repair is
+# -69.29 ps (trial -14.54 ps).
 set channel_end_master   hpf_lane
 set channel_end_um       40.0
 set channel_end_channels {1}
