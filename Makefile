@@ -220,7 +220,7 @@ pdn-top: floorplan-top
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/hpf_top/pdn.tcl))
 
 place-top: pdn-top
-	$(call stage,place-top,$(TOP)/place.odb,$(TOP)/pdn.odb.inputs $(TOP_SDC_ALL) flow/hpf_top/place.tcl flow/common/place.tcl $(TOP_SETUP),,\
+	$(call stage,place-top,$(TOP)/place.odb,$(TOP)/pdn.odb.inputs $(TOP_SDC_ALL) flow/hpf_top/place.tcl flow/common/place.tcl flow/common/channel_ends.tcl $(TOP_SETUP),,\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/hpf_top/place.tcl))
 	$(call stage,report-top,$(TOP)/reports/place_timing.summary.txt,$(TOP)/place.odb.inputs flow/common/place_report.tcl $(REPORT_TCL) $(TOP_SETUP),,\
 	  $(call openroad,hpf_top,$(TOP_SDC),flow/common/place_report.tcl),$(TOP)/logs)
