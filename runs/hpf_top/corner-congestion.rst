@@ -211,9 +211,9 @@ sets (``flow/hpf_top/setup.tcl``) ``channel_end_master hpf_lane``,
 ``channel_end_um 40.0`` and ``channel_end_channels {1}``: only the
 channel whose mouth is congested. 40 um takes in the cells of the
 crossing nets found there (read-back logic from x 255.2 um, merge
-registers to 283.9 um). The lane sets none; its placement is unchanged. The top's placement
-target in the ``Makefile`` lists ``flow/common/channel_ends.tcl`` among
-its inputs.
+registers to 283.9 um). The lane sets none; its placement is
+unchanged. The top's placement target in the ``Makefile`` lists
+``flow/common/channel_ends.tcl`` among its inputs.
 
 The blockages are taken out before the check because the floorplan's tap
 cells stand in the channel: in the first run the check counted the 23
