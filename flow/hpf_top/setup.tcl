@@ -137,7 +137,12 @@ set routability_driven 0
 # at its estimate (trial -874.08 ps), but the check fails on a balance net
 # in the dispatch channel and the stage's setup after its repair is
 # -69.29 ps (trial -14.54 ps).
+# Off: with it the clock stage's setup after its repair fell from -14.54
+# to -69.29 ps (in_data inputs into the ingress registers) and its check
+# still failed, on a balance net in the dispatch channel; the dispatch
+# channel's long seg_data routes are the next cause to mend (same record,
+# sections 3 and 6).
 set channel_end_master   hpf_lane
-set channel_end_um       40.0
+set channel_end_um       ""
 set channel_end_channels {1}
 set top_routing_layer  M7
