@@ -66,3 +66,33 @@ eco_swap::run [dict create \
   fill_cells     $fill_cells \
   work_dir       $build_dir/eco_swap \
   report         $build_dir/reports/eco_swap.txt]
+
+# Clock leaf buffers swapped to SL after the flavour swaps, on the routed
+# database of run lane-13 (runs/hpf_lane/lane-13.rst, section 5). Its
+# flavour swaps left hold at FF under 0 on 4 endpoints whose data paths are
+# all R already: desc_head[248] SI -4.5 ps, desc_head[186] SI -2.8 ps and
+# u_segbuf.buf_tail[87] SI -1.6 ps and D -1.1 ps (sign-off's timing). Their
+# capture registers hang on these two leaves of the gen_desc[1] first gate,
+# whose input net reads about 23 ps more extracted than on the global
+# route's estimate. An SL leaf clocks its registers about 4.6 ps earlier at
+# FF: the four endpoints then read +0.2, +1.9, +3.6 and +4.1 ps (a timing
+# session of the final database with sign-off's FF extraction). Same
+# footprint, so no wire changes. Each name is checked against its master,
+# so that a database with another tree stops here instead of taking a swap
+# meant for lane-13's.
+set clock_leaf_swaps {
+  {clkbuf_leaf_14_u_segbuf.gen_desc\[1\].u_first_gate.gclk} BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL
+  {clkbuf_leaf_15_u_segbuf.gen_desc\[1\].u_first_gate.gclk} BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL
+}
+foreach {name from to} $clock_leaf_swaps {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock leaf swap: no instance $name"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne $from && $master ne $to} {
+    error "clock leaf swap: $name is $master, not $from"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $to]
+  puts "FLOW ECO clock leaf swap: $name $master -> $to"
+}
