@@ -162,6 +162,12 @@ lane-12  lane   2ffa78b,   global     -23.0     -556.1       -3.9     0         
 lane-12  lane   2ffa78b,   routed,    +1.4      0.0          -10.1    0         setup met; 646 pins
                 flow       sign-off                                             over the transition
                 d5bdcdc                                                         limit
+lane-13  lane   2ffa78b,   global     +6.2      0.0          -4.0     0         route stage's
+                flow       route                                                preparation first, nets
+                4bbdc07                                                         over 64 loads split
+lane-13  lane   2ffa78b,   routed,    +2.5      0.0          +0.2     0         all met after two
+                flow       sign-off                                             clock leaf swaps; no
+                41831c2                                                         pin over the limit
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
@@ -246,6 +252,12 @@ and launch moves from 45 ps before the mean (record
 ``hpf_lane/lane-12.rst``); its global route hold figure is before the hold
 passes, and its routed figures are sign-off's (setup in func
 at SS, hold at FF in every mode).
+lane-13 is lane-12's clock database taken again from the global route,
+with the route stage's preparation run first at the global route and the
+nets of more than 64 loads split by location in place of the fanout limit
+(record ``hpf_lane/lane-13.rst``); its global route hold figure is before
+the hold passes, which left no miss, and its routed figures are sign-off's
+(setup in func at SS, hold at FF in every mode: +0.16 ps).
 
 2. Run times
 ============
