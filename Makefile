@@ -249,7 +249,7 @@ groute-top: clock-top
 	  && $(call openroad,hpf_top,$(TOP_SDC),flow/common/hold_trim.tcl) && $(route_case))
 
 route-top: groute-top
-	$(call stage,route-top,$(TOP)/route.odb,$(TOP)/global_route.odb.inputs flow/common/detail_route.tcl flow/common/route_prep.tcl $(ROUTE_ECO_TCL) flow/hpf_top/route_eco.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
+	$(call stage,route-top,$(TOP)/route.odb,$(TOP)/global_route.odb.inputs flow/common/detail_route.tcl flow/common/route_prep.tcl flow/common/route_keep.tcl $(ROUTE_ECO_TCL) flow/hpf_top/route_eco.tcl $(TOP_SDC_ALL) $(TOP_BACKEND),,\
 	  $(call openroad_route,hpf_top,$(TOP_SDC),flow/common/detail_route.tcl))
 
 eco-top: route-top

@@ -60,7 +60,7 @@ test-scripts: $(SCRIPT_PARTS)
 test-scripts-layout:
 	python3 -m pytest -q tests/test_scripts.py tests/test_ir_sum.py tests/test_flat_summary.py tests/test_gds.py tests/test_lef_pieces.py \
 	  tests/test_ir_loads.py tests/test_pdn_m7.py tests/test_clock_lanes.py \
-	  tests/test_net_split.py
+	  tests/test_net_split.py tests/test_route_keep.py
 
 test-scripts-flush:
 	python3 -m pytest -q tests/test_scan_flush.py

@@ -12,6 +12,48 @@ open_stage_database $build_dir/global_route.odb
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 
 # ----------------------------------------------------------------------------
+# Global routes: routed again or kept
+# ----------------------------------------------------------------------------
+# route_keep_global_routes, from the level's backend.tcl (0 by default):
+#   0  every net is routed again after the preparation below, with the
+#      grid's origin at route_grid_origin_um.
+#   1  the global route stage's routes, saved as guides in
+#      global_route.odb, are kept: the router follows the preparation's
+#      cell moves incrementally and routes again only the nets that they
+#      touch. These are the routes on whose parasitics the global route
+#      stage's repairs and hold passes were timed. The incremental route
+#      stops on congestion (GRT-0116) as a full route does. It keeps the
+#      global route stage's grid, whose origin is the die's, so the level's
+#      route_grid_origin_um must be {0.0 0.0}; and it does not hold nets
+#      out, so sram_unrouted_macros must be empty.
+if {![info exists route_keep_global_routes]} {
+  set route_keep_global_routes 0
+}
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+if {$route_keep_global_routes} {
+  foreach value $route_grid_origin_um {
+    if {$value != 0.0} {
+      error "route_keep_global_routes: route_grid_origin_um is {$route_grid_origin_um}, not the die's origin"
+    }
+  }
+  if {[llength $sram_unrouted_macros]} {
+    error "route_keep_global_routes: sram_unrouted_macros is not empty"
+  }
+  # Nets that the hold trim left with guides short of their pins are
+  # routed again too (flow/common/route_keep.tcl says how).
+  source flow/common/route_keep.tcl
+  set stale [route_keep::uncovered_nets [ord::get_db_block]]
+  set moves [route_keep::shift [ord::get_db_block] $stale]
+  # Loads the saved guides; false when global_route.odb holds none.
+  if {![grt::have_routes]} {
+    error "route_keep_global_routes: $build_dir/global_route.odb holds no global routes"
+  }
+  global_route -start_incremental
+  route_keep::restore $moves
+  puts "FLOW [llength $stale] nets whose saved guides miss a pin, routed again ([llength $moves] cells set aside and back)"
+}
+
+# ----------------------------------------------------------------------------
 # SRAMs on the tracks, keep-outs and via clearance (flow/common/route_prep.tcl)
 # ----------------------------------------------------------------------------
 source flow/common/route_prep.tcl
@@ -40,9 +82,16 @@ foreach name $sram_unrouted_macros {
 }
 puts "FLOW [llength $held] nets held out of detailed routing"
 
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
-global_route -congestion_iterations 50 -verbose \
-  -grid_origin [list [to_dbu [lindex $route_grid_origin_um 0]] [to_dbu [lindex $route_grid_origin_um 1]]]
+if {$route_keep_global_routes} {
+  global_route -end_incremental -congestion_report_file $build_dir/reports/route_stage_congestion.rpt
+  set left [route_keep::uncovered_nets [ord::get_db_block]]
+  if {[llength $left]} {
+    error "route_keep_global_routes: [llength $left] nets with guides that miss a pin after the incremental route, first [[lindex $left 0 0] getName]"
+  }
+} else {
+  global_route -congestion_iterations 50 -verbose \
+    -grid_origin [list [to_dbu [lindex $route_grid_origin_um 0]] [to_dbu [lindex $route_grid_origin_um 1]]]
+}
 
 # The global router routes special nets too; their guides are dropped, as
 # the detailed router refuses guides of a net whose pins it does not route

@@ -359,6 +359,13 @@ set hold_budget          0.10
 # 2 to 4). The lane keeps its own setting.
 set route_grid_origin_um {0.0 0.0}
 
+# The route stage keeps the global route stage's routes and routes again
+# only the nets that its preparation moves (detail_route.tcl says how).
+# Routed afresh after the preparation, the top ended with congestion
+# (GRT-0116) from a clean checkout of commit d74ee05, where the global
+# route stage's own routes of the same placement had none.
+set route_keep_global_routes 1
+
 # The lanes' fast and typical timing views
 # The stages after placement load SS and FF. Without the lanes' FF view the
 # lane instances had no Liberty cell at FF, and the resizer crashed in its
