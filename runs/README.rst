@@ -258,6 +258,10 @@ nets of more than 64 loads split by location in place of the fanout limit
 (record ``hpf_lane/lane-13.rst``); its global route hold figure is before
 the hold passes, which left no miss, and its routed figures are sign-off's
 (setup in func at SS, hold at FF in every mode: +0.16 ps).
+The route-keep trial (record ``hpf_top/route-keep-trial.rst``) is not a
+run of the table: an early top on lane views from the lane's global route
+database, kept to its route stage, which shows the route stage's fresh
+global route ending congested and the kept routes passing.
 
 2. Run times
 ============

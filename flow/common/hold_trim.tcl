@@ -31,8 +31,10 @@
 # pins join its input net. Why a session of its own, with nothing routed
 # after it in the session: in a trial on run lane-11's first global route
 # database the incremental route after the removals stopped with EST-0104
-# (inconsistent parasitics state), as after the SRAM untrim; the route
-# stage routes every net globally again before the detailed route.
+# (inconsistent parasitics state), as after the SRAM untrim. The route
+# stage routes the joined nets globally again: at the lane with every net,
+# at the top, which keeps the global routes, as nets whose guides miss a
+# pin (flow/common/route_keep.tcl).
 
 source flow/common/sram_untrim.tcl
 
