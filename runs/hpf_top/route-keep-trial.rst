@@ -35,7 +35,8 @@ route fails and that the kept routes pass that point.
   each: the route stage's fresh global route, with ``-allow_congestion``
   and a congestion report, after the preparation and without it; and the
   kept-route path (the new code) with the preparation.
-* ``make route-top`` with the new code, 12 threads.
+* ``make route-top`` with the new code, 12 threads, to its saved
+  ``route.odb``.
 
 2. The global route stage
 =========================
@@ -95,8 +96,11 @@ pin.
 ``make route-top`` (12 threads): the stage's log reads 199 nets routed
 again (199 cells set aside and back), 2,495 cells set out of the
 keep-outs, 19,079 power vias and pads removed, 0 nets held out; the
-incremental route ended without congestion and the detailed route
-started.
+incremental route ended without congestion. The detailed route then ended
+with 0 markers (passes: 12,525, 3,884, 3,298, 669, 279, 164, 51, 4, 4, 0;
+``reports/route_drc.rpt`` empty), 653,867 um of wire, and the stage saved
+``route.odb``: 4,425 s (1 h 10 min of detailed routing, peak 22.1 GB, with
+a CI run beside it). The ECO and final stages were not run on the trial.
 
 The lane's route stage in the main build folder stopped after its
 detailed route with "can't read "left"" at ``detail_route.tcl``, line
