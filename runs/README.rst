@@ -168,6 +168,9 @@ lane-13  lane   2ffa78b,   global     +6.2      0.0          -4.0     0         
 lane-13  lane   2ffa78b,   routed,    +2.5      0.0          +0.2     0         all met after two
                 flow       sign-off                                             clock leaf swaps; no
                 41831c2                                                         pin over the limit
+lane-14  lane   2ffa78b,   routed,    +2.5      0.0          +0.2     0         lane-13's flow again by
+                flow       sign-off                                             make lane; same figures
+                9a8b7de
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
@@ -258,6 +261,10 @@ nets of more than 64 loads split by location in place of the fanout limit
 (record ``hpf_lane/lane-13.rst``); its global route hold figure is before
 the hold passes, which left no miss, and its routed figures are sign-off's
 (setup in func at SS, hold at FF in every mode: +0.16 ps).
+lane-14 is ``make lane`` at commit ``9a8b7de`` from the build folder's
+kept stages up to the global route (record ``hpf_lane/lane-14.rst``): route, ECO, final,
+views and GDS again, with the same pass counts, swaps and sign-off figures
+as lane-13.
 The route-keep trial (record ``hpf_top/route-keep-trial.rst``) is not a
 run of the table: an early top on lane views from the lane's global route
 database, kept to its route stage, which shows the route stage's fresh
