@@ -171,6 +171,12 @@ lane-13  lane   2ffa78b,   routed,    +2.5      0.0          +0.2     0         
 lane-14  lane   2ffa78b,   routed,    +2.5      0.0          +0.2     0         lane-13's flow again by
                 flow       sign-off                                             make lane; same figures
                 9a8b7de
+top-17   top    04cdb12,   clock      -42.27    -1,291.3     -16.51   0         lane-14's views; 2,220
+                flow       tree                                                 hold buffers
+                9a8b7de
+top-17   top    04cdb12,   global     -64.57    -2,989.9     -8.94    0         230 extra iterations;
+                flow       route                                                route stage stopped in
+                9a8b7de                                                         its detailed route
 =======  =====  =========  =========  ========  ===========  =======  ========  ==========================
 
 lane-05's figures are sign-off's, extracted, func at SS for setup and FF for
@@ -265,6 +271,11 @@ lane-14 is ``make lane`` at commit ``9a8b7de`` from the build folder's
 kept stages up to the global route (record ``hpf_lane/lane-14.rst``): route, ECO, final,
 views and GDS again, with the same pass counts, swaps and sign-off figures
 as lane-13.
+top-17 is ``make top`` at commit ``9a8b7de`` on lane-14's views (record
+``hpf_top/top-17.rst``); its global route figures are those after the
+stage's repair, before the hold passes; its route stage passed its global
+route with the kept routes and was stopped in its detailed route at the
+end of the session.
 The route-keep trial (record ``hpf_top/route-keep-trial.rst``) is not a
 run of the table: an early top on lane views from the lane's global route
 database, kept to its route stage, which shows the route stage's fresh
